@@ -531,7 +531,9 @@ The averaged product of a point of N = 2^``SAMPLES_LOG2`` words is
 (sum of T x conj(R)) x 2^(16 - log2 N), where T and R are the test and
 reference words as complex integers (I + jQ); the value is exact.
 ``m_axis_tuser[0]`` is 1 on both beats of the first point of a measurement and
-``m_axis_tuser[1]`` is 1 on both beats of a point that a gap restarted. The
+``m_axis_tuser[1]`` is 1 on both beats of a point that holds a word with the
+gap flag (a point restarted by a gap, or one that started on the first word
+after a gap). The
 result FIFO holds 256 points. A stalled sink only delays the start of
 further points; the sample crossing never stops.
 
@@ -542,9 +544,11 @@ Every decimated word crossing into the core carries a gap flag. After any
 event that clears the CICs or changes their input (sample or band-change
 reset, or a configuration transfer that changes ``DECIMATION``,
 ``NCO_FREQ`` or ``NCO_RUN``, or a seed or loop mode transfer), the sample
-domain discards the next two CIC outputs, since a third-order CIC is settled
-only from its third output after such an event. The first word written after
-a gap (settling, standby, reset, band change or a full FIFO) carries the flag.
+domain discards the next three CIC outputs. The fourth output is the first
+whose whole impulse response (3R - 2 input samples) lies after the event,
+even when the event falls late in a decimation period or the mixer pipeline
+feeds a few cleared samples. The first word written after a gap (settling,
+standby, reset, band change or a full FIFO) carries the flag.
 
 With ``TEST_PATTERN`` = 1 the sample domain replaces the data of each settled
 word by a 30-bit sequence number s, which counts every settled CIC output
