@@ -16,8 +16,10 @@ specification, sections "Front end" to "Ratio").
 Ports
 -----
 
-Every input goes straight to a flip-flop and every output comes straight
-from one, except the clocks, the asynchronous resets and ``scan_mode``.
+Every input goes straight to a flip-flop (``m_axis_tready`` and the AXI4-Lite
+ready inputs through the enable logic of the register they control) and
+every output comes straight from one, except the clocks, the asynchronous
+resets and ``scan_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +303,7 @@ strobes to the memory's byte mask. Fields not listed read 0.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0
+     - see text
      - bit 0 ``SWEEP_BUSY``, bit 1 ``MEASURE_BUSY``, bit 2 ``SWEEP_DONE``
        (results of the last sweep valid), bit 3 ``LOCKED``, bit 4
        ``SMP_READY``, bit 5 ``STANDBY``, bit 6 ``CONFIG_BUSY``, bits 24-16
@@ -421,6 +423,11 @@ strobes to the memory's byte mask. Fields not listed read 0.
      - 0
      - ``core_clk`` cycles of the last FFT, gate open, from its first read
        to its last write-back
+
+``STATUS`` reads ``CONFIG_BUSY`` = 1 after a reset until the first transfer
+of the held words is acknowledged, and ``SMP_READY`` and ``LOCKED`` follow the
+sample domain, which a reset of the register domain alone does not touch.
+The other ``STATUS`` bits reset to 0.
 
 RW* registers feed the core. A write to one of them while ``SWEEP_BUSY`` or
 ``MEASURE_BUSY`` is set or a command request is pending is refused with
