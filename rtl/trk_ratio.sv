@@ -1,0 +1,320 @@
+// Test times conjugate reference, accumulated and scaled over one measurement point.
+module trk_ratio (
+  input  logic        clk,              // core_clk_gated
+  input  logic        rst_n,            // core_rst_sync_n
+
+  // WORD BUS
+  input  logic        sample_valid,
+  input  logic [64:0] sample_word,      // {gap, test_i, test_q, ref_i, ref_q}
+
+  // POINT CONTROL
+  input  logic [4:0]  samples_log2,     // 4 to 16, held during a measurement
+  input  logic        point_start,      // pulse: open a point on the next word
+  input  logic        point_first,      // sampled with point_start
+  input  logic        point_last,       // sampled with point_start
+  input  logic        point_abort,
+  output logic        point_accepting,  // the word now on the bus is taken
+  output logic        point_done,       // pulse after both rows are written
+
+  // RESULT ROWS
+  output logic        row_valid,
+  output logic [63:0] row_data          // {tuser[1:0], tlast, value[47:0] sign-extended to 61 bits}
+);
+
+  // point state
+  logic        armed;
+  logic        open;
+  logic        restarted;
+  logic        first_point;
+  logic        last_point;
+  logic [16:0] word_count;
+  logic [16:0] word_count_next;
+  logic [16:0] point_length;
+  logic        accept;
+  logic        word_gap;
+  logic        word_clear;
+  logic        word_final;
+
+  // word queue
+  logic        current_valid;
+  logic [63:0] current_word;
+  logic        current_clear;
+  logic        current_final;
+  logic        waiting_valid;
+  logic [63:0] waiting_word;
+  logic        waiting_clear;
+  logic        waiting_final;
+  logic [1:0]  issue_index;
+  logic        advance;
+
+  // multiplier pipeline
+  logic signed [15:0] operand_test;
+  logic signed [15:0] operand_ref;
+  logic signed [15:0] test_i;
+  logic signed [15:0] test_q;
+  logic signed [15:0] ref_i;
+  logic signed [15:0] ref_q;
+  logic               operand_valid;
+  logic [1:0]         operand_index;
+  logic               operand_clear;
+  logic               operand_final;
+  logic signed [23:0] partial_high;     // operand_test x ref bits 15-8
+  logic signed [23:0] partial_low;      // operand_test x ref bits 7-0
+  logic               partial_valid;
+  logic [1:0]         partial_index;
+  logic               partial_clear;
+  logic               partial_final;
+  logic signed [31:0] product;
+  logic               product_valid;
+  logic [1:0]         product_index;
+  logic               product_clear;
+  logic               product_final;
+
+  // accumulators
+  logic signed [47:0] sum_real;
+  logic signed [47:0] sum_imag;
+  logic signed [47:0] addend;
+  logic               subtract;
+
+  // rows
+  logic [1:0]         row_phase;        // 1: real row next, 2: imaginary row next
+  logic [3:0]         scale_shift;
+  logic signed [47:0] scale_input;
+  logic signed [47:0] scaled;
+  logic               rows_written;
+
+  // POINT BOOKKEEPING
+  // The bookkeeping is done when the word arrives, so a word that waits in the queue
+  // has already been counted and the drop count in the sequencer stays exact.
+  assign point_accepting = armed | open;
+  assign accept = sample_valid & point_accepting & ~point_abort;
+  assign word_gap = sample_word[64];
+  assign point_length = 17'd1 << samples_log2;
+
+  // An abort drops the queue and the final flags in the pipeline, so a partial point
+  // never reaches the rows. Rows already started are finished to keep them paired.
+
+  // A gap word restarts the point and counts as its first word. The first word of a
+  // point that carries the gap flag only opens it, since nothing of the point was lost.
+  assign word_clear = armed | word_gap;
+  assign word_count_next = word_clear ? 17'd1 : word_count + 17'd1;
+  assign word_final = (word_count_next == point_length);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      open <= 1'b0;
+      restarted <= 1'b0;
+      first_point <= 1'b0;
+      last_point <= 1'b0;
+      word_count <= '0;
+    end else if (point_abort) begin
+      armed <= 1'b0;
+      open <= 1'b0;
+    end else if (point_start) begin
+      armed <= 1'b1;
+      open <= 1'b0;
+      restarted <= 1'b0;
+      first_point <= point_first;
+      last_point <= point_last;
+    end else if (accept) begin
+      armed <= 1'b0;
+      open <= ~word_final;
+      word_count <= word_count_next;
+      if (open && word_gap) begin
+        restarted <= 1'b1;
+      end
+    end
+  end
+
+  // WORD QUEUE
+  // Words are normally at least 20 cycles apart, but two can arrive back to back after
+  // standby, so one word may wait while the one before it is still being issued.
+  assign advance = current_valid & (issue_index == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_word <= '0;
+      current_clear <= 1'b0;
+      current_final <= 1'b0;
+      waiting_valid <= 1'b0;
+      waiting_word <= '0;
+      waiting_clear <= 1'b0;
+      waiting_final <= 1'b0;
+      issue_index <= '0;
+    end else if (point_abort) begin
+      current_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+      issue_index <= '0;
+    end else begin
+      if (current_valid) begin
+        issue_index <= issue_index + 2'd1;
+      end
+
+      if (!current_valid || (advance && !waiting_valid)) begin
+        current_valid <= accept;
+        current_word <= sample_word[63:0];
+        current_clear <= word_clear;
+        current_final <= word_final;
+      end else if (advance) begin
+        current_word <= waiting_word;
+        current_clear <= waiting_clear;
+        current_final <= waiting_final;
+      end
+
+      if (accept && current_valid && !(advance && !waiting_valid)) begin
+        waiting_valid <= 1'b1;
+        waiting_word <= sample_word[63:0];
+        waiting_clear <= word_clear;
+        waiting_final <= word_final;
+      end else if (advance) begin
+        waiting_valid <= 1'b0;
+      end
+    end
+  end
+
+  // OPERAND SELECT
+  assign test_i = current_word[63:48];
+  assign test_q = current_word[47:32];
+  assign ref_i = current_word[31:16];
+  assign ref_q = current_word[15:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_test <= '0;
+      operand_ref <= '0;
+      operand_valid <= 1'b0;
+      operand_index <= '0;
+      operand_clear <= 1'b0;
+      operand_final <= 1'b0;
+    end else begin
+      operand_valid <= current_valid & ~point_abort;
+      operand_index <= issue_index;
+      operand_clear <= current_clear;
+      operand_final <= current_final & ~point_abort;
+      if (current_valid) begin
+        case (issue_index)
+          2'd0: begin
+            operand_test <= test_i;
+            operand_ref <= ref_i;
+          end
+          2'd1: begin
+            operand_test <= test_q;
+            operand_ref <= ref_q;
+          end
+          2'd2: begin
+            operand_test <= test_q;
+            operand_ref <= ref_i;
+          end
+          default: begin
+            operand_test <= test_i;
+            operand_ref <= ref_q;
+          end
+        endcase
+      end
+    end
+  end
+
+  // MULTIPLIER
+  // The 16 x 16 product is split into two 16 x 8 halves and added in the next stage
+  // to keep each stage well inside the core period at the slow corner.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_high <= '0;
+      partial_low <= '0;
+      partial_valid <= 1'b0;
+      partial_index <= '0;
+      partial_clear <= 1'b0;
+      partial_final <= 1'b0;
+    end else begin
+      partial_valid <= operand_valid;
+      partial_index <= operand_index;
+      partial_clear <= operand_clear;
+      partial_final <= operand_final & ~point_abort;
+      if (operand_valid) begin
+        partial_high <= operand_test * $signed(operand_ref[15:8]);
+        partial_low <= operand_test * $signed({1'b0, operand_ref[7:0]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+      product_valid <= 1'b0;
+      product_index <= '0;
+      product_clear <= 1'b0;
+      product_final <= 1'b0;
+    end else begin
+      product_valid <= partial_valid;
+      product_index <= partial_index;
+      product_clear <= partial_clear;
+      product_final <= partial_final & ~point_abort;
+      if (partial_valid) begin
+        product <= (32'(partial_high) <<< 8) + 32'(partial_low);
+      end
+    end
+  end
+
+  // ACCUMULATE
+  // Products in order: tI*rI and tQ*rQ add to the real sum, tQ*rI adds to and tI*rQ
+  // subtracts from the imaginary sum. A clear word loads its first product instead.
+  // The subtraction adds the inverted product with a carry in, so no separate negation
+  // sits in front of the 48-bit adder.
+  assign subtract = (product_index == 2'd3);
+  assign addend = subtract ? ~48'(product) : 48'(product);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_real <= '0;
+      sum_imag <= '0;
+    end else if (product_valid) begin
+      case (product_index)
+        2'd0: sum_real <= product_clear ? addend : sum_real + addend;
+        2'd1: sum_real <= sum_real + addend;
+        2'd2: sum_imag <= product_clear ? addend : sum_imag + addend;
+        default: sum_imag <= sum_imag + addend + 48'd1;
+      endcase
+    end
+  end
+
+  // RESULT ROWS
+  // The average over 2^L words with 16 fraction bits is the sum shifted left by 16 - L.
+  assign scale_shift = 4'(5'd16 - samples_log2);
+  assign scale_input = (row_phase == 2'd1) ? sum_real : sum_imag;
+  assign scaled = scale_input <<< scale_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_phase <= '0;
+      row_valid <= 1'b0;
+      row_data <= '0;
+      rows_written <= 1'b0;
+      point_done <= 1'b0;
+    end else begin
+      rows_written <= 1'b0;
+      point_done <= rows_written;
+      row_valid <= 1'b0;
+      case (row_phase)
+        2'd1: begin
+          row_valid <= 1'b1;
+          row_data <= {restarted, first_point, 1'b0, {13{scaled[47]}}, scaled};
+          row_phase <= 2'd2;
+        end
+        2'd2: begin
+          row_valid <= 1'b1;
+          row_data <= {restarted, first_point, last_point, {13{scaled[47]}}, scaled};
+          row_phase <= 2'd0;
+          rows_written <= 1'b1;
+        end
+        default: begin
+          if (product_valid && product_final && (product_index == 2'd3) && !point_abort) begin
+            row_phase <= 2'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,168 @@
+// Sample crossing from smp_clk into the core clock, eight words deep with Gray pointers.
+module trk_sample_fifo (
+  // WRITE SIDE
+  input  logic        smp_clk,          // smp_clk_root
+  input  logic        fifo_wr_rst_n,    // pointer, storage, read-pointer synchronizer
+  input  logic        smp_fe_rst_n,     // write control
+  input  logic        smp_valid_sync,
+  input  logic        smp_standby,
+  input  logic        settle_restart,
+  input  logic        test_pattern,
+  input  logic        cic_valid,
+  input  logic [63:0] cic_word,         // {test_i, test_q, ref_i, ref_q}
+
+  // READ SIDE
+  input  logic        core_clk,         // core_clk_gated
+  input  logic        fifo_rd_rst_n,
+  output logic        sample_valid,
+  output logic [64:0] sample_word       // {gap, test_i, test_q, ref_i, ref_q}
+);
+
+  localparam int unsigned DEPTH = 8;
+
+  // write control
+  logic [1:0]  settle_count;            // CIC outputs still to discard
+  logic        gap_pending;
+  logic [29:0] sequence_number;
+  logic        settled;
+  logic        stream_break;
+  logic        write_open;
+  logic        push;
+  logic [63:0] push_data;
+
+  // write pointer and storage
+  logic [64:0] storage [DEPTH];
+  logic [3:0]  write_binary;
+  logic [3:0]  write_next;
+  logic [3:0]  write_gray;
+  logic [3:0]  read_gray_sync;
+  logic        core_alive;
+  logic        full;
+
+  // read side
+  logic [3:0]  read_binary;
+  logic [3:0]  read_next;
+  logic [3:0]  read_gray;
+  logic [3:0]  write_gray_sync;
+  logic        read_alive;
+  logic        empty;
+
+  // SETTLING AND SEQUENCE
+  // An output that meets a restart pulse is discarded as well, because it was built
+  // from the old configuration.
+  assign settled = cic_valid & ~settle_restart & (settle_count == 2'd0);
+
+  always_ff @(posedge smp_clk or negedge smp_fe_rst_n) begin
+    if (!smp_fe_rst_n) begin
+      settle_count <= 2'd2;
+    end else if (settle_restart) begin
+      settle_count <= 2'd2;
+    end else if (cic_valid && (settle_count != 2'd0)) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  always_ff @(posedge smp_clk or negedge smp_fe_rst_n) begin
+    if (!smp_fe_rst_n) begin
+      sequence_number <= '0;
+    end else if (settled) begin
+      sequence_number <= sequence_number + 30'd1;
+    end
+  end
+
+  // WRITE CONTROL
+  // smp_valid_sync falls well before the band-change clear arrives, so push is already
+  // held low when the clear changes the write control under the pointer flops.
+  assign stream_break = ~smp_valid_sync | smp_standby | ~core_alive;
+  assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
+  assign write_open = ~stream_break & ~full;
+  assign push = settled & write_open;
+
+  // A break (standby, band change, read side in reset) marks a gap even when no output
+  // was lost in it, because the core restarts its frame or point there.
+  always_ff @(posedge smp_clk or negedge smp_fe_rst_n) begin
+    if (!smp_fe_rst_n) begin
+      gap_pending <= 1'b1;
+    end else if (push) begin
+      gap_pending <= 1'b0;
+    end else if (cic_valid || stream_break) begin
+      gap_pending <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (test_pattern) begin
+      push_data = {1'b0, sequence_number[14:0], 1'b0, sequence_number[29:15], 16'd1, 16'd0};
+    end else begin
+      push_data = cic_word;
+    end
+  end
+
+  // WRITE POINTER AND STORAGE
+  assign write_next = write_binary + 4'd1;
+
+  always_ff @(posedge smp_clk or negedge fifo_wr_rst_n) begin
+    if (!fifo_wr_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (push) begin
+      write_binary <= write_next;
+      write_gray <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  always_ff @(posedge smp_clk or negedge fifo_wr_rst_n) begin
+    if (!fifo_wr_rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        storage[i] <= '0;
+      end
+    end else if (push) begin
+      storage[write_binary[2:0]] <= {gap_pending, push_data};
+    end
+  end
+
+  // Each pointer crosses as one four-bit synchronizer instance (one chain per bit).
+  trk_sync #(.WIDTH(4)) u_read_pointer_sync (
+    .clk   (smp_clk),
+    .rst_n (fifo_wr_rst_n),
+    .d     (read_gray),
+    .q     (read_gray_sync)
+  );
+
+  trk_sync u_core_alive_sync (
+    .clk   (smp_clk),
+    .rst_n (fifo_wr_rst_n),
+    .d     (read_alive),
+    .q     (core_alive)
+  );
+
+  // READ SIDE
+  trk_sync #(.WIDTH(4)) u_write_pointer_sync (
+    .clk   (core_clk),
+    .rst_n (fifo_rd_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_sync)
+  );
+
+  assign empty = (read_gray == write_gray_sync);
+  assign read_next = read_binary + 4'd1;
+
+  always_ff @(posedge core_clk or negedge fifo_rd_rst_n) begin
+    if (!fifo_rd_rst_n) begin
+      read_alive <= 1'b0;
+      read_binary <= '0;
+      read_gray <= '0;
+      sample_valid <= 1'b0;
+      sample_word <= '0;
+    end else begin
+      read_alive <= 1'b1;
+      sample_valid <= ~empty;
+      if (!empty) begin
+        read_binary <= read_next;
+        read_gray <= read_next ^ (read_next >> 1);
+        sample_word <= storage[read_binary[2:0]];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,317 @@
+// Power spectrum, peak search, noise-corrected band power and the NCO seed.
+module trk_spectrum (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic        cancel,
+  input  logic        results_clear,
+  output logic        busy,
+  output logic        done,
+
+  input  logic [6:0]  band_half_width,
+  input  logic [23:0] noise_recip,
+  input  logic [31:0] nco_freq,
+  input  logic [31:0] bin_step,
+
+  output logic        power_request,
+  output logic [8:0]  power_bin,
+  input  logic        power_valid,
+  input  logic [31:0] power_value,
+
+  output logic        spectrum_csb0,
+  output logic        spectrum_web0,
+  output logic [3:0]  spectrum_wmask0,
+  output logic [8:0]  spectrum_addr0,
+  output logic [31:0] spectrum_din0,
+  input  logic [31:0] spectrum_dout0,
+
+  output logic [8:0]  peak_bin,
+  output logic [31:0] peak_power,
+  output logic [47:0] band_power,
+  output logic [31:0] noise_power,
+  output logic [47:0] signal_power,
+  output logic [31:0] seed
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    POWER,
+    BAND,
+    SUBTRACT,
+    NOISE,
+    SEED,
+    SEED_ADD,
+    SIGNAL,
+    SIGNAL_SUBTRACT
+  } state_t;
+
+  state_t state;
+
+  // RESULTS
+  // The results are not reset by the core reset, so that the last sweep stays
+  // readable, and results_clear returns them to 0. They are built in place
+  // during a sweep, as the spectrum memory is.
+  logic [39:0] band_power_result;
+  logic [40:0] signal_power_result;
+
+  assign band_power = 48'(band_power_result);
+  assign signal_power = 48'($signed(signal_power_result));
+
+  // WORKING VALUES
+  logic [8:0]  result_bin;
+  logic [40:0] total;              // all bins, then the bins outside the band
+  logic [7:0]  band_left;
+  logic        band_first;
+  logic [2:0]  band_valid;
+  logic [31:0] spectrum_data;
+  logic [7:0]  band_count;
+  logic [8:0]  bin_magnitude;
+  logic        power_last;
+  logic        peak_higher;
+
+  assign band_count = {band_half_width, 1'b1};
+  assign bin_magnitude = peak_bin[8] ? -peak_bin : peak_bin;
+  assign power_last = power_valid && (result_bin == 9'd511);
+  assign peak_higher = power_value > peak_power;
+
+  // SERIAL MULTIPLIER
+  // Shift-right multiply, one multiplier bit per cycle from bit 0. After n
+  // steps multiply_high holds the product divided by 2^n, and multiply_low
+  // the last nine bits shifted out, with the latest in bit 8. The seed takes
+  // the magnitude of the signed bin, and the shared adder restores the sign.
+  logic [40:0] multiply_high;
+  logic [8:0]  multiply_low;
+  logic [4:0]  multiply_step;
+  logic [40:0] multiplicand;
+  logic [31:0] multiplier;
+  logic [41:0] multiply_sum;
+  logic        multiply_active;
+
+  always_comb begin
+    multiplicand = total;
+    multiplier = 32'(noise_recip);
+    if (state == SEED) begin
+      multiplicand = 41'(bin_step);
+      multiplier = 32'(bin_magnitude);
+    end else if (state == SIGNAL) begin
+      multiplicand = 41'(noise_power);
+      multiplier = 32'(band_count);
+    end
+  end
+
+  assign multiply_sum = {1'b0, multiply_high} + (multiplier[multiply_step] ? {1'b0, multiplicand} : 42'd0);
+  assign multiply_active = (state == NOISE) || (state == SEED) || (state == SIGNAL);
+
+  // SHARED ADDER
+  // One adder serves the total, the band, the noise sum, the seed and the
+  // signal power, because their steps never overlap.
+  logic [40:0] sum_left;
+  logic [40:0] sum_right;
+  logic        sum_negate;
+  logic [40:0] sum_result;
+
+  always_comb begin
+    sum_left = total;
+    sum_right = 41'(power_value);
+    sum_negate = 1'b0;
+    case (state)
+      BAND: begin
+        sum_left = 41'(band_power_result);
+        sum_right = 41'(spectrum_data);
+      end
+      SUBTRACT: begin
+        sum_right = 41'(band_power_result);
+        sum_negate = 1'b1;
+      end
+      SEED_ADD: begin
+        sum_left = 41'(nco_freq);
+        sum_right = 41'({multiply_high[22:0], multiply_low});
+        sum_negate = peak_bin[8];
+      end
+      SIGNAL_SUBTRACT: begin
+        sum_left = 41'(band_power_result);
+        sum_right = {1'b0, multiply_high[31:0], multiply_low[8:1]};
+        sum_negate = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign sum_result = sum_left + (sum_right ^ {41{sum_negate}}) + 41'(sum_negate);
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      busy <= 1'b0;
+      done <= 1'b0;
+      power_request <= 1'b0;
+      power_bin <= '0;
+      result_bin <= '0;
+      band_left <= '0;
+      band_first <= 1'b0;
+      band_valid <= '0;
+      multiply_step <= '0;
+    end else begin
+      done <= 1'b0;
+      band_valid <= {band_valid[1:0], 1'b0};
+      multiply_step <= multiply_active ? multiply_step + 5'd1 : 5'd0;
+      if (cancel) begin
+        state <= IDLE;
+        busy <= 1'b0;
+        power_request <= 1'b0;
+        band_left <= '0;
+        band_valid <= '0;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (start) begin
+              state <= POWER;
+              busy <= 1'b1;
+              power_request <= 1'b1;
+              power_bin <= '0;
+              result_bin <= '0;
+            end
+          end
+
+          POWER: begin
+            if (power_request) begin
+              power_bin <= power_bin + 9'd1;
+              if (power_bin == 9'd511) begin
+                power_request <= 1'b0;
+              end
+            end
+            if (power_valid) begin
+              result_bin <= result_bin + 9'd1;
+            end
+            if (power_last) begin
+              state <= BAND;
+              band_left <= band_count;
+              band_first <= 1'b1;
+            end
+          end
+
+          BAND: begin
+            if (band_left != 8'd0) begin
+              band_left <= band_left - 8'd1;
+              band_first <= 1'b0;
+              band_valid[0] <= 1'b1;
+            end else if (band_valid == 3'd0) begin
+              state <= SUBTRACT;
+            end
+          end
+
+          SUBTRACT: begin
+            state <= NOISE;
+          end
+
+          NOISE: begin
+            if (multiply_step == 5'd23) begin
+              state <= SEED;
+              multiply_step <= '0;
+            end
+          end
+
+          SEED: begin
+            if (multiply_step == 5'd8) begin
+              state <= SEED_ADD;
+            end
+          end
+
+          SEED_ADD: begin
+            state <= SIGNAL;
+          end
+
+          SIGNAL: begin
+            if (multiply_step == 5'd7) begin
+              state <= SIGNAL_SUBTRACT;
+            end
+          end
+
+          SIGNAL_SUBTRACT: begin
+            state <= IDLE;
+            busy <= 1'b0;
+            done <= 1'b1;
+          end
+
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // ACCUMULATION
+  always_ff @(posedge clk) begin
+    spectrum_data <= spectrum_dout0;
+
+    if (state == IDLE) begin
+      total <= '0;
+    end else if ((state == POWER && power_valid) || state == SUBTRACT) begin
+      total <= sum_result;
+    end
+
+    if (multiply_active && !(state == NOISE && multiply_step == 5'd23)) begin
+      multiply_high <= multiply_sum[41:1];
+      multiply_low <= {multiply_sum[0], multiply_low[8:1]};
+    end else begin
+      multiply_high <= '0;
+      multiply_low <= '0;
+    end
+
+    if (results_clear || (state == IDLE && start)) begin
+      peak_bin <= '0;
+      peak_power <= '0;
+      band_power_result <= '0;
+    end else if (state == POWER && power_valid && peak_higher) begin
+      peak_bin <= result_bin;
+      peak_power <= power_value;
+    end else if (band_valid[2]) begin
+      band_power_result <= sum_result[39:0];
+    end
+
+    if (results_clear) begin
+      noise_power <= '0;
+      seed <= '0;
+      signal_power_result <= '0;
+    end else if (state == NOISE && multiply_step == 5'd23) begin
+      noise_power <= multiply_sum[32:1];
+    end else if (state == SEED_ADD) begin
+      seed <= sum_result[31:0];
+    end else if (state == SIGNAL_SUBTRACT) begin
+      signal_power_result <= sum_result;
+    end
+  end
+
+  // SPECTRUM PORT
+  // Port 0 takes the power writes and then the band reads. One port keeps
+  // them in order, so the first band read needs no wait after the last write.
+  assign spectrum_wmask0 = 4'hf;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spectrum_csb0 <= 1'b1;
+      spectrum_web0 <= 1'b1;
+      spectrum_addr0 <= '0;
+    end else if (!cancel && state == POWER && power_valid) begin
+      spectrum_csb0 <= 1'b0;
+      spectrum_web0 <= 1'b0;
+      spectrum_addr0 <= result_bin;
+    end else if (!cancel && state == BAND && band_left != 8'd0) begin
+      spectrum_csb0 <= 1'b0;
+      spectrum_web0 <= 1'b1;
+      spectrum_addr0 <= band_first ? peak_bin - 9'(band_half_width) : spectrum_addr0 + 9'd1;
+    end else begin
+      spectrum_csb0 <= 1'b1;
+      spectrum_web0 <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spectrum_din0 <= power_value;
+  end
+
+endmodule
