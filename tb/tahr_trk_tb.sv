@@ -1,0 +1,2137 @@
+`timescale 1ns/1ps
+
+module tahr_trk_tb;
+
+  // REGISTER MAP
+  localparam logic [13:0] ID_ADDR              = 14'h000;
+  localparam logic [13:0] CONTROL_ADDR         = 14'h004;
+  localparam logic [13:0] COMMAND_ADDR         = 14'h008;
+  localparam logic [13:0] STATUS_ADDR          = 14'h00C;
+  localparam logic [13:0] DECIMATION_ADDR      = 14'h010;
+  localparam logic [13:0] CIC_SHIFT_ADDR       = 14'h014;
+  localparam logic [13:0] GAIN_TRIM_ADDR       = 14'h018;
+  localparam logic [13:0] NCO_FREQ_ADDR        = 14'h01C;
+  localparam logic [13:0] BIN_STEP_ADDR        = 14'h020;
+  localparam logic [13:0] LOOP_KP_ADDR         = 14'h024;
+  localparam logic [13:0] LOOP_KI_ADDR         = 14'h028;
+  localparam logic [13:0] SAMPLES_LOG2_ADDR    = 14'h02C;
+  localparam logic [13:0] POINT_COUNT_ADDR     = 14'h030;
+  localparam logic [13:0] SWEEP_CONFIG_ADDR    = 14'h034;
+  localparam logic [13:0] NOISE_RECIP_ADDR     = 14'h038;
+  localparam logic [13:0] PEAK_BIN_ADDR        = 14'h040;
+  localparam logic [13:0] PEAK_POWER_ADDR      = 14'h044;
+  localparam logic [13:0] BAND_POWER_LO_ADDR   = 14'h048;
+  localparam logic [13:0] BAND_POWER_HI_ADDR   = 14'h04C;
+  localparam logic [13:0] NOISE_POWER_ADDR     = 14'h050;
+  localparam logic [13:0] SIGNAL_POWER_LO_ADDR = 14'h054;
+  localparam logic [13:0] SIGNAL_POWER_HI_ADDR = 14'h058;
+  localparam logic [13:0] SEED_ADDR            = 14'h05C;
+  localparam logic [13:0] DROP_COUNT_ADDR      = 14'h060;
+  localparam logic [13:0] GAP_COUNT_ADDR       = 14'h064;
+  localparam logic [13:0] FFT_CYCLES_ADDR      = 14'h068;
+  localparam logic [13:0] NCO_TABLE_BASE       = 14'h1000;
+  localparam logic [13:0] TWIDDLE_BASE         = 14'h1400;
+  localparam logic [13:0] SPECTRUM_BASE        = 14'h1800;
+
+  localparam logic [1:0] OKAY   = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+  localparam logic [1:0] DECERR = 2'd3;
+
+  localparam logic [31:0] ID_VALUE     = 32'h54524B01;
+  localparam logic [31:0] NCO_RUN      = 32'h1;
+  localparam logic [31:0] LOOP_ENABLE  = 32'h2;
+  localparam logic [31:0] TEST_PATTERN = 32'h4;
+
+  localparam int SWEEP_BUSY   = 0;
+  localparam int MEASURE_BUSY = 1;
+  localparam int SWEEP_DONE   = 2;
+  localparam int LOCKED       = 3;
+  localparam int SMP_READY    = 4;
+  localparam int STANDBY      = 5;
+  localparam int CONFIG_BUSY  = 6;
+
+  localparam int FFT_BUTTERFLIES     = 2304;
+  localparam int FFT_CYCLES_LIMIT    = 2600;
+  localparam int CORE_STOP_LIMIT     = 4;
+  localparam int SMP_RESTART_LIMIT   = 16;
+  localparam int STANDBY_EDGE        = 3;
+  localparam int BAND_CLEAR_CYCLES   = 64;
+  localparam int TABLE_WORDS         = 256;
+  localparam int SPECTRUM_BINS       = 512;
+  localparam int CASE_WORDS          = 20;
+  localparam int CASE_LIMIT          = 32;
+  localparam logic [31:0] HEX_FILL   = 32'hFFFFFFFF;
+
+  // Loop gains and tone used by the tracking checks. The loop locks from any
+  // phase within about 230 reference outputs with these gains, and does not
+  // pull in from 40 bins away.
+  localparam logic [31:0] TRACK_NCO_FREQ  = 32'h2000_0000;
+  localparam int          TRACK_KP        = 34000;
+  localparam int          TRACK_KI        = 800;
+  localparam int          TRACK_BIN       = -40;
+  localparam real         TRACK_AMPLITUDE = 4000.0;
+
+  // CLOCKS
+  real core_period = 12.5;
+  real smp_period  = 16.666;
+  logic core_clk = 0;
+  logic cfg_clk  = 0;
+  logic smp_clk  = 0;
+  logic scan_clk = 0;
+  bit   clocks_on  = 1;
+  bit   smp_enable = 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 12.5;
+    while (clocks_on) begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      cfg_clk  = !cfg_clk;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      if (!(smp_enable && clocks_on))
+        wait (smp_enable && clocks_on);
+      #(smp_period / 2.0);
+      smp_clk = 1;
+      #(smp_period / 2.0);
+      smp_clk = 0;
+    end
+  end
+
+  initial begin
+    while (clocks_on) begin
+      #25.0;
+      scan_clk = !scan_clk;
+    end
+  end
+
+  // DUT
+  logic        core_rst_n = 0;
+  logic        cfg_rst_n  = 0;
+  logic        smp_rst_n  = 0;
+  logic        ctl_standby_req = 0;
+  wire         ctl_standby_ack;
+  logic        ctl_smp_valid = 1;
+  wire         ctl_smp_ready;
+  logic [13:0] adc_test_data = 0;
+  logic [13:0] adc_ref_data  = 0;
+
+  logic [13:0] s_axi_awaddr  = 0;
+  logic        s_axi_awvalid = 0;
+  wire         s_axi_awready;
+  logic [31:0] s_axi_wdata   = 0;
+  logic [3:0]  s_axi_wstrb   = 0;
+  logic        s_axi_wvalid  = 0;
+  wire         s_axi_wready;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready  = 1;
+  logic [13:0] s_axi_araddr  = 0;
+  logic        s_axi_arvalid = 0;
+  wire         s_axi_arready;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready  = 1;
+
+  wire  [63:0] m_axis_tdata;
+  wire  [1:0]  m_axis_tuser;
+  wire         m_axis_tlast;
+  wire         m_axis_tvalid;
+  logic        m_axis_tready = 0;
+
+  logic        scan_mode = 0;
+  logic        scan_en   = 0;
+  logic [7:0]  scan_in   = 0;
+  wire  [7:0]  scan_out;
+
+  tahr_trk dut (
+    .core_clk        (core_clk),
+    .cfg_clk         (cfg_clk),
+    .smp_clk         (smp_clk),
+    .scan_clk        (scan_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .smp_rst_n       (smp_rst_n),
+    .ctl_standby_req (ctl_standby_req),
+    .ctl_standby_ack (ctl_standby_ack),
+    .ctl_smp_valid   (ctl_smp_valid),
+    .ctl_smp_ready   (ctl_smp_ready),
+    .adc_test_data   (adc_test_data),
+    .adc_ref_data    (adc_ref_data),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tuser    (m_axis_tuser),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // REPORTING
+  string test_name = "";
+  int    error_count = 0;
+  bit    run_finished = 0;
+  real   watchdog_us = 2000.0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("BENCH FAIL at %0.3f us: %s", $realtime / 1000.0, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0.3f us] %s", $realtime / 1000.0, message);
+  endfunction
+
+  // Clocks stop before the last line, because the memory models print on
+  // their own clock edges and the last line must be the verdict.
+  task automatic finish_run();
+    if (run_finished)
+      return;
+    run_finished = 1;
+    clocks_on = 0;
+    #500.0;
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    #1.0;
+    while ($realtime < watchdog_us * 1000.0 && error_count <= 40)
+      #1000.0;
+    if (error_count <= 40)
+      fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  // AXI4-LITE MASTER
+  // Every channel is driven and sampled at the falling edge of cfg_clk, so a
+  // handshake seen there completes at the next rising edge.
+  bit axi_busy = 0;
+  bit axi_lost = 0;
+
+  task automatic axi_acquire();
+    while (axi_busy)
+      @(negedge cfg_clk);
+    axi_busy = 1;
+  endtask
+
+  task automatic axi_idle_channels();
+    s_axi_awvalid = 0;
+    s_axi_wvalid  = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready  = 1;
+    s_axi_rready  = 1;
+  endtask
+
+  task automatic axi_transfer(
+      input  bit          do_write,
+      input  logic [13:0] write_addr,
+      input  logic [31:0] write_data,
+      input  logic [3:0]  write_strb,
+      input  int          aw_delay,
+      input  int          w_delay,
+      input  bit          do_read,
+      input  logic [13:0] read_addr,
+      input  int          ar_delay,
+      input  int          b_stall,
+      input  int          r_stall,
+      output logic [1:0]  write_resp,
+      output logic [31:0] read_data,
+      output logic [1:0]  read_resp);
+    int   cycle;
+    bit   aw_fire, w_fire, ar_fire;
+    bit   aw_done, w_done, ar_done, b_done, r_done;
+    int   b_waited, r_waited;
+    logic [1:0]  held_bresp;
+    logic [1:0]  held_rresp;
+    logic [31:0] held_rdata;
+    cycle = 0;
+    aw_fire = 0;
+    w_fire = 0;
+    ar_fire = 0;
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    b_waited = 0;
+    r_waited = 0;
+    write_resp = 2'bxx;
+    read_resp = 2'bxx;
+    read_data = 32'hxxxxxxxx;
+    axi_acquire();
+    axi_lost = 0;
+    while (!(b_done && r_done)) begin
+      @(negedge cfg_clk);
+
+      if (!cfg_rst_n) begin
+        axi_idle_channels();
+        axi_lost = 1;
+        axi_busy = 0;
+        return;
+      end
+
+      if (aw_fire) begin
+        s_axi_awvalid = 0;
+        aw_done = 1;
+      end
+      if (w_fire) begin
+        s_axi_wvalid = 0;
+        w_done = 1;
+      end
+      if (ar_fire) begin
+        s_axi_arvalid = 0;
+        ar_done = 1;
+      end
+
+      if (!aw_done && !s_axi_awvalid && cycle >= aw_delay) begin
+        s_axi_awaddr  = write_addr;
+        s_axi_awvalid = 1;
+      end
+      if (!w_done && !s_axi_wvalid && cycle >= w_delay) begin
+        s_axi_wdata  = write_data;
+        s_axi_wstrb  = write_strb;
+        s_axi_wvalid = 1;
+      end
+      if (!ar_done && !s_axi_arvalid && cycle >= ar_delay) begin
+        s_axi_araddr  = read_addr;
+        s_axi_arvalid = 1;
+      end
+
+      aw_fire = s_axi_awvalid && s_axi_awready;
+      w_fire  = s_axi_wvalid && s_axi_wready;
+      ar_fire = s_axi_arvalid && s_axi_arready;
+
+      // write response, with an optional stall of bready
+      if (!b_done && s_axi_bvalid) begin
+        if (!(aw_done && w_done))
+          fail($sformatf("AXI: write response to 0x%04h before its address and data were taken", write_addr));
+        if (b_waited == 0)
+          held_bresp = s_axi_bresp;
+        else if (s_axi_bresp !== held_bresp)
+          fail("AXI: bresp changed while bready was low");
+        if (b_waited < b_stall) begin
+          s_axi_bready = 0;
+          b_waited++;
+        end else begin
+          s_axi_bready = 1;
+          write_resp = s_axi_bresp;
+          b_done = 1;
+        end
+      end else if (!b_done && b_waited > 0) begin
+        fail("AXI: bvalid fell before bready");
+      end
+
+      // read response, with an optional stall of rready
+      if (!r_done && s_axi_rvalid) begin
+        if (!ar_done)
+          fail($sformatf("AXI: read data for 0x%04h before its address was taken", read_addr));
+        if (r_waited == 0) begin
+          held_rresp = s_axi_rresp;
+          held_rdata = s_axi_rdata;
+        end else if (s_axi_rresp !== held_rresp || s_axi_rdata !== held_rdata) begin
+          fail("AXI: rdata or rresp changed while rready was low");
+        end
+        if (r_waited < r_stall) begin
+          s_axi_rready = 0;
+          r_waited++;
+        end else begin
+          s_axi_rready = 1;
+          read_resp = s_axi_rresp;
+          read_data = s_axi_rdata;
+          r_done = 1;
+        end
+      end else if (!r_done && r_waited > 0) begin
+        fail("AXI: rvalid fell before rready");
+      end
+
+      cycle++;
+      if (cycle > 4000) begin
+        fail($sformatf("AXI: no response after 4000 cfg_clk cycles (write 0x%04h %0d, read 0x%04h %0d)",
+                       write_addr, do_write, read_addr, do_read));
+        axi_idle_channels();
+        axi_busy = 0;
+        return;
+      end
+    end
+    axi_busy = 0;
+  endtask
+
+  task automatic axi_write(input logic [13:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp);
+    logic [31:0] unused_data;
+    logic [1:0]  unused_resp;
+    axi_transfer(1, addr, data, strb, 0, 0, 0, 0, 0, 0, 0, resp, unused_data, unused_resp);
+  endtask
+
+  task automatic axi_read(input logic [13:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    logic [1:0] unused_resp;
+    axi_transfer(0, 0, 0, 0, 0, 0, 1, addr, 0, 0, 0, unused_resp, data, resp);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(input logic [13:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp !== OKAY)
+      fail($sformatf("write 0x%04h = 0x%08h: response %0d, expected OKAY", addr, data, resp));
+  endtask
+
+  task automatic reg_read(input logic [13:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("read 0x%04h: response %0d, expected OKAY", addr, resp));
+  endtask
+
+  task automatic write_expect(input logic [13:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                              input logic [1:0] expected);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp);
+    if (resp !== expected)
+      fail($sformatf("write 0x%04h = 0x%08h strobe %04b: response %0d, expected %0d",
+                     addr, data, strb, resp, expected));
+  endtask
+
+  task automatic read_expect(input logic [13:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                             input logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi_read(addr, data, resp);
+    if (resp !== expected_resp)
+      fail($sformatf("read 0x%04h: response %0d, expected %0d", addr, resp, expected_resp));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("read 0x%04h: 0x%08h, expected 0x%08h (mask 0x%08h)", addr, data, expected, mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(STATUS_ADDR, status);
+  endtask
+
+  task automatic wait_config_idle(input real timeout_us);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    read_status(status);
+    while (status[CONFIG_BUSY] && $realtime < deadline) begin
+      #200.0;
+      read_status(status);
+    end
+    if (status[CONFIG_BUSY])
+      fail($sformatf("CONFIG_BUSY still set after %0.1f us", timeout_us));
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit value, input real timeout_us, input string what);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    read_status(status);
+    while (status[bit_index] !== value && $realtime < deadline) begin
+      #500.0;
+      read_status(status);
+    end
+    if (status[bit_index] !== value)
+      fail($sformatf("%s: STATUS bit %0d not %0d after %0.1f us (STATUS 0x%08h)",
+                     what, bit_index, value, timeout_us, status));
+  endtask
+
+  // ADC STIMULUS
+  // Channel 0 drives adc_test_data and channel 1 adc_ref_data. A tone is
+  // given as a frequency word in units of f(smp_clk) / 2^32, the NCO's unit.
+  int  adc_mode [2] = '{0, 0};
+  int  adc_dc [2] = '{0, 0};
+  real tone_amplitude [2] = '{0.0, 0.0};
+  real tone_phase [2] = '{0.0, 0.0};
+  real tone_step [2] = '{0.0, 0.0};
+  real tone_drift [2] = '{0.0, 0.0};
+  localparam real TWO_PI = 6.283185307179586;
+
+  function automatic logic [13:0] adc_clamp(input int value);
+    if (value > 8191)
+      value = 8191;
+    if (value < -8192)
+      value = -8192;
+    return value[13:0];
+  endfunction
+
+  function automatic int round_real(input real value);
+    if (value >= 0.0)
+      return $rtoi(value + 0.5);
+    return -$rtoi(-value + 0.5);
+  endfunction
+
+  task automatic set_dc(input int test_value, input int ref_value);
+    adc_mode[0] = 0;
+    adc_mode[1] = 0;
+    adc_dc[0] = test_value;
+    adc_dc[1] = ref_value;
+  endtask
+
+  task automatic set_tone(input int channel, input real amplitude, input longint freq_word, input real phase);
+    adc_mode[channel] = 1;
+    tone_amplitude[channel] = amplitude;
+    tone_step[channel] = real'(freq_word) / 4294967296.0;
+    tone_phase[channel] = phase;
+    tone_drift[channel] = 0.0;
+  endtask
+
+  always @(negedge smp_clk) begin : adc_drive
+    int value [2];
+    for (int channel = 0; channel < 2; channel++) begin
+      if (adc_mode[channel] == 0) begin
+        value[channel] = adc_dc[channel];
+      end else begin
+        value[channel] = round_real(tone_amplitude[channel] * $cos(TWO_PI * tone_phase[channel]));
+        tone_phase[channel] = tone_phase[channel] + tone_step[channel];
+        tone_phase[channel] = tone_phase[channel] - $floor(tone_phase[channel]);
+        tone_step[channel] = tone_step[channel] + tone_drift[channel];
+      end
+    end
+    adc_test_data = adc_clamp(value[0]);
+    adc_ref_data  = adc_clamp(value[1]);
+  end
+
+  // STREAM SINK AND POINT LOG
+  int   sink_ready_percent = 100;
+  bit   sink_hold = 0;
+  bit   core_reset_seen = 0;
+  bit   have_real_beat = 0;
+  logic [63:0] real_beat_data;
+  logic [1:0]  real_beat_user;
+  bit   beat_waiting = 0;
+  logic [63:0] waiting_data;
+  logic [1:0]  waiting_user;
+  logic        waiting_last;
+  bit   previous_valid = 0;
+  bit   previous_ack = 0;
+  int   standby_beats = 0;
+  int   beats_total = 0;
+
+  // measurement framing
+  int   expected_point_count = 1;
+  int   points_in_measurement = -1;
+  bit   measurement_abort_allowed = 0;
+  int   measurements_completed = 0;
+
+  // point log, one entry per delivered point
+  longint point_real [$];
+  longint point_imag [$];
+  int     point_user [$];
+  bit     point_last [$];
+  real    point_time [$];
+  int     point_log2 [$];
+  bit     point_pattern [$];
+  longint point_sequence [$];
+  int     point_epoch [$];
+  int     point_sweeps [$];
+
+  // settings that the checks read
+  int   samples_log2 = 4;
+  bit   pattern_expected = 0;
+  bit   drops_within_forbidden = 0;
+  int   front_end_epoch = 0;
+  real  epoch_restart_time = 0.0;
+  real  epoch_word_ns = 0.0;
+  bit   epoch_first_pending = 0;
+  int   sweep_count = 0;
+  int   restarted_points = 0;
+  int   pattern_failures = 0;
+
+  // DROP_COUNT audits
+  bit     audit_every_point = 0;
+  int     audit_target = -1;
+  int     audit_request = -1;
+  int     audit_point [$];
+  longint audit_value [$];
+  real    audit_done [$];
+  int     audit_sweeps [$];
+  bit     audit_safe [$];
+  int     audit_pairs_checked = 0;
+
+  always @(negedge core_rst_n) core_reset_seen = 1;
+
+  // Sum of test I and test Q over a point of consecutive sequence numbers,
+  // solved for the first number. Returns -1 when no run of consecutive
+  // numbers gives both sums.
+  function automatic longint pattern_start(input longint real_part, input longint imag_part, input int log2);
+    longint count, low_sum, high_sum, total, first, check_low, check_high, number;
+    int shift;
+    count = longint'(1) << log2;
+    shift = 16 - log2;
+    if (real_part < 0 || imag_part < 0)
+      return -1;
+    if ((real_part & ((longint'(1) << shift) - 1)) != 0 || (imag_part & ((longint'(1) << shift) - 1)) != 0)
+      return -1;
+    low_sum = real_part >>> shift;
+    high_sum = imag_part >>> shift;
+    total = low_sum + (high_sum << 15) - count * (count - 1) / 2;
+    if (total < 0 || total % count != 0)
+      return -1;
+    first = total / count;
+    check_low = 0;
+    check_high = 0;
+    for (longint index = 0; index < count; index++) begin
+      number = (first + index) & 64'h3FFF_FFFF;
+      check_low += number & 64'h7FFF;
+      check_high += number >> 15;
+    end
+    if (check_low != low_sum || check_high != high_sum)
+      return -1;
+    return first;
+  endfunction
+
+  function automatic void check_pattern_point(input int index);
+    longint first, jump;
+    int previous;
+    bit restarted;
+    first = pattern_start(point_real[index], point_imag[index], point_log2[index]);
+    point_sequence[index] = first;
+    restarted = point_user[index][1];
+    if (first < 0) begin
+      pattern_failures++;
+      fail($sformatf("point %0d: not %0d consecutive sequence numbers (real 0x%012h, imag 0x%012h, user %0d)",
+                     index, 1 << point_log2[index], point_real[index] & 64'hFFFF_FFFF_FFFF,
+                     point_imag[index] & 64'hFFFF_FFFF_FFFF, point_user[index]));
+      return;
+    end
+
+    // first point after a front-end clear counts from zero
+    if (restarted && epoch_first_pending && point_epoch[index] == front_end_epoch && epoch_word_ns > 0.0) begin
+      epoch_first_pending = 0;
+      if (real'(first) > (point_time[index] - epoch_restart_time) / epoch_word_ns + 2.0)
+        fail($sformatf("point %0d: sequence starts at %0d, more words than the front end made since its clear",
+                       index, first));
+    end
+
+    previous = index - 1;
+    if (previous < 0 || !point_pattern[previous] || point_sequence[previous] < 0)
+      return;
+    jump = first - (point_sequence[previous] + (longint'(1) << point_log2[previous]));
+    if (restarted) begin
+      if (jump < 0 && point_epoch[index] == point_epoch[previous])
+        fail($sformatf("point %0d: restarted point goes back %0d words with no front-end clear", index, -jump));
+    end else if (jump < 0) begin
+      fail($sformatf("point %0d: sequence goes back %0d words (words repeated at the crossing)", index, -jump));
+    end else if (jump != 0 && drops_within_forbidden && !point_last[previous] && !point_user[index][0]) begin
+      fail($sformatf("point %0d: %0d words missing between points of one measurement with the result FIFO not full",
+                     index, jump));
+    end
+  endfunction
+
+  function automatic void log_point(input longint real_part, input longint imag_part, input logic [1:0] user,
+                                    input logic last);
+    int index;
+    index = point_real.size();
+    point_real.push_back(real_part);
+    point_imag.push_back(imag_part);
+    point_user.push_back(int'(user));
+    point_last.push_back(last);
+    point_time.push_back($realtime);
+    point_log2.push_back(samples_log2);
+    point_pattern.push_back(pattern_expected);
+    point_sequence.push_back(-1);
+    point_epoch.push_back(front_end_epoch);
+    point_sweeps.push_back(sweep_count);
+    if (user[1])
+      restarted_points++;
+
+    // measurement framing
+    if (user[0]) begin
+      if (points_in_measurement >= 0 && !measurement_abort_allowed)
+        fail($sformatf("point %0d: first-point flag after %0d points of a measurement without tlast",
+                       index, points_in_measurement));
+      points_in_measurement = 0;
+      measurement_abort_allowed = 0;
+    end else if (points_in_measurement < 0) begin
+      fail($sformatf("point %0d: no first-point flag on the first point after tlast", index));
+      points_in_measurement = 0;
+    end
+    points_in_measurement++;
+    if (last) begin
+      if (points_in_measurement != expected_point_count)
+        fail($sformatf("point %0d: tlast after %0d points, POINT_COUNT is %0d",
+                       index, points_in_measurement, expected_point_count));
+      points_in_measurement = -1;
+      measurements_completed++;
+    end else if (points_in_measurement >= expected_point_count) begin
+      fail($sformatf("point %0d: no tlast on point %0d of %0d", index, points_in_measurement,
+                     expected_point_count));
+    end
+
+    if (pattern_expected)
+      check_pattern_point(index);
+
+    if ((audit_every_point && !last) || index == audit_target)
+      audit_request = index;
+  endfunction
+
+  function automatic void take_beat(input logic [63:0] data, input logic [1:0] user, input logic last);
+    beats_total++;
+    if (data[63:48] !== {16{data[47]}})
+      fail($sformatf("beat 0x%016h is not sign-extended from 48 bits", data));
+    if (!have_real_beat) begin
+      if (last)
+        fail("tlast on the real-part beat of a point");
+      have_real_beat = 1;
+      real_beat_data = data;
+      real_beat_user = user;
+    end else begin
+      have_real_beat = 0;
+      if (user !== real_beat_user)
+        fail($sformatf("tuser %0d on the imaginary beat, %0d on the real beat", user, real_beat_user));
+      log_point(longint'($signed(real_beat_data[47:0])), longint'($signed(data[47:0])), user, last);
+    end
+  endfunction
+
+  always @(negedge core_clk) begin : stream_sink
+    bit ready;
+    bit reset_now;
+    reset_now = !core_rst_n || core_reset_seen;
+
+    if (!core_rst_n && m_axis_tvalid)
+      fail("m_axis_tvalid high during core_rst_n");
+
+    // a presented beat stays, unchanged, until it is taken
+    if (beat_waiting && !reset_now) begin
+      if (!m_axis_tvalid)
+        fail("m_axis_tvalid fell before the beat was taken");
+      else if (m_axis_tdata !== waiting_data || m_axis_tuser !== waiting_user || m_axis_tlast !== waiting_last)
+        fail("stream beat changed before it was taken");
+    end
+
+    // nothing new is presented while the root gate is closed
+    if (ctl_standby_ack && previous_ack && m_axis_tvalid && !previous_valid && !reset_now)
+      fail("stream beat presented while the root gate is closed");
+
+    if (reset_now) begin
+      have_real_beat = 0;
+      beat_waiting = 0;
+      if (core_rst_n)
+        core_reset_seen = 0;
+    end
+
+    ready = !sink_hold && ($urandom_range(99, 0) < sink_ready_percent);
+    m_axis_tready = ready;
+    if (m_axis_tvalid && ready && core_rst_n) begin
+      if (ctl_standby_ack)
+        standby_beats++;
+      take_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+    end
+    beat_waiting = m_axis_tvalid && !ready && core_rst_n;
+    waiting_data = m_axis_tdata;
+    waiting_user = m_axis_tuser;
+    waiting_last = m_axis_tlast;
+    previous_valid = m_axis_tvalid;
+    previous_ack = ctl_standby_ack;
+  end
+
+  initial begin : drop_audit
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int index;
+    forever begin
+      @(negedge cfg_clk);
+      if (audit_request >= 0 && cfg_rst_n) begin
+        index = audit_request;
+        audit_request = -1;
+        axi_read(DROP_COUNT_ADDR, value, resp);
+        if (resp === OKAY) begin
+          audit_point.push_back(index);
+          audit_value.push_back(longint'(value));
+          audit_done.push_back($realtime);
+          audit_sweeps.push_back(sweep_count);
+          audit_safe.push_back(0);
+        end
+      end
+    end
+  end
+
+  // Pairs of DROP_COUNT reads taken while a point of a running measurement
+  // was open. Between two such reads the counter must grow by exactly the
+  // words missing from the sequence.
+  function automatic void check_audits();
+    int first_point, last_point;
+    longint missing;
+    bit usable;
+    for (int pair = 1; pair < audit_point.size(); pair++) begin
+      first_point = audit_point[pair - 1];
+      last_point = audit_point[pair];
+      usable = audit_sweeps[pair - 1] == audit_sweeps[pair] && last_point > first_point;
+      for (int audit = pair - 1; audit <= pair; audit++) begin
+        if (!audit_safe[audit]) begin
+          if (audit_point[audit] + 1 >= point_time.size())
+            usable = 0;
+          else if (audit_done[audit] > point_time[audit_point[audit] + 1] - 40.0 * core_period)
+            usable = 0;
+        end
+      end
+      missing = 0;
+      for (int index = first_point; usable && index <= last_point; index++) begin
+        if (!point_pattern[index] || point_sequence[index] < 0)
+          usable = 0;
+        else if (index > first_point) begin
+          if (point_user[index][1] || point_epoch[index] != point_epoch[first_point])
+            usable = 0;
+          else
+            missing += point_sequence[index] - point_sequence[index - 1] - (longint'(1) << point_log2[index - 1]);
+        end
+      end
+      if (!usable)
+        continue;
+      audit_pairs_checked++;
+      if (audit_value[pair] - audit_value[pair - 1] != missing)
+        fail($sformatf("points %0d to %0d: %0d words missing from the sequence, DROP_COUNT grew by %0d",
+                       first_point, last_point, missing, audit_value[pair] - audit_value[pair - 1]));
+    end
+  endfunction
+
+  task automatic wait_points(input int count, input real timeout_us, input string what);
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (point_real.size() < count && $realtime < deadline)
+      #200.0;
+    if (point_real.size() < count)
+      fail($sformatf("%s: %0d points after %0.1f us, expected %0d", what, point_real.size(), timeout_us, count));
+  endtask
+
+  task automatic wait_measurements(input int count, input real timeout_us, input string what);
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (measurements_completed < count && $realtime < deadline)
+      #200.0;
+    if (measurements_completed < count)
+      fail($sformatf("%s: %0d measurements complete after %0.1f us, expected %0d",
+                     what, measurements_completed, timeout_us, count));
+  endtask
+
+  // Decimation ratio seen at the stream port: the time between two points of
+  // one run of sequence numbers over the number of words between them.
+  task automatic check_ratio(input int from_point, input int expected_ratio, input string what);
+    int first, last;
+    real ratio;
+    first = -1;
+    last = -1;
+    for (int index = from_point; index < point_real.size(); index++) begin
+      if (!point_pattern[index] || point_sequence[index] < 0)
+        continue;
+      if (point_user[index][1] || first < 0) begin
+        first = index;
+        continue;
+      end
+      if (point_epoch[index] != point_epoch[first])
+        break;
+      last = index;
+    end
+    if (first < 0 || last < 0) begin
+      fail($sformatf("%s: no two points of one sequence after point %0d to measure the decimation ratio",
+                     what, from_point));
+      return;
+    end
+    ratio = (point_time[last] - point_time[first])
+            / (real'(point_sequence[last] - point_sequence[first]) * smp_period);
+    if (ratio < expected_ratio - 0.2 || ratio > expected_ratio + 0.2)
+      fail($sformatf("%s: decimation ratio %0.2f from points %0d to %0d, expected %0d",
+                     what, ratio, first, last, expected_ratio));
+  endtask
+
+  task automatic clear_point_log();
+    point_real.delete();
+    point_imag.delete();
+    point_user.delete();
+    point_last.delete();
+    point_time.delete();
+    point_log2.delete();
+    point_pattern.delete();
+    point_sequence.delete();
+    point_epoch.delete();
+    point_sweeps.delete();
+  endtask
+
+  // CLOCK CONTROL
+  int core_stop_max = 0;
+  int smp_restart_max = 0;
+  int fft_cycles_max = 0;
+
+  task automatic standby_enter();
+    int edges;
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    ctl_standby_req = 1;
+    edges = 0;
+    do begin
+      @(posedge core_clk);
+      edges++;
+      @(negedge core_clk);
+    end while (!ctl_standby_ack && edges < 16);
+    if (!ctl_standby_ack) begin
+      fail("ctl_standby_ack did not rise within 16 core_clk edges of the request");
+      return;
+    end
+    if (edges > core_stop_max)
+      core_stop_max = edges;
+    if (edges > CORE_STOP_LIMIT)
+      fail($sformatf("core_stop_cycles %0d, limit %0d", edges, CORE_STOP_LIMIT));
+    if (edges != STANDBY_EDGE)
+      fail($sformatf("ctl_standby_ack rose on edge %0d that saw the request, expected edge %0d",
+                     edges, STANDBY_EDGE));
+  endtask
+
+  task automatic standby_leave();
+    int edges;
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    ctl_standby_req = 0;
+    edges = 0;
+    do begin
+      @(posedge core_clk);
+      edges++;
+      @(negedge core_clk);
+    end while (ctl_standby_ack && edges < 16);
+    if (ctl_standby_ack)
+      fail("ctl_standby_ack did not fall within 16 core_clk edges of the release");
+    else if (edges != STANDBY_EDGE)
+      fail($sformatf("ctl_standby_ack fell on edge %0d that saw the request low, expected edge %0d",
+                     edges, STANDBY_EDGE));
+  endtask
+
+  // SET-UP
+  logic [31:0] nco_words [TABLE_WORDS];
+  logic [31:0] twiddle_words [TABLE_WORDS];
+  logic [63:0] case_words [CASE_WORDS * CASE_LIMIT];
+
+  task automatic reset_all();
+    ctl_smp_valid = 1;
+    ctl_standby_req = 0;
+    axi_idle_channels();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    smp_rst_n = 0;
+    repeat (8)
+      @(posedge cfg_clk);
+    #3.0;
+    smp_rst_n = 1;
+    #5.0;
+    cfg_rst_n = 1;
+    #4.0;
+    core_rst_n = 1;
+    for (int wait_cycles = 0; wait_cycles < 200 && !ctl_smp_ready; wait_cycles++)
+      @(posedge smp_clk);
+    if (!ctl_smp_ready)
+      fail("ctl_smp_ready low 200 smp_clk cycles after reset");
+    epoch_restart_time = $realtime;
+  endtask
+
+  task automatic read_tables();
+    for (int index = 0; index < TABLE_WORDS; index++) begin
+      nco_words[index] = HEX_FILL;
+      twiddle_words[index] = HEX_FILL;
+    end
+    $readmemh("tests/cases/nco_table.hex", nco_words);
+    $readmemh("tests/cases/twiddle.hex", twiddle_words);
+    for (int index = 0; index < TABLE_WORDS; index++)
+      if (nco_words[index] === HEX_FILL || twiddle_words[index] === HEX_FILL) begin
+        fail($sformatf("table files in tests/cases end before entry %0d", index));
+        break;
+      end
+  endtask
+
+  task automatic load_tables();
+    read_tables();
+    for (int index = 0; index < TABLE_WORDS; index++)
+      reg_write(NCO_TABLE_BASE + 14'(index * 4), nco_words[index]);
+    for (int index = 0; index < TABLE_WORDS; index++)
+      reg_write(TWIDDLE_BASE + 14'(index * 4), twiddle_words[index]);
+  endtask
+
+  task automatic start_run(input bit with_tables);
+    reset_all();
+    wait_config_idle(20.0);
+    if (with_tables)
+      load_tables();
+  endtask
+
+  task automatic set_samples(input int log2);
+    reg_write(SAMPLES_LOG2_ADDR, log2);
+    samples_log2 = log2;
+  endtask
+
+  task automatic start_measurement(input int count);
+    reg_write(POINT_COUNT_ADDR, count);
+    expected_point_count = count;
+    reg_write(COMMAND_ADDR, 2);
+  endtask
+
+  task automatic read_fft_cycles();
+    logic [31:0] cycles;
+    reg_read(FFT_CYCLES_ADDR, cycles);
+    if (cycles < FFT_BUTTERFLIES || cycles > FFT_CYCLES_LIMIT)
+      fail($sformatf("FFT_CYCLES %0d, expected %0d to %0d", cycles, FFT_BUTTERFLIES, FFT_CYCLES_LIMIT));
+    if (int'(cycles) > fft_cycles_max)
+      fft_cycles_max = cycles;
+  endtask
+
+  // A sweep is seen to start by SWEEP_BUSY or an acknowledged request, and
+  // to end when both are clear.
+  task automatic wait_sweep(input real timeout_us);
+    logic [31:0] status, command;
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    do begin
+      #1000.0;
+      read_status(status);
+      reg_read(COMMAND_ADDR, command);
+    end while ((status[SWEEP_BUSY] || command[0]) && $realtime < deadline);
+    if (status[SWEEP_BUSY] || command[0])
+      fail($sformatf("sweep not finished after %0.0f us (STATUS 0x%08h)", timeout_us, status));
+    else if (!status[SWEEP_DONE])
+      fail($sformatf("sweep finished without SWEEP_DONE (STATUS 0x%08h)", status));
+    read_fft_cycles();
+  endtask
+
+  task automatic run_sweep(input real timeout_us);
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    wait_sweep(timeout_us);
+  endtask
+
+  task automatic wait_measure_idle(input real timeout_us, input string what);
+    logic [31:0] status, command;
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    do begin
+      #1000.0;
+      read_status(status);
+      reg_read(COMMAND_ADDR, command);
+    end while ((status[MEASURE_BUSY] || command[1]) && $realtime < deadline);
+    if (status[MEASURE_BUSY] || command[1])
+      fail($sformatf("%s: measurement still busy after %0.0f us (STATUS 0x%08h)", what, timeout_us, status));
+  endtask
+
+  task automatic read_counter(input logic [13:0] addr, output longint value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    value = longint'(data);
+  endtask
+
+  task automatic configure_tracking(input int ratio, input logic [31:0] control);
+    reg_write(DECIMATION_ADDR, ratio);
+    reg_write(BIN_STEP_ADDR, round_real(8388608.0 / ratio));
+    reg_write(NCO_FREQ_ADDR, TRACK_NCO_FREQ);
+    reg_write(LOOP_KP_ADDR, TRACK_KP);
+    reg_write(LOOP_KI_ADDR, TRACK_KI);
+    reg_write(CONTROL_ADDR, control);
+    wait_config_idle(20.0);
+  endtask
+
+  // Tone on both channels TRACK_BIN bins from TRACK_NCO_FREQ at ratio R,
+  // which is 2^32 * TRACK_BIN / (512 R) in frequency word units.
+  task automatic set_tracking_tone(input int ratio);
+    longint word;
+    word = longint'(TRACK_NCO_FREQ) + longint'(TRACK_BIN) * 64'd8388608 / ratio;
+    set_tone(1, TRACK_AMPLITUDE, word, 0.37);
+    set_tone(0, 0.75 * TRACK_AMPLITUDE, word, 0.81);
+  endtask
+
+  task automatic wait_locked(input real timeout_us, input string what);
+    wait_status(LOCKED, 1, timeout_us, what);
+  endtask
+
+  // Spectrum window against the result registers: peak, band power,
+  // noise per bin and corrected power follow from the 512 bins.
+  task automatic check_spectrum_window(input int half_width, input logic [31:0] recip);
+    logic [31:0] bin_power [SPECTRUM_BINS];
+    logic [31:0] peak_bin, peak_power, band_lo, band_hi, noise, signal_lo, signal_hi;
+    longint total, band, expected_noise, expected_signal, signal;
+    int best;
+    for (int index = 0; index < SPECTRUM_BINS; index++)
+      reg_read(SPECTRUM_BASE + 14'(index * 4), bin_power[index]);
+    reg_read(PEAK_BIN_ADDR, peak_bin);
+    reg_read(PEAK_POWER_ADDR, peak_power);
+    reg_read(BAND_POWER_LO_ADDR, band_lo);
+    reg_read(BAND_POWER_HI_ADDR, band_hi);
+    reg_read(NOISE_POWER_ADDR, noise);
+    reg_read(SIGNAL_POWER_LO_ADDR, signal_lo);
+    reg_read(SIGNAL_POWER_HI_ADDR, signal_hi);
+    best = 0;
+    total = 0;
+    for (int index = 0; index < SPECTRUM_BINS; index++) begin
+      total += longint'(bin_power[index]);
+      if (bin_power[index] > bin_power[best])
+        best = index;
+    end
+    if (peak_bin !== 32'(best))
+      fail($sformatf("PEAK_BIN %0d, largest bin of the spectrum window is %0d", peak_bin, best));
+    if (peak_power !== bin_power[best])
+      fail($sformatf("PEAK_POWER %0d, spectrum window bin %0d holds %0d", peak_power, best, bin_power[best]));
+    band = 0;
+    for (int offset = -half_width; offset <= half_width; offset++)
+      band += longint'(bin_power[(best + offset + SPECTRUM_BINS) % SPECTRUM_BINS]);
+    if (band_hi[31:16] !== 0 || {band_hi[15:0], band_lo} !== band[47:0])
+      fail($sformatf("BAND_POWER 0x%04h%08h, sum of bins %0d +/- %0d is 0x%012h",
+                     band_hi, band_lo, best, half_width, band));
+    expected_noise = ((total - band) * longint'(recip)) >>> 24;
+    if (noise !== expected_noise[31:0])
+      fail($sformatf("NOISE_POWER %0d, expected %0d from the window", noise, expected_noise[31:0]));
+    expected_signal = band - (2 * half_width + 1) * longint'(noise);
+    signal = longint'({{16{signal_hi[15]}}, signal_hi[15:0], signal_lo});
+    if (signal_hi[31:16] !== {16{signal_hi[15]}} || signal[47:0] !== expected_signal[47:0])
+      fail($sformatf("SIGNAL_POWER 0x%08h%08h, expected %0d", signal_hi, signal_lo, expected_signal));
+  endtask
+
+  // Register reset values. STATUS may show SMP_READY and CONFIG_BUSY while
+  // the configuration handshake resends after reset.
+  task automatic check_reset_values(input bit with_counters);
+    if (with_counters) begin
+      read_expect(DROP_COUNT_ADDR, 0, '1, OKAY);
+      read_expect(GAP_COUNT_ADDR, 0, '1, OKAY);
+    end
+    read_expect(ID_ADDR, ID_VALUE, '1, OKAY);
+    read_expect(CONTROL_ADDR, 0, '1, OKAY);
+    read_expect(COMMAND_ADDR, 0, '1, OKAY);
+    read_expect(STATUS_ADDR, 0, ~32'h58, OKAY);
+    read_expect(DECIMATION_ADDR, 16, '1, OKAY);
+    read_expect(CIC_SHIFT_ADDR, 12, '1, OKAY);
+    read_expect(GAIN_TRIM_ADDR, 32'h4000, '1, OKAY);
+    read_expect(NCO_FREQ_ADDR, 0, '1, OKAY);
+    read_expect(BIN_STEP_ADDR, 32'h0008_0000, '1, OKAY);
+    read_expect(LOOP_KP_ADDR, 0, '1, OKAY);
+    read_expect(LOOP_KI_ADDR, 0, '1, OKAY);
+    read_expect(SAMPLES_LOG2_ADDR, 4, '1, OKAY);
+    read_expect(POINT_COUNT_ADDR, 1, '1, OKAY);
+    read_expect(SWEEP_CONFIG_ADDR, 2, '1, OKAY);
+    read_expect(NOISE_RECIP_ADDR, 32'h8143, '1, OKAY);
+    read_expect(PEAK_BIN_ADDR, 0, '1, OKAY);
+    read_expect(PEAK_POWER_ADDR, 0, '1, OKAY);
+    read_expect(BAND_POWER_LO_ADDR, 0, '1, OKAY);
+    read_expect(BAND_POWER_HI_ADDR, 0, '1, OKAY);
+    read_expect(NOISE_POWER_ADDR, 0, '1, OKAY);
+    read_expect(SIGNAL_POWER_LO_ADDR, 0, '1, OKAY);
+    read_expect(SIGNAL_POWER_HI_ADDR, 0, '1, OKAY);
+    read_expect(SEED_ADDR, 0, '1, OKAY);
+    read_expect(FFT_CYCLES_ADDR, 0, '1, OKAY);
+  endtask
+
+  // BAND CHANGE STEPS
+  real band_fall_time = 0.0;
+
+  task automatic band_stop(input int edges_before_stop);
+    int core_edges;
+    @(posedge smp_clk);
+    #(smp_period / 4.0);
+    ctl_smp_valid = 0;
+    band_fall_time = $realtime;
+    front_end_epoch++;
+    epoch_first_pending = 1;
+    fork
+      begin
+        core_edges = 0;
+        while (ctl_smp_ready && core_edges < 200) begin
+          @(posedge core_clk);
+          core_edges++;
+          #1.0;
+        end
+        if (ctl_smp_ready)
+          fail("ctl_smp_ready still high 200 core_clk cycles after ctl_smp_valid fell");
+        else if (core_edges < BAND_CLEAR_CYCLES || core_edges > BAND_CLEAR_CYCLES + 6)
+          fail($sformatf("ctl_smp_ready fell %0d core_clk cycles after ctl_smp_valid, expected %0d to %0d",
+                         core_edges, BAND_CLEAR_CYCLES, BAND_CLEAR_CYCLES + 6));
+      end
+      begin
+        repeat (edges_before_stop)
+          @(posedge smp_clk);
+        smp_enable = 0;
+      end
+    join
+  endtask
+
+  task automatic band_restart(input real restart_period);
+    int smp_edges;
+    if (restart_period > 0.0)
+      smp_period = restart_period;
+    smp_enable = 1;
+    repeat (4)
+      @(posedge smp_clk);
+    #(smp_period / 4.0);
+    ctl_smp_valid = 1;
+    smp_edges = 0;
+    do begin
+      @(posedge smp_clk);
+      smp_edges++;
+      @(negedge smp_clk);
+    end while (!ctl_smp_ready && smp_edges < 64);
+    epoch_restart_time = $realtime;
+    epoch_word_ns = 0.0;
+    if (!ctl_smp_ready) begin
+      fail("ctl_smp_ready did not rise within 64 smp_clk edges of ctl_smp_valid");
+      return;
+    end
+    if (smp_edges > smp_restart_max)
+      smp_restart_max = smp_edges;
+    if (smp_edges > SMP_RESTART_LIMIT)
+      fail($sformatf("smp_restart_cycles %0d, limit %0d", smp_edges, SMP_RESTART_LIMIT));
+  endtask
+
+  task automatic band_change(input real stop_us, input int edges_before_stop, input real restart_period,
+                             input int ratio);
+    band_stop(edges_before_stop);
+    while ($realtime < band_fall_time + stop_us * 1000.0)
+      #100.0;
+    band_restart(restart_period);
+    epoch_word_ns = ratio * smp_period;
+  endtask
+
+  // TESTS
+
+  task automatic test_cic();
+    string selection;
+    int records, selected, base, ratio, log2, done;
+    logic [31:0] value, peak, low, high;
+    longint expected;
+    watchdog_us = 12000.0;
+    if (!$value$plusargs("ratio=%s", selection))
+      selection = "16";
+    for (int index = 0; index < CASE_WORDS * CASE_LIMIT; index++)
+      case_words[index] = {HEX_FILL, HEX_FILL};
+    $readmemh("tests/cases/dc_cases.hex", case_words);
+    records = 0;
+    while (records < CASE_LIMIT && case_words[records * CASE_WORDS] !== {HEX_FILL, HEX_FILL})
+      records++;
+    if (records == 0)
+      fail("tests/cases/dc_cases.hex holds no case");
+    for (int record = 0; record < records; record++)
+      if (case_words[record * CASE_WORDS + CASE_WORDS - 1] !== 64'd0)
+        fail($sformatf("dc_cases.hex case %0d: last word not zero, file layout differs", record));
+
+    start_run(1);
+    selected = 0;
+    done = 0;
+    for (int record = 0; record < records; record++) begin
+      base = record * CASE_WORDS;
+      ratio = int'(case_words[base]);
+      if (selection == "odd" ? ratio % 2 == 0 : ratio != selection.atoi())
+        continue;
+      selected++;
+      log2 = int'(case_words[base + 5]);
+      note($sformatf("DC case %0d: R %0d, CIC_SHIFT %0d, GAIN_TRIM 0x%04h, test %0d, ref %0d, SAMPLES_LOG2 %0d",
+                     record, ratio, case_words[base + 1], case_words[base + 2][15:0],
+                     $signed(case_words[base + 3]), $signed(case_words[base + 4]), log2));
+
+      reg_write(CONTROL_ADDR, 0);
+      wait_config_idle(50.0);
+      set_dc(int'($signed(case_words[base + 3])), int'($signed(case_words[base + 4])));
+      reg_write(DECIMATION_ADDR, ratio);
+      reg_write(CIC_SHIFT_ADDR, case_words[base + 1][31:0]);
+      reg_write(GAIN_TRIM_ADDR, case_words[base + 2][31:0]);
+      reg_write(NCO_FREQ_ADDR, 0);
+      reg_write(BIN_STEP_ADDR, case_words[base + 18][31:0]);
+      reg_write(SWEEP_CONFIG_ADDR, 2);
+      reg_write(NOISE_RECIP_ADDR, 32'h8143);
+      set_samples(log2);
+      reg_write(CONTROL_ADDR, NCO_RUN);
+      wait_config_idle(50.0);
+      #(8.0 * ratio * smp_period);
+
+      // settled point
+      start_measurement(1);
+      done++;
+      wait_measurements(done, ((2.0 ** log2) + 8.0) * ratio * smp_period / 1000.0 + 50.0, "DC point");
+      if (point_real.size() > 0) begin
+        if (point_real[point_real.size() - 1] != longint'(case_words[base + 10])
+            || point_imag[point_imag.size() - 1] != longint'(case_words[base + 11]))
+          fail($sformatf("DC case %0d: point %0d + j%0d, expected %0d + j%0d", record,
+                         point_real[point_real.size() - 1], point_imag[point_imag.size() - 1],
+                         longint'(case_words[base + 10]), longint'(case_words[base + 11])));
+      end
+
+      // sweep of the reference channel
+      run_sweep(520.0 * ratio * smp_period / 1000.0 + 100.0);
+      reg_read(PEAK_BIN_ADDR, peak);
+      if (peak !== case_words[base + 12][31:0])
+        fail($sformatf("DC case %0d: PEAK_BIN %0d, expected %0d", record, peak, case_words[base + 12]));
+      read_expect(PEAK_POWER_ADDR, case_words[base + 13][31:0], '1, OKAY);
+      reg_read(BAND_POWER_LO_ADDR, low);
+      reg_read(BAND_POWER_HI_ADDR, high);
+      if ({high, low} !== {16'd0, case_words[base + 14][47:0]})
+        fail($sformatf("DC case %0d: BAND_POWER 0x%08h%08h, expected 0x%012h", record, high, low,
+                       case_words[base + 14][47:0]));
+      read_expect(NOISE_POWER_ADDR, case_words[base + 15][31:0], '1, OKAY);
+      reg_read(SIGNAL_POWER_LO_ADDR, low);
+      reg_read(SIGNAL_POWER_HI_ADDR, high);
+      if ({high, low} !== case_words[base + 16])
+        fail($sformatf("DC case %0d: SIGNAL_POWER 0x%08h%08h, expected 0x%016h", record, high, low,
+                       case_words[base + 16]));
+      read_expect(SEED_ADDR, case_words[base + 17][31:0], '1, OKAY);
+      read_expect(SPECTRUM_BASE + 14'(case_words[base + 12][8:0] * 4), case_words[base + 13][31:0], '1, OKAY);
+
+      // the settled words themselves, through the point they make
+      expected = (longint'($signed(case_words[base + 6])) * longint'($signed(case_words[base + 8]))
+                  + longint'($signed(case_words[base + 7])) * longint'($signed(case_words[base + 9]))) <<< 16;
+      if (expected != longint'(case_words[base + 10]))
+        fail($sformatf("dc_cases.hex case %0d: settled words and point result disagree", record));
+    end
+    if (selected == 0)
+      fail($sformatf("no DC case in tests/cases/dc_cases.hex for ratio %s", selection));
+  endtask
+
+  task automatic test_loop();
+    logic [31:0] status, power;
+    real step_total;
+    watchdog_us = 2000.0;
+    start_run(1);
+    set_tracking_tone(16);
+    configure_tracking(16, NCO_RUN | LOOP_ENABLE);
+    #10000.0;
+
+    // coarse sweep onto the tone
+    run_sweep(400.0);
+    read_expect(PEAK_BIN_ADDR, SPECTRUM_BINS + TRACK_BIN, '1, OKAY);
+    read_expect(SEED_ADDR, TRACK_NCO_FREQ + 32'(TRACK_BIN * 32'h0008_0000), '1, OKAY);
+    reg_read(PEAK_POWER_ADDR, power);
+    if (real'(power) < 0.7 * (4.0 * TRACK_AMPLITUDE) ** 2 || real'(power) > 1.2 * (4.0 * TRACK_AMPLITUDE) ** 2)
+      fail($sformatf("PEAK_POWER %0d, far from the tone's %0.0f", power, (4.0 * TRACK_AMPLITUDE) ** 2));
+    check_spectrum_window(2, 32'h8143);
+
+    // lock, then hold lock through a drift of 3 bins in 400 us
+    wait_locked(200.0, "loop after the sweep");
+    step_total = 3.0 * 524288.0 / 4294967296.0;
+    tone_drift[0] = step_total / (400000.0 / smp_period);
+    tone_drift[1] = tone_drift[0];
+    for (int poll = 0; poll < 200; poll++) begin
+      #2000.0;
+      read_status(status);
+      if (!status[LOCKED]) begin
+        fail($sformatf("LOCKED fell during the drift, %0d us after it began", 2 * (poll + 1)));
+        break;
+      end
+    end
+    tone_drift[0] = 0.0;
+    tone_drift[1] = 0.0;
+    #20000.0;
+    read_expect(STATUS_ADDR, 32'h8, 32'h8, OKAY);
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data, original;
+    logic [1:0]  write_resp, read_resp;
+    logic [13:0] unlisted [5] = '{14'h03C, 14'h06C, 14'h070, 14'h400, 14'hFFC};
+    logic [13:0] read_only [13] = '{ID_ADDR, STATUS_ADDR, PEAK_BIN_ADDR, PEAK_POWER_ADDR, BAND_POWER_LO_ADDR,
+                                    BAND_POWER_HI_ADDR, NOISE_POWER_ADDR, SIGNAL_POWER_LO_ADDR,
+                                    SIGNAL_POWER_HI_ADDR, SEED_ADDR, FFT_CYCLES_ADDR, ID_ADDR, SEED_ADDR};
+    watchdog_us = 2500.0;
+    reset_all();
+    check_reset_values(1);
+    wait_config_idle(20.0);
+
+    // unlisted and unmapped addresses
+    foreach (unlisted[index]) begin
+      read_expect(unlisted[index], 0, '1, OKAY);
+      write_expect(unlisted[index], '1, 4'hF, OKAY);
+      read_expect(unlisted[index], 0, '1, OKAY);
+    end
+    read_expect(14'h2000, 0, '1, DECERR);
+    read_expect(14'h2A50, 0, '1, DECERR);
+    read_expect(14'h3FFC, 0, '1, DECERR);
+    write_expect(14'h2000, '1, 4'hF, DECERR);
+    write_expect(14'h3FFC, '1, 4'hF, DECERR);
+
+    // the two lowest address bits are ignored
+    reg_write(LOOP_KP_ADDR, 32'h1357);
+    read_expect(LOOP_KP_ADDR | 14'h3, 32'h1357, '1, OKAY);
+    reg_write(LOOP_KP_ADDR | 14'h1, 32'h2468);
+    read_expect(LOOP_KP_ADDR, 32'h2468, '1, OKAY);
+
+    // field widths
+    reg_write(CONTROL_ADDR, 32'hFFFF_FFF8);
+    read_expect(CONTROL_ADDR, 0, '1, OKAY);
+    reg_write(CIC_SHIFT_ADDR, '1);
+    read_expect(CIC_SHIFT_ADDR, 32'h1F, '1, OKAY);
+    reg_write(GAIN_TRIM_ADDR, '1);
+    read_expect(GAIN_TRIM_ADDR, 32'hFFFF, '1, OKAY);
+    reg_write(LOOP_KP_ADDR, '1);
+    read_expect(LOOP_KP_ADDR, 32'hFFFF, '1, OKAY);
+    reg_write(LOOP_KI_ADDR, '1);
+    read_expect(LOOP_KI_ADDR, 32'hFFFF, '1, OKAY);
+    reg_write(NCO_FREQ_ADDR, '1);
+    read_expect(NCO_FREQ_ADDR, '1, '1, OKAY);
+    reg_write(BIN_STEP_ADDR, 32'h8765_4321);
+    read_expect(BIN_STEP_ADDR, 32'h8765_4321, '1, OKAY);
+    reg_write(NOISE_RECIP_ADDR, '1);
+    read_expect(NOISE_RECIP_ADDR, 32'h00FF_FFFF, '1, OKAY);
+    reg_write(SWEEP_CONFIG_ADDR, 32'hFFFF_FE64);
+    read_expect(SWEEP_CONFIG_ADDR, 32'h064, '1, OKAY);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h164);
+    read_expect(SWEEP_CONFIG_ADDR, 32'h164, '1, OKAY);
+    reg_write(POINT_COUNT_ADDR, 32'hFFFF);
+    read_expect(POINT_COUNT_ADDR, 32'hFFFF, '1, OKAY);
+
+    // refused values leave the register unchanged
+    write_expect(SWEEP_CONFIG_ADDR, 32'h065, 4'hF, SLVERR);
+    read_expect(SWEEP_CONFIG_ADDR, 32'h164, '1, OKAY);
+    write_expect(DECIMATION_ADDR, 15, 4'hF, SLVERR);
+    write_expect(DECIMATION_ADDR, 0, 4'hF, SLVERR);
+    write_expect(DECIMATION_ADDR, 257, 4'hF, SLVERR);
+    write_expect(DECIMATION_ADDR, 32'h1FF, 4'hF, SLVERR);
+    read_expect(DECIMATION_ADDR, 16, '1, OKAY);
+    reg_write(DECIMATION_ADDR, 256);
+    read_expect(DECIMATION_ADDR, 256, '1, OKAY);
+    reg_write(DECIMATION_ADDR, 37);
+    read_expect(DECIMATION_ADDR, 37, '1, OKAY);
+    write_expect(SAMPLES_LOG2_ADDR, 3, 4'hF, SLVERR);
+    write_expect(SAMPLES_LOG2_ADDR, 17, 4'hF, SLVERR);
+    write_expect(SAMPLES_LOG2_ADDR, 0, 4'hF, SLVERR);
+    read_expect(SAMPLES_LOG2_ADDR, 4, '1, OKAY);
+    reg_write(SAMPLES_LOG2_ADDR, 16);
+    read_expect(SAMPLES_LOG2_ADDR, 16, '1, OKAY);
+    write_expect(POINT_COUNT_ADDR, 0, 4'hF, SLVERR);
+    read_expect(POINT_COUNT_ADDR, 32'hFFFF, '1, OKAY);
+
+    // read-only registers keep their values
+    foreach (read_only[index]) begin
+      axi_write(read_only[index], '1, 4'hF, write_resp);
+      read_expect(read_only[index], read_only[index] == ID_ADDR ? ID_VALUE : 0,
+                  read_only[index] == STATUS_ADDR ? ~32'h58 : '1, OKAY);
+    end
+
+    // byte strobes
+    reg_write(NCO_FREQ_ADDR, 32'h1122_3344);
+    write_expect(NCO_FREQ_ADDR, 32'hAABB_CCDD, 4'b0101, OKAY);
+    read_expect(NCO_FREQ_ADDR, 32'h11BB_33DD, '1, OKAY);
+    write_expect(NCO_FREQ_ADDR, 32'h5566_7788, 4'b1010, OKAY);
+    read_expect(NCO_FREQ_ADDR, 32'h55BB_77DD, '1, OKAY);
+    write_expect(NCO_FREQ_ADDR, 32'h0, 4'b0000, OKAY);
+    read_expect(NCO_FREQ_ADDR, 32'h55BB_77DD, '1, OKAY);
+    reg_write(GAIN_TRIM_ADDR, 32'h4000);
+    write_expect(GAIN_TRIM_ADDR, 32'hFFFF_12FF, 4'b0010, OKAY);
+    read_expect(GAIN_TRIM_ADDR, 32'h1200, '1, OKAY);
+
+    // address and data in either order, and stalled responses
+    axi_transfer(1, LOOP_KI_ADDR, 32'h0111, 4'hF, 0, 3, 0, 0, 0, 0, 0, write_resp, data, read_resp);
+    if (write_resp !== OKAY)
+      fail("write with data three cycles after the address not answered OKAY");
+    read_expect(LOOP_KI_ADDR, 32'h0111, '1, OKAY);
+    axi_transfer(1, LOOP_KI_ADDR, 32'h0222, 4'hF, 3, 0, 0, 0, 0, 0, 0, write_resp, data, read_resp);
+    if (write_resp !== OKAY)
+      fail("write with the address three cycles after the data not answered OKAY");
+    read_expect(LOOP_KI_ADDR, 32'h0222, '1, OKAY);
+    axi_transfer(1, LOOP_KI_ADDR, 32'h0333, 4'hF, 0, 0, 0, 0, 0, 3, 0, write_resp, data, read_resp);
+    if (write_resp !== OKAY)
+      fail("write with bready held low not answered OKAY");
+    axi_transfer(0, 0, 0, 0, 0, 0, 1, LOOP_KI_ADDR, 0, 0, 4, write_resp, data, read_resp);
+    if (read_resp !== OKAY || data !== 32'h0333)
+      fail($sformatf("read with rready held low: 0x%08h response %0d, expected 0x333", data, read_resp));
+
+    // a write and a read presented at the same edge: the write goes first
+    foreach (unlisted[index]) begin
+      data = 32'h0A0A + index * 32'h1111;
+      axi_transfer(1, LOOP_KP_ADDR, data, 4'hF, 0, 0, 1, LOOP_KP_ADDR, 0, 0, 0, write_resp, original, read_resp);
+      if (write_resp !== OKAY || read_resp !== OKAY || original !== data)
+        fail($sformatf("write and read of LOOP_KP at one edge: read 0x%08h (response %0d), wrote 0x%08h",
+                       original, read_resp, data));
+    end
+
+    // tables
+    reg_write(SAMPLES_LOG2_ADDR, 4);
+    reg_write(POINT_COUNT_ADDR, 1);
+    reg_write(DECIMATION_ADDR, 16);
+    reg_write(CIC_SHIFT_ADDR, 12);
+    reg_write(SWEEP_CONFIG_ADDR, 2);
+    reg_write(NOISE_RECIP_ADDR, 32'h8143);
+    reg_write(LOOP_KP_ADDR, 0);
+    reg_write(LOOP_KI_ADDR, 0);
+    wait_config_idle(20.0);
+    load_tables();
+    for (int index = 0; index < TABLE_WORDS; index++) begin
+      read_expect(NCO_TABLE_BASE + 14'(index * 4), nco_words[index], '1, OKAY);
+      read_expect(TWIDDLE_BASE + 14'(index * 4), twiddle_words[index], '1, OKAY);
+    end
+    write_expect(TWIDDLE_BASE + 14'd28, 32'hA5A5_A5A5, 4'b1001, OKAY);
+    read_expect(TWIDDLE_BASE + 14'd28, {8'hA5, twiddle_words[7][23:8], 8'hA5}, '1, OKAY);
+    reg_write(TWIDDLE_BASE + 14'd28, twiddle_words[7]);
+    write_expect(NCO_TABLE_BASE + 14'd12, 32'h5A5A_5A5A, 4'b0110, OKAY);
+    read_expect(NCO_TABLE_BASE + 14'd12, {nco_words[3][31:24], 16'h5A5A, nco_words[3][7:0]}, '1, OKAY);
+    reg_write(NCO_TABLE_BASE + 14'd12, nco_words[3]);
+    write_expect(SPECTRUM_BASE, 0, 4'hF, SLVERR);
+    write_expect(SPECTRUM_BASE + 14'h7FC, 0, 4'hF, SLVERR);
+
+    // the NCO table is closed while the NCO runs
+    set_tracking_tone(16);
+    reg_write(NCO_FREQ_ADDR, TRACK_NCO_FREQ);
+    reg_write(BIN_STEP_ADDR, 32'h0008_0000);
+    reg_write(GAIN_TRIM_ADDR, 32'h4000);
+    reg_write(CONTROL_ADDR, NCO_RUN);
+    wait_config_idle(20.0);
+    read_expect(NCO_TABLE_BASE + 14'd8, 0, '1, SLVERR);
+    write_expect(NCO_TABLE_BASE + 14'd8, 32'h0, 4'hF, SLVERR);
+
+    // RW* registers and the twiddle and spectrum windows are closed by a sweep
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    write_expect(NCO_FREQ_ADDR, 32'h1, 4'hF, SLVERR);
+    write_expect(BIN_STEP_ADDR, 32'h1, 4'hF, SLVERR);
+    write_expect(SAMPLES_LOG2_ADDR, 5, 4'hF, SLVERR);
+    write_expect(POINT_COUNT_ADDR, 9, 4'hF, SLVERR);
+    write_expect(SWEEP_CONFIG_ADDR, 3, 4'hF, SLVERR);
+    write_expect(NOISE_RECIP_ADDR, 32'h1, 4'hF, SLVERR);
+    read_expect(TWIDDLE_BASE + 14'd4, 0, '1, SLVERR);
+    write_expect(TWIDDLE_BASE + 14'd4, 32'h0, 4'hF, SLVERR);
+    read_expect(SPECTRUM_BASE + 14'd4, 0, '1, SLVERR);
+    reg_write(LOOP_KI_ADDR, 32'h77);
+    read_expect(LOOP_KI_ADDR, 32'h77, '1, OKAY);
+    reg_write(LOOP_KI_ADDR, 0);
+    #20000.0;
+    read_expect(STATUS_ADDR, 32'h1, 32'h1, OKAY);
+    write_expect(NCO_FREQ_ADDR, 32'h1, 4'hF, SLVERR);
+    read_expect(TWIDDLE_BASE + 14'd4, 0, '1, SLVERR);
+    read_expect(SPECTRUM_BASE + 14'd4, 0, '1, SLVERR);
+    wait_sweep(400.0);
+    read_expect(NCO_FREQ_ADDR, TRACK_NCO_FREQ, '1, OKAY);
+    read_expect(BIN_STEP_ADDR, 32'h0008_0000, '1, OKAY);
+    read_expect(SAMPLES_LOG2_ADDR, 4, '1, OKAY);
+    read_expect(POINT_COUNT_ADDR, 1, '1, OKAY);
+    read_expect(SWEEP_CONFIG_ADDR, 2, '1, OKAY);
+    read_expect(NOISE_RECIP_ADDR, 32'h8143, '1, OKAY);
+    read_expect(TWIDDLE_BASE + 14'd4, twiddle_words[1], '1, OKAY);
+    read_expect(PEAK_BIN_ADDR, SPECTRUM_BINS + TRACK_BIN, '1, OKAY);
+    check_spectrum_window(2, 32'h8143);
+
+    // RW* registers are closed by a measurement
+    expected_point_count = 3;
+    start_measurement(3);
+    write_expect(SAMPLES_LOG2_ADDR, 5, 4'hF, SLVERR);
+    #10000.0;
+    write_expect(POINT_COUNT_ADDR, 7, 4'hF, SLVERR);
+    wait_measure_idle(100.0, "measurement of 3 points");
+    read_expect(POINT_COUNT_ADDR, 3, '1, OKAY);
+    if (measurements_completed != 1)
+      fail($sformatf("%0d measurements delivered, expected 1", measurements_completed));
+
+    // writing 0 to COMMAND requests nothing
+    reg_write(COMMAND_ADDR, 0);
+    read_expect(COMMAND_ADDR, 0, '1, OKAY);
+    #5000.0;
+    read_expect(STATUS_ADDR, 0, 32'h3, OKAY);
+
+    // the NCO table is closed while a configuration transfer is pending
+    reg_write(CONTROL_ADDR, 0);
+    wait_config_idle(20.0);
+    read_expect(NCO_TABLE_BASE, nco_words[0], '1, OKAY);
+    band_stop(2);
+    #2000.0;
+    reg_write(CONTROL_ADDR, LOOP_ENABLE);
+    read_expect(STATUS_ADDR, 32'h40, 32'h50, OKAY);
+    read_expect(NCO_TABLE_BASE, 0, '1, SLVERR);
+    write_expect(NCO_TABLE_BASE, 32'h0, 4'hF, SLVERR);
+
+    // counters clear on any write while no word can arrive
+    reg_read(DROP_COUNT_ADDR, data);
+    if (data == 0)
+      fail("DROP_COUNT still 0 after idle time with the front end running");
+    reg_read(GAP_COUNT_ADDR, data);
+    if (data == 0)
+      fail("GAP_COUNT still 0 after configuration transfers that restart settling");
+    reg_write(DROP_COUNT_ADDR, 32'h1234);
+    reg_write(GAP_COUNT_ADDR, 32'h0);
+    read_expect(DROP_COUNT_ADDR, 0, '1, OKAY);
+    read_expect(GAP_COUNT_ADDR, 0, '1, OKAY);
+    band_restart(0.0);
+    wait_config_idle(20.0);
+    read_expect(CONTROL_ADDR, LOOP_ENABLE, '1, OKAY);
+    read_expect(NCO_TABLE_BASE, nco_words[0], '1, OKAY);
+  endtask
+
+  task automatic test_core_reset();
+    int base;
+    longint gaps;
+    watchdog_us = 1500.0;
+    start_run(1);
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    wait_config_idle(20.0);
+    set_samples(4);
+    pattern_expected = 1;
+    drops_within_forbidden = 1;
+    sink_ready_percent = 60;
+    #5000.0;
+    reg_write(GAP_COUNT_ADDR, 0);
+
+    // a running measurement with a second one pending
+    start_measurement(40);
+    wait_points(5, 100.0, "first measurement");
+    reg_write(COMMAND_ADDR, 2);
+    read_expect(COMMAND_ADDR, 2, '1, OKAY);
+    wait_points(10, 100.0, "first measurement");
+    #2000.0;
+
+    // core_rst_n alone
+    @(posedge core_clk);
+    #2.0;
+    core_rst_n = 0;
+    measurement_abort_allowed = 1;
+    read_expect(STATUS_ADDR, 0, 32'h3, OKAY);
+    read_expect(COMMAND_ADDR, 2, '1, OKAY);
+    read_expect(CONTROL_ADDR, NCO_RUN | TEST_PATTERN, '1, OKAY);
+    read_expect(SAMPLES_LOG2_ADDR, 4, '1, OKAY);
+    read_expect(POINT_COUNT_ADDR, 40, '1, OKAY);
+    if (ctl_standby_ack)
+      fail("ctl_standby_ack high during core_rst_n");
+    sink_ready_percent = 100;
+    @(posedge core_clk);
+    #2.0;
+    core_rst_n = 1;
+
+    // first cycles after the release: no beat, no ack, registers answer
+    fork
+      begin
+        for (int edge_index = 1; edge_index <= 16; edge_index++) begin
+          @(negedge core_clk);
+          if (m_axis_tvalid)
+            fail($sformatf("m_axis_tvalid high %0d cycles after core_rst_n, before any new result", edge_index));
+          if (ctl_standby_ack)
+            fail("ctl_standby_ack high after core_rst_n");
+        end
+      end
+      read_expect(ID_ADDR, ID_VALUE, '1, OKAY);
+    join
+
+    // the pending measurement runs once, the aborted one never again
+    wait_measurements(1, 400.0, "pending measurement after core_rst_n");
+    base = point_real.size();
+    #(3.0 * 16.0 * 16.0 * smp_period);
+    if (point_real.size() != base)
+      fail($sformatf("%0d points delivered after the pending measurement ended", point_real.size() - base));
+    read_expect(STATUS_ADDR, 0, 32'h3, OKAY);
+    read_expect(COMMAND_ADDR, 0, '1, OKAY);
+    read_counter(GAP_COUNT_ADDR, gaps);
+    if (gaps < 1 || gaps > 2)
+      fail($sformatf("GAP_COUNT %0d after a lone core_rst_n, expected 1 or 2", gaps));
+
+    // core_rst_n while in standby
+    standby_enter();
+    @(posedge core_clk);
+    #2.0;
+    core_rst_n = 0;
+    @(negedge core_clk);
+    if (ctl_standby_ack)
+      fail("ctl_standby_ack high during core_rst_n in standby");
+    repeat (8)
+      @(posedge core_clk);
+    #2.0;
+    core_rst_n = 1;
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      @(negedge core_clk);
+      if (ctl_standby_ack)
+        fail($sformatf("ctl_standby_ack high on edge %0d after core_rst_n", edge_index));
+    end
+    for (int edge_index = 3; edge_index <= 8 && !ctl_standby_ack; edge_index++)
+      @(negedge core_clk);
+    if (!ctl_standby_ack)
+      fail("standby not entered again after core_rst_n with the request still high");
+    standby_leave();
+    start_measurement(2);
+    wait_measurements(2, 100.0, "measurement after standby and core_rst_n");
+  endtask
+
+  task automatic test_cfg_reset();
+    int base, done;
+    real reset_time;
+    logic [31:0] data;
+    logic [1:0]  write_resp, read_resp;
+    int offsets [4] = '{300, 700, 1100, 1500};
+    watchdog_us = 3000.0;
+    smp_period = 200.0;
+    start_run(1);
+    reg_write(DECIMATION_ADDR, 24);
+    set_samples(4);
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    wait_config_idle(50.0);
+    pattern_expected = 1;
+    drops_within_forbidden = 1;
+    #20000.0;
+
+    // cfg_rst_n alone while a read response waits and a measurement runs
+    start_measurement(8);
+    wait_points(3, 400.0, "measurement before cfg_rst_n");
+    check_ratio(0, 24, "before cfg_rst_n");
+    #20000.0;
+    fork
+      axi_transfer(0, 0, 0, 0, 0, 0, 1, STATUS_ADDR, 0, 0, 1000, write_resp, data, read_resp);
+      begin
+        wait (s_axi_rvalid);
+        @(posedge cfg_clk);
+        #2.0;
+        cfg_rst_n = 0;
+        reset_time = $realtime;
+        measurement_abort_allowed = 1;
+        #1.0;
+        if (s_axi_rvalid)
+          fail("s_axi_rvalid still high after cfg_rst_n");
+      end
+    join
+    if (!axi_lost)
+      fail("read in progress at cfg_rst_n was not lost");
+    @(negedge cfg_clk);
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+      fail("AXI4-Lite handshake signal high during cfg_rst_n");
+    repeat (3)
+      @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 1;
+    fork
+      begin
+        for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+          @(posedge cfg_clk);
+          #1.0;
+          if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+            fail($sformatf("AXI4-Lite ready or valid high on cfg_clk edge %0d after cfg_rst_n", edge_index));
+        end
+      end
+      begin
+        axi_write(LOOP_KI_ADDR, 32'h1234, 4'hF, write_resp);
+        if (write_resp !== OKAY)
+          fail("write presented in the first cycle after cfg_rst_n not answered OKAY");
+      end
+    join
+    read_expect(LOOP_KI_ADDR, 32'h1234, '1, OKAY);
+    reg_write(LOOP_KI_ADDR, 0);
+    check_reset_values(0);
+
+    // the aborted measurement writes nothing more
+    base = point_real.size();
+    #(2.0 * 16.0 * 24.0 * smp_period);
+    for (int index = 0; index < point_real.size(); index++)
+      if (point_time[index] > reset_time + 16.0 * 24.0 * smp_period)
+        fail($sformatf("point %0d delivered %0.1f us after cfg_rst_n aborted the measurement",
+                       index, (point_time[index] - reset_time) / 1000.0));
+    read_expect(STATUS_ADDR, 0, 32'h3, OKAY);
+    done = measurements_completed;
+
+    // a short cfg_rst_n pulse during a configuration transfer
+    foreach (offsets[trial]) begin
+      reg_write(DECIMATION_ADDR, 24);
+      reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+      wait_config_idle(50.0);
+      reg_write(DECIMATION_ADDR, 40);
+      #(offsets[trial] * 1.0);
+      @(posedge cfg_clk);
+      #5.0;
+      cfg_rst_n = 0;
+      #(core_period * 2.0);
+      cfg_rst_n = 1;
+      samples_log2 = 4;
+      repeat (3)
+        @(posedge cfg_clk);
+      read_expect(DECIMATION_ADDR, 16, '1, OKAY);
+      read_expect(CONTROL_ADDR, 0, '1, OKAY);
+      wait_config_idle(50.0);
+      reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+      wait_config_idle(50.0);
+      #(4.0 * 16.0 * smp_period);
+      base = point_real.size();
+      measurement_abort_allowed = 1;
+      start_measurement(3);
+      done++;
+      wait_measurements(done, 3.0 * 16.0 * 40.0 * smp_period / 1000.0 + 100.0,
+                        $sformatf("measurement after a cfg_rst_n pulse %0d ns into a transfer", offsets[trial]));
+      check_ratio(base, 16, $sformatf("after a cfg_rst_n pulse %0d ns into a transfer", offsets[trial]));
+    end
+  endtask
+
+  task automatic test_smp_reset();
+    int base, edges;
+    watchdog_us = 2000.0;
+    start_run(1);
+    set_tracking_tone(20);
+    configure_tracking(20, NCO_RUN | LOOP_ENABLE);
+    set_samples(4);
+    #10000.0;
+    run_sweep(500.0);
+    read_expect(PEAK_BIN_ADDR, SPECTRUM_BINS + TRACK_BIN, '1, OKAY);
+    wait_locked(200.0, "loop before smp_rst_n");
+    reg_write(CONTROL_ADDR, NCO_RUN | LOOP_ENABLE | TEST_PATTERN);
+    wait_config_idle(20.0);
+    pattern_expected = 1;
+    drops_within_forbidden = 1;
+    sink_ready_percent = 70;
+    #3000.0;
+
+    // smp_rst_n alone in a running measurement
+    start_measurement(40);
+    wait_points(6, 100.0, "measurement before smp_rst_n");
+    #2000.0;
+    @(posedge smp_clk);
+    #(smp_period / 4.0);
+    smp_rst_n = 0;
+    front_end_epoch++;
+    epoch_first_pending = 1;
+    #1.0;
+    if (ctl_smp_ready)
+      fail("ctl_smp_ready high during smp_rst_n");
+    read_expect(DECIMATION_ADDR, 20, '1, OKAY);
+    repeat (20) begin
+      @(negedge smp_clk);
+      if (ctl_smp_ready)
+        fail("ctl_smp_ready high during smp_rst_n");
+    end
+    @(posedge smp_clk);
+    #(smp_period / 4.0);
+    smp_rst_n = 1;
+    base = point_real.size();
+    fork
+      read_expect(CONTROL_ADDR, NCO_RUN | LOOP_ENABLE | TEST_PATTERN, '1, OKAY);
+      begin
+        edges = 0;
+        do begin
+          @(posedge smp_clk);
+          edges++;
+          @(negedge smp_clk);
+        end while (!ctl_smp_ready && edges < 64);
+        epoch_restart_time = $realtime;
+        epoch_word_ns = 20.0 * smp_period;
+        if (edges > SMP_RESTART_LIMIT)
+          fail($sformatf("ctl_smp_ready rose %0d smp_clk edges after smp_rst_n, limit %0d",
+                         edges, SMP_RESTART_LIMIT));
+      end
+    join
+
+    // the measurement goes on with the programmed ratio, pattern and loop
+    wait_measurements(1, 400.0, "measurement across smp_rst_n");
+    check_ratio(base, 20, "after smp_rst_n");
+    read_expect(STATUS_ADDR, 32'h18, 32'h18, OKAY);
+    wait_locked(150.0, "loop after smp_rst_n");
+  endtask
+
+  task automatic test_band();
+    int base;
+    int  edges [5] = '{1, 0, 2, 3, 100};
+    real stops [5] = '{20.0, 10.0, 10.0, 10.0, 200.0};
+    int  offsets [5] = '{0, 90, 180, 270, 40};
+    watchdog_us = 2500.0;
+    start_run(1);
+    set_tracking_tone(20);
+    configure_tracking(20, NCO_RUN | LOOP_ENABLE);
+    set_samples(4);
+    #10000.0;
+    run_sweep(500.0);
+    read_expect(PEAK_BIN_ADDR, SPECTRUM_BINS + TRACK_BIN, '1, OKAY);
+    wait_locked(200.0, "loop before the band changes");
+    reg_write(CONTROL_ADDR, NCO_RUN | LOOP_ENABLE | TEST_PATTERN);
+    wait_config_idle(20.0);
+    pattern_expected = 1;
+    drops_within_forbidden = 1;
+    audit_every_point = 1;
+    #3000.0;
+    start_measurement(4000);
+    wait_points(3, 100.0, "measurement before the band changes");
+
+    // band changes placed at several phases of the word period
+    foreach (edges[trial]) begin
+      base = point_real.size();
+      wait_points(base + 1, 50.0, "point before a band change");
+      #(offsets[trial] * 1.0);
+      band_change(stops[trial], edges[trial], 0.0, 20);
+      base = point_real.size();
+      wait_points(base + 5, 100.0, "points after a band change");
+      check_ratio(base, 20, $sformatf("band change %0d", trial));
+      wait_locked(150.0, $sformatf("loop after band change %0d", trial));
+    end
+    check_audits();
+  endtask
+
+  task automatic test_standby();
+    int base, done;
+    longint gaps;
+    real deadline;
+    watchdog_us = 2500.0;
+    start_run(1);
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    wait_config_idle(20.0);
+    set_samples(4);
+    pattern_expected = 1;
+    drops_within_forbidden = 1;
+    #5000.0;
+
+    // requests made during standby: a sweep, and a measurement written twice
+    standby_enter();
+    read_expect(STATUS_ADDR, 32'h20, 32'h20, OKAY);
+    reg_write(LOOP_KP_ADDR, 32'h55);
+    read_expect(LOOP_KP_ADDR, 32'h55, '1, OKAY);
+    expected_point_count = 2;
+    reg_write(POINT_COUNT_ADDR, 2);
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 2);
+    reg_write(COMMAND_ADDR, 2);
+    reg_write(COMMAND_ADDR, 1);
+    read_expect(COMMAND_ADDR, 3, '1, OKAY);
+    read_expect(STATUS_ADDR, 0, 32'h3, OKAY);
+    write_expect(POINT_COUNT_ADDR, 5, 4'hF, SLVERR);
+    read_expect(TWIDDLE_BASE, 0, '1, SLVERR);
+    #5000.0;
+    standby_leave();
+    read_expect(STATUS_ADDR, 32'h1, 32'h23, OKAY);
+    wait_sweep(400.0);
+    wait_measurements(1, 100.0, "measurement requested in standby");
+    base = point_real.size();
+    #(3.0 * 16.0 * 16.0 * smp_period);
+    if (point_real.size() != base || measurements_completed != 1)
+      fail($sformatf("%0d measurements from one request written twice in standby", measurements_completed));
+    read_expect(COMMAND_ADDR, 0, '1, OKAY);
+    read_expect(POINT_COUNT_ADDR, 2, '1, OKAY);
+
+    // standby in the middle of a capture frame
+    reg_write(GAP_COUNT_ADDR, 0);
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    #60000.0;
+    read_expect(STATUS_ADDR, 32'h1, 32'h1, OKAY);
+    standby_enter();
+    #10000.0;
+    standby_leave();
+    wait_sweep(400.0);
+    #6000.0;
+    read_counter(GAP_COUNT_ADDR, gaps);
+    if (gaps != 3)
+      fail($sformatf("GAP_COUNT %0d after a sweep with standby in its frame, expected 3 (hold, standby, seed)",
+                     gaps));
+
+    // standby in the middle of a point
+    reg_write(GAP_COUNT_ADDR, 0);
+    set_samples(6);
+    base = point_real.size();
+    done = measurements_completed;
+    start_measurement(6);
+    wait_points(base + 2, 100.0, "measurement before standby");
+    #8000.0;
+    standby_enter();
+    #10000.0;
+    standby_leave();
+    wait_measurements(done + 1, 200.0, "measurement with standby in a point");
+    read_counter(GAP_COUNT_ADDR, gaps);
+    if (gaps != 1)
+      fail($sformatf("GAP_COUNT %0d after standby in a point, expected 1", gaps));
+    for (int index = base, restarted = 0; index < point_real.size(); index++) begin
+      restarted += point_user[index][1];
+      if (index == point_real.size() - 1 && restarted != 1)
+        fail($sformatf("%0d restarted points in the measurement with standby, expected 1", restarted));
+    end
+
+    // a beat held at standby entry completes once while the gate is closed
+    set_samples(4);
+    base = point_real.size();
+    done = measurements_completed;
+    sink_hold = 1;
+    start_measurement(2);
+    deadline = $realtime + 100000.0;
+    while (!m_axis_tvalid && $realtime < deadline)
+      @(negedge core_clk);
+    if (!m_axis_tvalid)
+      fail("no beat presented with tready low");
+    #2000.0;
+    standby_enter();
+    standby_beats = 0;
+    #1000.0;
+    sink_hold = 0;
+    #3000.0;
+    if (standby_beats != 1)
+      fail($sformatf("%0d beats taken while the root gate was closed, expected exactly 1", standby_beats));
+    if (m_axis_tvalid)
+      fail("m_axis_tvalid high in standby after the held beat was taken");
+    standby_leave();
+    wait_measurements(done + 1, 100.0, "measurement with a beat held over standby");
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] status, value;
+    int results, first_index;
+    real deadline;
+    watchdog_us = 2500.0;
+    start_run(1);
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    wait_config_idle(20.0);
+    set_samples(4);
+    pattern_expected = 1;
+    drops_within_forbidden = 0;
+    sink_hold = 1;
+    #3000.0;
+    reg_write(DROP_COUNT_ADDR, 0);
+    start_measurement(266);
+
+    // first DROP_COUNT read while the second point is open
+    deadline = $realtime + 50000.0;
+    do begin
+      #300.0;
+      read_status(status);
+    end while (status[24:16] == 0 && $realtime < deadline);
+    first_index = int'(status[24:16]) - 1;
+    reg_read(DROP_COUNT_ADDR, value);
+    audit_point.push_back(first_index);
+    audit_value.push_back(longint'(value));
+    audit_done.push_back($realtime);
+    audit_sweeps.push_back(sweep_count);
+    audit_safe.push_back(1);
+
+    // fill the result FIFO
+    deadline = $realtime + 1400000.0;
+    do begin
+      #5000.0;
+      read_status(status);
+      if (status[24:16] > 256)
+        fail($sformatf("STATUS.RESULTS %0d, the result FIFO holds 256 points", status[24:16]));
+    end while (status[24:16] < 256 && $realtime < deadline);
+    if (status[24:16] != 256)
+      fail($sformatf("STATUS.RESULTS %0d with tready low, expected 256", status[24:16]));
+    #(10.0 * 16.0 * 16.0 * smp_period);
+    read_expect(STATUS_ADDR, {7'd0, 9'd256, 16'h2}, {7'd0, 9'h1FF, 16'h2}, OKAY);
+    reg_read(DROP_COUNT_ADDR, value);
+    if (longint'(value) <= audit_value[0])
+      fail("DROP_COUNT did not grow while the result FIFO was full");
+
+    // drain
+    audit_target = 263;
+    sink_hold = 0;
+    wait_measurements(1, 300.0, "measurement after the result FIFO drained");
+    #2000.0;
+    read_expect(STATUS_ADDR, 0, {7'd0, 9'h1FF, 16'h3}, OKAY);
+    if (point_real.size() != 266)
+      fail($sformatf("%0d points delivered, expected 266", point_real.size()));
+    check_audits();
+    if (audit_pairs_checked == 0)
+      fail("no DROP_COUNT pair spans the full result FIFO");
+  endtask
+
+  task automatic test_workload();
+    int base, expected_gaps;
+    longint gaps;
+    watchdog_us = 4000.0;
+    start_run(1);
+    set_tone(1, TRACK_AMPLITUDE, TRACK_NCO_FREQ, 0.37);
+    set_tone(0, 0.75 * TRACK_AMPLITUDE, longint'(TRACK_NCO_FREQ) + 3000, 0.81);
+    configure_tracking(16, NCO_RUN | LOOP_ENABLE | TEST_PATTERN);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h102);
+    set_samples(4);
+    pattern_expected = 1;
+    drops_within_forbidden = 1;
+    audit_every_point = 1;
+    sink_ready_percent = 70;
+    #5000.0;
+    reg_write(GAP_COUNT_ADDR, 0);
+    reg_write(DROP_COUNT_ADDR, 0);
+    expected_gaps = 0;
+
+    // sweep, then two measurements back to back with a band change
+    run_sweep(400.0);
+    expected_gaps += 2;
+    start_measurement(30);
+    wait_points(2, 50.0, "first measurement");
+    reg_write(COMMAND_ADDR, 2);
+    wait_points(12, 100.0, "first measurement");
+    band_change(15.0, 1, 0.0, 16);
+    expected_gaps += 1;
+    wait_measurements(2, 600.0, "two measurements");
+
+    // sweep with standby in its capture frame
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    #50000.0;
+    standby_enter();
+    #10000.0;
+    standby_leave();
+    wait_sweep(400.0);
+    expected_gaps += 3;
+
+    // measurement with standby in a point
+    base = point_real.size();
+    start_measurement(30);
+    wait_points(base + 10, 100.0, "third measurement");
+    #2000.0;
+    standby_enter();
+    #10000.0;
+    standby_leave();
+    expected_gaps += 1;
+    wait_measurements(3, 300.0, "third measurement");
+
+    // the full 200 us stop, then a sweep
+    band_change(200.0, 3, 0.0, 16);
+    expected_gaps += 1;
+    #5000.0;
+    run_sweep(400.0);
+    expected_gaps += 2;
+
+    // measurement with two band changes
+    base = point_real.size();
+    start_measurement(40);
+    wait_points(base + 8, 100.0, "fourth measurement");
+    band_change(10.0, 100, 0.0, 16);
+    wait_points(base + 20, 100.0, "fourth measurement");
+    band_change(10.0, 0, 0.0, 16);
+    expected_gaps += 2;
+    wait_measurements(4, 400.0, "fourth measurement");
+    #3000.0;
+
+    read_counter(GAP_COUNT_ADDR, gaps);
+    if (gaps != expected_gaps)
+      fail($sformatf("GAP_COUNT %0d, expected %0d (2 per sweep, 1 per standby and band change)",
+                     gaps, expected_gaps));
+    if (restarted_points != 4)
+      fail($sformatf("%0d restarted points, expected 4 (2 band changes and 1 standby in points, 1 band change)",
+                     restarted_points));
+    check_audits();
+    if (audit_pairs_checked < 100)
+      fail($sformatf("only %0d DROP_COUNT pairs could be checked", audit_pairs_checked));
+    if (fft_cycles_max == 0 || core_stop_max == 0 || smp_restart_max == 0)
+      fail("a workload figure was not measured");
+    $display("FIGURE fft_cycles %0d", fft_cycles_max);
+    $display("FIGURE core_stop_cycles %0d", core_stop_max);
+    $display("FIGURE smp_restart_cycles %0d", smp_restart_max);
+  endtask
+
+  // MAIN
+  initial begin
+    #1.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload":     test_workload();
+      "cic":          test_cic();
+      "loop":         test_loop();
+      "axi":          test_axi();
+      "core_reset":   test_core_reset();
+      "cfg_reset":    test_cfg_reset();
+      "smp_reset":    test_smp_reset();
+      "band":         test_band();
+      "standby":      test_standby();
+      "backpressure": test_backpressure();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
