@@ -15,7 +15,8 @@ AXI4-Stream port. Software controls the block over AXI4-Lite on ``cfg_clk``.
 The ports, registers and their outcomes are given in the Tahr-TRK interface
 note and are not repeated here. We harden the block flat as one level,
 ``tahr_trk``, in sky130hd at an 80 MHz core clock, with nine SRAM macros and
-a planned size of about 38,000 cells.
+a planned size of about 31,700 cells, corrected from the first estimate of
+38,000 after the first synthesis.
 
 The signal chain follows the FPGA detector of the thesis "Detetor Digital
 Síncrono de Sinal CW Baseado em FPGA" (a synchronous digital CW detector on an
@@ -388,6 +389,12 @@ four values of a word use one setting. For unity gain software writes
 ``CIC_SHIFT`` = ceil(3 log2 R) and ``GAIN_TRIM`` = round(2^(14 + CIC_SHIFT) /
 R^3), which gives 12 and 0x4000 at R = 16.
 
+Each 42-bit adder of the integrators and combs is built as two 21-bit halves
+with the carry between them registered. The upper halves of every stage work
+one smp cycle after the lower halves, so they form the same filter one cycle
+late, and a comb output is complete one cycle after its lower half. The values
+are those of the filter without the split.
+
 Settling. The output at a strobe is the third difference of the last
 integrator at that strobe and the three before it. It is exact when those four
 strobes are R samples apart and its window of 3R - 2 samples holds only
@@ -451,10 +458,11 @@ abs(``ref_q``) <= ``ref_i`` >>> 3 (within about 7 degrees). A 6-bit counter
 counts up on a hit and down otherwise, saturating at 0 and 63. ``locked`` sets
 at 63 and clears at 0.
 
-From the comb output register to the first phase step that uses the new
-word the loop takes at most 8 smp cycles. The count includes the shared trim
-(which serves the reference pair first for this reason), the loop products,
-the frequency word and the phase accumulator. The bound is shorter than the
+From the comb output register that completes an output to the first phase
+step that uses the new word the loop takes 8 smp cycles, which is also the
+bound. The count includes the shared trim (which serves the reference pair
+first for this reason), the loop products, the sum of the products, the
+frequency word and the phase accumulator. The bound is shorter than the
 16-cycle shortest decimation period, so the loop acts on each output before
 the next one arrives.
 
@@ -657,51 +665,84 @@ Units and cell budget
 
 Wrappers hold every cell that is not plain logic: ``trk_sram_256x32``,
 ``trk_sram_512x32``, ``trk_clock_gate``, ``trk_clock_mux``, ``trk_sync`` and
-``trk_reset_sync``. The budget below comes from the Tahr-TRK architecture,
-about 38,000 cells at one butterfly per cycle. The first synthesis is compared
-with it unit by unit. A count more than 10% off after the choice of butterfly
-rate corrects this planned size, with the unit that differs. One butterfly per
-two cycles (5,200-cycle FFT) is taken only if its count is nearer 38,000.
+``trk_reset_sync``. The plan estimated about 38,000 cells at one butterfly per
+cycle. The first synthesis (run ``synth-1``) counted 30,450 at that rate, 20%
+below the plan. One butterfly per two cycles would only lower the count, so
+the full rate stands, and because the count is more than 10% off, the planned
+size is corrected to about 31,700 cells. The table gives the plan's budget,
+the first count and the corrected budget of each unit. The mixers, the FFT,
+the registers and the sequencer group make up most of the difference. The
+spectrum is over its first budget because its band-power accumulator, peak
+search and seed arithmetic are each full width.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 16 38
+   :widths: 40 12 12 12 24
 
    * - Unit
-     - Cells
+     - Plan
+     - First count
+     - Budget
      - Region
    * - ``trk_cic`` (4) with the shared trim
      - 10,000
+     - 9,123
+     - 9,500
      - west strip
    * - ``trk_fft`` with the spectrum's use of its multiplier
      - 7,500
+     - 5,068
+     - 5,300
      - channel A
    * - ``trk_mixer`` (4)
      - 4,000
+     - 2,134
+     - 2,200
      - west strip
    * - ``trk_ratio``
      - 3,500
+     - 3,107
+     - 3,200
      - channel B
    * - ``trk_registers``
      - 3,000
+     - 2,079
+     - 2,200
      - east strip
    * - ``trk_loop``
      - 2,500
+     - 2,244
+     - 2,300
      - west strip
    * - ``trk_spectrum``
      - 1,500
+     - 1,962
+     - 2,000
      - channel B
    * - ``trk_sample_fifo`` and ``trk_config_sync``
      - 2,600
+     - 2,784
+     - 2,900
      - split by domain
    * - ``trk_sequencer``, ``trk_capture``, ``trk_result_stream``
      - 2,500
+     - 1,086
+     - 1,200
      - channels A and B, east strip
    * - ``trk_nco`` and ``trk_clock_reset``
      - 900
+     - 466
+     - 500
      - west strip, north gap
+   * - Top-level glue and port buffers
+     - 0
+     - 397
+     - 400
+     -
    * - Total
      - 38,000
+     - 30,450
+     - 31,700
      -
 
 Floorplan
@@ -736,7 +777,9 @@ sky130hd grid. The die is 10 um larger on every side, 2,895 x 2,075 um, for
 the pins and the supply strap ends. One point of utilization is 0.059 mm2,
 about 3,450 cells of the average final size (17 um2). The growth is therefore
 measured on the first trial placement, and the outline is fixed from it at RTL
-freeze.
+freeze. The outline was drawn for the first estimate of 38,000 cells. With the
+corrected 31,700 (about 0.42 mm2) the same outline gives about 47%, and it is
+kept until the routed growth is known.
 
 Signals route on met1 to met4, which the macros block, so every route to or
 past a macro goes through a channel. The macro power pins and ring are on met3

@@ -39,6 +39,19 @@ module trk_capture (
   input  logic [31:0] ref_dout1
 );
 
+  // CHANNEL
+  // The register field is static while a sweep runs. It is taken into the core domain by
+  // this flop alone, which also keeps the register domain out of the FFT operand path.
+  logic read_test;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_test <= 1'b0;
+    end else begin
+      read_test <= channel;
+    end
+  end
+
   // FRAME
   logic [8:0] frame_index;
   logic       store;
@@ -93,8 +106,8 @@ module trk_capture (
       web0 <= 1'b1;
       addr0 <= '0;
     end else if (fft_read) begin
-      test_csb0 <= !channel;
-      ref_csb0 <= channel;
+      test_csb0 <= !read_test;
+      ref_csb0 <= read_test;
       web0 <= 1'b1;
       addr0 <= fft_address_a;
     end else if (store && !cancel) begin
@@ -128,8 +141,8 @@ module trk_capture (
       ref_csb1 <= 1'b1;
       addr1 <= '0;
     end else begin
-      test_csb1 <= !(fft_read && channel);
-      ref_csb1 <= !(fft_read && !channel);
+      test_csb1 <= !(fft_read && read_test);
+      ref_csb1 <= !(fft_read && !read_test);
       if (fft_read) begin
         addr1 <= fft_address_b;
       end
@@ -151,7 +164,7 @@ module trk_capture (
     ref_data1 <= ref_dout1;
   end
 
-  assign fft_data_a = channel ? test_data0 : ref_data0;
-  assign fft_data_b = channel ? test_data1 : ref_data1;
+  assign fft_data_a = read_test ? test_data0 : ref_data0;
+  assign fft_data_b = read_test ? test_data1 : ref_data1;
 
 endmodule

@@ -25,9 +25,12 @@ module trk_cic_trim (
   // raised on the sixth edge after reset and on the eighth edge after the one that takes the restart,
   // once the first sample made with the new settings has reached the integrators. The third output
   // after either event then holds no earlier sample, and its comb delays are one ratio apart.
-  logic [7:0] count;
-  logic       silent;
-  logic       output_strobe;
+  // The shift and the trim are taken at the strobe, so all four values of a word use one setting.
+  logic [7:0]  count;
+  logic        silent;
+  logic        output_strobe;
+  logic [4:0]  word_shift;
+  logic [15:0] word_trim;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,11 +55,21 @@ module trk_cic_trim (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_shift <= 5'd12;
+      word_trim <= 16'h4000;
+    end else if (!settle_restart && count == 8'd0) begin
+      word_shift <= cic_shift;
+      word_trim <= gain_trim;
+    end
+  end
+
   // SLOT SEQUENCE
-  // Bit k is high k + 1 cycles after the strobe. The comb outputs are ready at bit 2,
+  // Bit k is high k + 1 cycles after the strobe. The comb outputs are complete at bit 3,
   // and each channel then takes three cycles to reach its output register. A restart drops
   // the word in flight, so that every word counted after a restart is made from later samples.
-  logic [7:0] sequence_bits;
+  logic [8:0] sequence_bits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,7 +77,7 @@ module trk_cic_trim (
     end else if (settle_restart) begin
       sequence_bits <= '0;
     end else begin
-      sequence_bits <= {sequence_bits[6:0], output_strobe};
+      sequence_bits <= {sequence_bits[7:0], output_strobe};
     end
   end
 
@@ -72,8 +85,8 @@ module trk_cic_trim (
   logic [1:0]  channel;
   logic [41:0] comb_selected;
 
-  assign channel[0] = sequence_bits[3] | sequence_bits[5];
-  assign channel[1] = sequence_bits[4] | sequence_bits[5];
+  assign channel[0] = sequence_bits[4] | sequence_bits[6];
+  assign channel[1] = sequence_bits[5] | sequence_bits[6];
 
   always_comb begin
     case (channel)
@@ -90,7 +103,7 @@ module trk_cic_trim (
   logic signed [17:0] trim_input_next;
   logic signed [17:0] trim_input;
 
-  assign comb_shifted = $signed(comb_selected) >>> cic_shift;
+  assign comb_shifted = $signed(comb_selected) >>> word_shift;
   assign overflow_bits = comb_shifted[41:17];
 
   always_comb begin
@@ -117,8 +130,8 @@ module trk_cic_trim (
   logic signed [25:0] product_low;
   logic signed [25:0] product_high;
 
-  assign trim_low = {1'b0, gain_trim[7:0]};
-  assign trim_high = {1'b0, gain_trim[15:8]};
+  assign trim_low = {1'b0, word_trim[7:0]};
+  assign trim_high = {1'b0, word_trim[15:8]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,16 +172,16 @@ module trk_cic_trim (
       test_i <= '0;
       test_q <= '0;
     end else begin
-      if (sequence_bits[4]) begin
+      if (sequence_bits[5]) begin
         ref_i <= trimmed_saturated;
       end
-      if (sequence_bits[5]) begin
+      if (sequence_bits[6]) begin
         ref_q <= trimmed_saturated;
       end
-      if (sequence_bits[6]) begin
+      if (sequence_bits[7]) begin
         test_i <= trimmed_saturated;
       end
-      if (sequence_bits[7]) begin
+      if (sequence_bits[8]) begin
         test_q <= trimmed_saturated;
       end
     end
@@ -179,8 +192,8 @@ module trk_cic_trim (
       ref_valid <= 1'b0;
       word_valid <= 1'b0;
     end else begin
-      ref_valid <= sequence_bits[5] && !settle_restart;
-      word_valid <= sequence_bits[7] && !settle_restart;
+      ref_valid <= sequence_bits[6] && !settle_restart;
+      word_valid <= sequence_bits[8] && !settle_restart;
     end
   end
 

@@ -17,79 +17,111 @@ module trk_loop (
 );
 
   // Latency from the CIC comb output register to the first phase step with the new word is
-  // 7 smp_clk cycles: trim select, trim product, reference I out, reference Q out, loop
-  // product, frequency word, phase accumulator.
+  // 8 smp_clk cycles: trim select, trim product, reference I out, reference Q out, loop
+  // product, loop sum, frequency word, phase accumulator.
+
+  // GAINS
+  // The gains are registered together, so a transfer reaches every product in the same
+  // cycle. The integrator takes e x KI and the word e x (KP + KI), which gives two
+  // two-operand sums in place of one of six operands.
+  logic [15:0] gain_integral;
+  logic [16:0] gain_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_integral <= '0;
+      gain_total <= '0;
+    end else begin
+      gain_integral <= loop_ki;
+      gain_total <= 17'(loop_kp) + 17'(loop_ki);
+    end
+  end
 
   // PHASE ERROR PRODUCTS
   logic signed [15:0] phase_error;
-  logic signed [8:0]  kp_low;
-  logic signed [8:0]  kp_high;
-  logic signed [8:0]  ki_low;
-  logic signed [8:0]  ki_high;
-  logic signed [23:0] proportional_low;
-  logic signed [23:0] proportional_high;
+  logic signed [8:0]  integral_gain_low;
+  logic signed [8:0]  integral_gain_high;
+  logic signed [8:0]  total_gain_low;
+  logic signed [9:0]  total_gain_high;
   logic signed [23:0] integral_low;
   logic signed [23:0] integral_high;
+  logic signed [23:0] total_low;
+  logic signed [24:0] total_high;
 
   // The Q mixer takes -sin, so a lagging NCO gives a positive reference Q. Q itself is the
   // error that raises the word, and the loop settles with reference I positive.
   assign phase_error = ref_q;
-  assign kp_low = {1'b0, loop_kp[7:0]};
-  assign kp_high = {1'b0, loop_kp[15:8]};
-  assign ki_low = {1'b0, loop_ki[7:0]};
-  assign ki_high = {1'b0, loop_ki[15:8]};
+  assign integral_gain_low = {1'b0, gain_integral[7:0]};
+  assign integral_gain_high = {1'b0, gain_integral[15:8]};
+  assign total_gain_low = {1'b0, gain_total[7:0]};
+  assign total_gain_high = {1'b0, gain_total[16:8]};
 
   // The products follow the error every cycle because the error holds for a whole decimation period.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      proportional_low <= '0;
-      proportional_high <= '0;
       integral_low <= '0;
       integral_high <= '0;
+      total_low <= '0;
+      total_high <= '0;
     end else begin
-      proportional_low <= 24'(phase_error) * 24'(kp_low);
-      proportional_high <= 24'(phase_error) * 24'(kp_high);
-      integral_low <= 24'(phase_error) * 24'(ki_low);
-      integral_high <= 24'(phase_error) * 24'(ki_high);
+      integral_low <= 24'(phase_error) * 24'(integral_gain_low);
+      integral_high <= 24'(phase_error) * 24'(integral_gain_high);
+      total_low <= 24'(phase_error) * 24'(total_gain_low);
+      total_high <= 25'(phase_error) * 25'(total_gain_high);
+    end
+  end
+
+  // PRODUCT SUMS
+  logic signed [39:0] integral_step;     // e x KI
+  logic signed [39:0] total_step;        // e x (KP + KI)
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral_step <= '0;
+      total_step <= '0;
+    end else begin
+      integral_step <= {{8{integral_high[23]}}, integral_high, 8'b0} + 40'(integral_low);
+      total_step <= {{7{total_high[24]}}, total_high, 8'b0} + 40'(total_low);
     end
   end
 
   // UPDATE STROBES
+  logic sum_pending;
   logic update_pending;
   logic lock_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sum_pending <= 1'b0;
       update_pending <= 1'b0;
       lock_pending <= 1'b0;
     end else begin
-      update_pending <= ref_valid && track && loop_enable && !seed_load;
+      sum_pending <= ref_valid && track && loop_enable && !seed_load;
+      update_pending <= sum_pending && track && loop_enable && !seed_load;
       lock_pending <= ref_valid && track && !seed_load;
     end
   end
 
-  // FILTER SUMS
-  logic signed [39:0] proportional;
-  logic signed [39:0] integral;
-  logic [39:0]        accumulator;
-  logic [39:0]        accumulator_next;
-  logic [39:0]        update_sum;
-  logic [31:0]        seed_word;
-
-  assign proportional = {{8{proportional_high[23]}}, proportional_high, 8'b0} + 40'(proportional_low);
-  assign integral = {{8{integral_high[23]}}, integral_high, 8'b0} + 40'(integral_low);
-  assign accumulator_next = accumulator + integral;
-  assign update_sum = accumulator + integral + proportional + {seed, 8'b0};
-  assign seed_word = seed + accumulator[39:8];
-
   // INTEGRATOR
+  // The integrator holds seed x 2^8 + acc (40 bits, modular), so the word is its upper
+  // 32 bits, and the seed needs no adder of its own. Both sums are modulo 2^40, and
+  // 2^40 / 2^8 is the 2^32 wrap of the word. A front-end clear does not touch the seed,
+  // so the integrator takes the seed again in the first cycle after it.
+  logic [39:0] integrator;
+  logic        integrator_ready;
+  logic [39:0] word_sum;
+
+  assign word_sum = integrator + total_step;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '0;
-    end else if (!track || seed_load) begin
-      accumulator <= '0;
+      integrator <= '0;
+      integrator_ready <= 1'b0;
+    end else if (!track || seed_load || !integrator_ready) begin
+      integrator <= {seed, 8'b0};
+      integrator_ready <= 1'b1;
     end else if (update_pending) begin
-      accumulator <= accumulator_next;
+      integrator <= integrator + integral_step;
     end
   end
 
@@ -105,14 +137,14 @@ module trk_loop (
     end else if (!track) begin
       freq_word <= nco_freq;
       word_updated <= 1'b0;
-    end else if (seed_load) begin
+    end else if (seed_load || !integrator_ready) begin
       freq_word <= seed;
       word_updated <= 1'b0;
     end else if (update_pending) begin
-      freq_word <= 32'(update_sum >> 8);
+      freq_word <= word_sum[39:8];
       word_updated <= 1'b1;
     end else if (!(word_updated && loop_enable)) begin
-      freq_word <= seed_word;
+      freq_word <= integrator[39:8];
       word_updated <= 1'b0;
     end
   end

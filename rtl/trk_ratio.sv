@@ -94,8 +94,9 @@ module trk_ratio (
   // An abort drops the queue and the final flags in the pipeline, so a partial point
   // never reaches the rows. Rows already started are finished to keep them paired.
 
-  // A gap word restarts the point and counts as its first word. The first word of a
-  // point that carries the gap flag only opens it, since nothing of the point was lost.
+  // A gap word restarts the point and counts as its first word. Every point that holds a
+  // gap word is marked, also one whose first word carries the flag, because the words
+  // before it may come from a front end that has been cleared since.
   assign word_clear = armed | word_gap;
   assign word_count_next = word_clear ? 17'd1 : word_count + 17'd1;
   assign word_final = (word_count_next == point_length);
@@ -121,7 +122,7 @@ module trk_ratio (
       armed <= 1'b0;
       open <= ~word_final;
       word_count <= word_count_next;
-      if (open && word_gap) begin
+      if (word_gap) begin
         restarted <= 1'b1;
       end
     end
@@ -261,23 +262,76 @@ module trk_ratio (
   // Products in order: tI*rI and tQ*rQ add to the real sum, tQ*rI adds to and tI*rQ
   // subtracts from the imaginary sum. A clear word loads its first product instead.
   // The subtraction adds the inverted product with a carry in, so no separate negation
-  // sits in front of the 48-bit adder.
+  // sits in front of the adders.
+  // Each 48-bit sum is kept as two 24-bit halves. The upper half takes its part of the
+  // addend and the carry of the lower half one cycle later, which is still before the
+  // rows read the sums or the next point clears them.
+  logic [23:0] real_low;
+  logic [23:0] real_high;
+  logic [23:0] imag_low;
+  logic [23:0] imag_high;
+  logic        low_real;
+  logic        low_clear;
+  logic [23:0] low_base;
+  logic [24:0] low_sum;
+  logic        high_valid;
+  logic        high_real;
+  logic        high_clear;
+  logic        high_carry;
+  logic [23:0] high_addend;
+  logic [23:0] high_base;
+  logic [23:0] high_sum;
+
   assign subtract = (product_index == 2'd3);
   assign addend = subtract ? ~48'(product) : 48'(product);
+  assign low_real = ~product_index[1];
+  assign low_clear = product_clear & ~product_index[0];
+  assign low_base = low_clear ? 24'd0 : (low_real ? real_low : imag_low);
+  assign low_sum = {1'b0, low_base} + {1'b0, addend[23:0]} + 25'(subtract);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_real <= '0;
-      sum_imag <= '0;
-    end else if (product_valid) begin
-      case (product_index)
-        2'd0: sum_real <= product_clear ? addend : sum_real + addend;
-        2'd1: sum_real <= sum_real + addend;
-        2'd2: sum_imag <= product_clear ? addend : sum_imag + addend;
-        default: sum_imag <= sum_imag + addend + 48'd1;
-      endcase
+      real_low <= '0;
+      imag_low <= '0;
+      high_valid <= 1'b0;
+      high_real <= 1'b0;
+      high_clear <= 1'b0;
+      high_carry <= 1'b0;
+      high_addend <= '0;
+    end else begin
+      high_valid <= product_valid;
+      if (product_valid) begin
+        if (low_real) begin
+          real_low <= low_sum[23:0];
+        end else begin
+          imag_low <= low_sum[23:0];
+        end
+        high_real <= low_real;
+        high_clear <= low_clear;
+        high_carry <= low_sum[24];
+        high_addend <= addend[47:24];
+      end
     end
   end
+
+  assign high_base = high_clear ? 24'd0 : (high_real ? real_high : imag_high);
+  assign high_sum = high_base + high_addend + 24'(high_carry);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_high <= '0;
+      imag_high <= '0;
+    end else if (high_valid) begin
+      if (high_real) begin
+        real_high <= high_sum;
+      end else begin
+        imag_high <= high_sum;
+      end
+    end
+  end
+
+  assign sum_real = {real_high, real_low};
+  assign sum_imag = {imag_high, imag_low};
 
   // RESULT ROWS
   // The average over 2^L words with 16 fraction bits is the sum shifted left by 16 - L.

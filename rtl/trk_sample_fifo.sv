@@ -23,7 +23,9 @@ module trk_sample_fifo (
   // write control
   logic [1:0]  settle_count;            // CIC outputs still to discard
   logic        gap_pending;
-  logic [29:0] sequence_number;
+  logic [14:0] sequence_low;
+  logic [14:0] sequence_high;
+  logic        sequence_carry;          // the lower half wrapped, the upper half counts next
   logic        settled;
   logic        stream_break;
   logic        write_open;
@@ -62,11 +64,21 @@ module trk_sample_fifo (
     end
   end
 
+  // The upper half counts one cycle after the lower half wraps. Settled outputs are at least
+  // a decimation period apart, so both halves agree again long before the next one is pushed.
   always_ff @(posedge smp_clk or negedge smp_fe_rst_n) begin
     if (!smp_fe_rst_n) begin
-      sequence_number <= '0;
-    end else if (settled) begin
-      sequence_number <= sequence_number + 30'd1;
+      sequence_low <= '0;
+      sequence_high <= '0;
+      sequence_carry <= 1'b0;
+    end else begin
+      sequence_carry <= settled & (&sequence_low);
+      if (settled) begin
+        sequence_low <= sequence_low + 15'd1;
+      end
+      if (sequence_carry) begin
+        sequence_high <= sequence_high + 15'd1;
+      end
     end
   end
 
@@ -92,7 +104,7 @@ module trk_sample_fifo (
 
   always_comb begin
     if (test_pattern) begin
-      push_data = {1'b0, sequence_number[14:0], 1'b0, sequence_number[29:15], 16'd1, 16'd0};
+      push_data = {1'b0, sequence_low, 1'b0, sequence_high, 16'd1, 16'd0};
     end else begin
       push_data = cic_word;
     end

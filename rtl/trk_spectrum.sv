@@ -71,7 +71,6 @@ module trk_spectrum (
   logic        peak_higher;
 
   assign band_count = {band_half_width, 1'b1};
-  assign bin_magnitude = peak_bin[8] ? -peak_bin : peak_bin;
   assign power_last = power_valid && (result_bin == 9'd511);
   assign peak_higher = power_value > peak_power;
 
@@ -245,8 +244,10 @@ module trk_spectrum (
   end
 
   // ACCUMULATION
+  // The bin magnitude is registered, since the peak is final long before the seed step.
   always_ff @(posedge clk) begin
     spectrum_data <= spectrum_dout0;
+    bin_magnitude <= peak_bin[8] ? -peak_bin : peak_bin;
 
     if (state == IDLE) begin
       total <= '0;
