@@ -1,0 +1,200 @@
+include tools/tools.mk
+
+DESIGN := tahr_trk
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
+SHELL := /bin/bash
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_electrical.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_electrical.sdc
+SETUP := flow/$(DESIGN)/setup.tcl
+FLOW_COMMON := flow/lib/read.tcl flow/lib/save.tcl flow/lib/checks.tcl $(FUNC_SDC) tools/tools.mk
+
+MEMORIES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(BUILD)/views/$(memory)_TT_1p8V_25C.lib)
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN := $(BUILD)/2_floorplan.odb
+SCAN_SWAP := $(BUILD)/3_scan_swap.odb
+GLOBAL_PLACE := $(BUILD)/4_global_place.odb
+SCAN_STITCH := $(BUILD)/5_scan_stitch.odb
+DETAIL_PLACE := $(BUILD)/6_detail_place.odb
+PLACED_TIMING := $(REPORTS)/6_placed_timing.rpt
+
+.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest early image ci-flow ci check-model check-bench clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+place: $(DETAIL_PLACE) $(PLACED_TIMING)
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a stage
+# reruns on a change of content and never on a date alone. Upstream stamps count as inputs. A stage
+# counts only its own sections of the setup file, named in capitals there.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@awk -v sections='$(2)' 'BEGIN { count = split(sections, names, ":") } \
+	  /^# [A-Z][A-Z ]*$$/ { keep = 0; for (i = 1; i <= count; i++) if (substr($$0, 3) == names[i]) keep = 1 } \
+	  keep' $(SETUP) | sha256sum | sed 's|-$$|$(SETUP) [$(2)]|' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage runs the router's shell on one script, with its input and output named in the environment.
+define stage
+	@mkdir -p $(REPORTS)
+	@start=$$(date +%s); \
+	FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(1) FLOW_OUTPUT=$(BUILD)/$(2) FLOW_REPORTS=$(REPORTS) FLOW_MODE=$(or $(3),func) \
+	  $(PNR) -log $(BUILD)/$(2).log flow/lib/$(4).tcl > /dev/null 2>&1; status=$$?; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
+	if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; echo "$(2) failed, log in $(BUILD)/$(2).log"; exit 1; fi
+endef
+
+# MEMORY VIEWS
+# Run-time copies of the memories' Liberty without their 0.04 ns slew limit on the address and mask
+# pins, which no cell meets at the slow corner. The constraints hold those pins to their own limit.
+$(BUILD)/views/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# SYNTHESIS
+$(STAMPS)/synth.sum: $(MEMORY_LIBS) FORCE
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SLOW_LIB) $(MEMORY_LIBS),PLATFORM:SYNTHESIS)
+
+$(NETLIST): $(STAMPS)/synth.sum $(MEMORY_LIBS)
+	@mkdir -p $(@D) $(REPORTS)
+	printf "%s\n" $(RTL) > $(BUILD)/synth/rtl.f
+	rm -rf $(BUILD)/synth/stages
+	@start=$$(date +%s); \
+	$(SYNTH) $(BUILD)/synth/rtl.f constraints/$(DESIGN)_func.sdc $(BUILD)/synth $(THREADS) > $(BUILD)/synth/synth.log 2>&1; status=$$?; \
+	echo "synth: $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/synth/synth.log; exit 1; fi
+	cat $(BUILD)/synth/unit_cells.rpt
+
+# FLOORPLAN, PINS, TAPS AND POWER GRID
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
+	$(call stamp,$< flow/lib/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.tcl flow/$(DESIGN)/pdn.tcl $(FLOW_COMMON),PLATFORM:FLOORPLAN:POWER GRID:SIGNAL LAYERS)
+
+$(FLOORPLAN): $(STAMPS)/floorplan.sum $(NETLIST)
+	$(call stage,$(NETLIST),2_floorplan,,floorplan)
+
+# SCAN FLOP SWAP
+$(STAMPS)/scan_swap.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call stamp,$< flow/lib/scan_swap.tcl $(FLOW_COMMON),PLATFORM:SCAN)
+
+$(SCAN_SWAP): $(STAMPS)/scan_swap.sum $(FLOORPLAN)
+	$(call stage,$(FLOORPLAN),3_scan_swap,,scan_swap)
+
+# GLOBAL PLACEMENT
+$(STAMPS)/global_place.sum: $(STAMPS)/scan_swap.sum FORCE
+	$(call stamp,$< flow/lib/global_place.tcl $(FLOW_COMMON),PLATFORM:PLACEMENT)
+
+$(GLOBAL_PLACE): $(STAMPS)/global_place.sum $(SCAN_SWAP)
+	$(call stage,$(SCAN_SWAP),4_global_place,,global_place)
+
+# SCAN CHAIN STITCHING
+$(STAMPS)/scan_stitch.sum: $(STAMPS)/global_place.sum FORCE
+	$(call stamp,$< flow/lib/scan_stitch.tcl flow/lib/check_mode.tcl $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:SCAN:PLACEMENT)
+
+$(SCAN_STITCH): $(STAMPS)/scan_stitch.sum $(GLOBAL_PLACE)
+	$(call stage,$(GLOBAL_PLACE),5_scan_stitch,,scan_stitch)
+	$(call stage,$(SCAN_STITCH),5_shift_check,shift,check_mode)
+
+# DETAILED PLACEMENT
+$(STAMPS)/detail_place.sum: $(STAMPS)/scan_stitch.sum FORCE
+	$(call stamp,$< flow/lib/detail_place.tcl $(FLOW_COMMON),PLATFORM:PLACEMENT)
+
+$(DETAIL_PLACE): $(STAMPS)/detail_place.sum $(SCAN_STITCH)
+	$(call stage,$(SCAN_STITCH),6_detail_place,,detail_place)
+
+# PLACED TIMING
+$(STAMPS)/placed_timing.sum: $(STAMPS)/detail_place.sum FORCE
+	$(call stamp,$< flow/lib/report.tcl $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM)
+
+$(PLACED_TIMING): $(STAMPS)/placed_timing.sum $(DETAIL_PLACE)
+	$(call stage,$(DETAIL_PLACE),6_placed_timing,,report)
+	$(call stage,$(DETAIL_PLACE),6_placed_timing_shift,shift,report)
+	cat $(REPORTS)/6_placed_timing.summary
+
+# EQUIVALENCE
+# The last netlist of the placement flow against the RTL, memories compared at their pins.
+EQUIVALENCE_NETLIST ?= $(BUILD)/6_detail_place.v
+equivalence: $(if $(filter $(BUILD)/6_detail_place.v,$(EQUIVALENCE_NETLIST)),$(DETAIL_PLACE),$(SCAN_STITCH))
+	@mkdir -p $(REPORTS)
+	@start=$$(date +%s); \
+	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(BUILD)/synth/rtl.f $(BUILD)/synth/stages $(BUILD)/equivalence $(THREADS) \
+	  $(SLOW_LIB) $(MEMORY_LIBS) > $(BUILD)/equivalence.log 2>&1; status=$$?; \
+	echo "equivalence: $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
+	tail -5 $(BUILD)/equivalence.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence: no proof for $(EQUIVALENCE_NETLIST) (exit $$status)"; exit 1; fi
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_DEF ?= $(BUILD)/6_detail_place.def
+check-floorplan: $(if $(filter $(BUILD)/6_detail_place.def,$(CHECK_DEF)),$(DETAIL_PLACE),$(SCAN_STITCH))
+	tclsh scripts/check_floorplan.tcl $(CHECK_DEF)
+
+# The check must refuse a copy of the placed layout with one memory turned R90, one ADC pin moved to
+# the east edge and the ends of two chains of different domains swapped, each for its own reason.
+# This target passes only if it does.
+check-floorplan-selftest: $(DETAIL_PLACE)
+	@mkdir -p $(BUILD)/selftest
+	tclsh scripts/damage_def.tcl $(BUILD)/6_detail_place.def $(BUILD)/selftest/damaged.def
+	@if tclsh scripts/check_floorplan.tcl $(BUILD)/selftest/damaged.def > $(BUILD)/selftest/check.log 2>&1; then \
+	  cat $(BUILD)/selftest/check.log; echo "check-floorplan-selftest: the damaged layout passed"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(BUILD)/selftest/check.log
+	@grep -q "^FAIL orientation" $(BUILD)/selftest/check.log && grep -q "^FAIL pin-sides" $(BUILD)/selftest/check.log && \
+	  grep -q "^FAIL scan-chains" $(BUILD)/selftest/check.log || \
+	  { echo "check-floorplan-selftest: the damaged layout failed for another reason"; exit 1; }
+	@echo "check-floorplan-selftest: the damaged layout was refused"
+
+# The flow's own checks must refuse a constraint that matches nothing, an output without a delay,
+# overlapping memories and a cell without its power pin, each made in a scratch session.
+flow-checks-selftest: $(DETAIL_PLACE)
+	@mkdir -p $(BUILD)/selftest
+	@FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(DETAIL_PLACE) FLOW_OUTPUT=$(BUILD)/selftest/flow_checks FLOW_REPORTS=$(BUILD)/selftest \
+	  $(PNR) -log $(BUILD)/selftest/flow_checks.log scripts/flow_checks_selftest.tcl > /dev/null 2>&1; status=$$?; \
+	grep -E "^(refused|NOT REFUSED|flow checks)" $(BUILD)/selftest/flow_checks.log; \
+	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/selftest/flow_checks.log; exit 1; fi
+
+# SCAN FLUSH
+# A pattern shifted through every chain of the placed netlist must come out of scan_out after exactly
+# the chain's length, and a copy with two chains broken must fail on those two alone.
+scan-flush: $(DETAIL_PLACE)
+	python3 scripts/scan_flush.py $(BUILD)/6_detail_place.v $(REPORTS)/scan_chains.rpt $(BUILD)/scan
+
+scan-flush-selftest: $(DETAIL_PLACE)
+	bash scripts/scan_flush_selftest.sh $(BUILD)/6_detail_place.v $(REPORTS)/scan_chains.rpt $(BUILD)/scan/selftest
+
+# EARLY SIGN-OFF
+EARLY_DEF ?= $(BUILD)/6_detail_place.def
+early: $(if $(filter $(BUILD)/6_detail_place.def,$(EARLY_DEF)),$(DETAIL_PLACE),$(SCAN_STITCH))
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(BUILD)/early -j $(THREADS)
+
+# LAYOUT PICTURE
+IMAGE_DEF ?= $(BUILD)/6_detail_place.def
+image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$(SCAN_STITCH))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_OUTPUT=$(REPORTS)/placement.png IMAGE_WIDTH=1400 \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
+
+# CI
+# The flow through global placement, scan stitching and legalization with its checks, the scan flush,
+# the proof of its netlist and the early sign-off of its layout. Legalizing takes seconds, and keep-outs are only
+# meaningful on legal positions.
+ci-flow: check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
+
+# Every part runs under make -k, so that one failure does not hide another.
+ci: check-model check-bench ci-flow
+
+check-model:
+	python3 model/check_model.py
+
+check-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,17 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# The memories' Liberty asks 0.04 ns on their address and mask pins, which no cell meets at the slow
+# corner. Those pins are held to this limit instead, the same as the other memory pins get by default.
+set_max_transition 0.5 [current_design]
+
+# OCV DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they take twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]

@@ -1,0 +1,4 @@
+source flow/lib/read.tcl
+source flow/lib/checks.tcl
+
+check_endpoints $mode

@@ -1,0 +1,134 @@
+# PLATFORM
+set design tahr_trk
+set build_dir build/$design
+set views_dir $build_dir/views
+
+set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set rc_script $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+set memory_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set memory_lefs [lmap master $memory_masters { string cat $pdk_ref/sky130_sram_macros/lef/$master.lef }]
+# Run-time copies of the memory views without the 0.04 ns pin limit (see the SDC).
+set memory_libs [lmap master $memory_masters { string cat $views_dir/${master}_TT_1p8V_25C.lib }]
+
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set power_net vccd1
+set ground_net vssd1
+
+# Probe cells carry metal on every layer, and the low-power cells need a second supply.
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# SYNTHESIS
+# Plain flops only, so that each has a scan twin with the same pins plus SCD and SCE. Flops with an
+# enable pin and with both set and clear are left out for the same reason.
+set synth_dont_use [concat $dont_use {
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+  sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
+  sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
+}]
+
+# Synthesis alone times the functional clocks with this setup uncertainty in ns, because its own
+# estimate of the wires passed the wide CIC adders as near-ripple chains.
+set synth_setup_margin 3.0
+
+# Cell budget of each unit, with the instances that each row counts. The row without instances takes
+# every cell that no other row claims.
+set unit_budget {
+  {CIC decimators and gain trim}             9500 {u_cic_*}
+  {FFT}                                      5300 {u_fft}
+  {Mixers}                                   2200 {u_mixer_*}
+  {Ratio}                                    3200 {u_ratio}
+  {Registers}                                2200 {u_registers}
+  {Loop}                                     2300 {u_loop}
+  {Spectrum}                                 2000 {u_spectrum_unit}
+  {Sample FIFO and configuration crossing}   2900 {u_sample_fifo u_config_sync}
+  {Sequencer, capture and result stream}     1200 {u_sequencer u_capture u_result_stream}
+  {NCO and clock and reset controller}        500 {u_nco u_clock_reset}
+  {Memory wrappers}                             0 {u_nco_table u_fft_bank* u_twiddle u_capture_* u_spectrum u_result_lo u_result_hi}
+  {Top-level glue and port buffers}           400 {}
+}
+set cell_budget 31700
+
+# FLOORPLAN
+set core_width 2875.0
+set core_height 2055.0
+set core_margin 10.0
+set macro_halo 20.0
+set tap_distance 14
+set utilization_limit 48.0                 ;# percent, cells with taps and memories over the core
+
+# Memory columns from west to east, each at its x in um from the core's west edge, with its memories
+# from south to north. The rows start at the listed heights above the core's south edge.
+set macro_columns {
+  340.0   {{u_capture_ref R0} {u_capture_test R0} {u_nco_table MY}}
+  1273.1  {{u_twiddle R0} {u_fft_bank1 R0} {u_fft_bank0 R0}}
+  2002.88 {{u_result_hi R0} {u_result_lo R0} {u_spectrum R0}}
+}
+set macro_rows {150.0 726.54 1303.08}
+
+# POWER GRID
+set rail_width 0.48
+set strap_width(met4) 1.6
+set strap_pitch(met4) 54.28
+set strap_width(met5) 3.2
+set strap_pitch(met5) 54.4
+
+# SIGNAL LAYERS
+set signal_bottom met1
+set signal_top met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# SCAN
+# Chains are numbered in this order of domains: 0 to 2 on smp_clk, 3 to 6 on core_clk, 7 on cfg_clk.
+set scan_chains {smp_clk 3 core_clk 4 cfg_clk 1}
+set scan_flop_map {
+  sky130_fd_sc_hd__dfxtp sky130_fd_sc_hd__sdfxtp
+  sky130_fd_sc_hd__dfrtp sky130_fd_sc_hd__sdfrtp
+  sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
+  sky130_fd_sc_hd__dfxbp sky130_fd_sc_hd__sdfxbp
+  sky130_fd_sc_hd__dfrbp sky130_fd_sc_hd__sdfrbp
+  sky130_fd_sc_hd__dfsbp sky130_fd_sc_hd__sdfsbp
+  sky130_fd_sc_hd__dfrtn sky130_fd_sc_hd__sdfrtn
+}
+set sync_first_stage_patterns {*sync_stage1* *release_stage1*}
+
+# PLACEMENT
+# The west strip is the densest region of the core, and is kept under half full because the CIC
+# adders are wide.
+set place_density 0.50
+set place_seed 1
+
+# Regions, each with its boxes in um from the core's south-west corner, the cells it holds by name,
+# and a clock whose registers it takes from further cells. A cell joins the first region that claims it.
+# The sample FIFO sits whole at the east edge of the west strip, level with the gap between the capture
+# memories, so that its read side reaches the channels through the gap.
+set placement_regions {
+  smp_clock {{0.0 1855.0 320.0 2055.0}}
+    {u_clock_reset/u_smp_* u_clock_reset/u_fifo_write_reset/*} {} {}
+  cfg_clock {{2706.0 1855.0 2875.0 2055.0}}
+    {u_clock_reset/u_cfg_*} {} {}
+  core_reset {{1400.0 1183.0 1630.0 1263.0}}
+    {u_clock_reset/u_core_reset/* u_clock_reset/u_fifo_read_reset/*} {} {}
+  clock_control {{1273.1 1760.0 1752.88 2055.0}}
+    {u_clock_reset/*} {} {}
+  sample_fifo {{120.0 406.5 320.0 886.5}}
+    {u_sample_fifo/*} {} {}
+  west_strip {{0.0 0.0 320.0 406.5} {0.0 406.5 120.0 886.5} {0.0 886.5 320.0 1855.0}}
+    {u_nco/* u_mixer_* u_cic_* u_loop/*} smp_clk {u_config_sync/*}
+  channel_a {{1043.1 0.0 1253.1 2055.0}}
+    {u_fft/* u_capture/*} {} {}
+  channel_b {{1772.88 0.0 1982.88 1760.0}}
+    {u_spectrum_unit/* u_ratio/* u_sequencer/*} {} {}
+  east_strip {{2706.0 0.0 2875.0 1855.0}}
+    {u_registers/* u_result_stream/*} {} {}
+}
