@@ -31,7 +31,7 @@ outcomes are recorded in runs/.
        or the read-pointer synchronizer. A lone core or smp reset resets both
        halves, each released in its own domain, and the FIFO stays empty
        until both are out of reset.
-     - ``test=band_change``, ``test=core_reset``, ``test=smp_reset``
+     - ``test=band``, ``test=core_reset``, ``test=smp_reset``
    * - R2. The band-change clear wiped the smp copies of the configuration
        and nothing sent them again. A 25 ns ``cfg_rst_n`` pulse during
        request = acknowledge = 1 was missed by a 5 MHz ``smp_clk``, so the
@@ -41,7 +41,7 @@ outcomes are recorded in runs/.
        only. After a lone reset of either end the handshake stays busy until
        both ends are out of reset, and the cfg side sends every held word
        again.
-     - ``test=band_change``, ``test=cfg_reset``
+     - ``test=band``, ``test=cfg_reset``
    * - R3. In standby the writer never stopped. At R = 16 and 60 MHz a
        16-deep FIFO was full 4.3 us after the gate closed, and no answer from
        the sample domain could arrive within the 4-cycle stop.
@@ -128,14 +128,14 @@ outcomes are recorded in runs/.
        frequency or run state or a seed or mode transfer, the first outputs
        are discarded until the filter has settled, and the first settled word
        carries the gap flag. S1 below sets the count at three.
-     - ``test=cic``, ``test=band_change``
+     - ``test=cic``, ``test=band``
    * - L2. The asynchronous band-change clear could land inside the setup
        window of the FIFO write pointer during a write, and corrupt it.
      - serious
      - Writes and configuration updates stop first through an ``smp_clk``
        synchronizer. The asynchronous clear follows 64 free ``core_clk``
        cycles later, which covers three ``smp_clk`` edges down to 5 MHz.
-     - ``test=band_change`` (asserts that the write enable is 0 when the
+     - ``test=band`` (asserts that the write enable is 0 when the
        clear arrives. A setup-window hit is not simulated.)
    * - L3. Toggle commands were replayed when one end alone was reset (its
        toggle returned to 0 and the other end saw a change), and two writes
