@@ -131,9 +131,17 @@ module trk_fft (
 
   // Stage 0 takes its operands in bit-reversed order, and bit 0 of both
   // addresses is 0 and 1, so the reversed addresses differ only in bit 8.
+  logic [7:0] issue_reversed;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      issue_reversed[bit_index] = issue_index[7 - bit_index];
+    end
+  end
+
   assign capture_read = issue_active && (issue_stage == 4'd0);
-  assign capture_address_a = {1'b0, 8'({<<{issue_index}})};
-  assign capture_address_b = {1'b1, 8'({<<{issue_index}})};
+  assign capture_address_a = {1'b0, issue_reversed};
+  assign capture_address_b = {1'b1, issue_reversed};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -73,6 +73,7 @@ module trk_ratio (
   // accumulators
   logic signed [47:0] sum_real;
   logic signed [47:0] sum_imag;
+  logic signed [47:0] product_extended;
   logic signed [47:0] addend;
   logic               subtract;
 
@@ -283,7 +284,8 @@ module trk_ratio (
   logic [23:0] high_sum;
 
   assign subtract = (product_index == 2'd3);
-  assign addend = subtract ? ~48'(product) : 48'(product);
+  assign product_extended = {{16{product[31]}}, product};
+  assign addend = subtract ? ~product_extended : product_extended;
   assign low_real = ~product_index[1];
   assign low_clear = product_clear & ~product_index[0];
   assign low_base = low_clear ? 24'd0 : (low_real ? real_low : imag_low);
