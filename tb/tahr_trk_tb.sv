@@ -198,6 +198,7 @@ module tahr_trk_tb;
   int    error_count = 0;
   bit    run_finished = 0;
   real   watchdog_us = 2000.0;
+  bit    verbose = 0;
 
   function automatic void fail(input string message);
     error_count++;
@@ -235,15 +236,21 @@ module tahr_trk_tb;
 
   // AXI4-LITE MASTER
   // Every channel is driven and sampled at the falling edge of cfg_clk, so a
-  // handshake seen there completes at the next rising edge.
+  // handshake seen there completes at the next rising edge. One process
+  // carries out every transfer. Callers only post a request and wait, because
+  // the simulator copies a task body into each call site.
   bit axi_busy = 0;
   bit axi_lost = 0;
+  bit axi_request = 0;
+  bit axi_complete = 0;
 
-  task automatic axi_acquire();
-    while (axi_busy)
-      @(negedge cfg_clk);
-    axi_busy = 1;
-  endtask
+  bit          request_write, request_read;
+  logic [13:0] request_write_addr, request_read_addr;
+  logic [31:0] request_write_data;
+  logic [3:0]  request_write_strb;
+  int          request_aw_delay, request_w_delay, request_ar_delay, request_b_stall, request_r_stall;
+  logic [1:0]  answer_bresp, answer_rresp;
+  logic [31:0] answer_rdata;
 
   task automatic axi_idle_channels();
     s_axi_awvalid = 0;
@@ -268,6 +275,30 @@ module tahr_trk_tb;
       output logic [1:0]  write_resp,
       output logic [31:0] read_data,
       output logic [1:0]  read_resp);
+    while (axi_busy)
+      @(negedge cfg_clk);
+    axi_busy = 1;
+    request_write = do_write;
+    request_write_addr = write_addr;
+    request_write_data = write_data;
+    request_write_strb = write_strb;
+    request_aw_delay = aw_delay;
+    request_w_delay = w_delay;
+    request_read = do_read;
+    request_read_addr = read_addr;
+    request_ar_delay = ar_delay;
+    request_b_stall = b_stall;
+    request_r_stall = r_stall;
+    axi_request = 1;
+    wait (axi_complete);
+    axi_complete = 0;
+    write_resp = answer_bresp;
+    read_data = answer_rdata;
+    read_resp = answer_rresp;
+    axi_busy = 0;
+  endtask
+
+  initial begin : axi_master
     int   cycle;
     bit   aw_fire, w_fire, ar_fire;
     bit   aw_done, w_done, ar_done, b_done, r_done;
@@ -275,117 +306,126 @@ module tahr_trk_tb;
     logic [1:0]  held_bresp;
     logic [1:0]  held_rresp;
     logic [31:0] held_rdata;
-    cycle = 0;
-    aw_fire = 0;
-    w_fire = 0;
-    ar_fire = 0;
-    aw_done = !do_write;
-    w_done = !do_write;
-    b_done = !do_write;
-    ar_done = !do_read;
-    r_done = !do_read;
-    b_waited = 0;
-    r_waited = 0;
-    write_resp = 2'bxx;
-    read_resp = 2'bxx;
-    read_data = 32'hxxxxxxxx;
-    axi_acquire();
-    axi_lost = 0;
-    while (!(b_done && r_done)) begin
-      @(negedge cfg_clk);
+    forever begin
+      wait (axi_request);
+      axi_request = 0;
+      cycle = 0;
+      aw_fire = 0;
+      w_fire = 0;
+      ar_fire = 0;
+      aw_done = !request_write;
+      w_done = !request_write;
+      b_done = !request_write;
+      ar_done = !request_read;
+      r_done = !request_read;
+      b_waited = 0;
+      r_waited = 0;
+      answer_bresp = 2'bxx;
+      answer_rresp = 2'bxx;
+      answer_rdata = 32'hxxxxxxxx;
+      axi_lost = 0;
+      while (!(b_done && r_done)) begin
+        @(negedge cfg_clk);
 
-      if (!cfg_rst_n) begin
-        axi_idle_channels();
-        axi_lost = 1;
-        axi_busy = 0;
-        return;
-      end
-
-      if (aw_fire) begin
-        s_axi_awvalid = 0;
-        aw_done = 1;
-      end
-      if (w_fire) begin
-        s_axi_wvalid = 0;
-        w_done = 1;
-      end
-      if (ar_fire) begin
-        s_axi_arvalid = 0;
-        ar_done = 1;
-      end
-
-      if (!aw_done && !s_axi_awvalid && cycle >= aw_delay) begin
-        s_axi_awaddr  = write_addr;
-        s_axi_awvalid = 1;
-      end
-      if (!w_done && !s_axi_wvalid && cycle >= w_delay) begin
-        s_axi_wdata  = write_data;
-        s_axi_wstrb  = write_strb;
-        s_axi_wvalid = 1;
-      end
-      if (!ar_done && !s_axi_arvalid && cycle >= ar_delay) begin
-        s_axi_araddr  = read_addr;
-        s_axi_arvalid = 1;
-      end
-
-      aw_fire = s_axi_awvalid && s_axi_awready;
-      w_fire  = s_axi_wvalid && s_axi_wready;
-      ar_fire = s_axi_arvalid && s_axi_arready;
-
-      // write response, with an optional stall of bready
-      if (!b_done && s_axi_bvalid) begin
-        if (!(aw_done && w_done))
-          fail($sformatf("AXI: write response to 0x%04h before its address and data were taken", write_addr));
-        if (b_waited == 0)
-          held_bresp = s_axi_bresp;
-        else if (s_axi_bresp !== held_bresp)
-          fail("AXI: bresp changed while bready was low");
-        if (b_waited < b_stall) begin
-          s_axi_bready = 0;
-          b_waited++;
-        end else begin
-          s_axi_bready = 1;
-          write_resp = s_axi_bresp;
-          b_done = 1;
+        // a transfer in flight at cfg_rst_n is lost
+        if (!cfg_rst_n) begin
+          axi_idle_channels();
+          axi_lost = 1;
+          break;
         end
-      end else if (!b_done && b_waited > 0) begin
-        fail("AXI: bvalid fell before bready");
-      end
 
-      // read response, with an optional stall of rready
-      if (!r_done && s_axi_rvalid) begin
-        if (!ar_done)
-          fail($sformatf("AXI: read data for 0x%04h before its address was taken", read_addr));
-        if (r_waited == 0) begin
-          held_rresp = s_axi_rresp;
-          held_rdata = s_axi_rdata;
-        end else if (s_axi_rresp !== held_rresp || s_axi_rdata !== held_rdata) begin
-          fail("AXI: rdata or rresp changed while rready was low");
+        // Address and data are invalid once taken, so they are changed at
+        // once to catch a slave that samples them again.
+        if (aw_fire) begin
+          s_axi_awvalid = 0;
+          s_axi_awaddr = ~s_axi_awaddr;
+          aw_done = 1;
         end
-        if (r_waited < r_stall) begin
-          s_axi_rready = 0;
-          r_waited++;
-        end else begin
-          s_axi_rready = 1;
-          read_resp = s_axi_rresp;
-          read_data = s_axi_rdata;
-          r_done = 1;
+        if (w_fire) begin
+          s_axi_wvalid = 0;
+          s_axi_wdata = ~s_axi_wdata;
+          s_axi_wstrb = ~s_axi_wstrb;
+          w_done = 1;
         end
-      end else if (!r_done && r_waited > 0) begin
-        fail("AXI: rvalid fell before rready");
-      end
+        if (ar_fire) begin
+          s_axi_arvalid = 0;
+          s_axi_araddr = ~s_axi_araddr;
+          ar_done = 1;
+        end
 
-      cycle++;
-      if (cycle > 4000) begin
-        fail($sformatf("AXI: no response after 4000 cfg_clk cycles (write 0x%04h %0d, read 0x%04h %0d)",
-                       write_addr, do_write, read_addr, do_read));
-        axi_idle_channels();
-        axi_busy = 0;
-        return;
+        if (!aw_done && !s_axi_awvalid && cycle >= request_aw_delay) begin
+          s_axi_awaddr  = request_write_addr;
+          s_axi_awvalid = 1;
+        end
+        if (!w_done && !s_axi_wvalid && cycle >= request_w_delay) begin
+          s_axi_wdata  = request_write_data;
+          s_axi_wstrb  = request_write_strb;
+          s_axi_wvalid = 1;
+        end
+        if (!ar_done && !s_axi_arvalid && cycle >= request_ar_delay) begin
+          s_axi_araddr  = request_read_addr;
+          s_axi_arvalid = 1;
+        end
+
+        aw_fire = s_axi_awvalid && s_axi_awready;
+        w_fire  = s_axi_wvalid && s_axi_wready;
+        ar_fire = s_axi_arvalid && s_axi_arready;
+
+        // write response, with an optional stall of bready
+        if (!b_done && s_axi_bvalid) begin
+          if (!(aw_done && w_done))
+            fail($sformatf("AXI: write response to 0x%04h before its address and data were taken",
+                           request_write_addr));
+          if (b_waited == 0)
+            held_bresp = s_axi_bresp;
+          else if (s_axi_bresp !== held_bresp)
+            fail("AXI: bresp changed while bready was low");
+          if (b_waited < request_b_stall) begin
+            s_axi_bready = 0;
+            b_waited++;
+          end else begin
+            s_axi_bready = 1;
+            answer_bresp = s_axi_bresp;
+            b_done = 1;
+          end
+        end else if (!b_done && b_waited > 0) begin
+          fail("AXI: bvalid fell before bready");
+        end
+
+        // read response, with an optional stall of rready
+        if (!r_done && s_axi_rvalid) begin
+          if (!ar_done)
+            fail($sformatf("AXI: read data for 0x%04h before its address was taken", request_read_addr));
+          if (r_waited == 0) begin
+            held_rresp = s_axi_rresp;
+            held_rdata = s_axi_rdata;
+          end else if (s_axi_rresp !== held_rresp || s_axi_rdata !== held_rdata) begin
+            fail("AXI: rdata or rresp changed while rready was low");
+          end
+          if (r_waited < request_r_stall) begin
+            s_axi_rready = 0;
+            r_waited++;
+          end else begin
+            s_axi_rready = 1;
+            answer_rresp = s_axi_rresp;
+            answer_rdata = s_axi_rdata;
+            r_done = 1;
+          end
+        end else if (!r_done && r_waited > 0) begin
+          fail("AXI: rvalid fell before rready");
+        end
+
+        cycle++;
+        if (cycle > 4000) begin
+          fail($sformatf("AXI: no response after 4000 cfg_clk cycles (write 0x%04h %0d, read 0x%04h %0d)",
+                         request_write_addr, request_write, request_read_addr, request_read));
+          axi_idle_channels();
+          break;
+        end
       end
+      axi_complete = 1;
     end
-    axi_busy = 0;
-  endtask
+  end
 
   task automatic axi_write(input logic [13:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output logic [1:0] resp);
@@ -554,6 +594,7 @@ module tahr_trk_tb;
   longint point_sequence [$];
   int     point_epoch [$];
   int     point_sweeps [$];
+  int     point_breaks [$];
 
   // settings that the checks read
   int   samples_log2 = 4;
@@ -564,6 +605,7 @@ module tahr_trk_tb;
   real  epoch_word_ns = 0.0;
   bit   epoch_first_pending = 0;
   int   sweep_count = 0;
+  int   stream_breaks = 0;
   int   restarted_points = 0;
   int   pattern_failures = 0;
 
@@ -626,23 +668,24 @@ module tahr_trk_tb;
     end
 
     // first point after a front-end clear counts from zero
-    if (restarted && epoch_first_pending && point_epoch[index] == front_end_epoch && epoch_word_ns > 0.0) begin
+    if (epoch_first_pending && point_epoch[index] == front_end_epoch && epoch_word_ns > 0.0) begin
       epoch_first_pending = 0;
       if (real'(first) > (point_time[index] - epoch_restart_time) / epoch_word_ns + 2.0)
         fail($sformatf("point %0d: sequence starts at %0d, more words than the front end made since its clear",
                        index, first));
     end
 
+    // A clear restarts the count, so only points of one epoch are compared.
     previous = index - 1;
     if (previous < 0 || !point_pattern[previous] || point_sequence[previous] < 0)
       return;
+    if (point_epoch[index] != point_epoch[previous])
+      return;
     jump = first - (point_sequence[previous] + (longint'(1) << point_log2[previous]));
-    if (restarted) begin
-      if (jump < 0 && point_epoch[index] == point_epoch[previous])
-        fail($sformatf("point %0d: restarted point goes back %0d words with no front-end clear", index, -jump));
-    end else if (jump < 0) begin
-      fail($sformatf("point %0d: sequence goes back %0d words (words repeated at the crossing)", index, -jump));
-    end else if (jump != 0 && drops_within_forbidden && !point_last[previous] && !point_user[index][0]) begin
+    if (jump < 0) begin
+      fail($sformatf("point %0d: sequence goes back %0d words with no front-end clear (words repeated at the crossing)",
+                     index, -jump));
+    end else if (jump != 0 && !restarted && drops_within_forbidden && !point_last[previous] && !point_user[index][0]) begin
       fail($sformatf("point %0d: %0d words missing between points of one measurement with the result FIFO not full",
                      index, jump));
     end
@@ -662,8 +705,11 @@ module tahr_trk_tb;
     point_sequence.push_back(-1);
     point_epoch.push_back(front_end_epoch);
     point_sweeps.push_back(sweep_count);
+    point_breaks.push_back(stream_breaks);
     if (user[1])
       restarted_points++;
+    if (verbose)
+      note($sformatf("point %0d: %0d + j%0d, tuser %0d, tlast %0d", index, real_part, imag_part, user, last));
 
     // measurement framing
     if (user[0]) begin
@@ -800,7 +846,8 @@ module tahr_trk_tb;
         if (!point_pattern[index] || point_sequence[index] < 0)
           usable = 0;
         else if (index > first_point) begin
-          if (point_user[index][1] || point_epoch[index] != point_epoch[first_point])
+          if (point_user[index][1] || point_epoch[index] != point_epoch[first_point]
+              || point_breaks[index] != point_breaks[first_point])
             usable = 0;
           else
             missing += point_sequence[index] - point_sequence[index - 1] - (longint'(1) << point_log2[index - 1]);
@@ -875,6 +922,7 @@ module tahr_trk_tb;
     point_sequence.delete();
     point_epoch.delete();
     point_sweeps.delete();
+    point_breaks.delete();
   endtask
 
   // CLOCK CONTROL
@@ -887,6 +935,7 @@ module tahr_trk_tb;
     @(posedge core_clk);
     #(core_period / 4.0);
     ctl_standby_req = 1;
+    stream_breaks++;
     edges = 0;
     do begin
       @(posedge core_clk);
@@ -1057,7 +1106,7 @@ module tahr_trk_tb;
   // which is 2^32 * TRACK_BIN / (512 R) in frequency word units.
   task automatic set_tracking_tone(input int ratio);
     longint word;
-    word = longint'(TRACK_NCO_FREQ) + longint'(TRACK_BIN) * 64'd8388608 / ratio;
+    word = longint'(TRACK_NCO_FREQ) + longint'(TRACK_BIN) * longint'(8388608) / longint'(ratio);
     set_tone(1, TRACK_AMPLITUDE, word, 0.37);
     set_tone(0, 0.75 * TRACK_AMPLITUDE, word, 0.81);
   endtask
@@ -1108,6 +1157,35 @@ module tahr_trk_tb;
       fail($sformatf("SIGNAL_POWER 0x%08h%08h, expected %0d", signal_hi, signal_lo, expected_signal));
   endtask
 
+  // With TEST_PATTERN = 1 and CHANNEL = 1 the FFT takes a ramp of sequence
+  // numbers, restarted at any gap. For k > 0 the DFT of a ramp divided by 512
+  // has the magnitude 1 / (2 sin(pi k / 512)) whatever its first number, and
+  // the rounding of nine stages moves it by a few LSB at most.
+  localparam real RAMP_TOLERANCE = 2.0;
+
+  task automatic check_ramp_spectrum(input string what);
+    logic [31:0] bin_power;
+    real expected, measured, worst;
+    int worst_bin;
+    read_expect(PEAK_BIN_ADDR, 0, '1, OKAY);
+    worst = 0.0;
+    worst_bin = 0;
+    for (int index = 1; index < SPECTRUM_BINS; index++) begin
+      reg_read(SPECTRUM_BASE + 14'(index * 4), bin_power);
+      expected = 1.0 / (2.0 * $sin(3.141592653589793 * index / SPECTRUM_BINS));
+      measured = $sqrt(real'(bin_power));
+      if (measured - expected > worst || expected - measured > worst) begin
+        worst = measured > expected ? measured - expected : expected - measured;
+        worst_bin = index;
+      end
+    end
+    if (verbose)
+      note($sformatf("%s: ramp spectrum off by at most %0.2f LSB (bin %0d)", what, worst, worst_bin));
+    if (worst > RAMP_TOLERANCE)
+      fail($sformatf("%s: bin %0d of the ramp spectrum is %0.2f LSB from 1 / (2 sin(pi k / 512))",
+                     what, worst_bin, worst));
+  endtask
+
   // Register reset values. STATUS may show SMP_READY and CONFIG_BUSY while
   // the configuration handshake resends after reset.
   task automatic check_reset_values(input bit with_counters);
@@ -1144,12 +1222,34 @@ module tahr_trk_tb;
   // BAND CHANGE STEPS
   real band_fall_time = 0.0;
 
+  // The clear must come after the smp_clk synchronizer has stopped writes
+  // and configuration updates, which takes at most three rising edges. Where
+  // smp_clk still runs when ctl_smp_ready falls, more than three rising edges
+  // must lie between the fall of ctl_smp_valid and the clear.
+  int smp_edges_after_fall = 0;
+  int smp_edges_at_clear = 0;
+  bit clock_running_at_clear = 0;
+  bit watching_clear = 0;
+
+  always @(posedge smp_clk) smp_edges_after_fall++;
+
+  always @(negedge ctl_smp_ready)
+    if (watching_clear) begin
+      watching_clear = 0;
+      smp_edges_at_clear = smp_edges_after_fall;
+      clock_running_at_clear = smp_enable;
+    end
+
   task automatic band_stop(input int edges_before_stop);
     int core_edges;
     @(posedge smp_clk);
     #(smp_period / 4.0);
     ctl_smp_valid = 0;
     band_fall_time = $realtime;
+    smp_edges_after_fall = 0;
+    clock_running_at_clear = 0;
+    watching_clear = 1;
+    stream_breaks++;
     front_end_epoch++;
     epoch_first_pending = 1;
     fork
@@ -1172,6 +1272,12 @@ module tahr_trk_tb;
         smp_enable = 0;
       end
     join
+    watching_clear = 0;
+    if (clock_running_at_clear && smp_edges_at_clear <= 3)
+      fail($sformatf("band-change clear after %0d rising edges of smp_clk (period %0.1f ns), before writes had stopped",
+                     smp_edges_at_clear, smp_period));
+    if (verbose && clock_running_at_clear)
+      note($sformatf("band-change clear %0d rising edges of smp_clk after the fall", smp_edges_at_clear));
   endtask
 
   task automatic band_restart(input real restart_period);
@@ -1201,6 +1307,22 @@ module tahr_trk_tb;
       fail($sformatf("smp_restart_cycles %0d, limit %0d", smp_edges, SMP_RESTART_LIMIT));
   endtask
 
+  // ctl_smp_valid low for fewer than 64 core cycles, with smp_clk running:
+  // writes stop and resume without a clear.
+  task automatic valid_drop(input int low_cycles, output real window);
+    real fall_time;
+    @(posedge smp_clk);
+    #(smp_period / 4.0);
+    stream_breaks++;
+    ctl_smp_valid = 0;
+    fall_time = $realtime;
+    repeat (low_cycles)
+      @(posedge core_clk);
+    #(core_period / 4.0);
+    ctl_smp_valid = 1;
+    window = $realtime - fall_time;
+  endtask
+
   task automatic band_change(input real stop_us, input int edges_before_stop, input real restart_period,
                              input int ratio);
     band_stop(edges_before_stop);
@@ -1214,7 +1336,7 @@ module tahr_trk_tb;
 
   task automatic test_cic();
     string selection;
-    int records, selected, base, ratio, log2, done;
+    int records, selected, base, last_base, ratio, log2, done;
     logic [31:0] value, peak, low, high;
     longint expected;
     watchdog_us = 12000.0;
@@ -1241,6 +1363,7 @@ module tahr_trk_tb;
       if (selection == "odd" ? ratio % 2 == 0 : ratio != selection.atoi())
         continue;
       selected++;
+      last_base = base;
       log2 = int'(case_words[base + 5]);
       note($sformatf("DC case %0d: R %0d, CIC_SHIFT %0d, GAIN_TRIM 0x%04h, test %0d, ref %0d, SAMPLES_LOG2 %0d",
                      record, ratio, case_words[base + 1], case_words[base + 2][15:0],
@@ -1301,12 +1424,122 @@ module tahr_trk_tb;
     end
     if (selected == 0)
       fail($sformatf("no DC case in tests/cases/dc_cases.hex for ratio %s", selection));
+    else
+      check_settling(int'(case_words[last_base]), longint'(case_words[last_base + 10]),
+                     longint'(case_words[last_base + 11]));
+    check_small_shift(selection == "odd");
+  endtask
+
+  // One settled CIC output for a constant input with the NCO at phase 0,
+  // where the table gives cos = 32767 and -sin = -101. The DC gain of the
+  // filter is R^3.
+  function automatic longint dc_output(input int ratio, input int shift, input int trim, input int sample,
+                                       input int local_oscillator);
+    longint mixed, comb, shifted, product;
+    mixed = (longint'(sample) * local_oscillator) >>> 12;
+    comb = mixed * ratio * ratio * ratio;
+    shifted = comb >>> shift;
+    if (shifted > 131071)
+      shifted = 131071;
+    if (shifted < -131072)
+      shifted = -131072;
+    product = (shifted * trim + 8192) >>> 14;
+    if (product > 32767)
+      product = 32767;
+    if (product < -32767)
+      product = -32767;
+    return product;
+  endfunction
+
+  // A DC case with CIC_SHIFT below 10, where the low bits of the comb output
+  // reach the trim. The arithmetic above reproduces every case of the file.
+  task automatic check_small_shift(input bit odd_ratio);
+    int ratio, shift, test_sample, ref_sample, base;
+    longint test_i, test_q, ref_i, ref_q, expected_real, expected_imag;
+    ratio = odd_ratio ? 37 : 16;
+    shift = odd_ratio ? 9 : 8;
+    test_sample = odd_ratio ? 30 : 100;
+    ref_sample = odd_ratio ? -20 : -60;
+    for (int record = 0; record < CASE_LIMIT && case_words[record * CASE_WORDS] !== {HEX_FILL, HEX_FILL};
+         record++) begin
+      base = record * CASE_WORDS;
+      for (int field = 0; field < 4; field++)
+        if (dc_output(int'(case_words[base]), int'(case_words[base + 1]), int'(case_words[base + 2]),
+                      int'($signed(case_words[base + 3 + field / 2])), field % 2 == 0 ? 32767 : -101)
+            != longint'($signed(case_words[base + 6 + field])))
+          fail($sformatf("dc_cases.hex case %0d word %0d differs from the testbench's DC arithmetic",
+                         record, 6 + field));
+    end
+    test_i = dc_output(ratio, shift, 32'h4000, test_sample, 32767);
+    test_q = dc_output(ratio, shift, 32'h4000, test_sample, -101);
+    ref_i = dc_output(ratio, shift, 32'h4000, ref_sample, 32767);
+    ref_q = dc_output(ratio, shift, 32'h4000, ref_sample, -101);
+    expected_real = (test_i * ref_i + test_q * ref_q) <<< 16;
+    expected_imag = (test_q * ref_i - test_i * ref_q) <<< 16;
+    note($sformatf("DC case: R %0d, CIC_SHIFT %0d, test %0d, ref %0d", ratio, shift, test_sample, ref_sample));
+
+    reg_write(CONTROL_ADDR, 0);
+    wait_config_idle(50.0);
+    set_dc(test_sample, ref_sample);
+    reg_write(DECIMATION_ADDR, ratio);
+    reg_write(CIC_SHIFT_ADDR, shift);
+    reg_write(GAIN_TRIM_ADDR, 32'h4000);
+    reg_write(CONTROL_ADDR, NCO_RUN);
+    wait_config_idle(50.0);
+    #(8.0 * ratio * smp_period);
+    base = point_real.size();
+    start_measurement(2);
+    wait_points(base + 2, 60.0 * ratio * smp_period / 1000.0 + 20.0, "DC points with a small CIC_SHIFT");
+    for (int index = base; index < point_real.size(); index++)
+      if (point_real[index] != expected_real || point_imag[index] != expected_imag)
+        fail($sformatf("R %0d, CIC_SHIFT %0d: point %0d + j%0d, expected %0d + j%0d", ratio, shift,
+                       point_real[index], point_imag[index], expected_real, expected_imag));
+  endtask
+
+  // Points of 16 words across a band change and an smp_rst_n pulse, each in
+  // the middle of a point, with the last DC case still applied. Every point,
+  // the two restarted ones included, must give the settled value exactly. A
+  // restarted point that took an unsettled output reads about 0.92 of it.
+  task automatic check_settling(input int ratio, input longint settled_real, input longint settled_imag);
+    int base, restarted;
+    set_samples(4);
+    #(6.0 * ratio * smp_period);
+    base = point_real.size();
+    start_measurement(7);
+    wait_points(base + 2, 40.0 * ratio * smp_period / 1000.0 + 20.0, "points before the band change");
+
+    // band change half way through a point
+    #(8.0 * ratio * smp_period);
+    band_change(20.0, 2, 0.0, ratio);
+    wait_points(base + 4, 80.0 * ratio * smp_period / 1000.0 + 20.0, "points after the band change");
+
+    // smp_rst_n alone half way through a point
+    #(8.0 * ratio * smp_period);
+    @(posedge smp_clk);
+    #(smp_period / 4.0);
+    smp_rst_n = 0;
+    repeat (6)
+      @(posedge smp_clk);
+    #(smp_period / 4.0);
+    smp_rst_n = 1;
+    wait_measurements(measurements_completed + 1, 80.0 * ratio * smp_period / 1000.0 + 50.0,
+                      "measurement across the band change and smp_rst_n");
+
+    restarted = 0;
+    for (int index = base; index < point_real.size(); index++) begin
+      restarted += point_user[index][1];
+      if (point_real[index] != settled_real || point_imag[index] != settled_imag)
+        fail($sformatf("R %0d: point %0d (tuser %0d) gives %0d + j%0d, settled value %0d + j%0d", ratio, index,
+                       point_user[index], point_real[index], point_imag[index], settled_real, settled_imag));
+    end
+    if (restarted != 2)
+      fail($sformatf("R %0d: %0d restarted points across a band change and smp_rst_n, expected 2", ratio, restarted));
   endtask
 
   task automatic test_loop();
     logic [31:0] status, power;
     real step_total;
-    watchdog_us = 2000.0;
+    watchdog_us = 2600.0;
     start_run(1);
     set_tracking_tone(16);
     configure_tracking(16, NCO_RUN | LOOP_ENABLE);
@@ -1338,6 +1571,39 @@ module tahr_trk_tb;
     tone_drift[1] = 0.0;
     #20000.0;
     read_expect(STATUS_ADDR, 32'h8, 32'h8, OKAY);
+
+    // Repeated sweeps after the converter offset moves to 5 bins and then,
+    // tracked, to 7 bins. The loop is locked on the tone when each sweep
+    // starts, so a capture taken around the tracked word would put the peak
+    // near bin 0 and leave the seed off by the tracked offset.
+    move_tone(5.0, 0.0);
+    run_sweep(400.0);
+    read_expect(PEAK_BIN_ADDR, 5, '1, OKAY);
+    read_expect(SEED_ADDR, TRACK_NCO_FREQ + 32'(5 * 32'h0008_0000), '1, OKAY);
+    wait_locked(200.0, "loop after the sweep at 5 bins");
+    move_tone(7.0, 200.0);
+    read_expect(STATUS_ADDR, 32'h8, 32'h8, OKAY);
+    run_sweep(400.0);
+    read_expect(PEAK_BIN_ADDR, 7, '1, OKAY);
+    read_expect(SEED_ADDR, TRACK_NCO_FREQ + 32'(7 * 32'h0008_0000), '1, OKAY);
+    wait_locked(200.0, "loop after the sweep at 7 bins");
+  endtask
+
+  // Tone on both channels at a number of bins from TRACK_NCO_FREQ (R = 16),
+  // reached in a straight line over the given time, or at once for 0.
+  task automatic move_tone(input real offset_bins, input real duration_us);
+    real target, cycles;
+    target = (real'(TRACK_NCO_FREQ) + offset_bins * 524288.0) / 4294967296.0;
+    if (duration_us > 0.0) begin
+      cycles = duration_us * 1000.0 / smp_period;
+      tone_drift[0] = (target - tone_step[0]) / cycles;
+      tone_drift[1] = (target - tone_step[1]) / cycles;
+      #(duration_us * 1000.0);
+      tone_drift[0] = 0.0;
+      tone_drift[1] = 0.0;
+    end
+    tone_step[0] = target;
+    tone_step[1] = target;
   endtask
 
   task automatic test_axi();
@@ -1567,6 +1833,52 @@ module tahr_trk_tb;
     wait_config_idle(20.0);
     read_expect(CONTROL_ADDR, LOOP_ENABLE, '1, OKAY);
     read_expect(NCO_TABLE_BASE, nco_words[0], '1, OKAY);
+    check_shift_clocks();
+  endtask
+
+  // SHIFT MODE CLOCKS
+  // With scan_mode = 1 every domain runs on the rising edge of scan_clk, so no
+  // output may change away from one. A read of ID is made on scan_clk to give
+  // the slave something to answer. scan_en stays 0 so that a netlist with
+  // stitched chains still carries out the read.
+  real last_scan_rise = 0.0;
+  bit  shift_watch = 0;
+
+  always @(posedge scan_clk) last_scan_rise = $realtime;
+
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid or s_axi_rdata
+           or m_axis_tvalid or ctl_standby_ack or ctl_smp_ready)
+    if (shift_watch && $realtime - last_scan_rise > 2.0)
+      fail($sformatf("output changed %0.1f ns after a rising edge of scan_clk in shift mode",
+                     $realtime - last_scan_rise));
+
+  task automatic check_shift_clocks();
+    int cycles;
+    @(negedge scan_clk);
+    scan_mode = 1;
+    repeat (6)
+      @(negedge scan_clk);
+    shift_watch = 1;
+    s_axi_araddr = ID_ADDR;
+    s_axi_arvalid = 1;
+    s_axi_rready = 1;
+    cycles = 0;
+    do begin
+      @(negedge scan_clk);
+      cycles++;
+    end while (!s_axi_arready && cycles < 20);
+    @(negedge scan_clk);
+    s_axi_arvalid = 0;
+    while (!s_axi_rvalid && cycles < 40) begin
+      @(negedge scan_clk);
+      cycles++;
+    end
+    if (!s_axi_rvalid || s_axi_rdata !== ID_VALUE || s_axi_rresp !== OKAY)
+      fail($sformatf("read of ID on scan_clk in shift mode: rvalid %0d, data 0x%08h", s_axi_rvalid, s_axi_rdata));
+    repeat (4)
+      @(negedge scan_clk);
+    shift_watch = 0;
+    scan_mode = 0;
   endtask
 
   task automatic test_core_reset();
@@ -1658,6 +1970,45 @@ module tahr_trk_tb;
     standby_leave();
     start_measurement(2);
     wait_measurements(2, 100.0, "measurement after standby and core_rst_n");
+
+    // a sweep that has run is not run again after a lone reset of either end
+    run_sweep(400.0);
+    @(posedge core_clk);
+    #2.0;
+    core_rst_n = 0;
+    repeat (4)
+      @(posedge core_clk);
+    #2.0;
+    core_rst_n = 1;
+    expect_no_command(30.0, "after core_rst_n alone");
+    @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 0;
+    repeat (2)
+      @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 1;
+    expect_no_command(30.0, "after cfg_rst_n alone");
+  endtask
+
+  // No command is taken and no point delivered for the given time.
+  task automatic expect_no_command(input real duration_us, input string what);
+    logic [31:0] status;
+    int base;
+    real deadline;
+    base = point_real.size();
+    deadline = $realtime + duration_us * 1000.0;
+    while ($realtime < deadline) begin
+      read_status(status);
+      if (status[SWEEP_BUSY] || status[MEASURE_BUSY]) begin
+        fail($sformatf("%s: STATUS 0x%08h, a command runs that was not requested", what, status));
+        break;
+      end
+      #1000.0;
+    end
+    read_expect(COMMAND_ADDR, 0, '1, OKAY);
+    if (point_real.size() != base)
+      fail($sformatf("%s: %0d points delivered with no measurement requested", what, point_real.size() - base));
   endtask
 
   task automatic test_cfg_reset();
@@ -1721,8 +2072,15 @@ module tahr_trk_tb;
       end
     join
     read_expect(LOOP_KI_ADDR, 32'h1234, '1, OKAY);
+
+    // NCO_RUN reads 0 but the sample domain still runs the NCO until the
+    // resend is acknowledged, so the table stays closed until then
+    read_expect(STATUS_ADDR, 32'h40, 32'h40, OKAY);
+    read_expect(NCO_TABLE_BASE + 14'd4, 0, '1, SLVERR);
     reg_write(LOOP_KI_ADDR, 0);
     check_reset_values(0);
+    wait_config_idle(50.0);
+    read_expect(NCO_TABLE_BASE + 14'd4, nco_words[1], '1, OKAY);
 
     // the aborted measurement writes nothing more
     base = point_real.size();
@@ -1775,6 +2133,8 @@ module tahr_trk_tb;
     #10000.0;
     run_sweep(500.0);
     read_expect(PEAK_BIN_ADDR, SPECTRUM_BINS + TRACK_BIN, '1, OKAY);
+    read_expect(SEED_ADDR, 32'(longint'(TRACK_NCO_FREQ) + TRACK_BIN * round_real(8388608.0 / 20)), '1, OKAY);
+    check_spectrum_window(2, 32'h8143);
     wait_locked(200.0, "loop before smp_rst_n");
     reg_write(CONTROL_ADDR, NCO_RUN | LOOP_ENABLE | TEST_PATTERN);
     wait_config_idle(20.0);
@@ -1829,19 +2189,101 @@ module tahr_trk_tb;
     wait_locked(150.0, "loop after smp_rst_n");
   endtask
 
+  // DROP_COUNT as read while the point after the given one was open, or -1
+  // when no read finished safely inside that point.
+  function automatic longint drop_count_after(input int index);
+    for (int audit = 0; audit < audit_point.size(); audit++)
+      if (audit_point[audit] == index && index + 1 < point_time.size()
+          && audit_done[audit] < point_time[index + 1] - 40.0 * core_period)
+        return audit_value[audit];
+    return -1;
+  endfunction
+
+  // A measurement ends with point A, ctl_smp_valid falls a given time later
+  // with smp_clk still running for 200 edges, and a second measurement starts
+  // with point B. Between two DROP_COUNT reads, one while A is open and one
+  // after B, every word is in a point, counted as dropped, or discarded by the
+  // writer while ctl_smp_valid was low. A short fall (low_cycles > 0) keeps the
+  // count of sequence numbers, so the writer's discards are exact. A band
+  // change restarts it, and the words written before the stop are then bounded
+  // by the time of the fall. Every word of the old count must arrive once.
+  localparam real PORT_LATENCY_MAX_NS = 375.0;
+
+  task automatic words_across_fall(input int offset_ns, input int low_cycles);
+    int done, point_a, point_b;
+    real fall_time, since_a, word_ns, window;
+    longint drop_a, drop_b, dropped, last_a, first_b, discarded, written, lowest, highest;
+    word_ns = 20.0 * smp_period;
+    done = measurements_completed;
+    start_measurement(3);
+    wait_measurements(done + 1, 100.0, "measurement before a fall of ctl_smp_valid");
+    point_a = point_real.size() - 1;
+    #(offset_ns * 1.0);
+    fall_time = $realtime;
+    if (low_cycles > 0) begin
+      valid_drop(low_cycles, window);
+      #2000.0;
+    end else begin
+      band_change(10.0, 200, 0.0, 20);
+      fall_time = band_fall_time;
+    end
+    start_measurement(3);
+    wait_measurements(done + 2, 100.0, "measurement after a fall of ctl_smp_valid");
+    point_b = point_real.size() - 3;
+    #2000.0;
+
+    drop_a = drop_count_after(point_a - 1);
+    drop_b = drop_count_after(point_b);
+    if (drop_a < 0 || drop_b < 0 || point_sequence[point_a] < 0 || point_sequence[point_b] < 0) begin
+      fail($sformatf("fall %0d ns after point %0d: no DROP_COUNT read or sequence to account the words",
+                     offset_ns, point_a));
+      return;
+    end
+    dropped = drop_b - drop_a;
+    last_a = point_sequence[point_a] + 15;
+    first_b = point_sequence[point_b];
+    since_a = fall_time - point_time[point_a];
+    if (low_cycles > 0) begin
+      discarded = first_b - last_a - 1 - dropped;
+      lowest = longint'($floor((window - smp_period) / word_ns));
+      highest = longint'($ceil((window + smp_period) / word_ns));
+      if (verbose)
+        note($sformatf("short fall %0d ns after point %0d: %0d words discarded by the writer", offset_ns,
+                       point_a, discarded));
+      if (discarded < lowest || discarded > highest)
+        fail($sformatf("ctl_smp_valid low for %0.0f ns, %0d ns after point %0d: %0d words discarded by the writer, expected %0d to %0d",
+                       window, offset_ns, point_a, discarded, lowest, highest));
+    end else begin
+      written = dropped - first_b;
+      lowest = longint'($floor((since_a + 2.0 * smp_period) / word_ns));
+      highest = longint'($floor((since_a + PORT_LATENCY_MAX_NS + 3.0 * smp_period) / word_ns));
+      if (verbose)
+        note($sformatf("band change %0d ns after point %0d: %0d words after it written before the stop",
+                       offset_ns, point_a, written));
+      if (written < lowest || written > highest)
+        fail($sformatf("band change %0d ns after point %0d: %0d words of the old count arrived after it, expected %0d to %0d",
+                       offset_ns, point_a, written, lowest, highest));
+    end
+  endtask
+
   task automatic test_band();
     int base;
     int  edges [5] = '{1, 0, 2, 3, 100};
     real stops [5] = '{20.0, 10.0, 10.0, 10.0, 200.0};
     int  offsets [5] = '{0, 90, 180, 270, 40};
+    int  fall_offsets [8] = '{40, 80, 120, 160, 200, 240, 280, 320};
     watchdog_us = 2500.0;
     start_run(1);
     set_tracking_tone(20);
     configure_tracking(20, NCO_RUN | LOOP_ENABLE);
     set_samples(4);
     #10000.0;
+    reg_write(SWEEP_CONFIG_ADDR, 5);
+    reg_write(NOISE_RECIP_ADDR, round_real(16777216.0 / (512.0 - 11.0)));
     run_sweep(500.0);
     read_expect(PEAK_BIN_ADDR, SPECTRUM_BINS + TRACK_BIN, '1, OKAY);
+    read_expect(SEED_ADDR, 32'(longint'(TRACK_NCO_FREQ) + TRACK_BIN * round_real(8388608.0 / 20)), '1, OKAY);
+    check_spectrum_window(5, round_real(16777216.0 / (512.0 - 11.0)));
     wait_locked(200.0, "loop before the band changes");
     reg_write(CONTROL_ADDR, NCO_RUN | LOOP_ENABLE | TEST_PATTERN);
     wait_config_idle(20.0);
@@ -1849,8 +2291,15 @@ module tahr_trk_tb;
     drops_within_forbidden = 1;
     audit_every_point = 1;
     #3000.0;
+
+    // falls of ctl_smp_valid with smp_clk running on, between measurements
+    foreach (fall_offsets[trial])
+      words_across_fall(fall_offsets[trial], trial % 2 == 0 ? 0 : 40);
+
+    // band changes inside one long measurement
+    base = point_real.size();
     start_measurement(4000);
-    wait_points(3, 100.0, "measurement before the band changes");
+    wait_points(base + 3, 100.0, "measurement before the band changes");
 
     // band changes placed at several phases of the word period
     foreach (edges[trial]) begin
@@ -1863,6 +2312,16 @@ module tahr_trk_tb;
       check_ratio(base, 20, $sformatf("band change %0d", trial));
       wait_locked(150.0, $sformatf("loop after band change %0d", trial));
     end
+
+    // a band change at the slowest running clock, which keeps running past the clear
+    smp_period = 200.0;
+    #4000.0;
+    band_change(30.0, 100, 16.666, 20);
+    base = point_real.size();
+    wait_points(base + 5, 100.0, "points after a band change at 5 MHz");
+    check_ratio(base, 20, "band change at 5 MHz");
+    if (smp_edges_at_clear == 0)
+      fail("the band change at 5 MHz did not reach the clear with smp_clk running");
     check_audits();
   endtask
 
@@ -1888,6 +2347,7 @@ module tahr_trk_tb;
     reg_write(POINT_COUNT_ADDR, 2);
     sweep_count++;
     reg_write(COMMAND_ADDR, 2);
+    reg_write(COMMAND_ADDR, 1);
     reg_write(COMMAND_ADDR, 2);
     reg_write(COMMAND_ADDR, 1);
     read_expect(COMMAND_ADDR, 3, '1, OKAY);
@@ -1898,7 +2358,9 @@ module tahr_trk_tb;
     standby_leave();
     read_expect(STATUS_ADDR, 32'h1, 32'h23, OKAY);
     wait_sweep(400.0);
-    wait_measurements(1, 100.0, "measurement requested in standby");
+
+    // a second sweep would run before the measurement and delay it by a frame
+    wait_measurements(1, 40.0, "measurement requested in standby, after one sweep");
     base = point_real.size();
     #(3.0 * 16.0 * 16.0 * smp_period);
     if (point_real.size() != base || measurements_completed != 1)
@@ -2025,6 +2487,55 @@ module tahr_trk_tb;
     check_audits();
     if (audit_pairs_checked == 0)
       fail("no DROP_COUNT pair spans the full result FIFO");
+    check_stored_flags();
+  endtask
+
+  // Two measurements of 3 points wait in the result FIFO with tready low, and
+  // a short fall of ctl_smp_valid restarts the second point of the second
+  // one. Each beat must leave with the tuser and tlast of its own point.
+  task automatic check_stored_flags();
+    logic [31:0] status, command;
+    real window, deadline;
+    int base, done;
+    sink_hold = 1;
+    drops_within_forbidden = 1;
+    base = point_real.size();
+    done = measurements_completed;
+    start_measurement(3);
+    deadline = $realtime + 20000.0;
+    do begin
+      read_status(status);
+      reg_read(COMMAND_ADDR, command);
+    end while (!(status[MEASURE_BUSY] && !command[1]) && $realtime < deadline);
+    if (!status[MEASURE_BUSY] || command[1])
+      fail("first measurement of the stored pair not taken");
+    reg_write(COMMAND_ADDR, 2);
+
+    deadline = $realtime + 60000.0;
+    do
+      read_status(status);
+    while (status[24:16] < 4 && $realtime < deadline);
+    if (status[24:16] != 4)
+      fail($sformatf("STATUS.RESULTS %0d while the second measurement's second point is open, expected 4",
+                     status[24:16]));
+    valid_drop(40, window);
+    deadline = $realtime + 60000.0;
+    do begin
+      #1000.0;
+      read_status(status);
+    end while (status[24:16] < 6 && $realtime < deadline);
+    if (status[24:16] != 6 || point_real.size() != base)
+      fail($sformatf("STATUS.RESULTS %0d with tready low, %0d points taken, expected 6 stored",
+                     status[24:16], point_real.size() - base));
+
+    sink_hold = 0;
+    wait_measurements(done + 2, 50.0, "stored pair of measurements");
+    for (int index = base; index < base + 6 && index < point_real.size(); index++) begin
+      if (point_user[index] != ((index - base) % 3 == 0 ? 1 : (index == base + 4 ? 2 : 0))
+          || point_last[index] != ((index - base) % 3 == 2))
+        fail($sformatf("stored point %0d of 6: tuser %0d, tlast %0d", index - base + 1, point_user[index],
+                       point_last[index]));
+    end
   endtask
 
   task automatic test_workload();
@@ -2047,7 +2558,9 @@ module tahr_trk_tb;
     expected_gaps = 0;
 
     // sweep, then two measurements back to back with a band change
+    note("workload: sweep, two measurements and a band change of 15 us");
     run_sweep(400.0);
+    check_ramp_spectrum("first sweep");
     expected_gaps += 2;
     start_measurement(30);
     wait_points(2, 50.0, "first measurement");
@@ -2058,6 +2571,7 @@ module tahr_trk_tb;
     wait_measurements(2, 600.0, "two measurements");
 
     // sweep with standby in its capture frame
+    note("workload: sweep with standby in its frame");
     sweep_count++;
     reg_write(COMMAND_ADDR, 1);
     #50000.0;
@@ -2065,9 +2579,11 @@ module tahr_trk_tb;
     #10000.0;
     standby_leave();
     wait_sweep(400.0);
+    check_ramp_spectrum("sweep with standby");
     expected_gaps += 3;
 
-    // measurement with standby in a point
+    // measurement with standby in a point, and the sink stalled for 40 us
+    note("workload: measurement with standby and a stalled sink");
     base = point_real.size();
     start_measurement(30);
     wait_points(base + 10, 100.0, "third measurement");
@@ -2076,16 +2592,23 @@ module tahr_trk_tb;
     #10000.0;
     standby_leave();
     expected_gaps += 1;
+    wait_points(base + 14, 100.0, "third measurement");
+    sink_hold = 1;
+    #40000.0;
+    sink_hold = 0;
     wait_measurements(3, 300.0, "third measurement");
 
     // the full 200 us stop, then a sweep
+    note("workload: band change of 200 us, then a sweep");
     band_change(200.0, 3, 0.0, 16);
     expected_gaps += 1;
     #5000.0;
     run_sweep(400.0);
+    check_ramp_spectrum("sweep after the 200 us stop");
     expected_gaps += 2;
 
     // measurement with two band changes
+    note("workload: measurement with two band changes");
     base = point_real.size();
     start_measurement(40);
     wait_points(base + 8, 100.0, "fourth measurement");
@@ -2118,6 +2641,7 @@ module tahr_trk_tb;
     #1.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    verbose = $test$plusargs("verbose");
     case (test_name)
       "workload":     test_workload();
       "cic":          test_cic();
