@@ -496,6 +496,11 @@ point is open, and otherwise it is dropped and counted. With
 ``TEST_PATTERN`` = 1 the data fields carry the sequence number as the
 interface note gives it.
 
+A point leaves on the stream port at most 30 core cycles after the FIFO write
+of its last word, when the sink is ready and the result FIFO is empty. The
+testbench holds the design to this bound when it accounts for the words
+written between a fall of ``ctl_smp_valid`` and the band-change clear.
+
 Capture
 ~~~~~~~
 
