@@ -316,10 +316,15 @@ side then clears the request and the core lowers its acknowledge. A write of
 1 to a pending request merges with it. A write of 1 while the acknowledge is
 still high is held and raised after the acknowledge falls. We use levels
 rather than toggles because a lone reset of one end replays a toggle and two
-toggles in standby cancel. Result registers, ``FFT_CYCLES``, ``DROP_COUNT`` and
-``GAP_COUNT`` live in the cfg domain. The core passes each update as a
-request level with the value held, and the cfg side acknowledges it, so a
-lone reset neither repeats nor invents an update.
+toggles in standby cancel. ``DROP_COUNT`` and ``GAP_COUNT`` live in the cfg
+domain. The core passes each increment as a request level, and the cfg side
+acknowledges it, so a lone reset neither repeats nor invents an update. The
+sweep results and ``FFT_CYCLES`` are held in the core on flops that the core
+reset does not touch, so the last sweep stays readable through a lone core
+reset. They are cleared while the cfg domain is in reset (``results_clear``
+from the sequencer), and the registers read them as a related-clock path.
+The core writes them only at the end of a sweep, and software reads them after
+``SWEEP_DONE``, so a read never meets a change.
 
 Number formats and rounding
 ---------------------------

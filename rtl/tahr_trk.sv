@@ -636,6 +636,7 @@ module tahr_trk (
     .rst_n             (core_rst_sync_n),
     .start             (fft_start),
     .cancel            (sweep_abort),
+    .results_clear     (results_clear),
     .busy              (fft_busy),
     .done              (fft_done),
     .fft_cycles        (fft_cycles),

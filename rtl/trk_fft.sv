@@ -5,6 +5,7 @@ module trk_fft (
 
   input  logic        start,
   input  logic        cancel,
+  input  logic        results_clear,       // the register domain is in reset
   output logic        busy,
   output logic        done,
   output logic [11:0] fft_cycles,
@@ -389,7 +390,6 @@ module trk_fft (
       busy <= 1'b0;
       done <= 1'b0;
       cycle_count <= '0;
-      fft_cycles <= '0;
     end else begin
       done <= write_last && !cancel;
       if (cancel || write_last) begin
@@ -402,9 +402,16 @@ module trk_fft (
       end else if (busy && in_flight) begin
         cycle_count <= cycle_count + 12'd1;
       end
-      if (write_last && !cancel) begin
-        fft_cycles <= cycle_count + 12'd1;
-      end
+    end
+  end
+
+  // The length is a sweep result, so it survives a core reset as the other
+  // results do and is cleared only while the register domain is in reset.
+  always_ff @(posedge clk) begin
+    if (results_clear) begin
+      fft_cycles <= '0;
+    end else if (write_last && !cancel) begin
+      fft_cycles <= cycle_count + 12'd1;
     end
   end
 
