@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Build the testbench once, then run every plusargs entry from the project root.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1220,7 +1220,10 @@ module tahr_trk_tb;
   endtask
 
   // BAND CHANGE STEPS
+  // A stop counts from the last rising edge of smp_clk to the first one after
+  // it, which comes half a period after the clock is enabled again.
   real band_fall_time = 0.0;
+  real smp_stop_time = 0.0;
 
   // The clear must come after the smp_clk synchronizer has stopped writes
   // and configuration updates, which takes at most three rising edges. Where
@@ -1270,6 +1273,7 @@ module tahr_trk_tb;
         repeat (edges_before_stop)
           @(posedge smp_clk);
         smp_enable = 0;
+        smp_stop_time = $realtime;
       end
     join
     watching_clear = 0;
@@ -1325,9 +1329,11 @@ module tahr_trk_tb;
 
   task automatic band_change(input real stop_us, input int edges_before_stop, input real restart_period,
                              input int ratio);
+    real resume_at;
     band_stop(edges_before_stop);
-    while ($realtime < band_fall_time + stop_us * 1000.0)
-      #100.0;
+    resume_at = smp_stop_time + stop_us * 1000.0 - (restart_period > 0.0 ? restart_period : smp_period) / 2.0;
+    if (resume_at > $realtime)
+      #(resume_at - $realtime);
     band_restart(restart_period);
     epoch_word_ns = ratio * smp_period;
   endtask
@@ -1498,8 +1504,8 @@ module tahr_trk_tb;
 
   // Points of 16 words across a band change and an smp_rst_n pulse, each in
   // the middle of a point, with the last DC case still applied. Every point,
-  // the two restarted ones included, must give the settled value exactly. A
-  // restarted point that took an unsettled output reads about 0.92 of it.
+  // the two restarted ones included, must give the settled value exactly, so
+  // an unsettled output taken into a restarted point shows.
   task automatic check_settling(input int ratio, input longint settled_real, input longint settled_imag);
     int base, restarted;
     set_samples(4);
@@ -1589,7 +1595,7 @@ module tahr_trk_tb;
     wait_locked(200.0, "loop after the sweep at 7 bins");
   endtask
 
-  // Tone on both channels at a number of bins from TRACK_NCO_FREQ (R = 16),
+  // Tone on both channels at a number of R = 16 bins from TRACK_NCO_FREQ,
   // reached in a straight line over the given time, or at once for 0.
   task automatic move_tone(input real offset_bins, input real duration_us);
     real target, cycles;
@@ -1884,6 +1890,7 @@ module tahr_trk_tb;
   task automatic test_core_reset();
     int base;
     longint gaps;
+    logic [31:0] fft_length, peak_power;
     watchdog_us = 1500.0;
     start_run(1);
     reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
@@ -1945,6 +1952,7 @@ module tahr_trk_tb;
     read_counter(GAP_COUNT_ADDR, gaps);
     if (gaps < 1 || gaps > 2)
       fail($sformatf("GAP_COUNT %0d after a lone core_rst_n, expected 1 or 2", gaps));
+    check_reset_gaps();
 
     // core_rst_n while in standby
     standby_enter();
@@ -1971,8 +1979,11 @@ module tahr_trk_tb;
     start_measurement(2);
     wait_measurements(2, 100.0, "measurement after standby and core_rst_n");
 
-    // a sweep that has run is not run again after a lone reset of either end
+    // A sweep that has run is not run again after a lone reset of either
+    // end. Its results live in the cfg domain and survive core_rst_n.
     run_sweep(400.0);
+    reg_read(FFT_CYCLES_ADDR, fft_length);
+    reg_read(PEAK_POWER_ADDR, peak_power);
     @(posedge core_clk);
     #2.0;
     core_rst_n = 0;
@@ -1980,6 +1991,9 @@ module tahr_trk_tb;
       @(posedge core_clk);
     #2.0;
     core_rst_n = 1;
+    read_expect(FFT_CYCLES_ADDR, fft_length, '1, OKAY);
+    read_expect(PEAK_POWER_ADDR, peak_power, '1, OKAY);
+    read_expect(STATUS_ADDR, 32'h4, 32'h4, OKAY);
     expect_no_command(30.0, "after core_rst_n alone");
     @(posedge cfg_clk);
     #2.0;
@@ -1989,6 +2003,78 @@ module tahr_trk_tb;
     #2.0;
     cfg_rst_n = 1;
     expect_no_command(30.0, "after cfg_rst_n alone");
+    check_sweep_aborts();
+  endtask
+
+  // A lone cfg_rst_n during the capture, the transform and the power pass of
+  // a sweep (about 60, 150 and 170 us after it is taken at R = 16 and
+  // 60 MHz) ends it without results, and the next sweep is whole.
+  task automatic check_sweep_aborts();
+    real delays [3] = '{60.0, 150.0, 170.0};
+    foreach (delays[trial]) begin
+      reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+      wait_config_idle(20.0);
+      sweep_count++;
+      reg_write(COMMAND_ADDR, 1);
+      wait_status(SWEEP_BUSY, 1, 20.0, "sweep to be aborted");
+      #(delays[trial] * 1000.0);
+      @(posedge cfg_clk);
+      #2.0;
+      cfg_rst_n = 0;
+      repeat (2)
+        @(posedge cfg_clk);
+      #2.0;
+      cfg_rst_n = 1;
+      wait_status(SWEEP_BUSY, 0, 5.0, $sformatf("sweep aborted %0.0f us after it was taken", delays[trial]));
+      read_expect(STATUS_ADDR, 0, 32'h7, OKAY);
+      read_expect(PEAK_BIN_ADDR, 0, '1, OKAY);
+      read_expect(FFT_CYCLES_ADDR, 0, '1, OKAY);
+      expect_no_command(10.0, $sformatf("after a sweep aborted %0.0f us after it was taken", delays[trial]));
+    end
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    wait_config_idle(20.0);
+    run_sweep(400.0);
+    read_expect(PEAK_BIN_ADDR, 0, '1, OKAY);
+    check_spectrum_window(2, 32'h8143);
+  endtask
+
+  // Lone core_rst_n pulses released at 32 phases of the word period, half an
+  // smp_clk period apart. Each reset restarts settling when the loop mode is
+  // sent again, so releases 400 smp_clk edges apart plus the phase step cover
+  // the whole period. The first word written after each reset carries the gap
+  // flag, and so does the first settled word after the resend. A word that
+  // is written between the two adds a second gap, which some phase must show.
+  int smp_edge_count = 0;
+
+  always @(posedge smp_clk) smp_edge_count++;
+
+  task automatic check_reset_gaps();
+    longint gaps;
+    int doubles, release_edge;
+    doubles = 0;
+    release_edge = smp_edge_count;
+    for (int trial = 0; trial <= 32; trial++) begin
+      wait (smp_edge_count == release_edge + 400 + trial / 2 - 1);
+      #(smp_period / 4.0);
+      core_rst_n = 0;
+      @(posedge smp_clk);
+      release_edge = smp_edge_count;
+      #(smp_period / 4.0 + (trial % 2) * smp_period / 2.0);
+      core_rst_n = 1;
+      #3000.0;
+      read_counter(GAP_COUNT_ADDR, gaps);
+      reg_write(GAP_COUNT_ADDR, 0);
+      if (verbose)
+        note($sformatf("core_rst_n at phase %0d: GAP_COUNT %0d", trial, gaps));
+      if (trial == 0)
+        continue;
+      if (gaps == 2)
+        doubles++;
+      else if (gaps != 1)
+        fail($sformatf("GAP_COUNT %0d after a lone core_rst_n at phase %0d, expected 1 or 2", gaps, trial));
+    end
+    if (doubles == 0)
+      fail("no phase of the word period gave two gap words after a lone core_rst_n");
   endtask
 
   // No command is taken and no point delivered for the given time.
@@ -2073,8 +2159,8 @@ module tahr_trk_tb;
     join
     read_expect(LOOP_KI_ADDR, 32'h1234, '1, OKAY);
 
-    // NCO_RUN reads 0 but the sample domain still runs the NCO until the
-    // resend is acknowledged, so the table stays closed until then
+    // NCO_RUN reads 0, but the sample domain runs the NCO until the resend is
+    // acknowledged. The table stays closed until then.
     read_expect(STATUS_ADDR, 32'h40, 32'h40, OKAY);
     read_expect(NCO_TABLE_BASE + 14'd4, 0, '1, SLVERR);
     reg_write(LOOP_KI_ADDR, 0);
@@ -2200,13 +2286,12 @@ module tahr_trk_tb;
   endfunction
 
   // A measurement ends with point A, ctl_smp_valid falls a given time later
-  // with smp_clk still running for 200 edges, and a second measurement starts
-  // with point B. Between two DROP_COUNT reads, one while A is open and one
-  // after B, every word is in a point, counted as dropped, or discarded by the
-  // writer while ctl_smp_valid was low. A short fall (low_cycles > 0) keeps the
-  // count of sequence numbers, so the writer's discards are exact. A band
-  // change restarts it, and the words written before the stop are then bounded
-  // by the time of the fall. Every word of the old count must arrive once.
+  // with smp_clk running on, and a second measurement starts with point B.
+  // Between a DROP_COUNT read while A is open and one after B, every word is
+  // in a point, dropped and counted, or discarded by the writer. A short fall
+  // keeps the sequence count, so the writer's discards are exact. A band
+  // change restarts the count, so the old words that arrive are bounded by
+  // the time of the fall instead.
   localparam real PORT_LATENCY_MAX_NS = 375.0;
 
   task automatic words_across_fall(input int offset_ns, input int low_cycles);
