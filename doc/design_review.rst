@@ -135,8 +135,11 @@ outcomes are recorded in runs/.
      - Writes and configuration updates stop first through an ``smp_clk``
        synchronizer. The asynchronous clear follows 64 free ``core_clk``
        cycles later, which covers three ``smp_clk`` edges down to 5 MHz.
-     - ``test=band`` (asserts that the write enable is 0 when the
-       clear arrives. A setup-window hit is not simulated.)
+     - ``test=band`` and every band change of the bench count more than
+       three rising ``smp_clk`` edges between the fall of ``ctl_smp_valid``
+       and the clear (seen as the fall of ``ctl_smp_ready``), and account
+       for every word written before the stop. A setup-window hit is not
+       simulated.
    * - L3. Toggle commands were replayed when one end alone was reset (its
        toggle returned to 0 and the other end saw a change), and two writes
        in standby toggled back and cancelled each other.
@@ -197,7 +200,7 @@ in the specification.
      - serious
      - ``band_clear`` is blocked by ``scan_mode``, so in shift mode every
        reset follows its pin only.
-     - the scan shift simulation through every chain
+     - the scan flush through every chain (``make scan-flush``)
    * - S4. After a lone ``cfg_rst_n`` the register copy of ``NCO_RUN`` reads 0
        while the NCO still reads its table, so a table write could meet an
        NCO read.
