@@ -6,3 +6,4 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH := gatesyn $(SYNTH_SCRIPT)
 PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 EQUIVALENCE := tools/eqcheck.sh
+PNR_HOOKS := tools/layout_hooks.tcl
