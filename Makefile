@@ -14,6 +14,8 @@ FLOW_COMMON := flow/lib/read.tcl flow/lib/save.tcl flow/lib/checks.tcl $(FUNC_SD
 
 MEMORIES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 MEMORY_LIBS := $(foreach memory,$(MEMORIES),$(BUILD)/views/$(memory)_TT_1p8V_25C.lib)
+MEMORY_LEFS := $(foreach memory,$(MEMORIES),$(BUILD)/views/$(memory).lef)
+MEMORY_VIEWS := $(MEMORY_LIBS) $(MEMORY_LEFS)
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 NETLIST := $(BUILD)/synth/$(DESIGN).v
@@ -23,13 +25,28 @@ GLOBAL_PLACE := $(BUILD)/4_global_place.odb
 SCAN_STITCH := $(BUILD)/5_scan_stitch.odb
 DETAIL_PLACE := $(BUILD)/6_detail_place.odb
 PLACED_TIMING := $(REPORTS)/6_placed_timing.rpt
+CLOCK_TREE := $(BUILD)/7_clock_tree.odb
+GLOBAL_ROUTE := $(BUILD)/8_global_route.odb
+DETAIL_ROUTE := $(BUILD)/9_detail_route.odb
+ECO := $(BUILD)/10_eco.odb
+ANTENNA_ECO := $(BUILD)/11_antenna.odb
+FINAL := $(BUILD)/final/$(DESIGN)
+FINAL_DEF := $(FINAL).def
+FINAL_GDS := $(FINAL).gds
+CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place equivalence check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest early image ci-flow ci check-model check-bench clean FORCE
+.PHONY: synth floorplan place cts route eco final gds routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff equivalence check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(DETAIL_PLACE) $(PLACED_TIMING)
+cts: $(CLOCK_TREE)
+route: $(DETAIL_ROUTE)
+eco: $(ECO)
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a stage
@@ -46,9 +63,9 @@ endef
 
 # Each stage runs the router's shell on one script, with its input and output named in the environment.
 define stage
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(REPORTS) $(dir $(BUILD)/$(2))
 	@start=$$(date +%s); \
-	FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(1) FLOW_OUTPUT=$(BUILD)/$(2) FLOW_REPORTS=$(REPORTS) FLOW_MODE=$(or $(3),func) \
+	FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(1) FLOW_OUTPUT=$(BUILD)/$(2) FLOW_REPORTS=$(REPORTS) FLOW_MODE=$(or $(3),func) FLOW_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) -log $(BUILD)/$(2).log flow/lib/$(4).tcl > /dev/null 2>&1; status=$$?; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
 	if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(2).log; echo "$(2) failed, log in $(BUILD)/$(2).log"; exit 1; fi
@@ -61,11 +78,17 @@ $(BUILD)/views/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macro
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-# SYNTHESIS
-$(STAMPS)/synth.sum: $(MEMORY_LIBS) FORCE
-	$(call stamp,$(RTL) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SLOW_LIB) $(MEMORY_LIBS),PLATFORM:SYNTHESIS)
+# Copies of the memories' LEF with a gate area on every input pin, which the kit's LEF lacks. Without
+# it the router's antenna check passes long nets into the memories that break the rule in the GDS.
+$(BUILD)/views/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-$(NETLIST): $(STAMPS)/synth.sum $(MEMORY_LIBS)
+# SYNTHESIS
+$(STAMPS)/synth.sum: $(MEMORY_VIEWS) FORCE
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SLOW_LIB) $(MEMORY_VIEWS),PLATFORM:SYNTHESIS)
+
+$(NETLIST): $(STAMPS)/synth.sum $(MEMORY_VIEWS)
 	@mkdir -p $(@D) $(REPORTS)
 	printf "%s\n" $(RTL) > $(BUILD)/synth/rtl.f
 	rm -rf $(BUILD)/synth/stages
@@ -119,6 +142,123 @@ $(PLACED_TIMING): $(STAMPS)/placed_timing.sum $(DETAIL_PLACE)
 	$(call stage,$(DETAIL_PLACE),6_placed_timing,,report)
 	$(call stage,$(DETAIL_PLACE),6_placed_timing_shift,shift,report)
 	cat $(REPORTS)/6_placed_timing.summary
+
+# CLOCK TREES
+# The functional trees, the scan clock's feed in shift mode, then repair with the tree's own port
+# budgets in both modes.
+$(STAMPS)/clock_tree.sum: $(STAMPS)/detail_place.sum FORCE
+	$(call stamp,$< flow/lib/clock_tree.tcl flow/lib/scan_clock.tcl flow/lib/clock_balance.tcl flow/lib/clock_repair.tcl $(PNR_HOOKS) $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:PLACEMENT:CLOCK TREE)
+
+$(CLOCK_TREE): $(STAMPS)/clock_tree.sum $(DETAIL_PLACE)
+	$(call stage,$(DETAIL_PLACE),7_clock_tree_built,,clock_tree)
+	$(call stage,$(BUILD)/7_clock_tree_built.odb,7_scan_clock,shift,scan_clock)
+	$(call stage,$(BUILD)/7_scan_clock.odb,7_shift_repair,shift,clock_repair)
+	$(call stage,$(BUILD)/7_shift_repair.odb,7_clock_tree,,clock_repair)
+
+# GLOBAL ROUTE
+$(STAMPS)/global_route.sum: $(STAMPS)/clock_tree.sum FORCE
+	$(call stamp,$< flow/lib/global_route.tcl $(FLOW_COMMON),PLATFORM:SIGNAL LAYERS:CLOCK TREE:ROUTING)
+
+$(GLOBAL_ROUTE): $(STAMPS)/global_route.sum $(CLOCK_TREE)
+	$(call stage,$(CLOCK_TREE),8_global_route,,global_route)
+
+# DETAILED ROUTE
+$(STAMPS)/detail_route.sum: $(STAMPS)/global_route.sum FORCE
+	$(call stamp,$< flow/lib/detail_route.tcl $(FLOW_COMMON),PLATFORM:SIGNAL LAYERS:ROUTING)
+
+$(DETAIL_ROUTE): $(STAMPS)/detail_route.sum $(GLOBAL_ROUTE)
+	$(call stage,$(GLOBAL_ROUTE),9_detail_route,,detail_route)
+
+# ROUTED REPAIR
+# Hold in shift mode, then slew, setup and hold in functional mode, and antennas near their ratios,
+# each on extracted wires, with the rows emptied of fill and the touched nets routed again.
+$(STAMPS)/eco.sum: $(STAMPS)/detail_route.sum FORCE
+	$(call stamp,$< flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_balance.tcl $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:SIGNAL LAYERS:CLOCK TREE:ROUTING)
+
+$(ECO): $(STAMPS)/eco.sum $(DETAIL_ROUTE)
+	$(call stage,$(DETAIL_ROUTE),10_eco_shift,shift,eco)
+	$(call stage,$(BUILD)/10_eco_shift.odb,10_eco,,eco)
+
+# ANTENNA REPAIR
+# OpenROAD's antenna check on the flow platform's LEF views, which sign-off runs, lists the nets that
+# the router's own check passes, and each of their gate pins gets a diode.
+$(STAMPS)/antenna_eco.sum: $(STAMPS)/eco.sum FORCE
+	$(call stamp,$< flow/lib/antenna_eco.tcl scripts/antenna_nets.tcl $(FLOW_COMMON),PLATFORM:SIGNAL LAYERS:ROUTING)
+
+$(ANTENNA_ECO): $(STAMPS)/antenna_eco.sum $(ECO)
+	FLOW_DESIGN=$(DESIGN) ANTENNA_DEF=$(BUILD)/10_eco.def ANTENNA_REPORT=$(REPORTS)/10_antennas_open.rpt \
+	  ANTENNA_LIST=$(REPORTS)/antenna_nets.txt openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  scripts/antenna_nets.tcl > $(BUILD)/10_antennas_open.log 2>&1 || { tail -5 $(BUILD)/10_antennas_open.log; exit 1; }
+	@grep "^antenna nets" $(BUILD)/10_antennas_open.log
+	$(call stage,$(ECO),11_antenna,,antenna_eco)
+
+# FINAL VIEWS AND ROUTED TIMING
+$(STAMPS)/final.sum: $(STAMPS)/antenna_eco.sum FORCE
+	$(call stamp,$< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/timing_summary.tcl $(FLOW_COMMON),PLATFORM)
+
+$(FINAL_DEF): $(STAMPS)/final.sum $(ANTENNA_ECO)
+	$(call stage,$(ANTENNA_ECO),final/$(DESIGN),,final)
+
+# GDS
+# The routed DEF with the drawn layout of every cell and memory, merged by KLayout.
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --top $(DESIGN) \
+	  --layer-map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	  --lef $(CELL_LIB)/techlef/sky130_fd_sc_hd__nom.tlef --lef $(CELL_LIB)/lef/sky130_fd_sc_hd.lef \
+	  $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --gds $(CELL_LIB)/gds/sky130_fd_sc_hd.gds \
+	  $(foreach memory,$(MEMORIES),--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(memory).gds) \
+	  --out $@
+
+# ROUTED LAYOUT CHECKS
+# The floorplan check on the routed layout: utilization without fill and decap against its limit,
+# memories, pins, routing layers and scan chains.
+routed-check: $(FINAL_DEF)
+	tclsh scripts/check_floorplan.tcl $(FINAL_DEF)
+
+# A copy of the routed layout whose decap cells are counted as logic must fail on utilization.
+routed-check-selftest: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/selftest
+	sed -E 's/sky130_fd_sc_hd__decap_(3|4|6|8|12) /sky130_fd_sc_hd__dfxtp_1 /' $(FINAL_DEF) > $(BUILD)/selftest/decap_as_logic.def
+	@if tclsh scripts/check_floorplan.tcl $(BUILD)/selftest/decap_as_logic.def > $(BUILD)/selftest/routed_check.log 2>&1; then \
+	  cat $(BUILD)/selftest/routed_check.log; echo "routed-check-selftest: the damaged layout passed"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(BUILD)/selftest/routed_check.log
+	@grep -q "^FAIL utilization" $(BUILD)/selftest/routed_check.log || \
+	  { echo "routed-check-selftest: the damaged layout failed for another reason"; exit 1; }
+	@echo "routed-check-selftest: the damaged layout was refused"
+
+# Insertion delay, skew and port registers of every clock at both corners, in both modes, on the
+# extracted routed layout.
+CLOCK_CHECK_DB ?= $(FINAL).odb
+define clock_check
+	@mkdir -p $(REPORTS) $(BUILD)/clock_check
+	@FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(1) FLOW_OUTPUT=$(BUILD)/clock_check/$(2) FLOW_REPORTS=$(3) FLOW_MODE=$(2) \
+	  $(PNR) -log $(3)/clock_check_$(2).log scripts/clock_report.tcl > /dev/null 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)" $(3)/clock_check_$(2).log; exit $$status
+endef
+
+clock-check: clock-check-func clock-check-shift
+
+clock-check-func clock-check-shift: clock-check-%: $(FINAL_DEF)
+	$(call clock_check,$(CLOCK_CHECK_DB),$*,$(REPORTS))
+
+# A copy of the routed layout with one slow leaf buffer in the smp_clk tree must fail on smp_clk skew.
+clock-check-selftest: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/selftest
+	@FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(FINAL).odb FLOW_OUTPUT=$(BUILD)/selftest/slow_leaf.odb \
+	  $(PNR) -log $(BUILD)/selftest/slow_leaf.log scripts/damage_clock_tree.tcl > /dev/null 2>&1 || \
+	  { tail -5 $(BUILD)/selftest/slow_leaf.log; exit 1; }
+	@grep "^damage" $(BUILD)/selftest/slow_leaf.log
+	@if $(MAKE) --no-print-directory clock-check-damaged > $(BUILD)/selftest/clock_check.log 2>&1; then \
+	  cat $(BUILD)/selftest/clock_check.log; echo "clock-check-selftest: the damaged tree passed"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(BUILD)/selftest/clock_check.log
+	@grep -q "^FAIL smp_clk ss_100C_1v60 skew" $(BUILD)/selftest/clock_check.log || \
+	  { echo "clock-check-selftest: the damaged tree failed for another reason"; exit 1; }
+	@echo "clock-check-selftest: the damaged tree was refused"
+
+clock-check-damaged:
+	$(call clock_check,$(BUILD)/selftest/slow_leaf.odb,func,$(BUILD)/selftest)
 
 # EQUIVALENCE
 # The last netlist of the placement flow against the RTL, memories compared at their pins.
@@ -181,6 +321,15 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(IMAGE_DEF) IMAGE_OUTPUT=$(REPORTS)/placement.png IMAGE_WIDTH=1400 \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 
+# SIGN-OFF
+# Every stage from synthesis to the GDS, then the whole sign-off in both modes at every corner.
+signoff: $(FINAL_GDS)
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS)
+
+routed-image: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_OUTPUT=$(REPORTS)/routed.png IMAGE_WIDTH=1400 IMAGE_ROUTED=1 \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(BUILD)/routed_image.log 2>&1
+
 # CI
 # The flow through global placement, scan stitching and legalization with its checks, the scan flush,
 # the proof of its netlist and the early sign-off of its layout. Legalizing takes seconds, and keep-outs are only
@@ -194,7 +343,7 @@ check-model:
 	python3 model/check_model.py
 
 check-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)

@@ -75,7 +75,7 @@ foreach entry [split [string map [list "\n" " "] $section] ";"] {
   set connections [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $body]
   foreach {-> inst pin} $connections { dict set net_of [plain $inst]/$pin $net }
   dict set connections_of $net $connections
-  foreach layer [regexp -all -inline {(?:ROUTED|NEW)\s+(met\d|li1)} $body] { dict set net_layers $net [lindex $layer 1] 1 }
+  foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(met\d|li1)} $body] { dict set net_layers $net $layer 1 }
 }
 unset text section
 
@@ -210,8 +210,8 @@ proc driver_of {net} {
   return {}
 }
 proc through {inst master} {
-  if {[regexp {__(buf|clkbuf|bufbuf|dlygate|dlymetal)_} $master]} { return {A 0} }
-  if {[regexp {__(inv|clkinv|bufinv)_} $master]} { return {A 1} }
+  if {[regexp {__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_} $master]} { return {A 0} }
+  if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_} $master]} { return {A 1} }
   if {[regexp {__(sdlclkp|dlclkp)_} $master]} { return {CLK 0} }
   if {[regexp {__mux2_} $master]} { return {A0 0} }
   return ""

@@ -73,6 +73,11 @@ proc check_endpoints {mode} {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} { set pins [get_ports -quiet $name] }
     if {![llength $pins]} { lappend faults "$name (unparsed)"; continue }
+    # After the tree the timer also lists the address bits that the slave ignores, which drive nothing.
+    if {[llength [get_ports -quiet $name]] && [get_property [lindex $pins 0] direction] eq "input"} {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0} continue
+    }
     set slack [get_property [lindex $pins 0] slack_max]
     if {$slack eq "" || abs($slack) > 1e20} { lappend faults $name }
   }

@@ -6,8 +6,19 @@ set report_dir $::env(FLOW_REPORTS)
 file mkdir [file dirname $stage_output] $report_dir
 
 # LIBRARIES
-read_liberty $slow_lib
-foreach lib $memory_libs { read_liberty $lib }
+# Stages from the clock tree on time the slow and the fast corner together. The memories have a
+# typical view only, which serves both.
+set flow_corners [expr {[info exists both_corners] ? [list $slow_corner $fast_corner] : [list $slow_corner]}]
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    read_liberty -corner $corner $corner_lib($corner)
+    foreach lib $memory_libs { read_liberty -corner $corner $lib }
+  }
+} else {
+  read_liberty $slow_lib
+  foreach lib $memory_libs { read_liberty $lib }
+}
 
 # DESIGN
 if {[file extension $stage_input] eq ".odb"} {

@@ -7,11 +7,19 @@ set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set slow_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set corner_lib($slow_corner) $slow_lib
+set corner_lib($fast_corner) $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$fast_corner.lib
 set rc_script $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set rc_rules(ss_100C_1v60) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules(ff_n40C_1v95) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 set memory_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
-set memory_lefs [lmap master $memory_masters { string cat $pdk_ref/sky130_sram_macros/lef/$master.lef }]
-# Run-time copies of the memory views without the 0.04 ns pin limit (see the SDC).
+# Run-time copies of the memory views. The LEF copies give each input pin a gate area, which the
+# kit's LEF lacks, so that antenna repair protects the memory pins. The Liberty copies drop the
+# 0.04 ns pin limit (see the SDC).
+set memory_lefs [lmap master $memory_masters { string cat $views_dir/$master.lef }]
 set memory_libs [lmap master $memory_masters { string cat $views_dir/${master}_TT_1p8V_25C.lib }]
 
 set site unithd
@@ -20,10 +28,12 @@ set tie_master sky130_fd_sc_hd__conb_1
 set power_net vccd1
 set ground_net vssd1
 
-# Probe cells carry metal on every layer, and the low-power cells need a second supply.
+# Probe cells carry metal on every layer, and the low-power cells need a second supply. The and2_0
+# cell broke the npc.2 rule against its neighbours at all 39 places of the first routed layout.
 set dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
 
 # SYNTHESIS
@@ -131,4 +141,42 @@ set placement_regions {
     {u_spectrum_unit/* u_ratio/* u_sequencer/*} {} {}
   east_strip {{2706.0 0.0 2875.0 1855.0}}
     {u_registers/* u_result_stream/*} {} {}
+}
+
+# CLOCK TREE
+# The slew aim is 0.21 ns at the slow corner, which leaves the clock pins under 0.15 ns at typical
+# once routed. Strong cells only keep the trees shallow.
+set clock_skew_limit 0.4
+set clock_slew_aim 0.21
+set clock_tree_cells {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16
+}
+set clock_mux_cell sky130_fd_sc_hd__mux2_4
+set hold_margin 0.1
+
+# The scan clock's feed: a branch buffer at the port for each mux, and a repeater halfway to each
+# mux beyond the span (um).
+set scan_feed_cells(branch) sky130_fd_sc_hd__clkbuf_16
+set scan_feed_cells(repeater) sky130_fd_sc_hd__clkbuf_8
+set scan_feed_span 600.0
+
+# Delay cells go ahead of a clock mux until the mean arrivals that should match are this close (ns):
+# core_clk with cfg_clk, and the three muxes' domains in shift mode. At the slow corner the short
+# cell adds about 0.15 ns, the medium one 0.8 and the long one over 1 ns, so the long cells are
+# used only for gaps beyond 0.85 and 1.2 ns.
+set clock_balance_tolerance 0.1
+set balance_pad_cells(short) sky130_fd_sc_hd__clkbuf_2
+set balance_pad_cells(medium) sky130_fd_sc_hd__clkdlybuf4s25_1
+set balance_pad_cells(long) sky130_fd_sc_hd__clkdlybuf4s50_1
+
+# ROUTING
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30                      ;# percent below the antenna ratios
+set eco_antenna_margin 20                  ;# the same on the routed layout
+set slew_margin 20                         ;# percent below the slew limits in the routed repair
+set fill_masters {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
