@@ -7,3 +7,4 @@ SYNTH := gatesyn $(SYNTH_SCRIPT)
 PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 EQUIVALENCE := tools/eqcheck.sh
 PNR_HOOKS := tools/layout_hooks.tcl
+RESET_SIM := tools/reset_sim.sh
