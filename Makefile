@@ -36,7 +36,7 @@ FINAL_GDS := $(FINAL).gds
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco final gds routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff equivalence check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
+.PHONY: synth floorplan place cts route eco final gds routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -301,6 +301,15 @@ flow-checks-selftest: $(DETAIL_PLACE)
 	grep -E "^(refused|NOT REFUSED|flow checks)" $(BUILD)/selftest/flow_checks.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/selftest/flow_checks.log; exit 1; fi
 
+# RESET STATE
+# A four-state simulation of the RTL from X, in which no control output may be unknown once the
+# resets have ended, and a copy with one reset removed that must fail.
+reset-state:
+	bash $(RESET_SIM) $(BUILD)/reset $(RTL) tests/reset/reset_state_tb.sv
+
+reset-state-selftest:
+	bash scripts/reset_state_selftest.sh $(BUILD)/reset_selftest
+
 # SCAN FLUSH
 # A pattern shifted through every chain of the placed netlist must come out of scan_out after exactly
 # the chain's length, and a copy with two chains broken must fail on those two alone.
@@ -337,7 +346,7 @@ routed-image: $(FINAL_DEF)
 ci-flow: check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
 
 # Every part runs under make -k, so that one failure does not hide another.
-ci: check-model check-bench ci-flow
+ci: check-model check-bench reset-state reset-state-selftest ci-flow
 
 check-model:
 	python3 model/check_model.py
