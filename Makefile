@@ -351,8 +351,9 @@ ci: check-model check-bench reset-state reset-state-selftest ci-flow
 check-model:
 	python3 model/check_model.py
 
+# The bench with its mutants and, since the RTL freeze, its coverage.
 check-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)
