@@ -6,6 +6,9 @@ STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 SHELL := /bin/bash
 
+# The flow scripts read the build folder from the environment, so a trial layout can go elsewhere.
+export FLOW_BUILD := $(BUILD)
+
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_electrical.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_electrical.sdc
@@ -30,13 +33,14 @@ GLOBAL_ROUTE := $(BUILD)/8_global_route.odb
 DETAIL_ROUTE := $(BUILD)/9_detail_route.odb
 ECO := $(BUILD)/10_eco.odb
 ANTENNA_ECO := $(BUILD)/11_antenna.odb
+SLEW_ECO := $(BUILD)/12_slew_eco.odb
 FINAL := $(BUILD)/final/$(DESIGN)
 FINAL_DEF := $(FINAL).def
 FINAL_GDS := $(FINAL).gds
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco final gds routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -45,16 +49,18 @@ place: $(DETAIL_PLACE) $(PLACED_TIMING)
 cts: $(CLOCK_TREE)
 route: $(DETAIL_ROUTE)
 eco: $(ECO)
+slew-eco: $(SLEW_ECO)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when one of them changes, so a stage
 # reruns on a change of content and never on a date alone. Upstream stamps count as inputs. A stage
-# counts only its own sections of the setup file, named in capitals there.
+# counts only its own sections of the setup file, named in capitals there. Paths inside the build
+# folder are written without it, so that a copy of the folder stays up to date.
 define stamp
 	@mkdir -p $(STAMPS)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's|  $(BUILD)/|  BUILD/|' > $@.new
 	@awk -v sections='$(2)' 'BEGIN { count = split(sections, names, ":") } \
 	  /^# [A-Z][A-Z ]*$$/ { keep = 0; for (i = 1; i <= count; i++) if (substr($$0, 3) == names[i]) keep = 1 } \
 	  keep' $(SETUP) | sha256sum | sed 's|-$$|$(SETUP) [$(2)]|' >> $@.new
@@ -192,12 +198,22 @@ $(ANTENNA_ECO): $(STAMPS)/antenna_eco.sum $(ECO)
 	@grep "^antenna nets" $(BUILD)/10_antennas_open.log
 	$(call stage,$(ECO),11_antenna,,antenna_eco)
 
+# SLEW ECO
+# The nets that the timer's slew report finds within the routed repair's margin of the limit get their
+# drivers one size up. Every other cell stays locked and only the resized drivers' nets are routed again.
+$(STAMPS)/slew_eco.sum: $(STAMPS)/antenna_eco.sum FORCE
+	$(call stamp,$< flow/lib/slew_eco.tcl flow/lib/extract.tcl $(FLOW_COMMON),PLATFORM:SIGNAL LAYERS:ROUTING:SLEW ECO)
+
+$(SLEW_ECO): $(STAMPS)/slew_eco.sum $(ANTENNA_ECO)
+	$(call stage,$(ANTENNA_ECO),12_slew_eco,,slew_eco)
+	@grep -E "^slew eco: " $(BUILD)/12_slew_eco.log
+
 # FINAL VIEWS AND ROUTED TIMING
-$(STAMPS)/final.sum: $(STAMPS)/antenna_eco.sum FORCE
+$(STAMPS)/final.sum: $(STAMPS)/slew_eco.sum FORCE
 	$(call stamp,$< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/timing_summary.tcl $(FLOW_COMMON),PLATFORM)
 
-$(FINAL_DEF): $(STAMPS)/final.sum $(ANTENNA_ECO)
-	$(call stage,$(ANTENNA_ECO),final/$(DESIGN),,final)
+$(FINAL_DEF): $(STAMPS)/final.sum $(SLEW_ECO)
+	$(call stage,$(SLEW_ECO),final/$(DESIGN),,final)
 
 # GDS
 # The routed DEF with the drawn layout of every cell and memory, merged by KLayout.
@@ -322,7 +338,7 @@ scan-flush-selftest: $(DETAIL_PLACE)
 # EARLY SIGN-OFF
 EARLY_DEF ?= $(BUILD)/6_detail_place.def
 early: $(if $(filter $(BUILD)/6_detail_place.def,$(EARLY_DEF)),$(DETAIL_PLACE),$(SCAN_STITCH))
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(BUILD)/early -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(EARLY_DEF) --out $(BUILD)/early -j $(THREADS)
 
 # LAYOUT PICTURE
 IMAGE_DEF ?= $(BUILD)/6_detail_place.def
@@ -333,7 +349,7 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 # SIGN-OFF
 # Every stage from synthesis to the GDS, then the whole sign-off in both modes at every corner.
 signoff: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(THREADS)
 
 routed-image: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_OUTPUT=$(REPORTS)/routed.png IMAGE_WIDTH=1400 IMAGE_ROUTED=1 \

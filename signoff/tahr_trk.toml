@@ -36,11 +36,11 @@ reason = "the memories' Liberty asks 0.04 ns at these pins, which no sky130hd dr
 # the kit's LEF lacks, so that the antenna check and repair see the memory inputs.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/tahr_trk/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/tahr_trk/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[allow]]
 what = "unread_input"

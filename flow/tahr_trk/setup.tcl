@@ -1,6 +1,7 @@
 # PLATFORM
 set design tahr_trk
-set build_dir build/$design
+# The build folder follows make's BUILD, so that a trial layout can be made beside the kept one.
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
 set views_dir $build_dir/views
 
 set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
@@ -180,3 +181,8 @@ set fill_masters {
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
   sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
+
+# SLEW ECO
+# A net whose slew is within the routed repair's margin of its limit gets a stronger driver, one size
+# at a time, for at most this many steps.
+set slew_eco_steps 3
