@@ -11,7 +11,11 @@ the block.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+The GDS, the routed DEF and the netlist are built by ``make gds`` from the
+routed database. The LEF abstract, the Liberty timing models and the SPEF are
+not built by the flow yet, and the table gives what they will hold. Each
+Liberty model will be written in a run of its own for its corner, since a
+session that holds several corners gives the fast model the slow delays.
 
 .. list-table::
    :header-rows: 1

@@ -13,3 +13,12 @@ place-10,2026-12-20,4abef44,as place-9 with margin 0.5,detail place,1.277,0,1.68
 place-11,2026-12-20,4abef44,as place-9 with margin 3.0,detail place,2.872,0,3.685,0,4.810,0,0.410,not run,not run,46 (placer),2696554,31986,
 place-12,2026-12-20,c38e85f,split adders in the RTL; margin 3.0; corrected budgets,detail place,2.478,0,1.575,0,4.128,0,0.409,trial route 2% of die over 100% (peak 135%),not run,45.5,2686206,29949,44380
 place-13,2026-12-20,c38e85f,regions for channels A and B,detail place,2.046,0,1.792,0,4.272,0,0.447,none (global_route in the flow),not run,45.7,2696613,29949,45178
+route-14,2026-12-20,c38e85f,first pass: stock tree; repair at both corners; route; antennas at 30% margin; fill and decap,GDS,1.261,0,1.969,0,4.329,0,0.099 (ff),no overflow,0 (router); 39 npc.2 at sign-off,46.0,2716275,29949,46560
+route-15,2026-12-20,c38e85f..96d33a9 (changed between runs),scan clock feed rebuilt and balanced; shift hold repair; port buffers; scan_en tree,GDS,0.737,0,2.000,0,4.164,0,0.148 (ff),no overflow,0 (router),not run,2720263,29949,47371
+route-16,2026-12-20,c38e85f..96d33a9 (changed between runs),strong tree cells; slew aim 0.21; core_clk and cfg_clk balanced on estimates,GDS,1.077,0,2.136,0,3.660,0,0.140 (ff),no overflow,0 (router),not run,2727510,29949,47644
+route-18,2026-12-20,c38e85f..96d33a9 (changed between runs),and2_0 barred; one branch buffer per mux on the scan feed,GDS,1.399,0,1.828,0,3.022,0,0.166 (ff),no overflow,0 (router),not run,2716780,30168,47235
+route-19,2026-12-20,c38e85f..96d33a9 (changed between runs),scan feed untouchable by the functional repairs,GDS,1.595,0,1.917,0,3.321,0,0.169 (ff),no overflow,0 (router),not run,2717783,30168,47250
+route-20,2026-12-20,96d33a9,core_clk and cfg_clk balanced on extracted wires; whole sign-off,GDS,1.333,0,1.917,0,3.583,0,0.164 (ff),no overflow,0 (router); DRC passed at sign-off,not run,2717179,30168,47560
+route-21,2026-12-20,96d33a9,scan_mode freed for repair; routed antenna margin 20%,GDS,1.691,0,1.878,0,3.698,0,0.162 (ff),no overflow,0 (router),46.0,2718157,30168,47420
+route-22,2026-12-20,96d33a9,slew margin 20% in the routed repair; diodes on nets the open antenna check refuses,GDS,1.754,0,1.878,0,3.820,0,0.162 (ff),no overflow,0 (router),not run,2718778,30168,47497
+route-24,2026-12-20,96d33a9,as route-22 in the build folder; kept,GDS,1.754,0,1.878,0,3.820,0,0.162 (ff),no overflow,0 (router),46.1,2718778,30168,47497
