@@ -40,7 +40,7 @@ FINAL_GDS := $(FINAL).gds
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -347,8 +347,12 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 
 # SIGN-OFF
-# Every stage from synthesis to the GDS, then the whole sign-off in both modes at every corner.
-signoff: $(FINAL_GDS)
+# Every stage from synthesis to the GDS, then the whole sign-off in both modes at every corner and the
+# project's own checks of what sign-off does not measure (utilization, insertion delay and skew). Run it
+# as make -k signoff, so that a miss in one does not hide the others.
+signoff: signoff-run routed-check clock-check
+
+signoff-run: $(FINAL_GDS)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(THREADS)
 
 routed-image: $(FINAL_DEF)
