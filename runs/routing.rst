@@ -76,8 +76,35 @@ margin. Five pins still end between 0.508 and 0.533 ns at ss. A second slew
 repair before the diodes (``route-23``) made it worse (1.22 ns) and was not
 kept.
 
+Slew ECO (route-25)
+-------------------
+
+The five pins just over the limit all sat on nets that the routed repair had
+buffered. Sign-off's extraction read 0.87 to 1.21 times the flow's slews, and
+with sign-off's SPEF loaded the flow's timer gave its five pins to within a
+picosecond, so the difference is the extraction. A scripted stage on the
+routed database now reads the timer's slew report against the limit less the
+routed repair's 20% margin, steps each over-limit driver one size up, locks
+every other cell for legalizing, reroutes only the resized drivers' nets and
+checks antennas and fill again:
+
+::
+
+    slew eco: 21 nets over 0.400 ns
+    slew eco: 21 drivers resized, 1 nets still over 0.400 ns
+    slew eco: net16132 left at 0.401 ns (largest sky130_fd_sc_hd__buf_16)
+    slew eco: 39 nets routed again
+
+Nine drivers moved, by at most 20.5 um. The router also moved neighbours, so
+the wiring of 856 nets differs, two clock nets among them. Setup and hold
+changed by under 1 ps at sign-off, and sign-off's slew check found no pin over
+the limit. Clock nets are left out of the stage, and a clock leaf reads 0.443
+ns at ss in sign-off's extraction.
+
 Results of route-24
 -------------------
+
+``route-25`` differs from these figures by under 20 ps on every clock.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +181,6 @@ Open
   mux come on top. Widening the tree builder's options moved core_clk
   insertion between 3.2 and 4.4 ns without a trend, and the router's own tree
   repair made it worse.
-- Five pins are just over the 0.5 ns slew limit at ss.
 - The core_clk mux stays at ``mux2_2`` after the tree, although the flow sizes
   the three muxes to ``mux2_4`` before it.
 - The DRC deck's density rules were not run.

@@ -22,3 +22,4 @@ route-20,2026-12-20,96d33a9,core_clk and cfg_clk balanced on extracted wires; wh
 route-21,2026-12-20,96d33a9,scan_mode freed for repair; routed antenna margin 20%,GDS,1.691,0,1.878,0,3.698,0,0.162 (ff),no overflow,0 (router),46.0,2718157,30168,47420
 route-22,2026-12-20,96d33a9,slew margin 20% in the routed repair; diodes on nets the open antenna check refuses,GDS,1.754,0,1.878,0,3.820,0,0.162 (ff),no overflow,0 (router),not run,2718778,30168,47497
 route-24,2026-12-20,96d33a9,as route-22 in the build folder; kept,GDS,1.754,0,1.878,0,3.820,0,0.162 (ff),no overflow,0 (router),46.1,2718778,30168,47497
+route-25,2026-12-20,96d33a9,slew ECO stage on route-24 (21 drivers one size up; only their nets rerouted),GDS,1.755,0,1.878,0,3.804,0,0.162 (ff),no overflow,0 (router),46.1,2718875,30168,47498
