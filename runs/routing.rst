@@ -101,6 +101,11 @@ changed by under 1 ps at sign-off, and sign-off's slew check found no pin over
 the limit. Clock nets are left out of the stage, and a clock leaf reads 0.443
 ns at ss in sign-off's extraction.
 
+The whole sign-off of ``route-25`` (``runs/signoff_route25.txt``) ends in
+SIGNOFF PASS, with 29 checks passed and the figures recorded in
+``runs/signoff.csv``. It judged the ECO applied to ``route-24``'s routed
+database in a copy of the build folder.
+
 Results of route-24
 -------------------
 
