@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 63400
 
 [limits]
 ir_drop_pct = 3.0
@@ -85,3 +85,7 @@ max = 4
 [[goal]]
 figure = "bench_smp_restart_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 5760000
