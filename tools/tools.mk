@@ -8,3 +8,4 @@ PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 EQUIVALENCE := tools/eqcheck.sh
 PNR_HOOKS := tools/layout_hooks.tcl
 RESET_SIM := tools/reset_sim.sh
+GATE_SIM := tools/gate_sim.sh
