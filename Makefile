@@ -326,6 +326,28 @@ reset-state:
 reset-state-selftest:
 	bash scripts/reset_state_selftest.sh $(BUILD)/reset_selftest
 
+# GATE-LEVEL WORKLOAD
+# The testbench's workload run on the RTL and on the routed netlist in zero delay, with a monitor
+# bound into tahr_trk that fails on a root gate pulse of core_clk shorter than half its period and
+# records every stop of smp_clk.
+.PHONY: workload-rtl workload-netlist workload-rtl-selftest workload-netlist-selftest
+WORKLOAD_OUT ?= $(BUILD)/workload
+
+$(FINAL).v: $(FINAL_DEF)
+
+workload-rtl:
+	bash scripts/workload_sim.sh $(GATE_SIM) $(WORKLOAD_OUT)/rtl tests/gate/root_gate_bind_rtl.sv $(RTL)
+
+workload-netlist: $(FINAL).v
+	bash scripts/workload_sim.sh $(GATE_SIM) $(WORKLOAD_OUT)/netlist tests/gate/root_gate_bind_netlist.sv $(FINAL).v
+
+# Copies whose core_clk gate has no latch must fail on a short root pulse.
+workload-rtl-selftest:
+	bash scripts/gate_selftest.sh $(GATE_SIM) $(WORKLOAD_OUT)/rtl_selftest
+
+workload-netlist-selftest: $(FINAL).v
+	bash scripts/gate_selftest.sh $(GATE_SIM) $(WORKLOAD_OUT)/netlist_selftest $(FINAL).v
+
 # SCAN FLUSH
 # A pattern shifted through every chain of the placed netlist must come out of scan_out after exactly
 # the chain's length, and a copy with two chains broken must fail on those two alone.
