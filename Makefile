@@ -40,7 +40,7 @@ FINAL_GDS := $(FINAL).gds
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -224,6 +224,103 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	  $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --gds $(CELL_LIB)/gds/sky130_fd_sc_hd.gds \
 	  $(foreach memory,$(MEMORIES),--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(memory).gds) \
 	  --out $@
+
+# HAND-OFF VIEWS
+# Every view that the integrator receives, from the routed database. The router's sessions, their logs
+# and the constraints as read go to HANDOFF_WORK. Each timing model is written in a session with its
+# own corner alone, from the functional constraints without driving cells.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF)_work
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_READ := flow/lib/handoff_read.tcl $(SETUP)
+
+# A router session on the routed database and the final stage's parasitics: the output's base name,
+# the script and more of its environment.
+define handoff_session
+	@mkdir -p $(dir $(1))
+	@FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(FINAL).odb FLOW_SPEF=$(REPORTS)/$(DESIGN) FLOW_OUTPUT=$(1) $(3) \
+	  $(PNR) -log $(1).log flow/lib/$(2).tcl > /dev/null 2>&1 || \
+	  { tail -20 $(1).log; echo "$(notdir $(1)) failed, log in $(1).log"; exit 1; }
+endef
+
+views: $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) > SHA256SUMS
+	@echo "views: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+$(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(REPORTS)/$(DESIGN).$*.spef $@
+
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pg.v &: $(FINAL_DEF) flow/lib/handoff_netlist.tcl
+	$(call handoff_session,$(HANDOFF_WORK)/netlist,handoff_netlist)
+	@mkdir -p $(HANDOFF)
+	mv $(HANDOFF_WORK)/netlist.v $(HANDOFF)/$(DESIGN).v
+	mv $(HANDOFF_WORK)/netlist.pg.v $(HANDOFF)/$(DESIGN).pg.v
+
+# The router's abstract obstructs met5 over the whole block, its supply straps included. The script
+# takes that obstruction off and checks the supply pins.
+$(HANDOFF)/$(DESIGN).lef: $(FINAL_DEF) flow/lib/handoff_abstract.tcl scripts/handoff_lef.py
+	$(call handoff_session,$(HANDOFF_WORK)/abstract,handoff_abstract)
+	@mkdir -p $(@D)
+	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/abstract.lef $@
+
+# The project's constraints as read on the routed layout, and its clock arrivals, from which the port
+# budgets take their reference registers.
+$(HANDOFF_WORK)/project_%.tsv $(HANDOFF_WORK)/project_%.sdc: $(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/lib/handoff_clocks.tcl \
+  $(HANDOFF_READ)
+	$(call handoff_session,$(HANDOFF_WORK)/project_$*,handoff_clocks,FLOW_MODE=$*)
+
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/project_$(mode).tsv $(HANDOFF_WORK)/project_$(mode).sdc)
+
+# Plain constraints of each mode, which must read back exactly as the project's own.
+$(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_WORK)/project_%.tsv $(HANDOFF_WORK)/project_%.sdc scripts/handoff_sdc.py \
+  scripts/compare_sdc.py flow/lib/handoff_sdc_check.tcl $(HANDOFF_READ)
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py --sdc constraints/$(DESIGN)_$*.sdc --clocks $< --layout $(FINAL).odb --out $@
+	$(call handoff_session,$(HANDOFF_WORK)/handoff_$*,handoff_sdc_check,FLOW_SDC=$@)
+	python3 scripts/compare_sdc.py $(HANDOFF_WORK)/project_$*.sdc $(HANDOFF_WORK)/handoff_$*.sdc
+
+$(HANDOFF_WORK)/model_func.sdc: $(HANDOFF_WORK)/project_func.tsv scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --sdc constraints/$(DESIGN)_func.sdc --clocks $< --layout $(FINAL).odb \
+	  --leave-out set_driving_cell --out $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/model_func.sdc $(FINAL_DEF) flow/lib/handoff_model.tcl $(HANDOFF_READ)
+	$(call handoff_session,$(HANDOFF_WORK)/model_$*,handoff_model,FLOW_CORNERS=$* FLOW_SDC=$<)
+	@mkdir -p $(@D)
+	mv $(HANDOFF_WORK)/model_$*.lib $@
+
+# The abstract against the routed layout: die size, and every port with its side, layer and shapes.
+views-check: $(HANDOFF)/$(DESIGN).lef $(FINAL_DEF)
+	python3 scripts/check_lef.py $(HANDOFF)/$(DESIGN).lef $(FINAL_DEF)
+
+# A copy of the abstract with one ADC pin moved to the east edge and one AXI port dropped must fail on
+# sides and ports, and functional constraints with one ADC budget cut must fail on port budgets.
+views-check-selftest: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_WORK)/selftest
+	python3 scripts/damage_views.py lef $(HANDOFF)/$(DESIGN).lef $(HANDOFF_WORK)/selftest/damaged.lef
+	@if python3 scripts/check_lef.py $(HANDOFF_WORK)/selftest/damaged.lef $(FINAL_DEF) > $(HANDOFF_WORK)/selftest/check_lef.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/selftest/check_lef.log; echo "views-check-selftest: the damaged abstract passed"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(HANDOFF_WORK)/selftest/check_lef.log
+	@grep -q "^FAIL sides" $(HANDOFF_WORK)/selftest/check_lef.log && grep -q "^FAIL ports" $(HANDOFF_WORK)/selftest/check_lef.log || \
+	  { echo "views-check-selftest: the damaged abstract failed for another reason"; exit 1; }
+	@echo "views-check-selftest: the damaged abstract was refused"
+	python3 scripts/damage_views.py sdc $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_WORK)/selftest/damaged_func.sdc
+	$(call handoff_session,$(HANDOFF_WORK)/selftest/damaged_read,handoff_sdc_check,FLOW_SDC=$(HANDOFF_WORK)/selftest/damaged_func.sdc)
+	@if python3 scripts/compare_sdc.py $(HANDOFF_WORK)/project_func.sdc $(HANDOFF_WORK)/selftest/damaged_read.sdc > $(HANDOFF_WORK)/selftest/compare.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/selftest/compare.log; echo "views-check-selftest: the damaged constraints passed"; exit 1; \
+	fi
+	@grep -E "^FAIL" $(HANDOFF_WORK)/selftest/compare.log
+	@grep -q "^FAIL port-budgets" $(HANDOFF_WORK)/selftest/compare.log || \
+	  { echo "views-check-selftest: the damaged constraints failed for another reason"; exit 1; }
+	@echo "views-check-selftest: the damaged constraints were refused"
 
 # ROUTED LAYOUT CHECKS
 # The floorplan check on the routed layout: utilization without fill and decap against its limit,
