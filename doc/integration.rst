@@ -2,54 +2,60 @@ Tahr-TRK integration notes
 ==========================
 
 Tahr-TRK is delivered as one hard block, ``tahr_trk``, in sky130hd. The die is
-2,895 x 2,075 um with the nine SRAM macros inside. Signals use met1 to
-met4, and power is on met5. The ports and registers are given in the Tahr-TRK
-interface, and the clocks, resets and timing targets in the Tahr-TRK
-specification. This note lists what the ASIC needs to place, time and feed
-the block.
+2,895 x 2,075 um and holds the nine SRAM macros. Signals use met1 to met4,
+and the supply straps are on met5, so no ASIC route may cross the block. The
+ports and registers are given in the Tahr-TRK interface, and the clocks,
+resets and timing targets in the Tahr-TRK specification. These notes give
+what the ASIC needs to place, time and feed the block.
+
+The figures below are from the routed layout of run ``route-25`` and its
+whole sign-off, which ended in SIGNOFF PASS. The tables of clocks, resets,
+port slack, scan chains and IR drop are printed by
+
+::
+
+    python3 scripts/integration_figures.py build/eco build/signoff_route25 --run route-25
+
+from the build folder of the layout and the sign-off's output folder. The
+script refuses a sign-off that judged another DEF than the build folder
+holds. For the reset ports it runs one timing session of the router per
+mode and corner on the routed DEF with the sign-off's SPEF, and it stops if
+any reset path differs from the sign-off's own slack by more than 20 ps. The
+pin positions are in the Tahr-TRK pin order, which ``scripts/pin_table.py``
+generates from the routed DEF of the same run. Both will be run again on the
+final layout.
 
 Hand-off views
 --------------
 
-The GDS, the routed DEF and the netlist are built by ``make gds`` from the
-routed database. The LEF abstract, the Liberty timing models and the SPEF are
-not built by the flow yet, and the table gives what they will hold. Each
-Liberty model will be written in a run of its own for its corner, since a
-session that holds several corners gives the fast model the slow delays.
+``make views`` builds the hand-off views into ``build/tahr_trk/handoff/``,
+and ``make views-check`` checks them. None of the figures here were read
+from those views, because run ``route-25`` was not exported with them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 62 24
+   :widths: 18 82
 
    * - View
      - Content
-     - Modes, corners
    * - GDS
-     - merged layout, SRAM macros included
-     -
+     - merged layout with the cells and the SRAM macros
    * - LEF
-     - outline, signal pins (met2 on the north and south edges, met3 on the
-       west and east edges), ``vccd1`` and ``vssd1`` pins on the met5 strap
-       ends, obstructions on met1 to met5 over the whole block
-     -
+     - abstract with the outline, the signal pins, the ``vccd1`` and
+       ``vssd1`` strap pins on met5, and obstructions on met1 to met4
    * - Liberty
-     - timing model at the block's pins
-     - ss, 1.60 V, 100 C and ff, 1.95 V, -40 C
+     - timing model at the pins, one at ss (1.60 V, 100 C) and one at ff
+       (1.95 V, -40 C), each written in a session of its own, because a
+       session that holds both corners gives the fast model the slow delays
    * - Netlist
-     - routed Verilog netlist, with the scan chains stitched and the macros
-       as instances
-     -
+     - routed Verilog, once with and once without the supply pins
    * - SPEF
-     - parasitics of the routed block
-     - per corner
+     - parasitics at maximum and at minimum RC
    * - SDC
-     - constraints at the block's pins
-     - ``func`` and ``shift``
+     - stand-alone constraints for ``func`` and for ``shift``
 
-The SRAM macros have typical timing models only, so the Liberty figures for
-paths through a macro are estimates. Until sign-off passes, the views come
-from the best routed database, and the README states that the block is not
-signed off.
+Paths into or out of a memory are estimates in the Liberty models, because
+the memories have typical timing views only.
 
 Clocks
 ------
@@ -60,132 +66,361 @@ Clocks
 
    * - Pin
      - Frequency
-     - Relation
+     - Source and relation
    * - ``core_clk``
      - 80 MHz
-     - ASIC PLL. It must keep running while ``core_rst_n`` is high, including
-       in standby, because the block gates it inside and the stream port
-       stays on the free clock.
+     - ASIC PLL. It must keep running while ``core_rst_n`` is high, in
+       standby too, because the root gate is inside the block and the stream
+       port runs on the free clock.
    * - ``cfg_clk``
      - 40 MHz
-     - ``core_clk`` divided by 2 in the same PLL. Its rising edges must meet
-       every other ``core_clk`` rising edge within 50 ps at our pins, because
-       paths between the two are timed as synchronous. A larger offset must
-       be given to us as extra uncertainty between the clocks.
+     - ``core_clk`` divided by 2 in the same PLL, rising edges aligned at our
+       pins within 50 ps, because paths between the two are timed as
+       synchronous. A larger offset must be given to us as uncertainty
+       between the clocks.
    * - ``smp_clk``
      - 5 to 60 MHz
-     - ADC sample synthesizer, asynchronous to the others. It may stop for up
-       to 200 us at a band change.
+     - ADC sample synthesizer, asynchronous to the others. It may stop for
+       up to 200 us at a band change.
    * - ``scan_clk``
      - 20 MHz
      - tester, shift mode only
 
-The insertion delay is at most 3.5 ns in every domain, and ``core_clk`` and
-``cfg_clk`` are built to the same mean. Our port budgets are counted from the
-mean arrival at our port registers. The ASIC must therefore give the ADC
-interface block (``smp_clk``) and the processor (``core_clk`` for the stream,
-``cfg_clk`` for AXI4-Lite) clocks delayed by the same insertion. The measured
-mean per domain is in the timing report of the release.
+The AXI4-Lite master must run on ``cfg_clk`` and the AXI4-Stream sink on the
+ungated ``core_clk``. Our port budgets count from the mean clock arrival at
+our port registers, so the ASIC should delay the clocks of the neighbouring
+blocks by the sign-off mean given below.
 
-The AXI4-Lite master must run on ``cfg_clk``, the divided clock, and the
-AXI4-Stream sink on the ungated ``core_clk``.
+Insertion delay and skew of run ``route-25``. Mean, latest and skew come from
+the flow's clock check on the flow's own extraction, with each register's
+arrival taken midway between early and late. The sign-off mean is the mean
+arrival that the port budgets count from, on the sign-off's extraction. The
+limits are 3.5 ns insertion at ss and 0.6 ns skew.
 
-Resets and clock control
-------------------------
+=====  ========  ======  =========  =========  ===========  =========  ==================
+Mode   Clock     Corner  Registers  Mean (ns)  Latest (ns)  Skew (ns)  Sign-off mean (ns)
+=====  ========  ======  =========  =========  ===========  =========  ==================
+func   core_clk  ss      2100       3.344      3.432        0.275      3.353
+func   core_clk  ff      2100       1.242      1.276        0.130      1.258
+func   cfg_clk   ss      523        3.320      3.391        0.184      3.392
+func   cfg_clk   ff      523        1.206      1.222        0.060      1.248
+func   smp_clk   ss      3092       2.781      2.824        0.084      2.822
+func   smp_clk   ff      3092       1.057      1.072        0.059      1.094
+shift  scan_clk  ss      5715       3.977      4.047        0.280      3.989
+shift  scan_clk  ff      5715       1.477      1.514        0.153      1.502
+=====  ========  ======  =========  =========  ===========  =========  ==================
 
-Each reset pin is active low and asserts asynchronously, and the block
-releases it through its own synchronizers. Any reset may be asserted alone, at
-any time, and the interface note (section "Resets") gives what every port does
-then.
+The ``scan_clk`` tree misses the 3.5 ns limit by 0.55 ns at ss. The flow's
+clock check fails on it, and it stands as an open item of the project. The
+path from ``scan_clk`` passes a branch buffer, the delay cells that balance
+the three domains and the clock mux, on top of the functional trees. The
+shift-mode budgets still hold, with the slack given under "Port budgets".
+The memories' clock pins are not counted as registers. Their load on the
+trees comes from the memories' typical views at both corners.
+
+Resets
+------
+
+Each reset pin is active low, asserts its nets asynchronously and is
+released by a two-flop ``trk_reset_sync`` on each net's clock. In shift mode
+every synchronizer is bypassed, so each net follows its pin, and
+``band_clear`` is blocked. Any reset may be asserted alone, at any time.
+The map below follows the RTL (``trk_clock_reset`` and its users). Every
+synchronizer sits inside ``u_clock_reset``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 58
+   :widths: 15 17 15 14 39
 
-   * - Pin
-     - Resets
-     - Alone
-   * - ``core_rst_n``
-     - core domain, both halves of the sample FIFO
-     - Core stops and empties, the root gate opens, the loop returns to hold
-       mode at ``NCO_FREQ``. Registers and pending commands are kept.
-   * - ``cfg_rst_n``
-     - register domain
-     - Registers return to reset values, requests are dropped, a sweep or
-       measurement in progress is aborted, and the configuration is sent to
-       the sample domain again.
-   * - ``smp_rst_n``
-     - sample domain, both halves of the sample FIFO
-     - Front end and configuration copies are reset, then the configuration
-       and loop mode are sent again. The next word carries the gap flag.
+   * - Net
+     - Synchronizer
+     - Raw source
+     - Released on
+     - Clears
+   * - ``core_rst_sync_n``
+     - ``u_core_reset``
+     - ``core_rst_n``
+     - ``core_clk_gated``
+     - Sequencer, capture, FFT, spectrum, ratio, result FIFO pointers and
+       count, stream prefetch register, core ends of the seed, result and
+       counter handshakes. Keeps the sweep results and ``FFT_CYCLES``,
+       which are cleared with the cfg domain, and every memory.
+   * - ``core_free_rst_n``
+     - ``u_core_free_reset``
+     - ``core_rst_n``
+     - ``core_clk_free``
+     - Standby controller (gate open, ``ctl_standby_ack`` low), stream
+       output register, ``band_clear`` and its counter, the
+       ``ctl_standby_req`` and ``ctl_smp_valid`` synchronizers.
+   * - ``cfg_rst_sync_n``
+     - ``u_cfg_reset``
+     - ``cfg_rst_n``
+     - ``cfg_clk_root``
+     - AXI4-Lite slave, registers, command requests, result registers and
+       counters, cfg end of the configuration handshake (transfer pending
+       set to 1). Keeps the NCO table and the twiddle memory.
+   * - ``smp_rst_sync_n``
+     - ``u_smp_reset``
+     - ``smp_rst_n``
+     - ``smp_clk_root``
+     - Configuration copies, loop mode and seed copies, ``smp_valid_sync``,
+       ``smp_standby``.
+   * - ``smp_fe_rst_n``
+     - ``u_smp_fe_reset``
+     - ``smp_rst_n`` and not ``band_clear``
+     - ``smp_clk_root``
+     - ADC registers, NCO, mixers, CICs and trim, loop, lock detector, FIFO
+       write control, ``ctl_smp_ready``. Keeps the FIFO pointers and
+       storage and the configuration copies, so a band change loses no
+       word and no setting.
+   * - ``fifo_wr_rst_n``
+     - ``u_fifo_write_reset``
+     - ``smp_rst_n`` and ``core_rst_n``
+     - ``smp_clk_root``
+     - FIFO write pointer, storage valid state, read-pointer and
+       ``core_alive`` synchronizers, smp end of the seed handshake.
+   * - ``fifo_rd_rst_n``
+     - ``u_fifo_read_reset``
+     - ``smp_rst_n`` and ``core_rst_n``
+     - ``core_clk_gated``
+     - FIFO read pointer, write-pointer synchronizer, read register.
+   * - ``cfg_handshake_rst_n``
+     - ``u_cfg_handshake_reset``
+     - ``smp_rst_n`` and ``cfg_rst_n``
+     - ``smp_clk_root``
+     - smp end of the configuration handshake (request synchronizer,
+       acknowledge and loaded flag), so that no request cut short by either
+       reset is answered after it.
+   * - ``band_clear``
+     - none (a flop on ``core_clk_free``)
+     - ``ctl_smp_valid`` low for 64 ``core_clk`` cycles
+     - via ``u_smp_fe_reset``
+     - Asserts ``smp_fe_rst_n`` only. It falls within three ``core_clk``
+       cycles of ``ctl_smp_valid`` rising.
 
-Standby is a level. Raise ``ctl_standby_req``, and the core clock is stopped
-once ``ctl_standby_ack`` is high (3 ``core_clk`` edges). Lower it to wake.
-For a band change, lower ``ctl_smp_valid`` while ``smp_clk`` is still valid or
-already stopped cleanly, and raise it only when ``smp_clk`` runs within its
-range again. ``ctl_smp_ready`` rises within 16 ``smp_clk`` edges.
+The table below counts rising edges of the domain's clock after the reset
+pin rises, with edge 1 the first. Each count is one edge later when the
+release lands in the recovery window of the synchronizer's first flop. The
+counts are read from the RTL and are not measured by a testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Port
+     - Reset
+     - Tahr-TRK interface, "Resets"
+     - RTL
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - ``cfg_rst_n``
+     - low until the third ``cfg_clk`` edge
+     - ``cfg_rst_sync_n`` rises on edge 2 and the ready flops on edge 3,
+       so the first address or data beat is taken on edge 4.
+   * - ``m_axis_tvalid``
+     - ``core_rst_n``
+     - low until a result has been written after the reset
+     - No fixed edge. The first beat follows the first measured point.
+   * - ``ctl_standby_ack``
+     - ``core_rst_n``
+     - low for at least two ``core_clk`` edges
+     - With ``ctl_standby_req`` high, it rises on edge 5 at the earliest
+       (release on edge 2, request synchronizer on edges 3 and 4).
+   * - ``adc_*``, ``ctl_smp_ready``
+     - ``smp_rst_n``
+     - ADC data ignored while the front end is in reset
+     - ``smp_fe_rst_n`` rises on edge 2. The ADC registers take their first
+       sample and ``ctl_smp_ready`` rises on edge 3. The first word written
+       carries the gap flag, after three CIC outputs of settling.
+
+Recovery and removal of the reset ports in run ``route-25``, from the
+timing sessions described above (ns). The sessions agreed with the sign-off
+on every common path to within 10.3 ps. In func mode a port reaches only its
+synchronizers' own flops. Those paths are bounded by a 12.5 ns max delay with
+no hold check, so removal is not timed there. Shift mode has no synchronizer,
+and the three counts overlap on the flops behind the AND gates.
+
+=====  ==========  ====  ===========  ===========  ==========  ==========
+Mode   Port        Pins  Recovery ss  Recovery ff  Removal ss  Removal ff
+=====  ==========  ====  ===========  ===========  ==========  ==========
+func   core_rst_n  8     7.064        10.539       not timed   not timed
+func   cfg_rst_n   4     9.964        11.579       not timed   not timed
+func   smp_rst_n   10    9.778        11.490       not timed   not timed
+shift  core_rst_n  1597  16.754       24.240       1.782       0.652
+shift  cfg_rst_n   529   14.609       23.471       1.315       0.511
+shift  smp_rst_n   3177  14.228       23.392       0.992       0.363
+=====  ==========  ====  ===========  ===========  ==========  ==========
+
+Recovery and removal of the internal nets in func mode, run ``route-25``,
+taken from the sign-off's own timing tables (ns). The sign-off's summary
+gives only the worst recovery and removal of the whole block, so each row
+groups the pins behind one synchronizer's second flop. ``band_clear`` reaches
+the two flops of ``u_smp_fe_reset`` across clocks, through the 12.5 ns bound.
+
+=====================  ====  ===========  ===========  ==========  ==========
+Source                 Pins  Recovery ss  Recovery ff  Removal ss  Removal ff
+=====================  ====  ===========  ===========  ==========  ==========
+u_core_reset           864   4.357        9.324        0.921       0.287
+u_core_free_reset      100   3.690        9.145        0.596       0.179
+u_cfg_reset            521   11.898       19.846       1.649       0.561
+u_smp_reset            136   12.827       14.992       0.731       0.236
+u_smp_fe_reset         2402  4.204        11.887       1.507       0.491
+u_fifo_write_reset     542   10.106       14.020       2.469       0.814
+u_fifo_read_reset      83    6.568        10.145       2.852       0.980
+u_cfg_handshake_reset  4     11.978       14.664       3.298       1.163
+band_clear             2     9.255        11.370       not timed   not timed
+=====================  ====  ===========  ===========  ==========  ==========
+
+Port budgets
+------------
+
+Each budget is the external delay that the sign-off configuration allows at
+a port, counted from the sign-off mean arrival of the port's clock. The
+minimum external delay is 0 everywhere. The slack is the worst of run
+``route-25``, setup at ss and hold at ff, in ns. An input's slack is taken
+over the register paths whose worst path starts at that port. Every port
+path starts or ends at a flop beside the port (Tahr-TRK interface, section
+"Ports"), so none of these figures rests on a memory's timing view.
+
+=================  =====  ========  ===  ==============  ===========  =========
+Ports              Mode   Clock     Dir  External (max)  Setup ss     Hold ff
+=================  =====  ========  ===  ==============  ===========  =========
+``adc_*``          func   smp_clk   in   7.5             5.686        0.374
+``s_axi_*``        func   cfg_clk   in   11              9.742        0.171
+``s_axi_*``        func   cfg_clk   out  10              12.526       0.283
+``m_axis_tready``  func   core_clk  in   6.8             1.986        0.425
+``m_axis_*``       func   core_clk  out  6.25            4.151        0.364
+every port         shift  scan_clk  in   20              24.853       0.186
+every port         shift  scan_clk  out  20              25.187       0.247
+=================  =====  ========  ===  ==============  ===========  =========
+
+In func mode the reset pins, ``ctl_standby_req`` and ``ctl_smp_valid`` meet a
+synchronizer first, and ``ctl_standby_ack`` and ``ctl_smp_ready`` are levels
+that the ASIC synchronizes. These ports have no budget. Every path from or to
+them is bounded by 12.5 ns with clock latency ignored and has no hold check.
+Every port has a ``sky130_fd_sc_hd__buf_2`` driver and a 20 fF load in the
+constraints.
+
+Standby and band change
+-----------------------
+
+Standby is a level. The ASIC raises ``ctl_standby_req``, and the third
+``core_clk`` edge that sees it high is the first one that the root gate
+stops, with ``ctl_standby_ack`` rising on that edge. When the request falls,
+the clock runs again on the third edge that sees it low and
+``ctl_standby_ack`` falls. The testbench of the ``route-25`` sign-off
+measured 3 edges (``core_stop_cycles``, bound 4). During standby the stream port completes a
+beat it already holds, the registers stay readable and writable, and commands
+wait as requests.
+
+For a band change the ASIC lowers ``ctl_smp_valid`` while ``smp_clk`` is
+still within its range, or after it has stopped cleanly, and may then stop
+``smp_clk`` for up to 200 us. After 64 ``core_clk`` cycles the front end is
+cleared and ``ctl_smp_ready`` falls. The FIFO and the configuration are kept.
+The ASIC raises ``ctl_smp_valid`` only once ``smp_clk`` runs within its
+range again. ``ctl_smp_ready`` then rises within 16 ``smp_clk`` edges of the
+first edge that sees ``ctl_smp_valid`` high, and the same testbench
+measured 5 (``smp_restart_cycles``). If ``ctl_smp_valid`` returns within the 64
+cycles, the front end is not cleared and writes resume with the gap flag.
+
+Scan
+----
+
+The eight chains of run ``route-25`` (5,715 flops) each stay within one clock
+domain, so they need no lockup latch. The chain ports are on the south edge
+below their domain.
+
+=====  ========  =====  =================================================
+Chain  Domain    Flops  Last flop (at ``scan_out``)
+=====  ========  =====  =================================================
+0      smp_clk   1031   ``u_loop/integral_low[15]``
+1      smp_clk   1031   ``u_loop/integrator[37]``
+2      smp_clk   1030   ``u_clock_reset/u_smp_reset/release_stage2``
+3      core_clk  525    ``u_config_sync/u_seed_status_sync/sync_stage2[1]``
+4      core_clk  525    ``u_fft/fft_cycles[11]``
+5      core_clk  525    ``u_sequencer/loop_seed[14]``
+6      core_clk  525    ``u_sequencer/points_left[9]``
+7      cfg_clk   523    ``u_registers/s_axi_rdata[21]``
+=====  ========  =====  =================================================
+
+The shift mode is the only signed-off test mode, and capture at speed is not
+signed off. Its constraints set ``scan_mode`` and ``scan_en`` to 1 and hold
+``core_clk``, ``cfg_clk`` and ``smp_clk`` at 0, so ``scan_clk`` (50 ns,
+1.5 ns setup uncertainty) clocks every flop. The tester drives every input
+(the three resets included) 20 ns after the ``scan_clk`` edge and strobes
+every output 20 ns before the next one. The resets reach every flop directly
+in this mode and must be held high while the chains shift.
 
 Pins
 ----
 
-Pins are placed by edge as below. The exact order is the one that the flow's
-pin script writes, in flow/tahr_trk/pin_order.tcl.
+The position and layer of every pin are in the Tahr-TRK pin order. In short:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 70 18
-
-   * - Edge
-     - Pins
-     - Layer
-   * - west
-     - ``adc_test_data[13:0]`` and ``adc_ref_data[13:0]``, centred on the
-       front end
-     - met3
-   * - east
-     - ``s_axi_*`` in the upper half, ``m_axis_*`` in the lower half
-     - met3
-   * - north
-     - ``smp_clk`` at the west end. ``core_clk``, ``scan_clk``, the three
-       resets and the four clock-control pins in the centre. ``cfg_clk`` at
-       the east end.
-     - met2
-   * - south
-     - ``scan_in[i]`` and ``scan_out[i]`` below the chain's domain (chains 0
-       to 2 west, 3 to 6 centre, 7 east), ``scan_mode`` and ``scan_en`` in
-       the centre
-     - met2
+* West edge, met3: ``adc_test_data`` and ``adc_ref_data``, centred on the
+  front end (902.7 to 1,172.7 um).
+* North edge, met2: ``smp_clk`` at the west end, ``core_clk``,
+  ``scan_clk``, the resets and the clock-control pins in the centre (1,407
+  to 1,487 um), and ``cfg_clk`` at the east end.
+* East edge, met3: ``m_axis_*`` in the lower half (288 to 832 um) and
+  ``s_axi_*`` in the upper half (1,114 to 1,986 um).
+* South edge, met2: ``scan_in`` and ``scan_out`` of chains 0 to 2 at the
+  west, 3 and 4 below channel A, 5 and 6 below channel B and 7 at the east,
+  with ``scan_mode`` and ``scan_en`` in the centre.
 
 Supply
 ------
 
-The supply pins ``vccd1`` and ``vssd1`` are the ends of the met5 straps (3.2 um
-wide, each net every 54.4 um), on the west and east edges. The ASIC must feed
-both edges. Fed from one edge only, the strap drop rises fourfold.
+``vccd1`` and ``vssd1`` are the ends of the met5 straps (3.2 um wide, each
+net every 54.4 um, 38 straps per net) on the west and east edges. In the DEF
+each supply pin also holds the whole strap. The ASIC must feed both edges,
+because a strap fed from one end only drops four times as much.
 
-Our static IR limit is 3% per rail (48 mV at 1.60 V), counted from our supply
-pins. The drop of the ASIC grid up to those pins adds to it, so it must come
-out of the chip's own share. For the budget each SRAM draws 3 mW, and we
-planned with 40 mW for the logic, about 42 mA in all at 1.60 V. The measured
-figure is in the sign-off power report of the release. No ASIC signal may
-route over the block, because met1 to met4 are taken and met5 carries our
-straps.
+Static IR drop of run ``route-25`` at sign-off, with ideal supplies at the 76
+strap ends of each net. This is an estimate, because the memories' power is
+only what their Liberty and the 3 mW budget per memory state.
+
+=====  =========  ========  =========  ================================
+Net    Drop (mV)  Drop (%)  Limit (%)  Worst point
+=====  =========  ========  =========  ================================
+vccd1  4.81       0.267     3          ``u_fft_bank1`` (1523.3, 936.0)
+vssd1  4.68       0.260     3          ``u_fft_bank1`` (1523.3, 936.0)
+=====  =========  ========  =========  ================================
+
+The power of the same run is 89.53 mW at tt on the workload test, of which
+the memories draw 57.99 mW. The activity comes from a simulation without
+cell delays, so glitch power is left out. The 3% limit counts from our
+supply pins, and the drop of the ASIC grid up to them must come out of the
+chip's own share.
+
+What the block does not check
+-----------------------------
+
+* Density. The block is not density-checked, because the density window
+  spans the filled chip. Fill and density are checked at chip level.
+* The inside of the memories. DRC and LVS treat the kit's SRAM macros as
+  black boxes.
+* Memory timing at ss and ff. The memories have typical views only, so every
+  slack on a path into or out of a memory is an estimate, and so are the
+  power and IR figures above.
+* Runt pulses and metastability. The simulations model neither, so the
+  requirements on ``smp_clk`` below are not covered by a run.
+* Capture at speed, which is not a signed-off mode.
+* Short reset pulses. The testbench holds each reset low for at least two
+  cycles of its domain's clock, and shorter pulses are not simulated.
 
 What the ASIC provides
 ----------------------
 
 * ``core_clk`` and ``cfg_clk`` from one PLL with the relation above, and the
-  neighbours' clocks balanced to our insertion delay.
+  neighbours' clocks balanced to our sign-off mean arrival.
 * ``smp_clk`` from 5 to 60 MHz while ``ctl_smp_valid`` is high, with high and
-  low phases of at least 8.33 ns at all times. It must stop and restart
-  without runt pulses, because the FIFO write pointer and the configuration
-  copies stay clocked through a band change. ``ctl_smp_valid`` falls before
-  the clock leaves this range and rises after it is back.
+  low phases of at least 8.33 ns. It must stop and restart without runt
+  pulses, because the FIFO write pointer and the configuration copies stay
+  clocked through a band change. ``ctl_smp_valid`` falls before the clock
+  leaves this range and rises after it is back.
 * ADC data within the 7.5 ns input budget on ``smp_clk``.
-* Reset pulses of at least 25 ns. At power-up, all three resets are held low
-  until ``core_clk`` and ``cfg_clk`` run, and ``ctl_smp_valid`` is held low
-  until ``smp_clk`` runs. The order of release is free.
+* At power-up, all three resets low until ``core_clk`` and ``cfg_clk`` run,
+  and ``ctl_smp_valid`` low until ``smp_clk`` runs. The order of release is
+  free.
 * ``scan_mode`` tied low in functional operation. In shift mode the tester
-  drives ``scan_clk`` and holds the three resets high, with 20 ns of the
-  50 ns period on each side for ``scan_in``, ``scan_en`` and ``scan_out``.
-* Supply at both the west and the east edge.
+  drives ``scan_clk`` and holds the three resets high.
+* Supply at both the west and the east edge, and no routing over the block.
