@@ -760,8 +760,13 @@ Floorplan
 
 Utilization is the core utilization as the sign-off placement figure counts
 it, standard cells (taps, scan flops, clock and repair buffers included,
-filler and decap excluded) plus macros over the core area. It is held at 48%
-on the final routed layout.
+filler and decap excluded) plus macros over the core area. It is held at
+48.0% (plus or minus 0.5) on the final routed layout.
+
+The outline is sized from the routed content of the first full pass
+(``route-24``), since one point of utilization is about 3,400 cells and the
+growth from synthesis could only be measured on a routed layout. Cell area
+grew by 51% from synthesis to routing, against the 30% first allowed.
 
 .. list-table::
    :header-rows: 1
@@ -773,23 +778,20 @@ on the final routed layout.
      - 0.763 mm2
    * - 5 x 2 KB macro (683.1 x 416.54 um)
      - 1.423 mm2
-   * - Synthesized cells, 38,000
-     - 0.50 mm2
-   * - Scan flops, taps, tree and repair buffers
-     - 0.04 + 0.06 + 0.05 mm2
-   * - Placed and routed total
-     - 2.836 mm2
+   * - Standard cells, routed (30,147 after synthesis, 47,466 routed)
+     - 0.477 mm2
+   * - Taps
+     - 0.056 mm2
+   * - Routed content
+     - 2.719 mm2
    * - Core at 48%
-     - 5.908 mm2
+     - 5.665 mm2
 
-At 1.4:1 this is 2,875 x 2,055 um, which holds 6,250 sites by 755 rows of the
-sky130hd grid. The die is 10 um larger on every side, 2,895 x 2,075 um, for
-the pins and the supply strap ends. One point of utilization is 0.059 mm2,
-about 3,450 cells of the average final size (17 um2). The growth is therefore
-measured on the first trial placement, and the outline is fixed from it at RTL
-freeze. The outline was drawn for the first estimate of 38,000 cells. With the
-corrected 31,700 (about 0.42 mm2) the same outline gives about 47%, and it is
-kept until the routed growth is known.
+At 1.4:1 this gives 2,816 x 2,011 um, which is snapped down to 6,121 sites
+and 739 rows of the sky130hd grid, a core of 2,815.66 x 2,010.08 um. The die
+is 10 um larger on every side for the pins and the supply strap ends,
+2,835.66 x 2,030.08 um or 5.757 mm2, within the 5.76 mm2 goal. The taps
+shrink with the core, so the routed figure lands a little under 48%.
 
 Signals route on met1 to met4, which the macros block, so every route to or
 past a macro goes through a channel. The macro power pins and ring are on met3
@@ -803,12 +805,19 @@ from west to east:
 
     north: smp_clk .......... core_clk scan_clk resets ctl_* .......... cfg_clk
    +------+----------------+-----+-----------+-----+----------------+-----+
-   |      |                   north gap: clock and reset controller  |     |
+   |      |                   north band: clock and reset controller |     |
    | west | u_nco_table (MY) |  A | u_fft_bank0 |  B | u_spectrum     | east|
    | strip| u_capture_test   |  A | u_fft_bank1 |  B | u_result_lo    |strip|
    | ADC  | u_capture_ref    |  A | u_twiddle   |  B | u_result_hi    | AXI |
    +------+----------------+-----+-----------+-----+----------------+-----+
     south: scan_in/scan_out by domain, scan_mode, scan_en
+
+The flow takes each macro's size from the kit's LEF and derives every
+position from the widths below. A column stands at the sum of the strip,
+column and channel widths to its west, a row at the sum of the gap and row
+heights to its south, each placement region between the macro edges beside
+it, and each pin group at the middle of the region it serves. The east strip
+and the north band take what the outline leaves.
 
 .. list-table::
    :header-rows: 1
@@ -837,46 +846,98 @@ from west to east:
      - ``u_twiddle``, ``u_fft_bank1``, ``u_fft_bank0``
    * - channel B
      - 1,752.88
-     - 250
+     - 220
      - spectrum, ratio, result FIFO write, sequencer, core trunks
    * - column 3
-     - 2,002.88
+     - 1,972.88
      - 683.1
      - ``u_result_hi``, ``u_result_lo``, ``u_spectrum``
    * - east strip
-     - 2,685.98
-     - 189.02
+     - 2,655.98
+     - 159.68 (what is left)
      - AXI4-Lite slave, registers, stream output stage, cfg tree
 
-The macro rows start at y = 150, 726.54 and 1,303.08 um (south to north), each
-snapped to the row grid. This leaves a 150 um south gap, two 160 um gaps
-between rows and a north gap of about 335 um. Every macro has a 20 um
-placement halo, which the router also uses to reach the side pins. Macros
-keep R0 except ``u_nco_table``, which is MY so that its read address
-faces the front end. No macro is turned by 90 degrees, so the met4 pins keep
-their direction.
+The macro rows start at y = 150, 726.54 and 1,303.08 um (south to north),
+each snapped to the row grid. This leaves a 150 um south gap, two 160 um gaps
+between rows and a north band of 290.46 um. Every macro has a 20 um placement
+halo, which the router also uses to reach the side pins. Macros keep R0
+except ``u_nco_table``, which is MY so that its read address faces the front
+end. No macro is turned by 90 degrees, so the met4 pins keep their direction.
 
-The sizes come from the cells that each region holds, at about 17 um2 per
-final cell, and from the pins that leave each gap:
+The widths come from the routing demand across each channel and from the
+cells that each region holds. The demand is the number of nets whose routed
+wires cross a line across the channel, on the layers that run along it (met2
+and met4 up a channel, met1 and met3 along a gap), against the tracks of those
+layers in its width. ``scripts/channel_demand.py`` counts it on a routed DEF.
+On ``route-25``, in the 2,875 x 2,055 um outline, the busiest line of each
+region gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 36
+
+   * - Region
+     - Width (um)
+     - Nets
+     - Tracks used
+     - Width set
+   * - west strip
+     - 340
+     - 283
+     - 25%
+     - 340, by cell area
+   * - channel A
+     - 250
+     - 398
+     - 49%
+     - 250, kept
+   * - channel B
+     - 250
+     - 331
+     - 41%
+     - 220
+   * - east strip
+     - 189
+     - 158
+     - 24%
+     - what is left, 160
+   * - gaps between rows
+     - 160
+     - 147
+     - 21%
+     - 160, kept
+   * - south gap
+     - 150
+     - 51
+     - 7%
+     - 150, kept
+   * - north band
+     - 335
+     - 417
+     - 27%
+     - what is left, 290
 
 * West strip. About 18,400 cells (CICs, mixers, loop, NCO and the smp halves
-  of the crossings) are 0.31 mm2. In 320 um of placeable width this is 48%
-  local density, the highest of the core. It is kept under 50% because the
-  CIC adders are wide and dense.
-* Channels A and B. About 8,300 and 6,900 cells give 33% and 27% density in
-  210 um of placeable width. The remaining width carries the core_clk and
-  reset trunks (a band of about 20 um each) and the macros' side pins, and
-  leaves room for the FFT datapath to sit beside both bank columns.
-* East strip. About 4,100 cells give 20% in 169 um. Its width is what is
-  left of the 1,029 um beside the columns, and it holds the 179 AXI pins at
-  about 11 um spacing.
-* Gaps. Each inner gap carries about 100 nets (about 68 south pins of the
-  macro above and 34 north pins of the one below) and the port registers.
-  At half use of met1 and met3 this needs about 45 um of tracks, plus two
-  halos and a band of registers, about 105 um in all. 160 um leaves the margin
-  for nets that pass between the channels. The north gap also holds the clock
-  and reset controller over column 2 and the NCO table's read data on its way
-  west.
+  of the crossings) fill 340 um less the halo to 48% local density, the
+  highest of the core, which is kept under 50% because the CIC adders are
+  wide and dense. Its routing use is low, so its width follows the cell area.
+* Channels. Each carries a band of about 20 um for the core_clk and reset
+  trunks beside its cells and the macros' side pins. Channel A holds the FFT
+  datapath beside both bank columns and the most nets of any region, so it
+  keeps 250 um. At 220 um channel B would carry its 331 nets on 46% of its
+  tracks, under channel A's use.
+* East strip. It holds about 4,100 cells, 25% of 140 um of placeable width,
+  and its 158 nets would take 30% of its tracks at 160 um. The 179 AXI pins
+  at about 8 um spacing need under 1,500 um of the east edge.
+* Gaps and bands. The gaps between rows use a fifth of their tracks. They are
+  kept at 160 um, so that the macro rows stay at the heights where their pins
+  routed clean, and the height is taken from the north band, whose 417 nets
+  would still use under a third of its tracks at 290 um. The north band also
+  holds the clock and reset controller over column 2 and the NCO table's read
+  data on its way west.
+
+The routed layout in this outline (``route-28``) was measured in the same way
+and is recorded in the run table.
 
 The sample FIFO sits at the east edge of the west strip, level with the gap
 between the two capture buffers, so its read side reaches the capture write

@@ -98,9 +98,20 @@ dict for {name entry} $components {
   if {$status eq "UNPLACED"} { lappend unplaced [plain $name] }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization <= $utilization_limit}] [format \
-  "%.1f %% of at most %.1f %% (cells %.0f um2, memories %.0f um2, core %.0f x %.0f um)" \
-  $utilization $utilization_limit $cell_area $macro_area [expr {($core_x1 - $core_x0) / double($micron)}] [expr {($core_y1 - $core_y0) / double($micron)}]]
+set routed [expr {[dict size $net_layers] > 0}]
+set utilization_floor [expr {$routed ? $utilization_target - $utilization_tolerance : 0.0}]
+verdict utilization [expr {$utilization <= $utilization_limit && $utilization >= $utilization_floor}] [format \
+  "%.2f %% within %.1f to %.1f %% (cells %.0f um2, memories %.0f um2, core %.2f x %.2f um)" \
+  $utilization $utilization_floor $utilization_limit $cell_area $macro_area [expr {($core_x1 - $core_x0) / double($micron)}] [expr {($core_y1 - $core_y0) / double($micron)}]]
+
+# OUTLINE
+set die_width [expr {($die_x1 - $die_x0) / double($micron)}]
+set die_height [expr {($die_y1 - $die_y0) / double($micron)}]
+set core_aspect [expr {double($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+verdict aspect-ratio [expr {abs($core_aspect / $aspect_ratio - 1.0) <= 0.05}] \
+  [format "core %.3f, within 5 %% of %.2f" $core_aspect $aspect_ratio]
+verdict die-area [expr {$die_width * $die_height <= $die_area_limit}] \
+  [format "%.2f x %.2f um, %.0f um2 of at most %.0f" $die_width $die_height [expr {$die_width * $die_height}] $die_area_limit]
 verdict placed [expr {![llength $unplaced]}] "[llength $unplaced] unplaced instances [lrange $unplaced 0 4]"
 
 # MACROS

@@ -70,21 +70,86 @@ set unit_budget {
 set cell_budget 31700
 
 # FLOORPLAN
-set core_width 2875.0
-set core_height 2055.0
+# The core holds the routed content of memories, cells and taps at the target utilization, 1.4 times
+# as wide as high, and is snapped down to whole sites and rows. The content is route-24's.
+set routed_content 2719000.0               ;# um2
+set utilization_target 48.0                ;# percent
+set utilization_tolerance 0.5
+set aspect_ratio 1.4
+set site_width 0.46
+set row_height 2.72
+set core_area [expr {100.0 * $routed_content / $utilization_target}]
+set core_width [format %.2f [expr {floor(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]]
+set core_height [format %.2f [expr {floor(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]]
 set core_margin 10.0
+set die_area_limit 5760000.0               ;# um2
 set macro_halo 20.0
 set tap_distance 14
-set utilization_limit 48.0                 ;# percent, cells with taps and memories over the core
+set utilization_limit [expr {$utilization_target + $utilization_tolerance}]
 
-# Memory columns from west to east, each at its x in um from the core's west edge, with its memories
-# from south to north. The rows start at the listed heights above the core's south edge.
-set macro_columns {
-  340.0   {{u_capture_ref R0} {u_capture_test R0} {u_nco_table MY}}
-  1273.1  {{u_twiddle R0} {u_fft_bank1 R0} {u_fft_bank0 R0}}
-  2002.88 {{u_result_hi R0} {u_result_lo R0} {u_spectrum R0}}
+# Memory sizes come from the kit's LEF, by query.
+proc macro_size {master} {
+  set lef [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$master.lef]
+  set text [read $lef]
+  close $lef
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} { error "no SIZE in $master.lef" }
+  return [list $width $height]
 }
-set macro_rows {150.0 726.54 1303.08}
+set memory_of_unit {
+  u_capture_ref sky130_sram_2kbyte_1rw1r_32x512_8   u_capture_test sky130_sram_2kbyte_1rw1r_32x512_8
+  u_nco_table sky130_sram_1kbyte_1rw1r_32x256_8     u_twiddle sky130_sram_1kbyte_1rw1r_32x256_8
+  u_fft_bank1 sky130_sram_1kbyte_1rw1r_32x256_8     u_fft_bank0 sky130_sram_1kbyte_1rw1r_32x256_8
+  u_result_hi sky130_sram_2kbyte_1rw1r_32x512_8     u_result_lo sky130_sram_2kbyte_1rw1r_32x512_8
+  u_spectrum sky130_sram_2kbyte_1rw1r_32x512_8
+}
+
+# Strips, channels and gaps in um, from the routing demand and cell area in the specification. The east
+# strip and the band above the memories take what the outline leaves.
+set west_strip_width 340.0
+set channel_width {250.0 220.0}            ;# channel A, channel B
+set south_gap 150.0
+set row_gap 160.0
+set corner_height 200.0                    ;# smp and cfg clock corners under the north edge
+
+# Memory columns from west to east, each with its memories from south to north.
+set columns {
+  {{u_capture_ref R0} {u_capture_test R0} {u_nco_table MY}}
+  {{u_twiddle R0} {u_fft_bank1 R0} {u_fft_bank0 R0}}
+  {{u_result_hi R0} {u_result_lo R0} {u_spectrum R0}}
+}
+set column_widths {}
+set row_heights {0 0 0}
+foreach column $columns {
+  set widest 0
+  foreach unit $column row {0 1 2} {
+    lassign [macro_size [dict get $memory_of_unit [lindex $unit 0]]] width height
+    set widest [expr {max($widest, $width)}]
+    lset row_heights $row [expr {max([lindex $row_heights $row], $height)}]
+  }
+  lappend column_widths $widest
+}
+
+# Column x and row y from the widths to the west and the heights to the south.
+set macro_columns {}
+set column_x $west_strip_width
+foreach column $columns width $column_widths gap [concat $channel_width 0] {
+  lappend macro_columns $column_x $column
+  lappend column_left $column_x
+  lappend column_right [expr {$column_x + $width}]
+  set column_x [expr {$column_x + $width + $gap}]
+}
+set macro_rows {}
+set row_y $south_gap
+foreach height $row_heights {
+  lappend macro_rows $row_y
+  lappend row_top [expr {$row_y + $height}]
+  set row_y [expr {$row_y + $height + $row_gap}]
+}
+set east_strip_width [expr {$core_width - [lindex $column_right end]}]
+set north_gap [expr {$core_height - [lindex $row_top end]}]
+foreach {name value least} [list east_strip_width $east_strip_width 150.0 north_gap $north_gap 250.0] {
+  if {$value < $least} { error "the outline leaves $name = $value um, under $least" }
+}
 
 # POWER GRID
 set rail_width 0.48
@@ -122,27 +187,42 @@ set place_seed 1
 # Regions, each with its boxes in um from the core's south-west corner, the cells it holds by name,
 # and a clock whose registers it takes from further cells. A cell joins the first region that claims it.
 # The sample FIFO sits whole at the east edge of the west strip, level with the gap between the capture
-# memories, so that its read side reaches the channels through the gap.
-set placement_regions {
-  smp_clock {{0.0 1855.0 320.0 2055.0}}
-    {u_clock_reset/u_smp_* u_clock_reset/u_fifo_write_reset/*} {} {}
-  cfg_clock {{2706.0 1855.0 2875.0 2055.0}}
-    {u_clock_reset/u_cfg_*} {} {}
-  core_reset {{1400.0 1183.0 1630.0 1263.0}}
-    {u_clock_reset/u_core_reset/* u_clock_reset/u_fifo_read_reset/*} {} {}
-  clock_control {{1273.1 1760.0 1752.88 2055.0}}
-    {u_clock_reset/*} {} {}
-  sample_fifo {{120.0 406.5 320.0 886.5}}
-    {u_sample_fifo/*} {} {}
-  west_strip {{0.0 0.0 320.0 406.5} {0.0 406.5 120.0 886.5} {0.0 886.5 320.0 1855.0}}
-    {u_nco/* u_mixer_* u_cic_* u_loop/*} smp_clk {u_config_sync/*}
-  channel_a {{1043.1 0.0 1253.1 2055.0}}
-    {u_fft/* u_capture/*} {} {}
-  channel_b {{1772.88 0.0 1982.88 1760.0}}
-    {u_spectrum_unit/* u_ratio/* u_sequencer/*} {} {}
-  east_strip {{2706.0 0.0 2875.0 1855.0}}
-    {u_registers/* u_result_stream/*} {} {}
-}
+# memories, so that its read side reaches the channels through the gap. The core reset synchronizer
+# sits in the gap above u_fft_bank1, 40 um from each memory.
+lassign $column_left column1_x column2_x column3_x
+lassign $column_right column1_right column2_right column3_right
+lassign $row_top row1_top row2_top row3_top
+lassign $macro_rows row1_y row2_y row3_y
+set west_edge [expr {$west_strip_width - $macro_halo}]
+set corner_y [expr {$core_height - $corner_height}]
+set fifo_width 200.0
+set fifo_y [expr {($row1_top + $row2_y) / 2.0 - 240.0}]
+set fifo_top [expr {$fifo_y + 480.0}]
+set fifo_x [expr {$west_edge - $fifo_width}]
+set column2_middle [expr {($column2_x + $column2_right) / 2.0}]
+set control_y [expr {$row3_top + 2 * $macro_halo}]
+set placement_regions [list \
+  smp_clock [list [list 0.0 $corner_y $west_edge $core_height]] \
+    {u_clock_reset/u_smp_* u_clock_reset/u_fifo_write_reset/*} {} {} \
+  cfg_clock [list [list [expr {$column3_right + $macro_halo}] $corner_y $core_width $core_height]] \
+    {u_clock_reset/u_cfg_*} {} {} \
+  core_reset [list [list [expr {$column2_middle - 115.0}] [expr {$row2_top + 2 * $macro_halo}] \
+      [expr {$column2_middle + 115.0}] [expr {$row3_y - 2 * $macro_halo}]]] \
+    {u_clock_reset/u_core_reset/* u_clock_reset/u_fifo_read_reset/*} {} {} \
+  clock_control [list [list $column2_x $control_y $column2_right $core_height]] \
+    {u_clock_reset/*} {} {} \
+  sample_fifo [list [list $fifo_x $fifo_y $west_edge $fifo_top]] \
+    {u_sample_fifo/*} {} {} \
+  west_strip [list [list 0.0 0.0 $west_edge $fifo_y] [list 0.0 $fifo_y $fifo_x $fifo_top] \
+      [list 0.0 $fifo_top $west_edge $corner_y]] \
+    {u_nco/* u_mixer_* u_cic_* u_loop/*} smp_clk {u_config_sync/*} \
+  channel_a [list [list [expr {$column1_right + $macro_halo}] 0.0 [expr {$column2_x - $macro_halo}] $core_height]] \
+    {u_fft/* u_capture/*} {} {} \
+  channel_b [list [list [expr {$column2_right + $macro_halo}] 0.0 [expr {$column3_x - $macro_halo}] $control_y]] \
+    {u_spectrum_unit/* u_ratio/* u_sequencer/*} {} {} \
+  east_strip [list [list [expr {$column3_right + $macro_halo}] 0.0 $core_width $corner_y]] \
+    {u_registers/* u_result_stream/*} {} {} \
+]
 
 # CLOCK TREE
 # The slew aim is 0.21 ns at the slow corner, which leaves the clock pins under 0.15 ns at typical
