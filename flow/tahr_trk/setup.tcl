@@ -236,11 +236,13 @@ set clock_tree_cells {
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
 set hold_margin 0.1
 
-# The scan clock's feed: a branch buffer at the port for each mux, and a repeater halfway to each
-# mux beyond the span (um).
+# The scan clock's feed: a branch buffer at the port for each mux, and a repeater halfway to a mux
+# beyond the span (um). A clkbuf_16 drives the 1.8 mm to the farthest mux within the slew limit,
+# while a repeater on the way added a stage of 0.43 ns in route-26 (runs/clock_insertion.rst), so the
+# span lies beyond the core.
 set scan_feed_cells(branch) sky130_fd_sc_hd__clkbuf_16
-set scan_feed_cells(repeater) sky130_fd_sc_hd__clkbuf_8
-set scan_feed_span 600.0
+set scan_feed_cells(repeater) sky130_fd_sc_hd__clkbuf_16
+set scan_feed_span 3000.0
 
 # Delay cells go ahead of a clock mux until the mean arrivals that should match are this close (ns):
 # core_clk with cfg_clk, and the three muxes' domains in shift mode. At the slow corner the short
