@@ -9,6 +9,9 @@ SHELL := /bin/bash
 # The flow scripts read the build folder from the environment, so a trial layout can go elsewhere.
 export FLOW_BUILD := $(BUILD)
 
+# A plain make builds every hand-off view, from synthesis on.
+.DEFAULT_GOAL := views
+
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_electrical.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_electrical.sdc
@@ -467,12 +470,14 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 
 # SIGN-OFF
 # Every stage from synthesis to the GDS, then the whole sign-off in both modes at every corner and the
-# project's own checks of what sign-off does not measure (utilization, insertion delay and skew). Run it
-# as make -k signoff, so that a miss in one does not hide the others.
-signoff: signoff-run routed-check clock-check
+# project's own checks of what sign-off does not measure (utilization, outline, insertion delay and
+# skew, the abstract against the layout, and the root gate and figures of the workload on the routed
+# netlist). Run it as make -k signoff, so that a miss in one does not hide the others.
+signoff: signoff-run routed-check clock-check views views-check workload-netlist
 
+# SIGNOFF_FLAGS takes --record, after a change that moves the figures, or --release.
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
 routed-image: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_OUTPUT=$(REPORTS)/routed.png IMAGE_WIDTH=1400 IMAGE_ROUTED=1 \
@@ -485,7 +490,7 @@ routed-image: $(FINAL_DEF)
 ci-flow: check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
 
 # Every part runs under make -k, so that one failure does not hide another.
-ci: check-model check-bench reset-state reset-state-selftest ci-flow
+ci: check-model check-bench reset-state reset-state-selftest workload-rtl workload-rtl-selftest ci-flow
 
 check-model:
 	python3 model/check_model.py
