@@ -190,16 +190,23 @@ $(ECO): $(STAMPS)/eco.sum $(DETAIL_ROUTE)
 
 # ANTENNA REPAIR
 # OpenROAD's antenna check on the flow platform's LEF views, which sign-off runs, lists the nets that
-# the router's own check passes, and each of their gate pins gets a diode.
+# the router's own check passes, and each of their gate pins gets a diode. One diode was not enough on
+# a long met4 net into the registers, so the check and the repair run a second round on the result.
 $(STAMPS)/antenna_eco.sum: $(STAMPS)/eco.sum FORCE
 	$(call stamp,$< flow/lib/antenna_eco.tcl scripts/antenna_nets.tcl $(FLOW_COMMON),PLATFORM:SIGNAL LAYERS:ROUTING)
 
-$(ANTENNA_ECO): $(STAMPS)/antenna_eco.sum $(ECO)
-	FLOW_DESIGN=$(DESIGN) ANTENNA_DEF=$(BUILD)/10_eco.def ANTENNA_REPORT=$(REPORTS)/10_antennas_open.rpt \
+define antenna_round
+	FLOW_DESIGN=$(DESIGN) ANTENNA_DEF=$(BUILD)/$(1).def ANTENNA_REPORT=$(REPORTS)/$(1)_antennas_open.rpt \
 	  ANTENNA_LIST=$(REPORTS)/antenna_nets.txt openroad -exit -no_init -no_splash -threads $(THREADS) \
-	  scripts/antenna_nets.tcl > $(BUILD)/10_antennas_open.log 2>&1 || { tail -5 $(BUILD)/10_antennas_open.log; exit 1; }
-	@grep "^antenna nets" $(BUILD)/10_antennas_open.log
-	$(call stage,$(ECO),11_antenna,,antenna_eco)
+	  scripts/antenna_nets.tcl > $(BUILD)/$(1)_antennas_open.log 2>&1 || { tail -5 $(BUILD)/$(1)_antennas_open.log; exit 1; }
+	@grep "^antenna nets" $(BUILD)/$(1)_antennas_open.log
+	@cp $(REPORTS)/antenna_nets.txt $(REPORTS)/antenna_nets_$(2).txt
+	$(call stage,$(BUILD)/$(1).odb,$(3),,antenna_eco)
+endef
+
+$(ANTENNA_ECO): $(STAMPS)/antenna_eco.sum $(ECO)
+	$(call antenna_round,10_eco,1,11_antenna_first)
+	$(call antenna_round,11_antenna_first,2,11_antenna)
 
 # SLEW ECO
 # The nets that the timer's slew report finds within the routed repair's margin of the limit get their
