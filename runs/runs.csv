@@ -23,3 +23,8 @@ route-21,2026-12-20,96d33a9,scan_mode freed for repair; routed antenna margin 20
 route-22,2026-12-20,96d33a9,slew margin 20% in the routed repair; diodes on nets the open antenna check refuses,GDS,1.754,0,1.878,0,3.820,0,0.162 (ff),no overflow,0 (router),not run,2718778,30168,47497
 route-24,2026-12-20,96d33a9,as route-22 in the build folder; kept,GDS,1.754,0,1.878,0,3.820,0,0.162 (ff),no overflow,0 (router),46.1,2718778,30168,47497
 route-25,2026-12-20,96d33a9,slew ECO stage on route-24 (21 drivers one size up; only their nets rerouted),GDS,1.755,0,1.878,0,3.804,0,0.162 (ff),no overflow,0 (router),46.1,2718875,30168,47498
+place-26,2026-12-21,96d33a9,48% outline derived from the macro sizes and named widths; channel B 220 um,detail place,2.363,0,1.642,0,4.181,0,0.420,none (global_route in the flow),not run,48,2692425,30178,44741
+route-26,2026-12-21,96d33a9,route of place-26; clock muxes restored to mux2_4 after the tree; scan feed repeaters clkbuf_16 beyond 1000 um,GDS,2.188,0,2.308,0,3.438,0,0.149 (ff),no overflow,0 (router),48.03,2714280,30178,46033
+route-27,2026-12-21,96d33a9,as route-26 with the scan feed as a pair of clkinv_16 per mux,GDS,2.178,0,2.231,0,3.458,0,0.148 (ff),no overflow,0 (router),not run,,30178,46100
+route-28,2026-12-21,96d33a9,as route-26 with one clkbuf_16 per mux and no repeater on the scan feed,GDS,1.760,0,1.521,0,3.600,0,0.151 (ff),no overflow,0 (router),47.87,2704974,30178,45923
+route-28b,2026-12-21,96d33a9,as route-28 with the second antenna round (one o21ai_0 to o21ai_1); 4 threads,GDS,1.760,0,1.521,0,3.600,0,0.151 (ff),no overflow,0 (router),47.87,,30178,
