@@ -1,11 +1,15 @@
 Testbench runs
 ==============
 
-The testbench has twelve runs, each with a watchdog. The sign-off command's
-bench, mutants and coverage checks were run on the RTL of commit 96d33a9
-with the testbench of commit af5190f (``signoff run --only
-lock,design,bench,mutants`` and ``--only coverage``). All 18 bench items
-pass, and the twelve runs take 21.3 s of simulator CPU together.
+The testbench has twelve runs, each with a watchdog. Twelve is the most
+that the sign-off command takes, so new checks go into an existing run. The
+figures on this page come from the sign-off command's bench, mutants and
+coverage checks (``signoff run --only lock,design,bench,mutants,coverage
+-j 3``) on the RTL of commit 96d33a9 with the testbench as of this change.
+All 18 bench items pass, and the twelve runs take 21.6 s of simulator CPU
+together. The CPU figures follow the load of the shared machine, and runs
+that this change does not touch moved by up to 50% between two sign-off
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -15,29 +19,32 @@ pass, and the twelve runs take 21.3 s of simulator CPU together.
      - Run
      - CPU (s)
    * - test=workload
-     - 3.10
+     - 2.07
      - test=core_reset
-     - 1.70
+     - 1.74
    * - test=cic,ratio=16
-     - 1.34
-     - test=cfg_reset
-     - 0.94
-   * - test=cic,ratio=256
-     - 6.03
-     - test=smp_reset
-     - 1.05
-   * - test=cic,ratio=odd
-     - 0.92
-     - test=band
-     - 1.45
-   * - test=loop
-     - 1.19
-     - test=standby
      - 1.01
+     - test=cfg_reset
+     - 1.09
+   * - test=cic,ratio=256
+     - 7.88
+     - test=smp_reset
+     - 0.50
+   * - test=cic,ratio=odd
+     - 0.66
+     - test=band
+     - 1.98
+   * - test=loop
+     - 1.95
+     - test=standby
+     - 0.71
    * - test=axi
-     - 0.90
+     - 0.38
      - test=backpressure
-     - 1.63
+     - 1.62
+
+The ``GAIN_TRIM`` check below adds 119 us of simulated time to
+test=cic,ratio=16, which now simulates 1,050 us.
 
 Figures printed by test=workload:
 
@@ -122,12 +129,22 @@ outside the project, or on a mutant of the sign-off draw:
      - a ramp of the test pattern gives 1 / (2 sin(pi k / 512)) in every
        bin within 2 LSB (0.73 seen)
      - a wrong first-stage write address: 33 LSB off
+   * - new ``GAIN_TRIM`` only after the handshake
+     - test=cic,ratio=16
+     - 16 falls of ``ctl_smp_valid`` of 36 smp_clk edges at R = 16, short
+       of the clear, each with a ``GAIN_TRIM`` write; every restarted point
+       is old-trim words followed by new-trim words, and at least 4 of the
+       16 resume phases start with an old word (12 seen)
+     - mutant 101: 0 of 16
 
 Mutants and coverage
 --------------------
 
-The mutants check caught 26 of 30 mutants (bar 26) and 17 of 20 in control
-logic (bar 14), in 283 s. The survivors:
+The mutants check caught 26 of 30 mutants (bar 26) and 18 of 20 in control
+logic (bar 14), in 698 s with three jobs. Before the ``GAIN_TRIM`` check the
+same draw with the testbench of commit af5190f gave 26 of 30 and 17 of 20,
+with the survivors below and mutant 101. Mutant 101 is now caught by
+test=cic,ratio=16. The survivors:
 
 .. list-table::
    :header-rows: 1
@@ -151,24 +168,57 @@ logic (bar 14), in 283 s. The survivors:
      - sample FIFO ``sequence_high`` bit 14
      - shows only after 32,768 settled words (8.7 ms at R = 16), beyond the
        40 s budget of all runs
-   * - 101
-     - smp copy of ``GAIN_TRIM`` loaded on every cycle
-     - the copy meets the send register a few smp cycles before the
-       handshake delivers it, and the bench does not pin the word at which a
-       new trim applies; a better test for it is still open
    * - 102
      - ratio ``current_final`` inverted
-     - not analysed beyond the netlist, where the flip feeds only the
-       register's own hold path; still open
+     - equivalent at the ports, see below; the sign-off command's own proof
+       did not finish within its limit, so it stays a survivor
    * - 105
      - ``u_cic_ref_q`` ``delay3_low`` enable inverted
      - the register follows ``comb2_low`` between strobes and holds the same
        value at each strobe
 
+Mutant 101 sets the sample domain's copy of ``GAIN_TRIM`` from the send
+register on every smp cycle. A new trim then reaches the trim stage as soon
+as the register side freezes it, ahead of the handshake. While
+``ctl_smp_valid`` is low the handshake is stopped (Tahr-TRK specification,
+section "Band change"), so under the mutant a trim written in a short fall
+applies to the words strobed in the fall. The word strobed last before the
+resume is written after it in 12 of the 16 phases, and the check reads it
+through the restarted point of each fall.
+
+Mutant 102 inverts every read of ``current_final`` in the ratio's word
+queue, that is its hold path and the operand stage. The flag is loaded when
+a word enters the queue, always at ``issue_index`` 0, and held for the three
+issue cycles that follow. Under the mutant the held value toggles on each of
+them, so the operand stage sees the flag inverted at indices 0 and 2 and
+correct at 1 and 3. The rows start only on a product with
+``product_index`` 3, the last product of a word, so every point still ends
+on its last word and no port changes. A point abort empties the queue, and
+the next word loads the flag again. The Tahr-TRK specification (section
+"Ratio") defines only the result of the whole point, so no port behaviour it
+defines can differ. The evidence:
+
+- A k-induction proof (depth 8) on a copy of the ratio with a shadow flop
+  that follows the mutant's update proves, from reset and for any inputs,
+  that ``issue_index`` is 0 while the queue is empty and that, while a word
+  is in it, the shadow equals ``current_final`` inverted at odd
+  ``issue_index`` and equals it at even ``issue_index``. With the
+  toggle removed from the shadow the base case fails at step 4. The proof
+  was run outside the repository, and its files are not part of the
+  project.
+- A direct PDR proof of the ratio against a copy with the same flip, with
+  all four outputs compared, proved three of the comparisons and was
+  stopped after 15 minutes with the fourth undecided. It counts for
+  nothing here.
+- Every run of the bench passes under the mutant. For test=workload,
+  test=backpressure and test=standby the stream points match those of the
+  unmutated RTL one for one.
+
 Coverage reaches 98.6% of lines (1,477 of 1,498) and 98.8% of branches (640
-of 648). Not reached: the butterfly saturation (no input through the CICs
-drives a stage past full scale), the ratio's word queue, the carry into
-``sequence_high`` and the ``default`` items of three ``case`` statements.
+of 648), the same as before the new check. Not reached: the butterfly
+saturation (no input through the CICs drives a stage past full scale), the
+ratio's word queue, the carry into ``sequence_high`` and the ``default``
+items of three ``case`` statements.
 
 Weaknesses
 ----------
@@ -180,3 +230,9 @@ Weaknesses
   independently.
 - Metastability and a clear inside a setup window are not simulated
   (review L2 and S5).
+- The ``GAIN_TRIM`` check counts resume phases rather than naming the word,
+  because the ports do not show the strobes. It runs only at R = 16 with
+  smp_clk at 60 MHz.
+- With ``ctl_smp_valid`` high no check pins the word at which a new trim
+  applies, because the specification gives no cycle for the copy into the
+  sample domain.

@@ -34,7 +34,7 @@ for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 done
 
 # BUILD
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps \
     --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module tahr_trk_tb -Mdir "$build/obj" \
     "$build"/models/*.v "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \

@@ -1434,6 +1434,8 @@ module tahr_trk_tb;
       check_settling(int'(case_words[last_base]), longint'(case_words[last_base + 10]),
                      longint'(case_words[last_base + 11]));
     check_small_shift(selection == "odd");
+    if (selection == "16")
+      check_trim_handshake();
   endtask
 
   // One settled CIC output for a constant input with the NCO at phase 0,
@@ -1540,6 +1542,128 @@ module tahr_trk_tb;
     end
     if (restarted != 2)
       fail($sformatf("R %0d: %0d restarted points across a band change and smp_rst_n, expected 2", ratio, restarted));
+  endtask
+
+  // GAIN_TRIM is written while ctl_smp_valid is low for 36 smp_clk edges,
+  // short of the band-change clear. The sample domain takes no configuration
+  // in the drop, so a word strobed in it keeps the old trim even when it is
+  // written after the resume. A word reaches the FIFO at least four smp
+  // cycles after its strobe, because one multiplier trims its four values in
+  // turn, so at least 4 of the 16 resume phases must start with an old word.
+  localparam int TRIM_DROPS        = 16;
+  localparam int TRIM_DROP_EDGES   = 36;
+  localparam int TRIM_DROP_SPACING = 417;  // 26 periods of R = 16 and one edge
+  localparam int TRIM_OLD_PHASES   = 4;
+
+  task automatic check_trim_handshake();
+    int ratio, test_sample, ref_sample, base, done, old_phases, old_words;
+    int trims [2] = '{32'h4000, 32'h2000};
+    longint word_real [2], word_imag [2], test_i, test_q, ref_i, ref_q;
+    longint expected_real, expected_imag;
+    bit write_done, ready_fell;
+    ratio = 16;
+    test_sample = 1000;
+    ref_sample = -700;
+    for (int index = 0; index < 2; index++) begin
+      test_i = dc_output(ratio, 12, trims[index], test_sample, 32767);
+      test_q = dc_output(ratio, 12, trims[index], test_sample, -101);
+      ref_i = dc_output(ratio, 12, trims[index], ref_sample, 32767);
+      ref_q = dc_output(ratio, 12, trims[index], ref_sample, -101);
+      word_real[index] = test_i * ref_i + test_q * ref_q;
+      word_imag[index] = test_q * ref_i - test_i * ref_q;
+    end
+    note($sformatf("GAIN_TRIM across %0d drops of ctl_smp_valid: R %0d, test %0d, ref %0d", TRIM_DROPS, ratio,
+                   test_sample, ref_sample));
+
+    // settled DC at the first trim
+    reg_write(CONTROL_ADDR, 0);
+    wait_config_idle(50.0);
+    set_dc(test_sample, ref_sample);
+    reg_write(DECIMATION_ADDR, ratio);
+    reg_write(CIC_SHIFT_ADDR, 12);
+    reg_write(GAIN_TRIM_ADDR, trims[0]);
+    reg_write(CONTROL_ADDR, NCO_RUN);
+    wait_config_idle(50.0);
+    #(8.0 * ratio * smp_period);
+    set_samples(4);
+    base = point_real.size();
+    done = measurements_completed;
+    start_measurement(TRIM_DROPS + 1);
+    wait_points(base + 1, 40.0 * ratio * smp_period / 1000.0 + 20.0, "point before the GAIN_TRIM drops");
+
+    // drops with a trim write inside each
+    for (int drop = 1; drop <= TRIM_DROPS; drop++) begin
+      @(posedge smp_clk);
+      #(smp_period / 4.0);
+      ctl_smp_valid = 0;
+      stream_breaks++;
+      write_done = 0;
+      ready_fell = 0;
+      fork
+        begin
+          repeat (3)
+            @(posedge smp_clk);
+          reg_write(GAIN_TRIM_ADDR, trims[drop % 2]);
+          write_done = 1;
+        end
+        begin
+          repeat (TRIM_DROP_EDGES) begin
+            @(posedge smp_clk);
+            if (!ctl_smp_ready)
+              ready_fell = 1;
+          end
+          if (!write_done)
+            fail($sformatf("drop %0d: GAIN_TRIM write still open after %0d smp_clk edges", drop,
+                           TRIM_DROP_EDGES));
+        end
+      join
+      #(smp_period / 4.0);
+      ctl_smp_valid = 1;
+      if (ready_fell)
+        fail($sformatf("drop %0d: ctl_smp_ready fell in a drop of %0d smp_clk edges", drop, TRIM_DROP_EDGES));
+      repeat (TRIM_DROP_SPACING - TRIM_DROP_EDGES - 1)
+        @(posedge smp_clk);
+    end
+    wait_measurements(done + 1, 40.0 * ratio * smp_period / 1000.0 + 20.0,
+                      "measurement across the GAIN_TRIM drops");
+    if (point_real.size() != base + TRIM_DROPS + 1) begin
+      fail($sformatf("%0d points across %0d GAIN_TRIM drops, expected %0d", point_real.size() - base,
+                     TRIM_DROPS, TRIM_DROPS + 1));
+      return;
+    end
+
+    // first point at the first trim, then one restarted point per drop
+    if (point_real[base] != word_real[0] <<< 16 || point_imag[base] != word_imag[0] <<< 16)
+      fail($sformatf("point %0d before the drops: %0d + j%0d, expected %0d + j%0d", base, point_real[base],
+                     point_imag[base], word_real[0] <<< 16, word_imag[0] <<< 16));
+    old_phases = 0;
+    for (int drop = 1; drop <= TRIM_DROPS; drop++) begin
+      int index, new_trim, old_trim;
+      index = base + drop;
+      new_trim = drop % 2;
+      old_trim = 1 - new_trim;
+      if (!point_user[index][1])
+        fail($sformatf("point %0d after drop %0d: no gap flag in tuser", index, drop));
+      old_words = -1;
+      for (int count = 0; count < 16 && old_words < 0; count++) begin
+        expected_real = (count * word_real[old_trim] + (16 - count) * word_real[new_trim]) <<< 12;
+        expected_imag = (count * word_imag[old_trim] + (16 - count) * word_imag[new_trim]) <<< 12;
+        if (point_real[index] == expected_real && point_imag[index] == expected_imag)
+          old_words = count;
+      end
+      if (old_words < 0)
+        fail($sformatf("point %0d after drop %0d: %0d + j%0d is not old-trim words followed by new-trim words",
+                       index, drop, point_real[index], point_imag[index]));
+      else if (old_words > 0)
+        old_phases++;
+      if (verbose)
+        note($sformatf("drop %0d: %0d words of the old trim in the restarted point", drop, old_words));
+    end
+    note($sformatf("GAIN_TRIM drops: %0d of %0d resume phases start with a word of the old trim", old_phases,
+                   TRIM_DROPS));
+    if (old_phases < TRIM_OLD_PHASES)
+      fail($sformatf("%0d of %0d resume phases start with a word of the old trim, expected at least %0d %s",
+                     old_phases, TRIM_DROPS, TRIM_OLD_PHASES, "(a trim written in a drop reached words strobed in it)"));
   endtask
 
   task automatic test_loop();
