@@ -43,7 +43,7 @@ FINAL_GDS := $(FINAL).gds
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -482,8 +482,25 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 # netlist). Run it as make -k signoff, so that a miss in one does not hide the others.
 signoff: signoff-run routed-check clock-check views views-check workload-netlist
 
+# The sign-off command feeds the grid at the west and east ends of the met5 supply straps, which the
+# floorplan places. signoff/tahr_trk_power.toml is generated from them and committed, because the
+# configuration includes it, and the sign-off refuses to start on a copy that the floorplan has left.
+POWER_SOURCES := signoff/$(DESIGN)_power.toml
+
+$(BUILD)/power_sources.toml: $(FLOORPLAN) scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD)/2_floorplan.def $@
+
+power-sources: $(BUILD)/power_sources.toml
+	cp $< $(POWER_SOURCES)
+
+power-sources-check: $(BUILD)/power_sources.toml
+	@if ! diff <(grep -v '^#' $<) <(grep -v '^#' $(POWER_SOURCES)) > /dev/null; then \
+	  echo "power-sources-check: $(POWER_SOURCES) does not match the floorplan; run make power-sources"; exit 1; \
+	fi
+	@echo "power-sources-check: $(POWER_SOURCES) matches the floorplan"
+
 # SIGNOFF_FLAGS takes --record, after a change that moves the figures, or --release.
-signoff-run: $(FINAL_GDS)
+signoff-run: $(FINAL_GDS) power-sources-check
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
 routed-image: $(FINAL_DEF)
@@ -494,7 +511,7 @@ routed-image: $(FINAL_DEF)
 # The flow through global placement, scan stitching and legalization with its checks, the scan flush,
 # the proof of its netlist and the early sign-off of its layout. Legalizing takes seconds, and keep-outs are only
 # meaningful on legal positions.
-ci-flow: check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
+ci-flow: power-sources-check check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
 
 # Every part runs under make -k, so that one failure does not hide another.
 ci: check-model check-bench reset-state reset-state-selftest workload-rtl workload-rtl-selftest ci-flow

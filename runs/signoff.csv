@@ -2,16 +2,16 @@ name,figure,value
 tahr_trk,bench_core_stop_cycles,3
 tahr_trk,bench_fft_cycles,2309
 tahr_trk,bench_smp_restart_cycles,5
-tahr_trk,cell_area_um2,477085
-tahr_trk,core_area_um2,5.90316e+06
-tahr_trk,die_area_um2,6.00712e+06
-tahr_trk,excepted_endpoints,522
+tahr_trk,cell_area_um2,467428
+tahr_trk,core_area_um2,5.65112e+06
+tahr_trk,die_area_um2,5.75662e+06
+tahr_trk,excepted_endpoints,524
 tahr_trk,exceptions,17
-tahr_trk,hold_slack_ns,0.150931
+tahr_trk,hold_slack_ns,0.141128
 tahr_trk,max_delays_ns,12.5
 tahr_trk,period_ns,12.5
-tahr_trk,power_mw,89.5296
-tahr_trk,setup_slack_ns,1.84151
+tahr_trk,power_mw,89.5638
+tahr_trk,setup_slack_ns,1.78813
 tahr_trk,synth_cells,30178
-tahr_trk,timed_endpoints,33366
-tahr_trk,wire_length_um,3.30584e+06
+tahr_trk,timed_endpoints,33367
+tahr_trk,wire_length_um,3.22677e+06

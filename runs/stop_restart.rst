@@ -120,6 +120,24 @@ period between its stop request and the last edge. They show that the stops
 reach the block as the testbench drives them and say nothing more about the
 block.
 
+Release layout
+--------------
+
+The clean ``make signoff`` of commit 37b84c3 runs ``make workload-netlist``
+on its own routed netlist (run ``route-29``, the 48% outline), with the
+testbench of that commit. The figures, the root gate and the four stops were
+the same as above to the last digit:
+
+::
+
+    FIGURE fft_cycles 2309
+    FIGURE core_stop_cycles 3
+    FIGURE smp_restart_cycles 5
+    root gate: shortest high pulse 6.250 ns, shortest low pulse 6.250 ns, limit 6.250 ns
+    root gate: 129395 high and 129394 low pulses, 2 gate-off intervals, 2 standby entries
+    ROOT GATE PASS
+    workload: pass, log in build/tahr_trk/workload/netlist/sim.log
+
 Self-test
 ---------
 

@@ -1,0 +1,44 @@
+Sign-off of the 48% outline
+===========================
+
+Clean make signoff of commit 37b84c3
+------------------------------------
+
+A fresh clone of commit 37b84c3 with an empty build folder ran ``make -k
+signoff SIGNOFF_FLAGS=--record`` at the pinned 8 threads. Every stage from
+synthesis to the GDS took 4 min, and the whole run 55 min 39 s. The routed
+layout is ``route-29``, whose DEF equals that of ``route-28b`` (sha256
+1e98e006d1b2), which was built with 4 threads.
+
+The sign-off ended in SIGNOFF FAIL with 27 checks passed and one in error:
+
+::
+
+    ERROR ir           0 of 2 items passed, 470 s
+            error drop/vccd1: power.sources: ['met5', 0.8, 2064.48] lies on no wire of vccd1
+            error drop/vssd1: power.sources: ['met5', 0.8, 2037.28] lies on no wire of vssd1
+    PASS  drc          3 of 3 items passed, 2795 s
+    figures: bench_fft_cycles=2309 bench_core_stop_cycles=3 bench_smp_restart_cycles=5 synth_cells=30178 die_area_um2=5.7566e+06 core_area_um2=5.6511e+06 cell_area_um2=4.6743e+05 wire_length_um=3.2268e+06 power_mw=89.564 period_ns=12.5 setup_slack_ns=1.7881 hold_slack_ns=0.14113 timed_endpoints=33367 exceptions=17 excepted_endpoints=524 max_delays_ns=12.5
+    SIGNOFF FAIL tahr_trk (not signed off): 27 passed; failed: ir; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The configuration's supply points (``signoff/tahr_trk_power.toml``) were
+still those of the 2,875 x 2,055 um core, so the strap ends at the top of the
+old die lay on no wire. The file is now generated again from the floorplan,
+and ``make power-sources-check``, which ``make signoff`` and CI run, refuses a
+committed copy that the floorplan has left (seen on the old copy). The ir
+check alone on the same build then passed:
+
+::
+
+    PASS  ir           2 of 2 items passed, 474 s
+            note: static, with ideal supplies: vccd1 at the 74 points of power.sources; vssd1 at the 74 points of power.sources
+    drop/vccd1 0.26533 % (at most 3), 4.78 mV at u_fft_bank1/u_macro (1523.32, 936.02)
+    drop/vssd1 0.26267 % (at most 3), 4.73 mV at u_fft_bank1/u_macro (1523.32, 936.02)
+
+The clone lay outside the project's parent folder, so the lock check had
+nothing to compare (N/A). ``runs/signoff.csv`` holds the figures that this run
+recorded. The project's own checks in the same run all passed: routed-check
+(47.87%, aspect 1.402, die 5,756,617 um2), clock-check in both modes at ss
+and ff (scan_clk 3.303 ns latest at ss), the ten hand-off views with their
+abstract and constraint checks, and the workload on the routed netlist
+(``stop_restart.rst``).
