@@ -142,8 +142,12 @@ the chains shift.
    * - ``smp_rst_sync_n``
      - ``smp_rst_n``
      - ``smp_clk_root``
-     - configuration copies, smp ends of both handshakes, ``smp_valid_sync``,
-       ``smp_standby``
+     - configuration copies, ``smp_valid_sync``, ``smp_standby``
+   * - ``cfg_handshake_rst_n``
+     - ``smp_rst_n`` and ``cfg_rst_n``
+     - ``smp_clk_root``
+     - smp end of the configuration handshake, so that no request cut short
+       by a reset of either end is answered after it
    * - ``smp_fe_rst_n``
      - ``smp_rst_n`` and not ``band_clear``
      - ``smp_clk_root``
@@ -154,7 +158,7 @@ the chains shift.
      - ``smp_rst_n`` and ``core_rst_n``
      - ``smp_clk_root``
      - FIFO write pointer, storage valid state, read-pointer synchronizer,
-       ``core_alive`` synchronizer
+       ``core_alive`` synchronizer, smp end of the seed handshake
    * - ``fifo_rd_rst_n``
      - ``smp_rst_n`` and ``core_rst_n``
      - ``core_clk_gated``
@@ -237,7 +241,9 @@ block:
   flag resets to 1, so ``CONFIG_BUSY`` reads 1 until the handshake, once both
   ends are out of reset, has delivered the reset values. The NCO table is
   therefore refused while the sample domain may still be reading it.
-* ``smp_rst_n`` asserts the three smp nets and both FIFO nets. The
+  ``cfg_handshake_rst_n`` clears the smp end of that handshake too.
+* ``smp_rst_n`` asserts ``smp_rst_sync_n``, ``cfg_handshake_rst_n``,
+  ``smp_fe_rst_n`` and both FIFO nets. The
   configuration copies take their reset values until both handshakes have
   sent their held words again. The first word after the reset carries the gap
   flag.
