@@ -2,19 +2,20 @@ Tahr-TRK integration notes
 ==========================
 
 Tahr-TRK is delivered as one hard block, ``tahr_trk``, in sky130hd. The die is
-2,895 x 2,075 um and holds the nine SRAM macros. Signals use met1 to met4,
-and the supply straps are on met5, so no ASIC route may cross the block. The
-ports and registers are given in the Tahr-TRK interface, and the clocks,
-resets and timing targets in the Tahr-TRK specification. These notes give
-what the ASIC needs to place, time and feed the block.
+2,835.66 x 2,030.08 um and holds the nine SRAM macros. Signals use met1 to
+met4, and the supply straps are on met5, so no ASIC route may cross the
+block. The ports and registers are given in the Tahr-TRK interface, and the
+clocks, resets and timing targets in the Tahr-TRK specification. These notes
+give what the ASIC needs to place, time and feed the block.
 
-The figures below are from the routed layout of run ``route-25`` and its
-whole sign-off, which ended in SIGNOFF PASS. The tables of clocks, resets,
+The figures below are from release 1.0, the routed layout of run
+``route-29`` and its whole sign-off with the release bars, both made by one
+clean ``make signoff`` (``runs/signoff.rst``). The tables of clocks, resets,
 port slack, scan chains and IR drop are printed by
 
 ::
 
-    python3 scripts/integration_figures.py build/eco build/signoff_route25 --run route-25
+    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-29
 
 from the build folder of the layout and the sign-off's output folder. The
 script refuses a sign-off that judged another DEF than the build folder
@@ -22,15 +23,16 @@ holds. For the reset ports it runs one timing session of the router per
 mode and corner on the routed DEF with the sign-off's SPEF, and it stops if
 any reset path differs from the sign-off's own slack by more than 20 ps. The
 pin positions are in the Tahr-TRK pin order, which ``scripts/pin_table.py``
-generates from the routed DEF of the same run. Both will be run again on the
-final layout.
+generates from the routed DEF of the same run.
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views into ``build/tahr_trk/handoff/``,
-and ``make views-check`` checks them. None of the figures here were read
-from those views, because run ``route-25`` was not exported with them.
+and ``make views-check`` checks the abstract against the routed layout. The
+same ``make signoff`` run built and checked the views of release 1.0. The
+figures here are read from the build folder and the sign-off, not from the
+views.
 
 .. list-table::
    :header-rows: 1
@@ -91,30 +93,29 @@ ungated ``core_clk``. Our port budgets count from the mean clock arrival at
 our port registers, so the ASIC should delay the clocks of the neighbouring
 blocks by the sign-off mean given below.
 
-Insertion delay and skew of run ``route-25``. Mean, latest and skew come from
+Insertion delay and skew of run ``route-29``. Mean, latest and skew come from
 the flow's clock check on the flow's own extraction, with each register's
 arrival taken midway between early and late. The sign-off mean is the mean
 arrival that the port budgets count from, on the sign-off's extraction. The
 limits are 3.5 ns insertion at ss and 0.6 ns skew.
 
-=====  ========  ======  =========  =========  ===========  =========  ==================
-Mode   Clock     Corner  Registers  Mean (ns)  Latest (ns)  Skew (ns)  Sign-off mean (ns)
-=====  ========  ======  =========  =========  ===========  =========  ==================
-func   core_clk  ss      2100       3.344      3.432        0.275      3.353
-func   core_clk  ff      2100       1.242      1.276        0.130      1.258
-func   cfg_clk   ss      523        3.320      3.391        0.184      3.392
-func   cfg_clk   ff      523        1.206      1.222        0.060      1.248
-func   smp_clk   ss      3092       2.781      2.824        0.084      2.822
-func   smp_clk   ff      3092       1.057      1.072        0.059      1.094
-shift  scan_clk  ss      5715       3.977      4.047        0.280      3.989
-shift  scan_clk  ff      5715       1.477      1.514        0.153      1.502
-=====  ========  ======  =========  =========  ===========  =========  ==================
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
+Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check  Sign-off mean (ns)
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
+func   cfg_clk   ss_100C_1v60  523        3.090      3.113        0.078      met         3.218
+func   cfg_clk   ff_n40C_1v95  523        1.144      1.163        0.045      met         1.215
+func   core_clk  ss_100C_1v60  2100       3.134      3.209        0.205      met         3.176
+func   core_clk  ff_n40C_1v95  2100       1.178      1.210        0.088      met         1.214
+func   smp_clk   ss_100C_1v60  3092       2.557      2.594        0.194      met         2.615
+func   smp_clk   ff_n40C_1v95  3092       0.987      1.007        0.089      met         1.027
+shift  scan_clk  ss_100C_1v60  5715       3.208      3.303        0.251      met         3.229
+shift  scan_clk  ff_n40C_1v95  5715       1.205      1.234        0.091      met         1.230
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
 
-The ``scan_clk`` tree misses the 3.5 ns limit by 0.55 ns at ss. The flow's
-clock check fails on it, and it stands as an open item of the project. The
-path from ``scan_clk`` passes a branch buffer, the delay cells that balance
-the three domains and the clock mux, on top of the functional trees. The
-shift-mode budgets still hold, with the slack given under "Port budgets".
+Every tree meets the 3.5 ns limit at ss, ``scan_clk`` with 0.20 ns to
+spare. The path from ``scan_clk`` passes one branch buffer at the port and,
+for ``cfg_clk`` and ``smp_clk``, delay cells that bring the three domains
+within 0.1 ns of each other, ahead of the clock mux and the functional tree.
 The memories' clock pins are not counted as registers. Their load on the
 trees comes from the memories' typical views at both corners.
 
@@ -232,43 +233,42 @@ counts are read from the RTL and are not measured by a testbench.
        sample and ``ctl_smp_ready`` rises on edge 3. The first word written
        carries the gap flag, after three CIC outputs of settling.
 
-Recovery and removal of the reset ports in run ``route-25``, from the
+Recovery and removal of the reset ports in run ``route-29``, from the
 timing sessions described above (ns). The sessions agreed with the sign-off
-on every common path to within 10.3 ps. In func mode a port reaches only its
+on every common path to within 16.2 ps. In func mode a port reaches only its
 synchronizers' own flops. Those paths are bounded by a 12.5 ns max delay with
 no hold check, so removal is not timed there. Shift mode has no synchronizer,
 and the three counts overlap on the flops behind the AND gates.
 
-=====  ==========  ====  ===========  ===========  ==========  ==========
-Mode   Port        Pins  Recovery ss  Recovery ff  Removal ss  Removal ff
-=====  ==========  ====  ===========  ===========  ==========  ==========
-func   core_rst_n  8     7.064        10.539       not timed   not timed
-func   cfg_rst_n   4     9.964        11.579       not timed   not timed
-func   smp_rst_n   10    9.778        11.490       not timed   not timed
-shift  core_rst_n  1597  16.754       24.240       1.782       0.652
-shift  cfg_rst_n   529   14.609       23.471       1.315       0.511
-shift  smp_rst_n   3177  14.228       23.392       0.992       0.363
-=====  ==========  ====  ===========  ===========  ==========  ==========
+=====  ==========  =============  ============  ===========  ===========  ==========  ==========
+Mode   Port        Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
+=====  ==========  =============  ============  ===========  ===========  ==========  ==========
+func   core_rst_n  8              0             7.918        10.855       not timed   not timed
+func   cfg_rst_n   4              0             9.912        11.541       not timed   not timed
+func   smp_rst_n   10             0             9.471        11.392       not timed   not timed
+shift  core_rst_n  1597           1597          17.516       24.486       1.556       0.557
+shift  cfg_rst_n   529            529           17.422       24.424       1.512       0.539
+shift  smp_rst_n   3177           3177          19.642       25.332       0.777       0.294
+=====  ==========  =============  ============  ===========  ===========  ==========  ==========
 
-Recovery and removal of the internal nets in func mode, run ``route-25``,
+Recovery and removal of the internal nets in func mode, run ``route-29``,
 taken from the sign-off's own timing tables (ns). The sign-off's summary
 gives only the worst recovery and removal of the whole block, so each row
 groups the pins behind one synchronizer's second flop. ``band_clear`` reaches
 the two flops of ``u_smp_fe_reset`` across clocks, through the 12.5 ns bound.
 
-=====================  ====  ===========  ===========  ==========  ==========
-Source                 Pins  Recovery ss  Recovery ff  Removal ss  Removal ff
-=====================  ====  ===========  ===========  ==========  ==========
-u_core_reset           864   4.357        9.324        0.921       0.287
-u_core_free_reset      100   3.690        9.145        0.596       0.179
-u_cfg_reset            521   11.898       19.846       1.649       0.561
-u_smp_reset            136   12.827       14.992       0.731       0.236
-u_smp_fe_reset         2402  4.204        11.887       1.507       0.491
-u_fifo_write_reset     542   10.106       14.020       2.469       0.814
-u_fifo_read_reset      83    6.568        10.145       2.852       0.980
-u_cfg_handshake_reset  4     11.978       14.664       3.298       1.163
-band_clear             2     9.255        11.370       not timed   not timed
-=====================  ====  ===========  ===========  ==========  ==========
+===================================  =============  ============  ===========  ===========  ==========  ==========
+Source                               Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
+===================================  =============  ============  ===========  ===========  ==========  ==========
+u_clock_reset/u_cfg_handshake_reset  4              4             10.427       14.122       4.495       1.575
+u_clock_reset/u_cfg_reset            521            521           15.657       21.126       1.252       0.400
+u_clock_reset/u_core_free_reset      100            100           5.240        9.656        0.503       0.145
+u_clock_reset/u_core_reset           864            864           4.071        9.196        1.327       0.421
+u_clock_reset/u_fifo_read_reset      83             83            7.117        10.315       2.079       0.709
+u_clock_reset/u_fifo_write_reset     542            542           11.397       14.467       1.386       0.439
+u_clock_reset/u_smp_fe_reset         2402           2402          9.957        13.962       1.222       0.393
+u_clock_reset/u_smp_reset            136            136           12.930       15.021       1.094       0.332
+===================================  =============  ============  ===========  ===========  ==========  ==========
 
 Port budgets
 ------------
@@ -276,22 +276,23 @@ Port budgets
 Each budget is the external delay that the sign-off configuration allows at
 a port, counted from the sign-off mean arrival of the port's clock. The
 minimum external delay is 0 everywhere. The slack is the worst of run
-``route-25``, setup at ss and hold at ff, in ns. An input's slack is taken
+``route-29``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
+port, on ``scan_clk``. An input's slack is taken
 over the register paths whose worst path starts at that port. Every port
 path starts or ends at a flop beside the port (Tahr-TRK interface, section
 "Ports"), so none of these figures rests on a memory's timing view.
 
-=================  =====  ========  ===  ==============  ===========  =========
-Ports              Mode   Clock     Dir  External (max)  Setup ss     Hold ff
-=================  =====  ========  ===  ==============  ===========  =========
-``adc_*``          func   smp_clk   in   7.5             5.686        0.374
-``s_axi_*``        func   cfg_clk   in   11              9.742        0.171
-``s_axi_*``        func   cfg_clk   out  10              12.526       0.283
-``m_axis_tready``  func   core_clk  in   6.8             1.986        0.425
-``m_axis_*``       func   core_clk  out  6.25            4.151        0.364
-every port         shift  scan_clk  in   20              24.853       0.186
-every port         shift  scan_clk  out  20              25.187       0.247
-=================  =====  ========  ===  ==============  ===========  =========
+=============  =====  ===  =======================  ==============  =============
+Ports          Mode   Dir  External min / max (ns)  Worst setup ss  Worst hold ff
+=============  =====  ===  =======================  ==============  =============
+adc_*          func   in   0 / 7.5                  5.870           0.287
+s_axi_*        func   in   0 / 11                   9.735           0.141
+s_axi_*        func   out  0 / 10                   12.261          0.289
+m_axis_tready  func   in   0 / 6.8                  2.141           0.266
+m_axis_*       func   out  0 / 6.25                 4.123           0.328
+*              shift  in   0 / 20                   24.986          0.147
+*              shift  out  0 / 20                   25.568          0.282
+=============  =====  ===  =======================  ==============  =============
 
 In func mode the reset pins, ``ctl_standby_req`` and ``ctl_smp_valid`` meet a
 synchronizer first, and ``ctl_standby_ack`` and ``ctl_smp_ready`` are levels
@@ -307,8 +308,8 @@ Standby is a level. The ASIC raises ``ctl_standby_req``, and the third
 ``core_clk`` edge that sees it high is the first one that the root gate
 stops, with ``ctl_standby_ack`` rising on that edge. When the request falls,
 the clock runs again on the third edge that sees it low and
-``ctl_standby_ack`` falls. The testbench of the ``route-25`` sign-off
-measured 3 edges (``core_stop_cycles``, bound 4). During standby the stream port completes a
+``ctl_standby_ack`` falls. The testbench measured 3 edges on the RTL and on
+the routed netlist of ``route-29`` (``core_stop_cycles``, bound 4). During standby the stream port completes a
 beat it already holds, the registers stay readable and writable, and commands
 wait as requests.
 
@@ -318,29 +319,28 @@ still within its range, or after it has stopped cleanly, and may then stop
 cleared and ``ctl_smp_ready`` falls. The FIFO and the configuration are kept.
 The ASIC raises ``ctl_smp_valid`` only once ``smp_clk`` runs within its
 range again. ``ctl_smp_ready`` then rises within 16 ``smp_clk`` edges of the
-first edge that sees ``ctl_smp_valid`` high, and the same testbench
-measured 5 (``smp_restart_cycles``). If ``ctl_smp_valid`` returns within the 64
+first edge that sees ``ctl_smp_valid`` high, and the same runs measured 5 (``smp_restart_cycles``). If ``ctl_smp_valid`` returns within the 64
 cycles, the front end is not cleared and writes resume with the gap flag.
 
 Scan
 ----
 
-The eight chains of run ``route-25`` (5,715 flops) each stay within one clock
+The eight chains of run ``route-29`` (5,715 flops) each stay within one clock
 domain, so they need no lockup latch. The chain ports are on the south edge
 below their domain.
 
-=====  ========  =====  =================================================
-Chain  Domain    Flops  Last flop (at ``scan_out``)
-=====  ========  =====  =================================================
-0      smp_clk   1031   ``u_loop/integral_low[15]``
-1      smp_clk   1031   ``u_loop/integrator[37]``
-2      smp_clk   1030   ``u_clock_reset/u_smp_reset/release_stage2``
-3      core_clk  525    ``u_config_sync/u_seed_status_sync/sync_stage2[1]``
-4      core_clk  525    ``u_fft/fft_cycles[11]``
-5      core_clk  525    ``u_sequencer/loop_seed[14]``
-6      core_clk  525    ``u_sequencer/points_left[9]``
-7      cfg_clk   523    ``u_registers/s_axi_rdata[21]``
-=====  ========  =====  =================================================
+=====  ========  =====  ===========================================  ========================================================
+Chain  Domain    Flops  First flop (scan_in)                         Last flop (scan_out)
+=====  ========  =====  ===========================================  ========================================================
+0      smp_clk   1031   u_cic_ref_i/integrator1_high[18]$_DFF_PP0_   u_cic_ref_i/integrator3_low[0]$_DFF_PP0_
+1      smp_clk   1031   u_cic_test_i/integrator3_high[18]$_DFF_PP0_  u_nco/table_word[23]$_DFF_PP0_
+2      smp_clk   1030   u_cic_test_i/integrator2_high[20]$_DFF_PP0_  u_clock_reset/u_smp_fe_reset/release_stage2$_DFF_PN0_
+3      core_clk  525    u_capture/ref_din0[7]$_DFFE_PP_              u_fft/bank0_data[29]$_DFF_P_
+4      core_clk  525    u_ratio/waiting_word[11]$_DFFE_PP0P_         u_clock_reset/u_core_free_reset/release_stage2$_DFF_PN0_
+5      core_clk  525    u_ratio/high_addend[20]$_DFFE_PP0P_          u_spectrum_unit/spectrum_data[26]$_DFF_P_
+6      core_clk  525    u_ratio/row_data[49]$_DFFE_PP0P_             u_sequencer/sweep_ack$_DFFE_PP0P_
+7      cfg_clk   523    u_registers/band_half_width[4]$_DFFE_PP0P_   u_registers/s_axi_rdata[30]$_DFFE_PP0P_
+=====  ========  =====  ===========================================  ========================================================
 
 The shift mode is the only signed-off test mode, and capture at speed is not
 signed off. Its constraints set ``scan_mode`` and ``scan_en`` to 1 and hold
@@ -356,12 +356,12 @@ Pins
 The position and layer of every pin are in the Tahr-TRK pin order. In short:
 
 * West edge, met3: ``adc_test_data`` and ``adc_ref_data``, centred on the
-  front end (902.7 to 1,172.7 um).
+  front end (780.3 to 1,050.3 um).
 * North edge, met2: ``smp_clk`` at the west end, ``core_clk``,
-  ``scan_clk``, the resets and the clock-control pins in the centre (1,407
-  to 1,487 um), and ``cfg_clk`` at the east end.
-* East edge, met3: ``m_axis_*`` in the lower half (288 to 832 um) and
-  ``s_axi_*`` in the upper half (1,114 to 1,986 um).
+  ``scan_clk``, the resets and the clock-control pins over column 2 (1,482.8
+  to 1,562.9 um), and ``cfg_clk`` at the east end.
+* East edge, met3: ``m_axis_*`` in the lower half (384.5 to 928.5 um) and
+  ``s_axi_*`` in the upper half (1,085.6 to 1,957.4 um).
 * South edge, met2: ``scan_in`` and ``scan_out`` of chains 0 to 2 at the
   west, 3 and 4 below channel A, 5 and 6 below channel B and 7 at the east,
   with ``scan_mode`` and ``scan_en`` in the centre.
@@ -370,22 +370,22 @@ Supply
 ------
 
 ``vccd1`` and ``vssd1`` are the ends of the met5 straps (3.2 um wide, each
-net every 54.4 um, 38 straps per net) on the west and east edges. In the DEF
+net every 54.4 um, 37 straps per net) on the west and east edges. In the DEF
 each supply pin also holds the whole strap. The ASIC must feed both edges,
 because a strap fed from one end only drops four times as much.
 
-Static IR drop of run ``route-25`` at sign-off, with ideal supplies at the 76
+Static IR drop of run ``route-29`` at sign-off, with ideal supplies at the 74
 strap ends of each net. This is an estimate, because the memories' power is
 only what their Liberty and the 3 mW budget per memory state.
 
-=====  =========  ========  =========  ================================
-Net    Drop (mV)  Drop (%)  Limit (%)  Worst point
-=====  =========  ========  =========  ================================
-vccd1  4.81       0.267     3          ``u_fft_bank1`` (1523.3, 936.0)
-vssd1  4.68       0.260     3          ``u_fft_bank1`` (1523.3, 936.0)
-=====  =========  ========  =========  ================================
+=====  =====  =========  ========  =========  =====================================
+Net    Check  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
+=====  =====  =========  ========  =========  =====================================
+vccd1  PASS   4.78       0.26533   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vssd1  PASS   4.73       0.26267   3          u_fft_bank1/u_macro (1523.32, 936.02)
+=====  =====  =========  ========  =========  =====================================
 
-The power of the same run is 89.53 mW at tt on the workload test, of which
+The power of the same run is 89.56 mW at tt on the workload test, of which
 the memories draw 57.99 mW. The activity comes from a simulation without
 cell delays, so glitch power is left out. The 3% limit counts from our
 supply pins, and the drop of the ASIC grid up to them must come out of the

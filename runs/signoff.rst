@@ -42,3 +42,65 @@ recorded. The project's own checks in the same run all passed: routed-check
 and ff (scan_clk 3.303 ns latest at ss), the ten hand-off views with their
 abstract and constraint checks, and the workload on the routed netlist
 (``stop_restart.rst``).
+
+Release 1.0: clean make signoff of commit a12c0cc
+-------------------------------------------------
+
+A fresh clone of commit a12c0cc, beside the project's parent folder so that
+the lock is compared, with an empty build folder, ran ``make -k signoff
+SIGNOFF_FLAGS=--release`` at the pinned 8 threads, in 55 min 33 s. The layout
+is again ``route-29`` (the same DEF, sha256 1e98e006d1b2). The sign-off with
+the release bars ended in SIGNOFF PASS (``signoff_release.txt``):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  ir           2 of 2 items passed, 930 s
+    PASS  drc          3 of 3 items passed, 2767 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_fft_cycles=2309 bench_core_stop_cycles=3 bench_smp_restart_cycles=5 synth_cells=30178 die_area_um2=5.7566e+06 core_area_um2=5.6511e+06 cell_area_um2=4.6743e+05 wire_length_um=3.2268e+06 power_mw=89.564 period_ns=12.5 setup_slack_ns=1.7881 hold_slack_ns=0.14113 timed_endpoints=33367 exceptions=17 excepted_endpoints=524 max_delays_ns=12.5
+    SIGNOFF PASS tahr_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report gives verdict PASS with the release bars applied and no check
+left unrun. In the same run every project check passed:
+``power-sources-check``, routed-check, clock-check in both modes, the ten
+hand-off views with their checks, and the workload on the routed netlist
+(``ROOT GATE PASS``, the three figures as on the RTL).
+
+Against route-25, the last layout signed off in the old outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-25
+     - route-29 (release 1.0)
+   * - Die area
+     - 6,007,125 um2
+     - 5,756,617 um2
+   * - Utilization (routed-check)
+     - 46.06%
+     - 47.87%
+   * - Worst setup slack (sign-off)
+     - 1.8415 ns
+     - 1.7881 ns
+   * - Worst hold slack (sign-off)
+     - 0.1509 ns
+     - 0.1411 ns
+   * - scan_clk latest at ss
+     - 4.047 ns
+     - 3.303 ns
+   * - core_clk latest at ss
+     - 3.432 ns
+     - 3.209 ns
+   * - Power at tt (workload)
+     - 89.53 mW
+     - 89.56 mW
+   * - Wire length
+     - 3.306 m
+     - 3.227 m
+
+The tag ``v1.0`` is on the commit that records this run, which differs from
+a12c0cc only in this record, the README, the integration notes and the
+specification's reset table. The integration notes take their figures from
+this run through ``scripts/integration_figures.py``.
