@@ -228,3 +228,59 @@ in the specification.
      - None in the block. The integration notes require ``smp_clk`` to stop
        and restart without runt pulses.
      - not covered (a runt pulse is outside the simulation's clock model)
+
+Release 1.1
+-----------
+
+The ECO plan of release 1.1 was reviewed in the same way, against the
+requirements and the plan alone. It first added a ``LOCK_LOST`` status bit.
+E1 showed that the bit could not do its job, so it was withdrawn, and E2 to
+E4 concern it only. E5 found a fault of release 1.0 (route-29), which release
+1.1 fixes as an ECO on that layout (runs/eco1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1. With the reset defaults (16 words a point, one point, R = 16,
+       ``smp_clk`` at 60 MHz) the loop loses the tone at the second word.
+       Over the 16 words (4.3 us) the lock counter falls from 63 to 48, and
+       ``LOCKED`` clears only at 0, long after ``MEASURE_BUSY`` has fallen,
+       so a lock status bit stays 0.
+     - serious
+     - The bit is left out of release 1.1. A bit taken from a faster
+       detector signal needs its own plan and review.
+     - none, since the bit was withdrawn
+   * - E2. Clearing the bit when ``MEASURE_BUSY`` rises loses a queued
+       measurement's result, because B's busy rises before software can read
+       A's value.
+     - serious
+     - Withdrawn with E1. A sticky bit of this kind would be
+       write-1-to-clear with set winning.
+     - none, since the bit was withdrawn
+   * - E3. A band change while the result FIFO is full and the ratio waits
+       would flag a measurement whose points were all measured locked.
+     - minor
+     - Withdrawn with E1.
+     - none, since the bit was withdrawn
+   * - E4. A read at the clearing edge returns the old bit.
+     - minor
+     - Withdrawn with E1.
+     - none, since the bit was withdrawn
+   * - E5. Measurement A runs, standby closes the root gate, and
+       ``cfg_rst_n`` pulses low and high again. The core took the register
+       reset through a ``trk_sync`` on ``core_clk_gated`` only, so the low
+       was never sampled. After the wake the sequencer went on with A,
+       reading registers at their reset values, and never aborted.
+     - serious (fault of release 1.0)
+     - The running level is synchronized on ``core_clk_free`` and held until
+       the gated core has sampled it, so the core aborts on the first edge
+       after the wake. Every other input of the gated core was checked for
+       the same fault (Tahr-TRK specification, "Register reset in the
+       core"). ``ID`` reads 0x54524B02.
+     - the register reset check of the release 1.1 bench, which fails on the 1.0 RTL
+       (runs/bench.rst), and the sign-off of ``tahr_trk_eco1``

@@ -13,6 +13,11 @@ This note gives what is seen at the ports and registers. The number formats
 and the arithmetic of each unit are in the specification (Tahr-TRK
 specification, sections "Front end" to "Ratio").
 
+It describes release 1.1, whose ``ID`` reads 0x54524B02. Release 1.0
+(0x54524B01) differs only in a register reset that begins and ends inside a
+standby, which it never passed to the core (see "Register reset during
+standby").
+
 Ports
 -----
 
@@ -240,6 +245,45 @@ No port accepts a transfer while the logic behind it is in reset:
 ``s_axi_*ready`` are low during ``cfg_rst_n``, and the stream port presents
 no beat during ``core_rst_n``.
 
+Register reset during standby
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core's clock stops in standby, but a ``cfg_rst_n`` pulse is still seen by
+the core: the free ``core_clk`` takes the register domain's reset and holds it
+until the core has run again. A register reset that begins and ends while
+``ctl_standby_ack`` is high behaves as follows.
+
+* During the reset and after it, up to the wake, the AXI4-Lite slave behaves
+  as after any register reset, and the register domain's registers read
+  their reset values. The levels and results that the stopped core holds, ``SWEEP_BUSY``,
+  ``MEASURE_BUSY`` and ``SWEEP_DONE`` in ``STATUS``, the sweep results
+  (``PEAK_BIN`` to ``SEED``) and ``FFT_CYCLES``, read what the core held when
+  its clock stopped. A write to an RW* register is refused with SLVERR while
+  ``SWEEP_BUSY`` or ``MEASURE_BUSY`` reads 1. A command written after the
+  reset is held as a request.
+* ``m_axis_*``, ``ctl_standby_ack``, ``ctl_smp_ready`` and the sample domain
+  behave as in any standby. A beat that the stream output register holds is
+  completed once, and points already in the result FIFO are sent after the
+  wake. A measurement's partial point is never sent.
+* On the first ``core_clk`` edge that the gate lets through after the wake,
+  the core aborts the sweep or measurement that it was running, as for any
+  register reset: ``SWEEP_BUSY`` and ``MEASURE_BUSY`` fall on that edge, the
+  partial point is dropped, and the sweep results, ``FFT_CYCLES`` and
+  ``SWEEP_DONE`` read 0 from that edge on. The core takes no command on that
+  edge or the next one. A command requested after the reset is taken from
+  the third edge after the wake on, and runs with the register values written
+  after the reset (``POINT_COUNT`` is 1 unless written again).
+* A word-count event (``DROP_COUNT``, ``GAP_COUNT``) whose update was in flight
+  when the core's clock stopped is counted once after the reset, in the new
+  count. With the core running, the same event is lost in the reset.
+
+If ``cfg_rst_n`` is still low at the wake, the core aborts on the first edge
+after the wake and takes no command until the register domain is out of
+reset, as in any register reset. Release 1.0 passed the register reset to the
+core on the gated clock alone, so a reset inside a standby was never seen:
+the core went on with the sweep or measurement after the wake, with the
+registers at their reset values.
+
 Registers
 ---------
 
@@ -284,8 +328,8 @@ strobes to the memory's byte mask. Fields not listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x54524B01
-     - block identifier
+     - 0x54524B02
+     - block identifier (release 1.1)
    * - 0x004
      - ``CONTROL``
      - RW

@@ -235,9 +235,10 @@ block:
   registers, counters and pending requests are in the cfg domain and are kept.
   An update from the core to a result register that is in flight at the reset
   is lost.
-* ``cfg_rst_n`` resets the cfg domain. The core sees ``cfg_rst_sync_n``
-  through a ``trk_sync`` on ``core_clk_gated`` and aborts a sweep or
-  measurement (a partial point is dropped, not written). The transfer-pending
+* ``cfg_rst_n`` resets the cfg domain. The core sees it through the
+  register domain's running level (see "Register reset in the core" below)
+  and aborts a sweep or measurement (a partial point is dropped, not
+  written). The transfer-pending
   flag resets to 1, so ``CONFIG_BUSY`` reads 1 until the handshake, once both
   ends are out of reset, has delivered the reset values. The NCO table is
   therefore refused while the sample domain may still be reading it.
@@ -252,6 +253,87 @@ A lone reset asserts at any point of the other domain's cycle. Every level
 that crosses between core and cfg is therefore taken into the receiving
 domain by one flop only, and only that flop's output is used, so all users
 see the same value after the assertion.
+
+Register reset in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register domain's ``running`` flop is cleared by ``cfg_rst_sync_n`` and
+set on the first ``cfg_clk`` edge after its release. We take it into the core
+on ``core_clk_free``, which runs in standby, through ``u_cfg_running_sync``
+(a ``trk_sync``), and a flop on the same clock, ``register_reset_held``, sets
+whenever the synchronized level is low. The sequencer uses
+``registers_running``, which is the synchronized level while the held flop is
+clear and 0 while it is set. It samples that level on ``core_clk_gated`` into ``running_seen``, and the held
+flop clears only once the synchronized level is high and ``running_seen`` is
+0, that is once the gated core has run at least one edge with the reset in
+view. While ``registers_running`` is low the sequencer aborts, clears the
+sweep results and takes no command.
+
+* With the gate open, the abort comes on the third ``core_clk`` edge after
+  ``cfg_rst_n`` falls, as in release 1.0, and commands are taken again from
+  the fourth edge after ``running`` rises (one edge later than in 1.0).
+* With a register reset that begins and ends inside a standby, the held flop
+  keeps ``registers_running`` low until the wake. The sequencer then aborts
+  on the first edge that the gate lets through, ``running_seen`` falls on
+  that edge, the held flop clears on the next, and commands are taken from
+  the third edge after the wake.
+
+None of the three flops has a reset, so that a core reset alone neither
+clears the sweep results nor hides a register reset that overlaps it. Each
+takes its value from ``cfg_rst_n`` within three edges while the core clock
+runs.
+
+Release 1.0 synchronized ``running`` on ``core_clk_gated`` alone, so that a
+register reset inside a standby never reached the sequencer (Tahr-TRK design
+review, case E5). We checked every other input that the gated core domain
+takes for a level that can fall and rise again while the gate is closed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Input of the gated core
+     - Taken by
+     - Outcome of a fall and rise inside a standby
+   * - register domain ``running``
+     - ``trk_sync`` on ``core_clk_free``, held
+     - the abort after the wake described above (release 1.0: never seen)
+   * - ``core_rst_n``
+     - ``trk_reset_sync`` on ``core_clk_gated``
+     - asserts asynchronously, so the gated core is reset inside the
+       standby. The reset also opens the gate, and release follows the
+       reset table.
+   * - ``smp_rst_n`` (``fifo_rd_rst_n``)
+     - ``trk_reset_sync`` on ``core_clk_gated``
+     - asserts asynchronously, so both FIFO halves are reset together inside
+       the standby and are released after the wake
+   * - FIFO write pointer
+     - ``trk_sync`` x4 on ``core_clk_gated``
+     - a Gray count, not a level. It returns to 0 only with
+       ``fifo_wr_rst_n``, which resets the read side and its synchronizer at
+       the same time.
+   * - seed handshake ``seed_ack``, ``seed_loaded``
+     - ``trk_sync`` on ``core_clk_gated``
+     - ``seed_loaded`` falls with ``fifo_wr_rst_n`` and rises only when the
+       sample end copies the core's pending request again, which is still
+       held in the send register, so the core's view stays true. Without a
+       pending request it stays low and the core sends its set again after
+       the wake.
+   * - command requests ``sweep_req``, ``measure_req``
+     - related clock, no synchronizer
+     - they fall without an acknowledge only in a register reset, which the
+       held running level reports. A request written after the reset waits
+       until the stale acknowledge falls after the wake.
+   * - word-count acknowledges ``drop_ack``, ``gap_ack``
+     - related clock, no synchronizer
+     - a register reset clears the acknowledge, and the cfg side then answers
+       the core's stale request once, so an event in flight is counted once
+       in the new count. The core clears its request on the abort.
+   * - ``RW*`` values
+     - related clock, no synchronizer
+     - they change inside a standby only through a register reset, which
+       the held running level reports, or through writes, which are refused
+       while ``SWEEP_BUSY`` or ``MEASURE_BUSY`` reads 1
 
 Crossings
 ---------
@@ -310,7 +392,8 @@ receiving clock.
      - Related clocks, timed with 12.5 ns. Levels only, with four-phase
        request and acknowledge for commands and updates. ``RW*`` values are
        static while the core uses them.
-     - none, except ``cfg_rst_sync_n`` into the core through ``trk_sync``
+     - none, except the register domain's ``running`` level, through
+       ``trk_sync`` on ``core_clk_free``
    * - cfg and smp, cfg and core
      - ``u_nco_table``, ``u_twiddle``, ``u_spectrum``
      - through the macro, by the access rules in `Memories`_
