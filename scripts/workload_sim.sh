@@ -14,7 +14,7 @@ rm -f "$log"
 mkdir -p "$out"
 
 # RUN
-bash "$simulator" "$out" tahr_trk_tb "$@" tb/tahr_trk_tb.sv tests/gate/root_gate_monitor.sv "$bind_file" \
+bash "$simulator" "$out" tahr_trk_tb "$@" "${WORKLOAD_BENCH:-tb/tahr_trk_tb.sv}" tests/gate/root_gate_monitor.sv "$bind_file" \
   +test=workload
 status=$?
 if [ ! -f "$log" ]; then
