@@ -341,6 +341,11 @@ eco1-reset-state: $(ECO1_SRC)/design.json
 
 eco1-checks: eco1-routed-check eco1-clock-check eco1-scan-flush eco1-workload-netlist eco1-reset-state
 
+.PHONY: eco1-image
+eco1-image: $(ECO1_FINAL).def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO1_FINAL).def IMAGE_OUTPUT=$(ECO1)/reports/routed.png IMAGE_WIDTH=1400 IMAGE_ROUTED=1 \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(ECO1)/routed_image.log 2>&1
+
 # HAND-OFF VIEWS
 # Every view that the integrator receives, from the routed database. The router's sessions, their logs
 # and the constraints as read go to HANDOFF_WORK. Each timing model is written in a session with its
