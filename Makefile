@@ -52,7 +52,7 @@ ECO1_REPAIR := $(ECO1)/2_repair.odb
 ECO1_FINAL := $(ECO1)/final/$(DESIGN)
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest early image routed-image ci-flow ci check-model check-bench check-bench-eco1 signoff-run-eco1 clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest early image routed-image ci-flow ci check-model check-bench check-bench-eco1 signoff-run-eco1 clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -584,6 +584,25 @@ scan-flush: $(DETAIL_PLACE)
 
 scan-flush-selftest: $(DETAIL_PLACE)
 	bash scripts/scan_flush_selftest.sh $(BUILD)/6_detail_place.v $(REPORTS)/scan_chains.rpt $(BUILD)/scan/selftest
+
+# MUTANT 102 PROOF
+# The ratio unit against a copy patched with mutant 102 of the sign-off's control draw, ports compared
+# from reset for any inputs. The proof takes 70 to 80 s, so CI does not run it.
+mutant-proof:
+	bash scripts/mutant_102_proof.sh $(BUILD)/mutant_proof
+
+# A copy whose operand stage alone reads current_final inverted starts the rows on the wrong word and
+# must end in a counterexample at the ports. It takes seconds and, like the proof, is not run in CI.
+mutant-proof-selftest:
+	@mkdir -p $(BUILD)/mutant_proof_selftest
+	@if bash scripts/mutant_102_proof.sh $(BUILD)/mutant_proof_selftest/run tests/proofs/operand_flag_only.patch \
+	    > $(BUILD)/mutant_proof_selftest/proof.log 2>&1; then \
+	  cat $(BUILD)/mutant_proof_selftest/proof.log; echo "mutant-proof-selftest: the broken copy was proved"; exit 1; \
+	fi
+	@grep -E "^(mutant|FAIL|Output)" $(BUILD)/mutant_proof_selftest/proof.log
+	@grep -q "^FAIL ports differ" $(BUILD)/mutant_proof_selftest/proof.log || \
+	  { echo "mutant-proof-selftest: the broken copy failed for another reason"; exit 1; }
+	@echo "mutant-proof-selftest: the broken copy was refused"
 
 # EARLY SIGN-OFF
 EARLY_DEF ?= $(BUILD)/6_detail_place.def

@@ -170,8 +170,9 @@ test=cic,ratio=16. The survivors:
        40 s budget of all runs
    * - 102
      - ratio ``current_final`` inverted
-     - equivalent at the ports, see below; the sign-off command's own proof
-       did not finish within its limit, so it stays a survivor
+     - equivalent at the ports, proved by ``make mutant-proof`` (below); the
+       sign-off command's own proof did not finish within its limit, so it
+       stays a survivor
    * - 105
      - ``u_cic_ref_q`` ``delay3_low`` enable inverted
      - the register follows ``comb2_low`` between strobes and holds the same
@@ -187,32 +188,103 @@ resume is written after it in 12 of the 16 phases, and the check reads it
 through the restarted point of each fall.
 
 Mutant 102 inverts every read of ``current_final`` in the ratio's word
-queue, that is its hold path and the operand stage. The flag is loaded when
-a word enters the queue, always at ``issue_index`` 0, and held for the three
-issue cycles that follow. Under the mutant the held value toggles on each of
-them, so the operand stage sees the flag inverted at indices 0 and 2 and
-correct at 1 and 3. The rows start only on a product with
-``product_index`` 3, the last product of a word, so every point still ends
-on its last word and no port changes. A point abort empties the queue, and
-the next word loads the flag again. The Tahr-TRK specification (section
-"Ratio") defines only the result of the whole point, so no port behaviour it
-defines can differ. The evidence:
+queue. The sign-off command's mutated netlist has three readers of the
+flag behind the inversion: the hold on a point abort, the hold while a word
+is issued, and the operand stage. The flag is loaded when a word enters the
+queue, always at ``issue_index`` 0, and held for the three issue cycles that
+follow. Under the mutant the held value toggles on each of them, so the
+operand stage sees the flag inverted at indices 0 and 2 and correct at 1
+and 3. The rows start only on a product with ``product_index`` 3, the last
+product of a word, so every point still ends on its last word and no port
+changes. A point abort empties the queue, and the next word loads the flag
+again. The Tahr-TRK specification (section "Ratio") defines only the result
+of the whole point, so no port behaviour it defines can differ.
 
-- A k-induction proof (depth 8) on a copy of the ratio with a shadow flop
-  that follows the mutant's update proves, from reset and for any inputs,
-  that ``issue_index`` is 0 while the queue is empty and that, while a word
-  is in it, the shadow equals ``current_final`` inverted at odd
-  ``issue_index`` and equals it at even ``issue_index``. With the
-  toggle removed from the shadow the base case fails at step 4. The proof
-  was run outside the repository, and its files are not part of the
-  project.
-- A direct PDR proof of the ratio against a copy with the same flip, with
-  all four outputs compared, proved three of the comparisons and was
-  stopped after 15 minutes with the fourth undecided. It counts for
-  nothing here.
-- Every run of the bench passes under the mutant. For test=workload,
-  test=backpressure and test=standby the stream points match those of the
-  unmutated RTL one for one.
+``make mutant-proof`` proves the equivalence on the RTL. The script patches
+a copy of the ratio with ``tests/proofs/mutant_102.patch``, which writes the
+two holds out as toggles and inverts the operand stage's read, and it stops
+if the RTL reads ``current_final`` anywhere else. The miter
+``tests/proofs/ratio_miter.sv`` drives the unit and the copy from the same
+inputs and asserts that all four outputs (``point_accepting``,
+``point_done``, ``row_valid`` and ``row_data``) are equal. Yosys reads it
+with ``read_slang`` and writes an AIG, and ABC's ``dprove`` proves it with
+retiming, interpolation, BDD reachability and PDR turned off.
+
+- Every flop starts at zero and both units see reset in the first cycle, so
+  the compare starts from the reset state in the second cycle. Every input
+  is free in every cycle, ``rst_n``, ``point_abort`` and ``samples_log2``
+  included, which is more than the sequencer drives.
+- BMC from reset finds no difference in 11 frames. Register correspondence
+  by induction then merges the registers that the two copies share, and at
+  a depth of eight frames it proves the miter output constant. Stopped at
+  two or four frames, the same run ends undecided.
+- In two runs of the target on the RTL of commit d848974 (the ratio is
+  unchanged since the RTL freeze), the prover took 69 s and 74 s on one
+  thread, and the whole target 74 s and 78 s. The target is not part of
+  ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registers left (of 957)
+     - Time (s)
+   * - Latch correspondence
+     - 547
+     - 1.8
+   * - Induction, 1 frame
+     - 547
+     - 3.9
+   * - Induction, 2 frames
+     - 510
+     - 4.2
+   * - Induction, 4 frames
+     - 507
+     - 9.3
+   * - Induction, 8 frames
+     - 0
+     - 48.6
+
+::
+
+    No output failed in 11 frames.  Time =     0.48 sec
+    K-step (K= 8,I= 25):  Latches =     0. Nodes =      0. Time =    48.62 sec
+    Networks are equivalent.  Time =    69.46 sec
+    PASS the mutated copy equals trk_ratio at every port from reset
+
+``make mutant-proof-selftest`` runs the same script on a copy whose operand
+stage alone reads the flag inverted, without the toggling holds. That copy
+starts the rows on the wrong word, and the target passes only because the
+proof refuses it (4 s):
+
+::
+
+    Output 0 of miter "miter" was asserted in frame 11. Time =     0.27 sec
+    FAIL ports differ, asserted in frame 11
+    mutant-proof-selftest: the broken copy was refused
+
+The proof does not cover the following:
+
+- The sign-off command mutates its own netlist, which the proof does not
+  read. The patch renders the mutant in the RTL after the three readers
+  found in that netlist, so a difference between the two would go unseen.
+- The model is two-valued, so unknown values are not propagated. The
+  full-case muxes that Yosys builds with an unknown input take the other
+  input.
+- The asynchronous reset is modelled at clock edges, so a reset edge
+  between two clock edges is not covered.
+- It covers the ratio alone at RTL, not the synthesized netlist.
+
+The sign-off command still counts mutant 102 as a survivor, because its own
+proof on the whole design stops at its limit, and the draw is not changed.
+Before this proof, a k-induction proof with a shadow flop (depth 8) and a
+direct PDR proof, which stayed undecided after 15 minutes, were run outside
+the repository. Their files were never committed, and the proof above takes
+their place.
+
+Every run of the bench also passes under the mutant. For test=workload,
+test=backpressure and test=standby the stream points match those of the
+unmutated RTL one for one.
 
 Coverage reaches 98.6% of lines (1,477 of 1,498) and 98.8% of branches (640
 of 648), the same as before the new check. Not reached: the butterfly
