@@ -12,7 +12,7 @@ edges. The netlist keeps the gate's instance name
 (``\u_clock_reset/u_core_clock_gate/u_cell``), so the monitor reads the same
 pin in both runs.
 
-Both runs are zero delay and four-state from X, with the PDK's cell models
+Every run is zero delay and four-state from X, with the PDK's cell models
 (``FUNCTIONAL``) and the SRAM macro models, on seed 1 and four threads. The
 monitor fails the run on any root pulse shorter than half a core_clk period
 (6.25 ns) after ``core_rst_n`` rises. It also fails when no pulse was timed,
@@ -22,59 +22,76 @@ periods) is zero or differs from the number of ``ctl_standby_ack`` rises.
 How it was run
 --------------
 
-* RTL: ``make workload-rtl``, on the RTL of commit 96d33a9 (the RTL freeze,
-  unchanged in the work tree) and the testbench of commit af5190f (unchanged
-  in the work tree). The simulation took 4 s.
-* Netlist: ``make workload-netlist BUILD=build/eco -o
-  build/eco/final/tahr_trk.def -o build/eco/final/tahr_trk.v``, on the routed
-  netlist of run ``route-25`` in build/eco (RTL 96d33a9, the slew ECO on
-  ``route-24``). The simulation took 23 s.
-* Self-test: ``make workload-rtl-selftest`` and the same run of
+* Netlist, ``route-29``: ``make workload-netlist`` in a clean clone of
+  commit 22a4435, whose build folder holds the routed netlist of run
+  ``route-29`` built from that commit (the layout of release 1.0, DEF
+  sha256 1e98e006d1b2). The simulation took 11 s.
+* RTL: ``make workload-rtl`` in the same clone of commit 22a4435 (RTL of the
+  freeze, commit 96d33a9). The simulation took 4 s. The first RTL run, with
+  the testbench of commit af5190f, gave the same figures in 4 s.
+* Netlist, ``route-25`` (the earlier run): ``make workload-netlist
+  BUILD=build/eco -o build/eco/final/tahr_trk.def -o
+  build/eco/final/tahr_trk.v``, on the routed netlist of run ``route-25``
+  in build/eco (RTL 96d33a9, the slew ECO on ``route-24``), with the
+  testbench of commit af5190f. The simulation took 23 s.
+* Self-test: ``make workload-netlist-selftest`` on ``route-29`` in the
+  clone of commit 22a4435 (13 s for the target), and earlier
+  ``make workload-rtl-selftest`` and the same run of
   ``make workload-netlist-selftest`` on ``route-25``.
 
-``WORKLOAD_OUT`` was set to a scratch folder in every run, so that build/eco
-was only read.
+``WORKLOAD_OUT`` was set to a scratch folder in every run, so that the build
+folders were only read.
 
 Results
 -------
 
-The two runs agree on every figure and every stop. The limits of the three
+The three runs agree on every figure and every stop. The limits of the three
 figures are the specification's (section "Figures the testbench prints").
+The log lines after the table are from the ``route-29`` run, and the other
+two runs printed the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Limit
      - RTL
+     - Netlist (route-29)
      - Netlist (route-25)
    * - ``fft_cycles``
      - 2,600
+     - 2,309
      - 2,309
      - 2,309
    * - ``core_stop_cycles``
      - 4
      - 3
      - 3
+     - 3
    * - ``smp_restart_cycles``
      - 16
+     - 5
      - 5
      - 5
    * - Shortest root high pulse
      - 6.25 ns
      - 6.250 ns
      - 6.250 ns
+     - 6.250 ns
    * - Shortest root low pulse
      - 6.25 ns
+     - 6.250 ns
      - 6.250 ns
      - 6.250 ns
    * - Standby entries
      -
      - 2
      - 2
+     - 2
    * - Gate-off intervals
      -
+     - 2
      - 2
      - 2
 
@@ -120,13 +137,14 @@ period between its stop request and the last edge. They show that the stops
 reach the block as the testbench drives them and say nothing more about the
 block.
 
-Release layout
---------------
+Release sign-off
+----------------
 
-The clean ``make signoff`` of commit 37b84c3 runs ``make workload-netlist``
-on its own routed netlist (run ``route-29``, the 48% outline), with the
-testbench of that commit. The figures, the root gate and the four stops were
-the same as above to the last digit:
+The clean ``make signoff`` runs of commit 37b84c3 and of commit a12c0cc
+(release 1.0) each ran ``make workload-netlist`` on their own routed
+netlist, which is again ``route-29``. Both gave the figures, the root gate
+and the four stops above to the last digit, in 17 s and 14 s of
+simulation. The release run printed:
 
 ::
 
@@ -141,13 +159,13 @@ the same as above to the last digit:
 Self-test
 ---------
 
-The check was seen to fail on a copy of the RTL, and on a copy of the
-``route-25`` netlist, in which the gate cell is replaced by a plain AND of
-``CLK`` and ``GATE | SCE`` with the same pins and no latch. Both copies were
-built outside the repository by the self-test targets. The enable falls at
-a rising edge of core_clk, and without the latch the gate closes in that
-edge's high phase, which leaves a zero-width high pulse at each standby
-entry:
+The check was seen to fail on a copy of the RTL, and on copies of the
+``route-25`` and ``route-29`` netlists, in which the gate cell is replaced
+by a plain AND of ``CLK`` and ``GATE | SCE`` with the same pins and no
+latch. The self-test targets built every copy outside the repository. The
+enable falls at a rising edge of core_clk, and without the latch the gate
+closes in that edge's high phase, which leaves a zero-width high pulse at
+each standby entry. The ``route-29`` copy printed:
 
 ::
 
