@@ -8,29 +8,37 @@ block. The ports and registers are given in the Tahr-TRK interface, and the
 clocks, resets and timing targets in the Tahr-TRK specification. These notes
 give what the ASIC needs to place, time and feed the block.
 
-The figures below are from release 1.0, the routed layout of run
-``route-29`` and its whole sign-off with the release bars, both made by one
-clean ``make signoff`` (``runs/signoff.rst``). The tables of clocks, resets,
-port slack, scan chains and IR drop are printed by
+This note describes release 1.1 (``ID`` 0x54524B02), the ECO of run ``eco1``
+on release 1.0's layout ``route-29``. Release 1.0 differs only in the core's
+view of a register reset inside a standby (Tahr-TRK interface, "Register
+reset during standby"), and its ports, pins, outline and pin order are the
+same. The figures below are from the routed layout of run ``eco1`` and its
+whole sign-off with the release bars, both made by one clean
+``make signoff`` of commit 28ba1df (``runs/eco1.rst``). The tables of
+clocks, resets, port slack, scan chains and IR drop are printed by
 
 ::
 
-    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-29
+    python3 scripts/integration_figures.py build/tahr_trk_eco1 build/tahr_trk_eco1/signoff --run eco1 \
+      --views build/tahr_trk
 
-from the build folder of the layout and the sign-off's output folder. The
-script refuses a sign-off that judged another DEF than the build folder
-holds. For the reset ports it runs one timing session of the router per
-mode and corner on the routed DEF with the sign-off's SPEF, and it stops if
-any reset path differs from the sign-off's own slack by more than 20 ps. The
-pin positions are in the Tahr-TRK pin order, which ``scripts/pin_table.py``
-generates from the routed DEF of the same run.
+from the build folder of the layout and the sign-off's output folder, with
+the memory views of the release 1.0 build. The script refuses a sign-off
+that judged another DEF than the build folder holds. For the reset ports it
+runs one timing session of the router per mode and corner on the routed DEF
+with the sign-off's SPEF, and it stops if any reset path differs from the
+sign-off's own slack by more than 20 ps. The pin positions are in the
+Tahr-TRK pin order, which ``scripts/pin_table.py`` generates from the routed
+DEF of the same run.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views into ``build/tahr_trk/handoff/``,
-and ``make views-check`` checks the abstract against the routed layout. The
-same ``make signoff`` run built and checked the views of release 1.0. The
+``make views`` builds the hand-off views of release 1.1 into
+``build/tahr_trk_eco1/handoff/``, and ``make views-check`` checks the
+abstract against the routed layout. The same ``make signoff`` run built and
+checked them. ``make views RELEASE=1.0`` builds those of release 1.0 into
+``build/tahr_trk/handoff/``. The
 figures here are read from the build folder and the sign-off, not from the
 views.
 
@@ -93,7 +101,7 @@ ungated ``core_clk``. Our port budgets count from the mean clock arrival at
 our port registers, so the ASIC should delay the clocks of the neighbouring
 blocks by the sign-off mean given below.
 
-Insertion delay and skew of run ``route-29``. Mean, latest and skew come from
+Insertion delay and skew of run ``eco1``. Mean, latest and skew come from
 the flow's clock check on the flow's own extraction, with each register's
 arrival taken midway between early and late. The sign-off mean is the mean
 arrival that the port budgets count from, on the sign-off's extraction. The
@@ -102,14 +110,14 @@ limits are 3.5 ns insertion at ss and 0.6 ns skew.
 =====  ========  ============  =========  =========  ===========  =========  ==========  ==================
 Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check  Sign-off mean (ns)
 =====  ========  ============  =========  =========  ===========  =========  ==========  ==================
-func   cfg_clk   ss_100C_1v60  523        3.090      3.113        0.078      met         3.218
+func   cfg_clk   ss_100C_1v60  523        3.091      3.114        0.078      met         3.218
 func   cfg_clk   ff_n40C_1v95  523        1.144      1.163        0.045      met         1.215
-func   core_clk  ss_100C_1v60  2100       3.134      3.209        0.205      met         3.176
-func   core_clk  ff_n40C_1v95  2100       1.178      1.210        0.088      met         1.214
+func   core_clk  ss_100C_1v60  2102       3.135      3.209        0.205      met         3.176
+func   core_clk  ff_n40C_1v95  2102       1.179      1.210        0.088      met         1.215
 func   smp_clk   ss_100C_1v60  3092       2.557      2.594        0.194      met         2.615
 func   smp_clk   ff_n40C_1v95  3092       0.987      1.007        0.089      met         1.027
-shift  scan_clk  ss_100C_1v60  5715       3.208      3.303        0.251      met         3.229
-shift  scan_clk  ff_n40C_1v95  5715       1.205      1.234        0.091      met         1.230
+shift  scan_clk  ss_100C_1v60  5717       3.209      3.303        0.251      met         3.229
+shift  scan_clk  ff_n40C_1v95  5717       1.205      1.234        0.091      met         1.230
 =====  ========  ============  =========  =========  ===========  =========  ==========  ==================
 
 Every tree meets the 3.5 ns limit at ss, ``scan_clk`` with 0.20 ns to
@@ -192,6 +200,17 @@ synchronizer sits inside ``u_clock_reset``.
      - smp end of the configuration handshake (request synchronizer,
        acknowledge and loaded flag), so that no request cut short by either
        reset is answered after it.
+   * - ``registers_running`` (the core's view of ``cfg_rst_n``, not a reset
+       net)
+     - ``u_cfg_running_sync`` and the flop ``register_reset_held``
+     - the register domain's ``running`` flop, cleared by
+       ``cfg_rst_sync_n``
+     - ``core_clk_free``, held low until the gated core has sampled it
+     - Nothing is reset by it. While it is low the sequencer aborts, clears
+       the sweep results, ``FFT_CYCLES`` and ``SWEEP_DONE``, and takes no
+       command, also after a register reset that began and ended inside a
+       standby (release 1.1; release 1.0 took it on ``core_clk_gated`` and
+       missed such a reset).
    * - ``band_clear``
      - none (a flop on ``core_clk_free``)
      - ``ctl_smp_valid`` low for 64 ``core_clk`` cycles
@@ -226,6 +245,12 @@ counts are read from the RTL and are not measured by a testbench.
      - low for at least two ``core_clk`` edges
      - With ``ctl_standby_req`` high, it rises on edge 5 at the earliest
        (release on edge 2, request synchronizer on edges 3 and 4).
+   * - ``SWEEP_BUSY``, ``MEASURE_BUSY``, sweep results
+     - ``cfg_rst_n`` inside a standby
+     - abort on the first ``core_clk`` edge that the gate lets through
+       after the wake ("Register reset during standby")
+     - ``registers_running`` is held low through the wake, so the sequencer
+       aborts on that edge and takes a command from the third edge on.
    * - ``adc_*``, ``ctl_smp_ready``
      - ``smp_rst_n``
      - ADC data ignored while the front end is in reset
@@ -233,7 +258,7 @@ counts are read from the RTL and are not measured by a testbench.
        sample and ``ctl_smp_ready`` rises on edge 3. The first word written
        carries the gap flag, after three CIC outputs of settling.
 
-Recovery and removal of the reset ports in run ``route-29``, from the
+Recovery and removal of the reset ports in run ``eco1``, from the
 timing sessions described above (ns). The sessions agreed with the sign-off
 on every common path to within 16.2 ps. In func mode a port reaches only its
 synchronizers' own flops. Those paths are bounded by a 12.5 ns max delay with
@@ -246,12 +271,12 @@ Mode   Port        Recovery pins  Removal pins  Recovery ss  Recovery ff  Remova
 func   core_rst_n  8              0             7.918        10.855       not timed   not timed
 func   cfg_rst_n   4              0             9.912        11.541       not timed   not timed
 func   smp_rst_n   10             0             9.471        11.392       not timed   not timed
-shift  core_rst_n  1597           1597          17.516       24.486       1.556       0.557
-shift  cfg_rst_n   529            529           17.422       24.424       1.512       0.539
-shift  smp_rst_n   3177           3177          19.642       25.332       0.777       0.294
+shift  core_rst_n  1597           1597          17.519       24.486       1.557       0.557
+shift  cfg_rst_n   529            529           17.409       24.419       1.512       0.539
+shift  smp_rst_n   3177           3177          19.642       25.332       0.773       0.292
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 
-Recovery and removal of the internal nets in func mode, run ``route-29``,
+Recovery and removal of the internal nets in func mode, run ``eco1``,
 taken from the sign-off's own timing tables (ns). The sign-off's summary
 gives only the worst recovery and removal of the whole block, so each row
 groups the pins behind one synchronizer's second flop. ``band_clear`` reaches
@@ -261,10 +286,10 @@ the two flops of ``u_smp_fe_reset`` across clocks, through the 12.5 ns bound.
 Source                               Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 u_clock_reset/u_cfg_handshake_reset  4              4             10.427       14.122       4.495       1.575
-u_clock_reset/u_cfg_reset            521            521           15.657       21.126       1.252       0.400
-u_clock_reset/u_core_free_reset      100            100           5.240        9.656        0.503       0.145
-u_clock_reset/u_core_reset           864            864           4.071        9.196        1.327       0.421
-u_clock_reset/u_fifo_read_reset      83             83            7.117        10.315       2.079       0.709
+u_clock_reset/u_cfg_reset            521            521           15.644       21.122       1.253       0.400
+u_clock_reset/u_core_free_reset      100            100           5.245        9.658        0.503       0.145
+u_clock_reset/u_core_reset           864            864           4.069        9.194        1.330       0.422
+u_clock_reset/u_fifo_read_reset      83             83            7.113        10.313       2.083       0.711
 u_clock_reset/u_fifo_write_reset     542            542           11.397       14.467       1.386       0.439
 u_clock_reset/u_smp_fe_reset         2402           2402          9.957        13.962       1.222       0.393
 u_clock_reset/u_smp_reset            136            136           12.930       15.021       1.094       0.332
@@ -276,7 +301,7 @@ Port budgets
 Each budget is the external delay that the sign-off configuration allows at
 a port, counted from the sign-off mean arrival of the port's clock. The
 minimum external delay is 0 everywhere. The slack is the worst of run
-``route-29``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
+``eco1``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
 port, on ``scan_clk``. An input's slack is taken
 over the register paths whose worst path starts at that port. Every port
 path starts or ends at a flop beside the port (Tahr-TRK interface, section
@@ -286,12 +311,12 @@ path starts or ends at a flop beside the port (Tahr-TRK interface, section
 Ports          Mode   Dir  External min / max (ns)  Worst setup ss  Worst hold ff
 =============  =====  ===  =======================  ==============  =============
 adc_*          func   in   0 / 7.5                  5.870           0.287
-s_axi_*        func   in   0 / 11                   9.735           0.141
+s_axi_*        func   in   0 / 11                   9.734           0.141
 s_axi_*        func   out  0 / 10                   12.261          0.289
-m_axis_tready  func   in   0 / 6.8                  2.141           0.266
+m_axis_tready  func   in   0 / 6.8                  2.153           0.267
 m_axis_*       func   out  0 / 6.25                 4.123           0.328
 *              shift  in   0 / 20                   24.986          0.147
-*              shift  out  0 / 20                   25.568          0.282
+*              shift  out  0 / 20                   25.569          0.282
 =============  =====  ===  =======================  ==============  =============
 
 In func mode the reset pins, ``ctl_standby_req`` and ``ctl_smp_valid`` meet a
@@ -309,7 +334,7 @@ Standby is a level. The ASIC raises ``ctl_standby_req``, and the third
 stops, with ``ctl_standby_ack`` rising on that edge. When the request falls,
 the clock runs again on the third edge that sees it low and
 ``ctl_standby_ack`` falls. The testbench measured 3 edges on the RTL and on
-the routed netlist of ``route-29`` (``core_stop_cycles``, bound 4). During standby the stream port completes a
+the routed netlist of ``eco1`` (``core_stop_cycles``, bound 4). During standby the stream port completes a
 beat it already holds, the registers stay readable and writable, and commands
 wait as requests.
 
@@ -325,7 +350,7 @@ cycles, the front end is not cleared and writes resume with the gap flag.
 Scan
 ----
 
-The eight chains of run ``route-29`` (5,715 flops) each stay within one clock
+The eight chains of run ``eco1`` (5,717 flops) each stay within one clock
 domain, so they need no lockup latch. The chain ports are on the south edge
 below their domain.
 
@@ -337,8 +362,8 @@ Chain  Domain    Flops  First flop (scan_in)                         Last flop (
 2      smp_clk   1030   u_cic_test_i/integrator2_high[20]$_DFF_PP0_  u_clock_reset/u_smp_fe_reset/release_stage2$_DFF_PN0_
 3      core_clk  525    u_capture/ref_din0[7]$_DFFE_PP_              u_fft/bank0_data[29]$_DFF_P_
 4      core_clk  525    u_ratio/waiting_word[11]$_DFFE_PP0P_         u_clock_reset/u_core_free_reset/release_stage2$_DFF_PN0_
-5      core_clk  525    u_ratio/high_addend[20]$_DFFE_PP0P_          u_spectrum_unit/spectrum_data[26]$_DFF_P_
-6      core_clk  525    u_ratio/row_data[49]$_DFFE_PP0P_             u_sequencer/sweep_ack$_DFFE_PP0P_
+5      core_clk  526    u_ratio/high_addend[20]$_DFFE_PP0P_          u_spectrum_unit/spectrum_data[26]$_DFF_P_
+6      core_clk  526    u_ratio/row_data[49]$_DFFE_PP0P_             u_sequencer/sweep_ack$_DFFE_PP0P_
 7      cfg_clk   523    u_registers/band_half_width[4]$_DFFE_PP0P_   u_registers/s_axi_rdata[30]$_DFFE_PP0P_
 =====  ========  =====  ===========================================  ========================================================
 
@@ -374,7 +399,7 @@ net every 54.4 um, 37 straps per net) on the west and east edges. In the DEF
 each supply pin also holds the whole strap. The ASIC must feed both edges,
 because a strap fed from one end only drops four times as much.
 
-Static IR drop of run ``route-29`` at sign-off, with ideal supplies at the 74
+Static IR drop of run ``eco1`` at sign-off, with ideal supplies at the 74
 strap ends of each net. This is an estimate, because the memories' power is
 only what their Liberty and the 3 mW budget per memory state.
 
@@ -385,7 +410,7 @@ vccd1  PASS   4.78       0.26533   3          u_fft_bank1/u_macro (1523.32, 936.
 vssd1  PASS   4.73       0.26267   3          u_fft_bank1/u_macro (1523.32, 936.02)
 =====  =====  =========  ========  =========  =====================================
 
-The power of the same run is 89.56 mW at tt on the workload test, of which
+The power of the same run is 89.58 mW at tt on the workload test, of which
 the memories draw 57.99 mW. The activity comes from a simulation without
 cell delays, so glitch power is left out. The 3% limit counts from our
 supply pins, and the drop of the ASIC grid up to them must come out of the

@@ -61,7 +61,12 @@ def read_signoff(signoff_dir, build_dir):
     for key in ("verdict", "checks", "figures", "inputs"):
         if key not in report:
             raise FigureError(f"{signoff_dir}/report.json has no '{key}'")
+    # An ECO's sign-off also reads the routed DEF that its frozen check starts from, so the build
+    # folder's own DEF is taken by its path where the report names it.
     layouts = [name for name in report["inputs"] if name.endswith("final/tahr_trk.def")]
+    own = str(build_dir / "final" / "tahr_trk.def")
+    if own in layouts:
+        layouts = [own]
     if len(layouts) != 1:
         raise FigureError(f"{signoff_dir}/report.json names {len(layouts)} routed DEF inputs, expected one")
     digest = hashlib.sha256(need(build_dir / "final" / "tahr_trk.def").read_bytes()).hexdigest()
@@ -196,11 +201,11 @@ def timer_command(given):
     return text
 
 
-def reset_session(command, work, build_dir, signoff_dir, mode, corner):
+def reset_session(command, work, build_dir, views_dir, signoff_dir, mode, corner):
     script = work / "reset_pins.tcl"
     script.write_text(RESET_SESSION)
     log = work / f"reset_pins_{mode}_{corner}.log"
-    environment = dict(os.environ, FLOW_BUILD=str(build_dir.resolve()), FIGURES_MODE=mode, FIGURES_CORNER=corner,
+    environment = dict(os.environ, FLOW_BUILD=str(views_dir.resolve()), FIGURES_MODE=mode, FIGURES_CORNER=corner,
                        FIGURES_DEF=str(need(build_dir / "final" / "tahr_trk.def").resolve()),
                        FIGURES_SPEF=str(need(signoff_dir / "parasitics" / f"{corner}.spef").resolve()))
     with open(log, "w") as output:
@@ -257,12 +262,12 @@ def release_groups(rows, mode, corner):
     return groups
 
 
-def reset_tables(build_dir, signoff_dir, run, command, work):
+def reset_tables(build_dir, views_dir, signoff_dir, run, command, work):
     ports = {}
     agreement = []
     for mode in MODES:
         for corner in CORNERS:
-            pins = reset_session(command, work, build_dir, signoff_dir, mode, corner)
+            pins = reset_session(command, work, build_dir, views_dir, signoff_dir, mode, corner)
             count, difference = compare_with_signoff(pins, read_slacks(signoff_dir, mode, corner), mode, corner)
             agreement.append(f"{mode} {corner} {count} pins, {difference * 1000:.1f} ps")
             for (port, kind, pin), slack in pins.items():
@@ -403,6 +408,8 @@ def main():
     parser.add_argument("build_dir", type=Path, help="build folder of the routed layout")
     parser.add_argument("signoff_dir", type=Path, help="output folder of a whole sign-off of that layout")
     parser.add_argument("--run", required=True, help="run name of the layout, as in runs/runs.csv")
+    parser.add_argument("--views", type=Path, help="build folder that holds the memory views, where the layout's "
+                        "own has none (an ECO's); default: the layout's build folder")
     parser.add_argument("--timer", help="command that runs a Tcl file in the router's timer; "
                         "by default the router command of tools/tools.mk on one thread")
     parser.add_argument("--work", type=Path, help="folder for the timing sessions' scripts and logs")
@@ -416,7 +423,8 @@ def main():
               f"sign-off verdict {report['verdict']}")
         print()
         clock_table(arguments.build_dir, report, arguments.run)
-        reset_tables(arguments.build_dir, arguments.signoff_dir, arguments.run, timer_command(arguments.timer), work)
+        reset_tables(arguments.build_dir, arguments.views or arguments.build_dir, arguments.signoff_dir, arguments.run,
+                     timer_command(arguments.timer), work)
         port_tables(arguments.signoff_dir, arguments.run)
         scan_table(arguments.build_dir, arguments.run)
         supply_table(report, arguments.run)
