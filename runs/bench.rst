@@ -292,6 +292,69 @@ saturation (no input through the CICs drives a stage past full scale), the
 ratio's word queue, the carry into ``sequence_high`` and the ``default``
 items of three ``case`` statements.
 
+Register reset in standby (release 1.1)
+---------------------------------------
+
+Release 1.1 adds a check to the end of test=standby (``eco/tb.patch``),
+written from the Tahr-TRK interface note ("Register reset during standby")
+for case E5 of the design review. The run was chosen because it works at
+R = 16 and 60 MHz with the test pattern on, where a sweep takes about
+200 us. The bench has twelve runs, the most that sign-off allows, so no run
+was added. The check goes through twice, once in mid-measurement and once
+in mid-sweep:
+
+- The measurement case starts 40 points with the sink held, enters standby
+  with a point open and pulses ``cfg_rst_n`` for three ``cfg_clk`` cycles
+  with the gate closed. In the first cycle after the release it presents a
+  write to ``POINT_COUNT`` and a read of it together, and checks ready
+  timing, SLVERR for the write (a busy bit is held) and the reset value for
+  the read. Still in standby it checks the held busy bits and sweep results
+  and the reset values of six registers. Around the wake, 16 reads of
+  ``STATUS`` and ``FFT_CYCLES`` bracket the abort. After it the results must
+  read 0, the stored points must arrive and no other, and a measurement with
+  ``POINT_COUNT`` at its reset value must give exactly one point.
+- The sweep case enters standby about 150 us after the sweep is taken,
+  repeats the reset and the first-cycle access on ``SWEEP_CONFIG``, writes a
+  measurement request in standby and checks that it is held, and after the
+  wake that the sweep was aborted, the request gave its one point within
+  8.4 us and a following sweep is whole.
+
+On the release 1.0 RTL (``rtl/``, with the bench of ``eco/tb.patch``) the
+run fails with these lines:
+
+::
+
+    BENCH FAIL at 648.896 us: register reset in standby during a measurement: 13 of 13 reads after the wake show no abort (STATUS mask 0x7 and FFT_CYCLES must read 0), first 0x068 read 0x00000905 with its address taken 25.0 ns after the wake
+    BENCH FAIL at 649.569 us: register reset in standby during a measurement: 4 of 9 sweep results (PEAK_BIN to SEED, FFT_CYCLES) not 0 after the abort, first 0x044 reads 0x00000001, expected 0x00000000
+    BENCH FAIL at 666.635 us: register reset in standby during a measurement: 6 points of the aborted measurement delivered, 2 were stored at the reset, 4 wrong, first point 3 with tuser 2, tlast 0, 4.34 us after the wake
+    BENCH FAIL at 666.694 us: register reset in standby during a measurement: STATUS 0x00000016 18.76 us after the wake, expected SWEEP_BUSY, MEASURE_BUSY and SWEEP_DONE 0
+    BENCH FAIL at 841.196 us: register reset in standby during a sweep: 6 of 13 reads after the wake show no abort (STATUS mask 0x5 and FFT_CYCLES must read 0), first 0x00c read 0x00000011 with its address taken 100.0 ns after the wake
+    BENCH FAIL at 869.269 us: register reset in standby during a sweep: the measurement requested in standby gave its point 28.94 us after the wake, expected 8.40 us at most
+    BENCH FAIL at 882.119 us: register reset in standby during a sweep: STATUS 0x00000014 41.89 us after the wake, expected SWEEP_BUSY, MEASURE_BUSY and SWEEP_DONE 0
+    BENCH FAIL at 882.869 us: register reset in standby during a sweep: 4 of 9 sweep results (PEAK_BIN to SEED, FFT_CYCLES) not 0 after the abort, first 0x044 reads 0x00000001, expected 0x00000000
+    BENCH FAIL 8 errors in test standby
+
+On the 1.0 RTL test=axi, test=core_reset and test=cfg_reset fail too, only
+because ``ID`` reads 0x54524B01. On the patched RTL all twelve runs pass in
+24.5 s (19.6 s before the addition), and sign-off's bench, coverage and
+mutant checks of ``tahr_trk_eco1`` pass with the same survivors as release
+1.0. Two mutants of the register block, made by hand in a scratch copy
+(ready gated with ``running``, RW* writes not locked by the busy bits), were
+caught by the first-cycle access checks.
+
+What the check does not cover:
+
+- Port reads bracket the abort's edge only within one ``cfg_clk`` cycle, and
+  "no command on the wake edge or the next" is checked only through the
+  8.4 us bound on the requested point.
+- A ``cfg_rst_n`` still low at the wake, a reset that begins before the
+  standby or ends after the wake, a word-count event in flight, and sweeps
+  reset in the capture or power phases.
+- In the sweep case both releases read 0 for the held ``FFT_CYCLES`` and
+  ``SWEEP_DONE`` before the wake, so there only ``SWEEP_BUSY``, the late
+  point and the last reads tell the releases apart.
+- One stimulus only (R = 16, ``SAMPLES_LOG2`` = 4, fixed offsets).
+
 Weaknesses
 ----------
 
