@@ -29,3 +29,4 @@ route-27,2026-12-21,96d33a9,as route-26 with the scan feed as a pair of clkinv_1
 route-28,2026-12-21,96d33a9,as route-26 with one clkbuf_16 per mux and no repeater on the scan feed,GDS,1.760,0,1.521,0,3.600,0,0.151 (ff),no overflow,0 (router),47.87,2704974,30178,45923
 route-28b,2026-12-21,96d33a9,as route-28 with the second antenna round (one o21ai_0 to o21ai_1); 4 threads,GDS,1.760,0,1.521,0,3.600,0,0.151 (ff),no overflow,0 (router),47.87,,30178,
 route-29,2026-12-21,96d33a9,clean make signoff of a12c0cc (release 1.0); same DEF as route-28b; 8 threads,GDS,1.760,0,1.521,0,3.600,0,0.141 (ff; sign-off),no overflow,0 (router),47.87,2704974,30178,45923
+eco1,2026-12-21,e34e53e (eco/rtl.patch),release 1.1 ECO on route-29 (E5): running level on the free clock held until the gated core samples it; ID 0x54524B02; 49 cells added; 5 removed; none moved,GDS,0.677,0,1.521,0,3.598,0,0.141 (ff; sign-off),no overflow,0 (router),47.88,2705492,30031,45967

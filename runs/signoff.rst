@@ -104,3 +104,54 @@ The tag ``v1.0`` is on the commit that records this run, which differs from
 a12c0cc only in this record, the README, the integration notes and the
 specification's reset table. The integration notes take their figures from
 this run through ``scripts/integration_figures.py``.
+
+Release 1.1: clean make signoff of commit 28ba1df
+-------------------------------------------------
+
+A fresh clone of commit 28ba1df, beside the project's parent folder so that
+the lock is compared, with an empty build folder, ran ``make -k -j2 signoff
+SIGNOFF_FLAGS=--release`` at the pinned 8 threads, in 60 min 40 s, with the
+two sign-offs side by side. It rebuilt route-29 (DEF sha256 1e98e006d1b2,
+as before) and the ECO on it, run ``eco1`` (DEF sha256 ee20ba7b4924, the
+same as the trial ECO in the work tree). Both sign-offs ended in SIGNOFF
+PASS with the release bars:
+
+::
+
+    SIGNOFF PASS tahr_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tahr_trk_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff_release_eco1.txt`` lists each check of ``tahr_trk_eco1`` with its
+status, items and time as its ``report.json`` gives them, and the figures
+and verdict lines that the run printed. The frozen check kept ports, pins,
+pin order, outline and placement (49 cells added, 5 removed, none resized
+or moved, 129 nets rerouted), and the goals on the frozen figures passed.
+The record check compared the 16 figures of ``tahr_trk_eco1`` written by a
+trial run of the same ECO (``runs/eco1.rst``). In the same make run every
+project check passed: routed-check of both layouts (47.87% and 47.88%),
+clock-check of both in both modes at ss and ff, the workload on both routed
+netlists, the scan flush through the eight chains of the ECO netlist, the
+reset state of the patched RTL, and the ten hand-off views of release 1.1
+with the abstract check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-29 (release 1.0)
+     - eco1 (release 1.1)
+   * - Worst setup slack (sign-off)
+     - 1.7881 ns
+     - 0.8589 ns
+   * - Worst hold slack (sign-off)
+     - 0.1411 ns
+     - 0.1414 ns
+   * - Power at tt (workload)
+     - 89.56 mW
+     - 89.58 mW
+   * - Wire length
+     - 3.227 m
+     - 3.237 m
+   * - Synthesized cells
+     - 30,178
+     - 30,031

@@ -156,6 +156,25 @@ simulation. The release run printed:
     ROOT GATE PASS
     workload: pass, log in build/tahr_trk/workload/netlist/sim.log
 
+Release 1.1
+-----------
+
+The clean ``make signoff`` of commit 28ba1df (release 1.1) ran the workload
+on both routed netlists: ``make workload-netlist`` on ``route-29`` and
+``make eco1-workload-netlist`` on the ECO's netlist of run ``eco1``, with the
+bench of release 1.1 (``eco/tb.patch``, which adds to test=standby only). The
+ECO's run gave the three figures, the root gate pulses and the four
+``smp_clk`` stops of route-29 to the last digit:
+
+::
+
+    fft_cycles               2309     2600
+    core_stop_cycles            3        4
+    smp_restart_cycles          5       16
+    root gate: shortest high pulse 6.250 ns, shortest low pulse 6.250 ns, limit 6.250 ns
+    root gate: 129395 high and 129394 low pulses, 2 gate-off intervals, 2 standby entries
+    workload: pass, log in build/tahr_trk/workload/eco1_netlist/sim.log
+
 Self-test
 ---------
 
