@@ -93,7 +93,7 @@ proc nearest_scan_enable {inst} {
   return $best
 }
 
-# A new flop goes into the chain in front of the nearest old scan flop on the same clock.
+# A new flop goes into a chain in front of the nearest of the given flops.
 proc join_chain {inst scan_flops} {
   set best ""
   foreach flop $scan_flops {
