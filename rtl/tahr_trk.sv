@@ -85,6 +85,8 @@ module tahr_trk (
   logic [23:0] noise_recip;
   logic        config_write;
   logic        cfg_running;
+  logic        registers_running;
+  logic        running_seen;
   logic        config_busy;
   logic        cfg_locked;
   logic        cfg_smp_ready;
@@ -279,6 +281,9 @@ module tahr_trk (
     .ctl_standby_ack     (ctl_standby_ack),
     .ctl_smp_valid       (ctl_smp_valid),
     .ctl_smp_ready       (ctl_smp_ready),
+    .cfg_running            (cfg_running),
+    .core_running_seen      (running_seen),
+    .core_registers_running (registers_running),
     .core_clk_free       (core_clk_free),
     .core_clk_gated      (core_clk_gated),
     .cfg_clk_root        (cfg_clk_root),
@@ -556,7 +561,8 @@ module tahr_trk (
   trk_sequencer u_sequencer (
     .clk             (core_clk_gated),
     .rst_n           (core_rst_sync_n),
-    .cfg_running     (cfg_running),
+    .registers_running (registers_running),
+    .running_seen    (running_seen),
     .sweep_req       (sweep_req),
     .measure_req     (measure_req),
     .sweep_ack       (sweep_ack),

@@ -16,6 +16,11 @@ module trk_clock_reset (
   input  logic ctl_smp_valid,
   output logic ctl_smp_ready,
 
+  // REGISTER DOMAIN RESET
+  input  logic cfg_running,                // register domain out of reset, falls asynchronously
+  input  logic core_running_seen,          // core_clk_gated
+  output logic core_registers_running,     // core_clk_free
+
   // CLOCK ROOTS
   output logic core_clk_free,
   output logic core_clk_gated,
@@ -48,6 +53,8 @@ module trk_clock_reset (
   logic fifo_reset_raw_n;
   logic cfg_handshake_raw_n;
   logic smp_ready;
+  logic running_free;
+  logic register_reset_held;
 
   // CLOCK ROOTS
   trk_clock_mux u_core_clock_mux (
@@ -191,6 +198,29 @@ module trk_clock_reset (
       band_clear <= (invalid_count == 6'd63);
     end
   end
+
+  // REGISTER DOMAIN RESET
+  // The core sees a register reset on the free clock, which runs in standby. A fall of the running
+  // level is held until the gated core has sampled it, so that a register reset that begins and ends
+  // while the root gate is closed still aborts the core's work on the first edge after the wake.
+  // Neither flop has a reset, so that a core reset alone neither clears the sweep results nor hides a
+  // register reset that overlaps it.
+  trk_sync u_cfg_running_sync (
+    .clk   (core_clk_free),
+    .rst_n (1'b1),
+    .d     (cfg_running),
+    .q     (running_free)
+  );
+
+  always_ff @(posedge core_clk_free) begin
+    if (!running_free) begin
+      register_reset_held <= 1'b1;
+    end else if (!core_running_seen) begin
+      register_reset_held <= 1'b0;
+    end
+  end
+
+  assign core_registers_running = running_free & ~register_reset_held;
 
   // SAMPLE DOMAIN STATUS
   trk_sync u_valid_smp_sync (

@@ -2,7 +2,8 @@
 module trk_sequencer (
   input  logic        clk,              // core_clk_gated
   input  logic        rst_n,            // core_rst_sync_n
-  input  logic        cfg_running,      // register domain out of reset, falls asynchronously
+  input  logic        registers_running, // register domain out of reset, held on core_clk_free
+  output logic        running_seen,     // registers_running at the last edge of clk
 
   // COMMANDS
   input  logic        sweep_req,
@@ -66,7 +67,6 @@ module trk_sequencer (
   } state_t;
 
   state_t      state;
-  logic        registers_running;
   logic        abort;
   logic        take_sweep;
   logic        take_measure;
@@ -80,16 +80,11 @@ module trk_sequencer (
   logic        gap_send;
 
   // REGISTER DOMAIN RESET
-  // The running level falls asynchronously with the register reset, so it is synchronized
-  // before the abort decision. Its rise is synchronous to cfg_clk and only gains two cycles
-  // here. The synchronizer has no reset, so that a core reset alone neither clears the
-  // sweep results nor hides a register reset that overlaps it.
-  trk_sync u_cfg_running_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (cfg_running),
-    .q     (registers_running)
-  );
+  // registers_running comes from the free core clock, which holds a fall until this flop has
+  // sampled it, so that a register reset inside a standby is seen here after the wake.
+  always_ff @(posedge clk) begin
+    running_seen <= registers_running;
+  end
 
   assign abort = ~registers_running & (sweep_busy | measure_busy);
   assign results_clear = ~registers_running;

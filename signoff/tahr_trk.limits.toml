@@ -89,3 +89,7 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 5760000
+
+[[goal]]
+figure = "power_mw"
+max = 55.0
