@@ -303,6 +303,7 @@ module tahr_trk (
 
   // REGISTERS
   trk_registers u_registers (
+    .scan_mode          (scan_mode),
     .clk                (cfg_clk_root),
     .rst_n              (cfg_rst_sync_n),
     .s_axi_awaddr       (s_axi_awaddr),
@@ -374,6 +375,7 @@ module tahr_trk (
 
   // CONFIGURATION CROSSING
   trk_config_sync u_config_sync (
+    .scan_mode            (scan_mode),
     .cfg_clk              (cfg_clk_root),
     .cfg_rst_n            (cfg_rst_sync_n),
     .cfg_write            (config_write),
@@ -426,6 +428,7 @@ module tahr_trk (
 
   // NCO AND MIXERS
   trk_nco u_nco (
+    .scan_mode   (scan_mode),
     .clk         (smp_clk_root),
     .rst_n       (smp_fe_rst_n),
     .nco_run     (smp_control[0]),
@@ -438,6 +441,7 @@ module tahr_trk (
   );
 
   trk_mixer u_mixer_test_i (
+    .scan_mode(scan_mode),
     .clk    (smp_clk_root),
     .rst_n  (smp_fe_rst_n),
     .sample (adc_test_sample),
@@ -446,6 +450,7 @@ module tahr_trk (
   );
 
   trk_mixer u_mixer_test_q (
+    .scan_mode(scan_mode),
     .clk    (smp_clk_root),
     .rst_n  (smp_fe_rst_n),
     .sample (adc_test_sample),
@@ -454,6 +459,7 @@ module tahr_trk (
   );
 
   trk_mixer u_mixer_ref_i (
+    .scan_mode(scan_mode),
     .clk    (smp_clk_root),
     .rst_n  (smp_fe_rst_n),
     .sample (adc_ref_sample),
@@ -462,6 +468,7 @@ module tahr_trk (
   );
 
   trk_mixer u_mixer_ref_q (
+    .scan_mode(scan_mode),
     .clk    (smp_clk_root),
     .rst_n  (smp_fe_rst_n),
     .sample (adc_ref_sample),
@@ -471,6 +478,7 @@ module tahr_trk (
 
   // CIC DECIMATORS
   trk_cic u_cic_test_i (
+    .scan_mode(scan_mode),
     .clk      (smp_clk_root),
     .rst_n    (smp_fe_rst_n),
     .sample   (mixed_test_i),
@@ -479,6 +487,7 @@ module tahr_trk (
   );
 
   trk_cic u_cic_test_q (
+    .scan_mode(scan_mode),
     .clk      (smp_clk_root),
     .rst_n    (smp_fe_rst_n),
     .sample   (mixed_test_q),
@@ -487,6 +496,7 @@ module tahr_trk (
   );
 
   trk_cic u_cic_ref_i (
+    .scan_mode(scan_mode),
     .clk      (smp_clk_root),
     .rst_n    (smp_fe_rst_n),
     .sample   (mixed_ref_i),
@@ -495,6 +505,7 @@ module tahr_trk (
   );
 
   trk_cic u_cic_ref_q (
+    .scan_mode(scan_mode),
     .clk      (smp_clk_root),
     .rst_n    (smp_fe_rst_n),
     .sample   (mixed_ref_q),
@@ -503,6 +514,7 @@ module tahr_trk (
   );
 
   trk_cic_trim u_cic_trim (
+    .scan_mode      (scan_mode),
     .clk            (smp_clk_root),
     .rst_n          (smp_fe_rst_n),
     .decimation     (smp_decimation),
@@ -524,6 +536,7 @@ module tahr_trk (
 
   // TRACKING LOOP
   trk_loop u_loop (
+    .scan_mode   (scan_mode),
     .clk         (smp_clk_root),
     .rst_n       (smp_fe_rst_n),
     .ref_valid   (ref_valid),
@@ -542,6 +555,7 @@ module tahr_trk (
 
   // SAMPLE CROSSING
   trk_sample_fifo u_sample_fifo (
+    .scan_mode      (scan_mode),
     .smp_clk        (smp_clk_root),
     .fifo_wr_rst_n  (fifo_wr_rst_n),
     .smp_fe_rst_n   (smp_fe_rst_n),
@@ -559,6 +573,7 @@ module tahr_trk (
 
   // SEQUENCER
   trk_sequencer u_sequencer (
+    .scan_mode       (scan_mode),
     .clk             (core_clk_gated),
     .rst_n           (core_rst_sync_n),
     .registers_running (registers_running),
@@ -602,6 +617,7 @@ module tahr_trk (
 
   // CAPTURE
   trk_capture u_capture (
+    .scan_mode     (scan_mode),
     .clk           (core_clk_gated),
     .rst_n         (core_rst_sync_n),
     .frame_start   (frame_start),
@@ -638,6 +654,7 @@ module tahr_trk (
 
   // FFT
   trk_fft u_fft (
+    .scan_mode         (scan_mode),
     .clk               (core_clk_gated),
     .rst_n             (core_rst_sync_n),
     .start             (fft_start),
@@ -678,6 +695,7 @@ module tahr_trk (
 
   // SPECTRUM
   trk_spectrum u_spectrum_unit (
+    .scan_mode       (scan_mode),
     .clk             (core_clk_gated),
     .rst_n           (core_rst_sync_n),
     .start           (spectrum_start),
@@ -709,6 +727,7 @@ module tahr_trk (
 
   // RATIO AND RESULT STREAM
   trk_ratio u_ratio (
+    .scan_mode       (scan_mode),
     .clk             (core_clk_gated),
     .rst_n           (core_rst_sync_n),
     .sample_valid    (sample_valid),
@@ -727,6 +746,7 @@ module tahr_trk (
   // The clock controller exports no gate enable, so the stream refills only while standby
   // is not acknowledged. The acknowledge rises one edge after the gate closes.
   trk_result_stream u_result_stream (
+    .scan_mode            (scan_mode),
     .clk_gated            (core_clk_gated),
     .rst_gated_n          (core_rst_sync_n),
     .clk_free             (core_clk_free),
@@ -751,129 +771,156 @@ module tahr_trk (
 
   // MEMORIES
   trk_sram_256x32 u_nco_table (
-    .clk0   (cfg_clk_root),
-    .csb0   (nco_table_select_n),
-    .web0   (table_write_n),
-    .wmask0 (table_write_mask),
-    .addr0  (table_address[7:0]),
-    .din0   (table_write_data),
-    .dout0  (nco_table_port0_data),
-    .clk1   (smp_clk_root),
-    .csb1   (nco_table_port1_select_n),
-    .addr1  (nco_table_port1_address),
-    .dout1  (nco_table_port1_data)
+    .scan_mode (scan_mode),
+    .clk0      (cfg_clk_root),
+    .rst0_n    (cfg_rst_sync_n),
+    .csb0      (nco_table_select_n),
+    .web0      (table_write_n),
+    .wmask0    (table_write_mask),
+    .addr0     (table_address[7:0]),
+    .din0      (table_write_data),
+    .dout0     (nco_table_port0_data),
+    .clk1      (smp_clk_root),
+    .rst1_n    (smp_fe_rst_n),
+    .csb1      (nco_table_port1_select_n),
+    .addr1     (nco_table_port1_address),
+    .dout1     (nco_table_port1_data)
   );
 
   trk_sram_256x32 u_fft_bank0 (
-    .clk0   (core_clk_gated),
-    .csb0   (bank0_csb0),
-    .web0   (bank0_web0),
-    .wmask0 (bank0_wmask0),
-    .addr0  (bank0_addr0),
-    .din0   (bank0_din0),
-    .dout0  (unused_bank0_port0),
-    .clk1   (core_clk_gated),
-    .csb1   (bank0_csb1),
-    .addr1  (bank0_addr1),
-    .dout1  (bank0_dout1)
+    .scan_mode (scan_mode),
+    .clk0      (core_clk_gated),
+    .rst0_n    (core_rst_sync_n),
+    .csb0      (bank0_csb0),
+    .web0      (bank0_web0),
+    .wmask0    (bank0_wmask0),
+    .addr0     (bank0_addr0),
+    .din0      (bank0_din0),
+    .dout0     (unused_bank0_port0),
+    .clk1      (core_clk_gated),
+    .rst1_n    (core_rst_sync_n),
+    .csb1      (bank0_csb1),
+    .addr1     (bank0_addr1),
+    .dout1     (bank0_dout1)
   );
 
   trk_sram_256x32 u_fft_bank1 (
-    .clk0   (core_clk_gated),
-    .csb0   (bank1_csb0),
-    .web0   (bank1_web0),
-    .wmask0 (bank1_wmask0),
-    .addr0  (bank1_addr0),
-    .din0   (bank1_din0),
-    .dout0  (unused_bank1_port0),
-    .clk1   (core_clk_gated),
-    .csb1   (bank1_csb1),
-    .addr1  (bank1_addr1),
-    .dout1  (bank1_dout1)
+    .scan_mode (scan_mode),
+    .clk0      (core_clk_gated),
+    .rst0_n    (core_rst_sync_n),
+    .csb0      (bank1_csb0),
+    .web0      (bank1_web0),
+    .wmask0    (bank1_wmask0),
+    .addr0     (bank1_addr0),
+    .din0      (bank1_din0),
+    .dout0     (unused_bank1_port0),
+    .clk1      (core_clk_gated),
+    .rst1_n    (core_rst_sync_n),
+    .csb1      (bank1_csb1),
+    .addr1     (bank1_addr1),
+    .dout1     (bank1_dout1)
   );
 
   trk_sram_256x32 u_twiddle (
-    .clk0   (cfg_clk_root),
-    .csb0   (twiddle_select_n),
-    .web0   (table_write_n),
-    .wmask0 (table_write_mask),
-    .addr0  (table_address[7:0]),
-    .din0   (table_write_data),
-    .dout0  (twiddle_port0_data),
-    .clk1   (core_clk_gated),
-    .csb1   (twiddle_port1_select_n),
-    .addr1  (twiddle_port1_address),
-    .dout1  (twiddle_port1_data)
+    .scan_mode (scan_mode),
+    .clk0      (cfg_clk_root),
+    .rst0_n    (cfg_rst_sync_n),
+    .csb0      (twiddle_select_n),
+    .web0      (table_write_n),
+    .wmask0    (table_write_mask),
+    .addr0     (table_address[7:0]),
+    .din0      (table_write_data),
+    .dout0     (twiddle_port0_data),
+    .clk1      (core_clk_gated),
+    .rst1_n    (core_rst_sync_n),
+    .csb1      (twiddle_port1_select_n),
+    .addr1     (twiddle_port1_address),
+    .dout1     (twiddle_port1_data)
   );
 
   trk_sram_512x32 u_capture_test (
-    .clk0   (core_clk_gated),
-    .csb0   (capture_test_csb0),
-    .web0   (capture_test_web0),
-    .wmask0 (capture_test_wmask0),
-    .addr0  (capture_test_addr0),
-    .din0   (capture_test_din0),
-    .dout0  (capture_test_dout0),
-    .clk1   (core_clk_gated),
-    .csb1   (capture_test_csb1),
-    .addr1  (capture_test_addr1),
-    .dout1  (capture_test_dout1)
+    .scan_mode (scan_mode),
+    .clk0      (core_clk_gated),
+    .rst0_n    (core_rst_sync_n),
+    .csb0      (capture_test_csb0),
+    .web0      (capture_test_web0),
+    .wmask0    (capture_test_wmask0),
+    .addr0     (capture_test_addr0),
+    .din0      (capture_test_din0),
+    .dout0     (capture_test_dout0),
+    .clk1      (core_clk_gated),
+    .rst1_n    (core_rst_sync_n),
+    .csb1      (capture_test_csb1),
+    .addr1     (capture_test_addr1),
+    .dout1     (capture_test_dout1)
   );
 
   trk_sram_512x32 u_capture_ref (
-    .clk0   (core_clk_gated),
-    .csb0   (capture_ref_csb0),
-    .web0   (capture_ref_web0),
-    .wmask0 (capture_ref_wmask0),
-    .addr0  (capture_ref_addr0),
-    .din0   (capture_ref_din0),
-    .dout0  (capture_ref_dout0),
-    .clk1   (core_clk_gated),
-    .csb1   (capture_ref_csb1),
-    .addr1  (capture_ref_addr1),
-    .dout1  (capture_ref_dout1)
+    .scan_mode (scan_mode),
+    .clk0      (core_clk_gated),
+    .rst0_n    (core_rst_sync_n),
+    .csb0      (capture_ref_csb0),
+    .web0      (capture_ref_web0),
+    .wmask0    (capture_ref_wmask0),
+    .addr0     (capture_ref_addr0),
+    .din0      (capture_ref_din0),
+    .dout0     (capture_ref_dout0),
+    .clk1      (core_clk_gated),
+    .rst1_n    (core_rst_sync_n),
+    .csb1      (capture_ref_csb1),
+    .addr1     (capture_ref_addr1),
+    .dout1     (capture_ref_dout1)
   );
 
   trk_sram_512x32 u_spectrum (
-    .clk0   (core_clk_gated),
-    .csb0   (spectrum_csb0),
-    .web0   (spectrum_web0),
-    .wmask0 (spectrum_wmask0),
-    .addr0  (spectrum_addr0),
-    .din0   (spectrum_din0),
-    .dout0  (spectrum_dout0),
-    .clk1   (cfg_clk_root),
-    .csb1   (spectrum_select_n),
-    .addr1  (table_address),
-    .dout1  (spectrum_port1_data)
+    .scan_mode (scan_mode),
+    .clk0      (core_clk_gated),
+    .rst0_n    (core_rst_sync_n),
+    .csb0      (spectrum_csb0),
+    .web0      (spectrum_web0),
+    .wmask0    (spectrum_wmask0),
+    .addr0     (spectrum_addr0),
+    .din0      (spectrum_din0),
+    .dout0     (spectrum_dout0),
+    .clk1      (cfg_clk_root),
+    .rst1_n    (cfg_rst_sync_n),
+    .csb1      (spectrum_select_n),
+    .addr1     (table_address),
+    .dout1     (spectrum_port1_data)
   );
 
   trk_sram_512x32 u_result_lo (
-    .clk0   (core_clk_gated),
-    .csb0   (result_write_n),
-    .web0   (1'b0),
-    .wmask0 (4'hf),
-    .addr0  (result_write_address),
-    .din0   (result_write_data[31:0]),
-    .dout0  (unused_result_lo_port0),
-    .clk1   (core_clk_gated),
-    .csb1   (result_read_n),
-    .addr1  (result_read_address),
-    .dout1  (result_read_data[31:0])
+    .scan_mode (scan_mode),
+    .clk0      (core_clk_gated),
+    .rst0_n    (core_rst_sync_n),
+    .csb0      (result_write_n),
+    .web0      (1'b0),
+    .wmask0    (4'hf),
+    .addr0     (result_write_address),
+    .din0      (result_write_data[31:0]),
+    .dout0     (unused_result_lo_port0),
+    .clk1      (core_clk_gated),
+    .rst1_n    (core_rst_sync_n),
+    .csb1      (result_read_n),
+    .addr1     (result_read_address),
+    .dout1     (result_read_data[31:0])
   );
 
   trk_sram_512x32 u_result_hi (
-    .clk0   (core_clk_gated),
-    .csb0   (result_write_n),
-    .web0   (1'b0),
-    .wmask0 (4'hf),
-    .addr0  (result_write_address),
-    .din0   (result_write_data[63:32]),
-    .dout0  (unused_result_hi_port0),
-    .clk1   (core_clk_gated),
-    .csb1   (result_read_n),
-    .addr1  (result_read_address),
-    .dout1  (result_read_data[63:32])
+    .scan_mode (scan_mode),
+    .clk0      (core_clk_gated),
+    .rst0_n    (core_rst_sync_n),
+    .csb0      (result_write_n),
+    .web0      (1'b0),
+    .wmask0    (4'hf),
+    .addr0     (result_write_address),
+    .din0      (result_write_data[63:32]),
+    .dout0     (unused_result_hi_port0),
+    .clk1      (core_clk_gated),
+    .rst1_n    (core_rst_sync_n),
+    .csb1      (result_read_n),
+    .addr1     (result_read_address),
+    .dout1     (result_read_data[63:32])
   );
 
 endmodule

@@ -2,6 +2,7 @@
 module trk_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        frame_start,
   input  logic        cancel,

@@ -2,6 +2,7 @@
 module trk_cic (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  logic signed [17:0] sample,
   input  logic               decimate,
   output logic [41:0]        comb_out

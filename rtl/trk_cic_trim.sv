@@ -2,6 +2,7 @@
 module trk_cic_trim (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  logic [8:0]         decimation,
   input  logic [4:0]         cic_shift,
   input  logic [15:0]        gain_trim,

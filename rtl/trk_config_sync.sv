@@ -3,6 +3,7 @@ module trk_config_sync (
   // REGISTER DOMAIN
   input  logic        cfg_clk,              // cfg_clk_root
   input  logic        cfg_rst_n,            // cfg_rst_sync_n
+  input  logic        scan_mode,
   input  logic        cfg_write,            // a held register was written
   input  logic [2:0]  cfg_control,
   input  logic [8:0]  cfg_decimation,

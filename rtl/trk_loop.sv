@@ -2,6 +2,7 @@
 module trk_loop (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  logic               ref_valid,
   input  logic signed [15:0] ref_i,
   input  logic signed [15:0] ref_q,

@@ -2,6 +2,7 @@
 module trk_ratio (
   input  logic        clk,              // core_clk_gated
   input  logic        rst_n,            // core_rst_sync_n
+  input  logic        scan_mode,
 
   // WORD BUS
   input  logic        sample_valid,

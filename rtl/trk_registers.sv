@@ -2,6 +2,7 @@
 module trk_registers (
   input  logic        clk,                  // cfg_clk_root
   input  logic        rst_n,                // cfg_rst_sync_n
+  input  logic        scan_mode,
 
   // AXI4-LITE SLAVE
   input  logic [13:0] s_axi_awaddr,

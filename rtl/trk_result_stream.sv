@@ -4,6 +4,7 @@ module trk_result_stream (
   input  logic        rst_gated_n,            // core_rst_sync_n
   input  logic        clk_free,               // core_clk_free
   input  logic        rst_free_n,             // core_free_rst_n
+  input  logic        scan_mode,
   input  logic        gate_open,              // clk_free: the coming edge also reaches clk_gated
 
   // ROWS FROM THE RATIO

@@ -4,6 +4,7 @@ module trk_sample_fifo (
   input  logic        smp_clk,          // smp_clk_root
   input  logic        fifo_wr_rst_n,    // pointer, storage, read-pointer synchronizer
   input  logic        smp_fe_rst_n,     // write control
+  input  logic        scan_mode,
   input  logic        smp_valid_sync,
   input  logic        smp_standby,
   input  logic        settle_restart,

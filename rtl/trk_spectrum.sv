@@ -2,6 +2,7 @@
 module trk_spectrum (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        start,
   input  logic        cancel,
