@@ -42,17 +42,9 @@ FINAL_DEF := $(FINAL).def
 FINAL_GDS := $(FINAL).gds
 CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
-# Release 1.1 is an ECO on the routed database of release 1.0.
-ECO1 := build/$(DESIGN)_eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
-ECO1_NETLIST := $(ECO1)/synth/$(DESIGN).v
-ECO1_EDIT := $(ECO1)/1_edit.odb
-ECO1_REPAIR := $(ECO1)/2_repair.odb
-ECO1_FINAL := $(ECO1)/final/$(DESIGN)
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest early image routed-image ci-flow ci check-model check-bench check-bench-eco1 signoff-run-eco1 clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -244,123 +236,13 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	  $(foreach memory,$(MEMORIES),--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(memory).gds) \
 	  --out $@
 
-# RELEASE 1.1 ECO
-# The RTL and bench of release 1.1 are patches under eco/, applied to a copy in the ECO's build
-# folder, whose design file names the copy. The synthesized copy is the reference of equivalence. The
-# ECO itself edits release 1.0's routed database by script, repairs slew on its own nets and routes
-# them, and every stage saves a database. The 1.0 stages above stay as they are.
-.PHONY: eco1 eco1-source eco1-synth eco1-gds
-eco1-source: $(ECO1_SRC)/design.json
-eco1-synth: $(ECO1_NETLIST)
-eco1: $(ECO1_FINAL).def
-eco1-gds: $(ECO1_FINAL).gds
-
-$(ECO1)/stamps/source.sum: FORCE
-	@mkdir -p $(@D)
-	$(call stamp,$(RTL) tb/$(DESIGN)_tb.sv design.json eco/rtl.patch eco/tb.patch,)
-
-$(ECO1_SRC)/design.json: $(ECO1)/stamps/source.sum
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	patch -s -d $(ECO1_SRC) -p1 < eco/rtl.patch
-	patch -s -d $(ECO1_SRC) -p1 < eco/tb.patch
-	sed -e 's|"rtl/|"$(ECO1_SRC)/rtl/|' -e 's|"tb/|"$(ECO1_SRC)/tb/|' design.json > $@
-
-$(ECO1)/stamps/synth.sum: $(ECO1)/stamps/source.sum $(MEMORY_VIEWS) FORCE
-	@mkdir -p $(@D)
-	$(call stamp,$< $(SYNTH_SCRIPT) tools/tools.mk $(FUNC_SDC) $(SLOW_LIB) $(MEMORY_VIEWS),PLATFORM:SYNTHESIS)
-
-$(ECO1_NETLIST): $(ECO1)/stamps/synth.sum $(ECO1_SRC)/design.json $(MEMORY_VIEWS)
-	@mkdir -p $(@D)
-	printf "%s\n" $(ECO1_RTL) > $(ECO1)/synth/rtl.f
-	rm -rf $(ECO1)/synth/stages
-	$(SYNTH) $(ECO1)/synth/rtl.f constraints/$(DESIGN)_func.sdc $(ECO1)/synth $(THREADS) > $(ECO1)/synth/synth.log 2>&1 || \
-	  { tail -20 $(ECO1)/synth/synth.log; exit 1; }
-
-define eco_stage
-	@mkdir -p $(ECO1)/reports $(dir $(ECO1)/$(2))
-	@start=$$(date +%s); \
-	FLOW_DESIGN=$(DESIGN) FLOW_INPUT=$(1) FLOW_OUTPUT=$(ECO1)/$(2) FLOW_REPORTS=$(ECO1)/reports FLOW_MODE=func \
-	  $(PNR) -log $(ECO1)/$(2).log $(3) > /dev/null 2>&1; status=$$?; \
-	echo "$(2): $$(( $$(date +%s) - start )) s" >> $(ECO1)/reports/stage_times.txt; \
-	if [ $$status -ne 0 ]; then tail -30 $(ECO1)/$(2).log; echo "$(2) failed, log in $(ECO1)/$(2).log"; exit 1; fi
-endef
-
-$(ECO1)/stamps/edit.sum: $(STAMPS)/final.sum FORCE
-	@mkdir -p $(@D)
-	$(call stamp,$< eco/eco1_edit.tcl eco/eco1_procs.tcl $(FLOW_COMMON),PLATFORM:SIGNAL LAYERS:ROUTING)
-
-$(ECO1_EDIT): $(ECO1)/stamps/edit.sum $(FINAL_DEF)
-	$(call eco_stage,$(FINAL).odb,1_edit,eco/eco1_edit.tcl)
-	@grep -E "^eco: [0-9]+ cells" $(ECO1)/1_edit.log
-
-$(ECO1)/stamps/repair.sum: $(ECO1)/stamps/edit.sum FORCE
-	$(call stamp,$< eco/eco1_repair.tcl eco/eco1_procs.tcl flow/lib/extract.tcl $(FLOW_COMMON),PLATFORM:SIGNAL LAYERS:ROUTING)
-
-$(ECO1_REPAIR): $(ECO1)/stamps/repair.sum $(ECO1_EDIT)
-	$(call eco_stage,$(ECO1_EDIT),2_repair,eco/eco1_repair.tcl)
-	@grep -E "^eco: [0-9]+ repair buffers" $(ECO1)/2_repair.log
-
-$(ECO1)/stamps/final.sum: $(ECO1)/stamps/repair.sum FORCE
-	$(call stamp,$< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/timing_summary.tcl $(FLOW_COMMON),PLATFORM)
-
-$(ECO1_FINAL).def: $(ECO1)/stamps/final.sum $(ECO1_REPAIR)
-	$(call eco_stage,$(ECO1_REPAIR),final/$(DESIGN),flow/lib/final.tcl)
-
-$(ECO1_FINAL).v $(ECO1_FINAL).odb: $(ECO1_FINAL).def
-
-$(ECO1_FINAL).gds: $(ECO1_FINAL).def scripts/merge_gds.py
-	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $< --top $(DESIGN) \
-	  --layer-map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
-	  --lef $(CELL_LIB)/techlef/sky130_fd_sc_hd__nom.tlef --lef $(CELL_LIB)/lef/sky130_fd_sc_hd.lef \
-	  $(foreach lef,$(MEMORY_LEFS),--lef $(lef)) --gds $(CELL_LIB)/gds/sky130_fd_sc_hd.gds \
-	  $(foreach memory,$(MEMORIES),--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(memory).gds) \
-	  --out $@
-
-# The project's own checks on the ECO: utilization and floorplan, insertion delay and skew in both
-# modes, the scan flush through its chains, the workload with the 1.1 bench on its netlist, and the
-# reset state of the patched RTL.
-.PHONY: eco1-routed-check eco1-clock-check eco1-scan-flush eco1-workload-netlist eco1-reset-state eco1-checks
-eco1-routed-check: $(ECO1_FINAL).def
-	tclsh scripts/check_floorplan.tcl $(ECO1_FINAL).def
-
-eco1-clock-check: $(ECO1_FINAL).def
-	$(call clock_check,$(ECO1_FINAL).odb,func,$(ECO1)/reports)
-	$(call clock_check,$(ECO1_FINAL).odb,shift,$(ECO1)/reports)
-
-eco1-scan-flush: $(ECO1_FINAL).def
-	python3 scripts/scan_flush.py $(ECO1_FINAL).v $(ECO1)/reports/scan_chains.rpt $(ECO1)/scan
-
-eco1-workload-netlist: $(ECO1_FINAL).def $(ECO1_SRC)/design.json
-	WORKLOAD_BENCH=$(ECO1_SRC)/tb/$(DESIGN)_tb.sv bash scripts/workload_sim.sh $(GATE_SIM) $(WORKLOAD_OUT)/eco1_netlist \
-	  tests/gate/root_gate_bind_netlist.sv $(ECO1_FINAL).v
-
-eco1-reset-state: $(ECO1_SRC)/design.json
-	bash $(RESET_SIM) $(ECO1)/reset $(ECO1_RTL) tests/reset/reset_state_tb.sv
-
-eco1-checks: eco1-routed-check eco1-clock-check eco1-scan-flush eco1-workload-netlist eco1-reset-state
-
-.PHONY: eco1-image
-eco1-image: $(ECO1_FINAL).def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO1_FINAL).def IMAGE_OUTPUT=$(ECO1)/reports/routed.png IMAGE_WIDTH=1400 IMAGE_ROUTED=1 \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(ECO1)/routed_image.log 2>&1
-
 # HAND-OFF VIEWS
 # Every view that the integrator receives, from the routed database. The router's sessions, their logs
 # and the constraints as read go to HANDOFF_WORK. Each timing model is written in a session with its
 # own corner alone, from the functional constraints without driving cells.
-# RELEASE=1.0 builds them from the release 1.0 layout, into its own folder.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
 VIEW_FINAL := $(FINAL)
 VIEW_REPORTS := $(REPORTS)
 HANDOFF ?= $(BUILD)/handoff
-else
-VIEW_FINAL := $(ECO1_FINAL)
-VIEW_REPORTS := $(ECO1)/reports
-HANDOFF ?= $(ECO1)/handoff
-endif
 HANDOFF_WORK ?= $(HANDOFF)_work
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_MODES := func shift
@@ -582,6 +464,9 @@ workload-netlist-selftest: $(FINAL).v
 scan-flush: $(DETAIL_PLACE)
 	python3 scripts/scan_flush.py $(BUILD)/6_detail_place.v $(REPORTS)/scan_chains.rpt $(BUILD)/scan
 
+scan-flush-routed: $(FINAL_DEF)
+	python3 scripts/scan_flush.py $(FINAL).v $(REPORTS)/scan_chains.rpt $(BUILD)/scan_routed
+
 scan-flush-selftest: $(DETAIL_PLACE)
 	bash scripts/scan_flush_selftest.sh $(BUILD)/6_detail_place.v $(REPORTS)/scan_chains.rpt $(BUILD)/scan/selftest
 
@@ -620,7 +505,7 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 # project's own checks of what sign-off does not measure (utilization, outline, insertion delay and
 # skew, the abstract against the layout, and the root gate and figures of the workload on the routed
 # netlist). Run it as make -k signoff, so that a miss in one does not hide the others.
-signoff: signoff-run routed-check clock-check workload-netlist signoff-run-eco1 eco1-checks views views-check
+signoff: signoff-run routed-check clock-check workload-netlist scan-flush-routed reset-state views views-check
 
 # The sign-off command feeds the grid at the west and east ends of the met5 supply straps, which the
 # floorplan places. signoff/tahr_trk_power.toml is generated from them and committed, because the
@@ -639,13 +524,9 @@ power-sources-check: $(BUILD)/power_sources.toml
 	fi
 	@echo "power-sources-check: $(POWER_SOURCES) matches the floorplan"
 
-# SIGNOFF_FLAGS takes --record, after a change that moves the figures, or --release. The ECO's
-# configuration judges the ECO layout, with the release 1.0 layout as its frozen start.
+# SIGNOFF_FLAGS takes --record, after a change that moves the figures, or --release.
 signoff-run: $(FINAL_GDS) power-sources-check
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
-
-signoff-run-eco1: $(ECO1_FINAL).gds $(ECO1_NETLIST) $(ECO1_SRC)/design.json $(FINAL_DEF) power-sources-check
-	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(ECO1) --out $(ECO1)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
 routed-image: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_OUTPUT=$(REPORTS)/routed.png IMAGE_WIDTH=1400 IMAGE_ROUTED=1 \
@@ -658,7 +539,7 @@ routed-image: $(FINAL_DEF)
 ci-flow: power-sources-check check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
 
 # Every part runs under make -k, so that one failure does not hide another.
-ci: check-model check-bench check-bench-eco1 reset-state reset-state-selftest eco1-reset-state workload-rtl \
+ci: check-model check-bench reset-state reset-state-selftest workload-rtl \
   workload-rtl-selftest ci-flow
 
 check-model:
@@ -667,10 +548,6 @@ check-model:
 # The bench with its mutants and, since the RTL freeze, its coverage.
 check-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS)
-
-# The release 1.1 bench on the patched RTL.
-check-bench-eco1: $(ECO1_SRC)/design.json
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)
