@@ -80,7 +80,19 @@ module trk_fft (
 
   assign issue_last = (issue_stage == 4'd8) && (issue_index == 8'd255);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic issue_load;
+  logic issue_clk;
+
+  assign issue_load = cancel || (start && !busy) || issue_active;
+
+  trk_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_mode),
+    .gclk        (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_active <= 1'b0;
       issue_stage <= '0;
@@ -336,7 +348,19 @@ module trk_fft (
   assign write_bottom = write_top[8:1] | butterfly_span(write_stage);
   assign write_parity = ^write_top;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_counter_load;
+  logic write_counter_clk;
+
+  assign write_counter_load = (start && !busy) || stage2_valid;
+
+  trk_clock_gate u_write_counter_gate (
+    .clk         (clk),
+    .enable      (write_counter_load),
+    .test_enable (scan_mode),
+    .gclk        (write_counter_clk)
+  );
+
+  always_ff @(posedge write_counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_stage <= '0;
       write_index <= '0;
@@ -390,7 +414,6 @@ module trk_fft (
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      cycle_count <= '0;
     end else begin
       done <= write_last && !cancel;
       if (cancel || write_last) begin
@@ -398,6 +421,25 @@ module trk_fft (
       end else if (start) begin
         busy <= 1'b1;
       end
+    end
+  end
+
+  logic cycle_count_load;
+  logic cycle_count_clk;
+
+  assign cycle_count_load = (start && !busy) || (busy && in_flight);
+
+  trk_clock_gate u_cycle_count_gate (
+    .clk         (clk),
+    .enable      (cycle_count_load),
+    .test_enable (scan_mode),
+    .gclk        (cycle_count_clk)
+  );
+
+  always_ff @(posedge cycle_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
       if (start && !busy) begin
         cycle_count <= '0;
       end else if (busy && in_flight) begin
@@ -408,7 +450,19 @@ module trk_fft (
 
   // The length is a sweep result, so it survives a core reset as the other
   // results do and is cleared only while the register domain is in reset.
-  always_ff @(posedge clk) begin
+  logic fft_cycles_load;
+  logic fft_cycles_clk;
+
+  assign fft_cycles_load = results_clear || (write_last && !cancel);
+
+  trk_clock_gate u_fft_cycles_gate (
+    .clk         (clk),
+    .enable      (fft_cycles_load),
+    .test_enable (scan_mode),
+    .gclk        (fft_cycles_clk)
+  );
+
+  always_ff @(posedge fft_cycles_clk) begin
     if (results_clear) begin
       fft_cycles <= '0;
     end else if (write_last && !cancel) begin
