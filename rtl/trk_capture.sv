@@ -67,11 +67,29 @@ module trk_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open <= 1'b0;
       frame_done <= 1'b0;
-      frame_index <= '0;
     end else begin
       frame_done <= store_last && !cancel;
+    end
+  end
+
+  logic frame_load;
+  logic frame_clk;
+
+  assign frame_load = cancel || frame_start || store;
+
+  trk_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_load),
+    .test_enable (scan_mode),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+      frame_index <= '0;
+    end else begin
       if (cancel) begin
         frame_open <= 1'b0;
       end else if (frame_start) begin
@@ -123,9 +141,29 @@ module trk_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // One gate for each buffer's word, so that no gate drives more than 32 flops.
+  logic       write_data_load;
+  logic [1:0] write_data_clk;       // 1 test, 0 reference
+
+  assign write_data_load = store;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_write_data
+    trk_clock_gate u_write_data_gate (
+      .clk         (clk),
+      .enable      (write_data_load),
+      .test_enable (scan_mode),
+      .gclk        (write_data_clk[slice])
+    );
+  end
+
+  always_ff @(posedge write_data_clk[1]) begin
     if (store) begin
       test_din0 <= sample_word[63:32];
+    end
+  end
+
+  always_ff @(posedge write_data_clk[0]) begin
+    if (store) begin
       ref_din0 <= sample_word[31:0];
     end
   end
@@ -140,10 +178,28 @@ module trk_capture (
     if (!rst_n) begin
       test_csb1 <= 1'b1;
       ref_csb1 <= 1'b1;
-      addr1 <= '0;
     end else begin
       test_csb1 <= !(fft_read && read_test);
       ref_csb1 <= !(fft_read && !read_test);
+    end
+  end
+
+  logic read_address_load;
+  logic read_address_clk;
+
+  assign read_address_load = fft_read;
+
+  trk_clock_gate u_read_address_gate (
+    .clk         (clk),
+    .enable      (read_address_load),
+    .test_enable (scan_mode),
+    .gclk        (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr1 <= '0;
+    end else begin
       if (fft_read) begin
         addr1 <= fft_address_b;
       end
