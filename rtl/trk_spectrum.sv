@@ -54,7 +54,14 @@ module trk_spectrum (
   // readable, and results_clear returns them to 0. They are built in place
   // during a sweep, as the spectrum memory is.
   logic [39:0] band_power_result;
+  logic [19:0] band_power_low;
+  logic [19:0] band_power_high;
   logic [40:0] signal_power_result;
+  logic [20:0] signal_power_low;
+  logic [19:0] signal_power_high;
+
+  assign band_power_result = {band_power_high, band_power_low};
+  assign signal_power_result = {signal_power_high, signal_power_low};
 
   assign band_power = 48'(band_power_result);
   assign signal_power = 48'($signed(signal_power_result));
@@ -263,28 +270,98 @@ module trk_spectrum (
       multiply_high <= '0;
       multiply_low <= '0;
     end
+  end
 
+  // PEAK AND BAND RESULTS
+  // The band's upper half leaves out the peak branch, which never meets a band
+  // sum, because band_valid is nonzero only in BAND.
+  logic       peak_band_load;
+  logic [2:0] peak_band_clk;
+
+  assign peak_band_load = results_clear || (state == IDLE && start) ||
+                          (state == POWER && power_valid && peak_higher) || band_valid[2];
+
+  for (genvar slice = 0; slice < 3; slice++) begin : g_peak_band
+    trk_clock_gate u_peak_band_gate (
+      .clk         (clk),
+      .enable      (peak_band_load),
+      .test_enable (scan_mode),
+      .gclk        (peak_band_clk[slice])
+    );
+  end
+
+  always_ff @(posedge peak_band_clk[0]) begin
+    if (results_clear || (state == IDLE && start)) begin
+      peak_power <= '0;
+    end else if (state == POWER && power_valid && peak_higher) begin
+      peak_power <= power_value;
+    end
+  end
+
+  always_ff @(posedge peak_band_clk[1]) begin
     if (results_clear || (state == IDLE && start)) begin
       peak_bin <= '0;
-      peak_power <= '0;
-      band_power_result <= '0;
+      band_power_low <= '0;
     end else if (state == POWER && power_valid && peak_higher) begin
       peak_bin <= result_bin;
-      peak_power <= power_value;
     end else if (band_valid[2]) begin
-      band_power_result <= sum_result[39:0];
+      band_power_low <= sum_result[19:0];
     end
+  end
 
+  always_ff @(posedge peak_band_clk[2]) begin
+    if (results_clear || (state == IDLE && start)) begin
+      band_power_high <= '0;
+    end else if (band_valid[2]) begin
+      band_power_high <= sum_result[39:20];
+    end
+  end
+
+  // NOISE, SEED AND SIGNAL RESULTS
+  logic       estimate_load;
+  logic [3:0] estimate_clk;
+
+  assign estimate_load = results_clear || (state == NOISE && multiply_step == 5'd23) ||
+                         (state == SEED_ADD) || (state == SIGNAL_SUBTRACT);
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_estimate
+    trk_clock_gate u_estimate_gate (
+      .clk         (clk),
+      .enable      (estimate_load),
+      .test_enable (scan_mode),
+      .gclk        (estimate_clk[slice])
+    );
+  end
+
+  always_ff @(posedge estimate_clk[0]) begin
     if (results_clear) begin
       noise_power <= '0;
-      seed <= '0;
-      signal_power_result <= '0;
     end else if (state == NOISE && multiply_step == 5'd23) begin
       noise_power <= multiply_sum[32:1];
+    end
+  end
+
+  always_ff @(posedge estimate_clk[1]) begin
+    if (results_clear) begin
+      seed <= '0;
     end else if (state == SEED_ADD) begin
       seed <= sum_result[31:0];
+    end
+  end
+
+  always_ff @(posedge estimate_clk[2]) begin
+    if (results_clear) begin
+      signal_power_low <= '0;
     end else if (state == SIGNAL_SUBTRACT) begin
-      signal_power_result <= sum_result;
+      signal_power_low <= sum_result[20:0];
+    end
+  end
+
+  always_ff @(posedge estimate_clk[3]) begin
+    if (results_clear) begin
+      signal_power_high <= '0;
+    end else if (state == SIGNAL_SUBTRACT) begin
+      signal_power_high <= sum_result[40:21];
     end
   end
 
