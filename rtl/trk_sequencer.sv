@@ -2,7 +2,6 @@
 module trk_sequencer (
   input  logic        clk,              // core_clk_gated
   input  logic        rst_n,            // core_rst_sync_n
-  input  logic        scan_mode,
   input  logic        registers_running, // register domain out of reset, held on core_clk_free
   output logic        running_seen,     // registers_running at the last edge of clk
 
