@@ -44,7 +44,7 @@ CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed power-breakdown power-breakdown-selftest clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -157,11 +157,12 @@ $(PLACED_TIMING): $(STAMPS)/placed_timing.sum $(DETAIL_PLACE)
 # The functional trees, the scan clock's feed in shift mode, then repair with the tree's own port
 # budgets in both modes.
 $(STAMPS)/clock_tree.sum: $(STAMPS)/detail_place.sum FORCE
-	$(call stamp,$< flow/lib/clock_tree.tcl flow/lib/scan_clock.tcl flow/lib/clock_balance.tcl flow/lib/clock_repair.tcl $(PNR_HOOKS) $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:PLACEMENT:CLOCK TREE)
+	$(call stamp,$< flow/lib/clock_tree.tcl flow/lib/clock_gates.tcl flow/lib/clock_gate_balance.tcl flow/lib/scan_clock.tcl flow/lib/clock_balance.tcl flow/lib/clock_repair.tcl $(PNR_HOOKS) $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:PLACEMENT:CLOCK TREE)
 
 $(CLOCK_TREE): $(STAMPS)/clock_tree.sum $(DETAIL_PLACE)
 	$(call stage,$(DETAIL_PLACE),7_clock_tree_built,,clock_tree)
-	$(call stage,$(BUILD)/7_clock_tree_built.odb,7_scan_clock,shift,scan_clock)
+	$(call stage,$(BUILD)/7_clock_tree_built.odb,7_clock_gates,,clock_gate_balance)
+	$(call stage,$(BUILD)/7_clock_gates.odb,7_scan_clock,shift,scan_clock)
 	$(call stage,$(BUILD)/7_scan_clock.odb,7_shift_repair,shift,clock_repair)
 	$(call stage,$(BUILD)/7_shift_repair.odb,7_clock_tree,,clock_repair)
 
@@ -439,17 +440,20 @@ reset-state-selftest:
 # GATE-LEVEL WORKLOAD
 # The testbench's workload run on the RTL and on the routed netlist in zero delay, with a monitor
 # bound into tahr_trk that fails on a root gate pulse of core_clk shorter than half its period and
-# records every stop of smp_clk.
-.PHONY: workload-rtl workload-netlist workload-rtl-selftest workload-netlist-selftest
+# records every stop of smp_clk, and a monitor on each memory port that fails when its gate stops an
+# access edge, the edge after an access or an edge in reset.
+.PHONY: workload-rtl workload-netlist workload-rtl-selftest workload-netlist-selftest memory-gate-selftest
 WORKLOAD_OUT ?= $(BUILD)/workload
 
 $(FINAL).v: $(FINAL_DEF)
 
 workload-rtl:
-	bash scripts/workload_sim.sh $(GATE_SIM) $(WORKLOAD_OUT)/rtl tests/gate/root_gate_bind_rtl.sv $(RTL)
+	bash scripts/workload_sim.sh $(GATE_SIM) $(WORKLOAD_OUT)/rtl tests/gate/root_gate_bind_rtl.sv \
+	  --memory-gates tests/gate/memory_gate_bind_rtl.sv $(RTL)
 
 workload-netlist: $(FINAL).v
-	bash scripts/workload_sim.sh $(GATE_SIM) $(WORKLOAD_OUT)/netlist tests/gate/root_gate_bind_netlist.sv $(FINAL).v
+	bash scripts/workload_sim.sh $(GATE_SIM) $(WORKLOAD_OUT)/netlist tests/gate/root_gate_bind_netlist.sv \
+	  --memory-gates tests/gate/memory_gate_bind_netlist.sv $(FINAL).v
 
 # Copies whose core_clk gate has no latch must fail on a short root pulse.
 workload-rtl-selftest:
@@ -457,6 +461,10 @@ workload-rtl-selftest:
 
 workload-netlist-selftest: $(FINAL).v
 	bash scripts/gate_selftest.sh $(GATE_SIM) $(WORKLOAD_OUT)/netlist_selftest $(FINAL).v
+
+# A copy of the RTL whose memory gates drop the edge after an access must fail the memory gate monitor.
+memory-gate-selftest:
+	bash scripts/memory_gate_selftest.sh $(GATE_SIM) $(WORKLOAD_OUT)/memory_gate_selftest
 
 # SCAN FLUSH
 # A pattern shifted through every chain of the placed netlist must come out of scan_out after exactly
@@ -506,6 +514,7 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 # skew, the abstract against the layout, and the root gate and figures of the workload on the routed
 # netlist). Run it as make -k signoff, so that a miss in one does not hide the others.
 signoff: signoff-run routed-check clock-check workload-netlist scan-flush-routed reset-state views views-check
+	$(MAKE) --no-print-directory power-breakdown
 
 # The sign-off command feeds the grid at the west and east ends of the met5 supply straps, which the
 # floorplan places. signoff/tahr_trk_power.toml is generated from them and committed, because the
@@ -528,6 +537,17 @@ power-sources-check: $(BUILD)/power_sources.toml
 signoff-run: $(FINAL_GDS) power-sources-check
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# POWER
+# The sign-off's power of each instance by cell kind and unit, and a self-test on damaged copies.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+power-breakdown: $(FINAL_DEF)
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(FINAL_DEF) --limits signoff/$(DESIGN).limits.toml \
+	  --out $(REPORTS)/power.rst
+
+power-breakdown-selftest: $(FINAL_DEF)
+	bash scripts/power_breakdown_selftest.sh $(POWER_SIGNOFF) $(FINAL_DEF) $(BUILD)/selftest/power_breakdown \
+	  --limits signoff/$(DESIGN).limits.toml
+
 routed-image: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_OUTPUT=$(REPORTS)/routed.png IMAGE_WIDTH=1400 IMAGE_ROUTED=1 \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(BUILD)/routed_image.log 2>&1
@@ -540,7 +560,7 @@ ci-flow: power-sources-check check-floorplan check-floorplan-selftest flow-check
 
 # Every part runs under make -k, so that one failure does not hide another.
 ci: check-model check-bench reset-state reset-state-selftest workload-rtl \
-  workload-rtl-selftest ci-flow
+  workload-rtl-selftest memory-gate-selftest ci-flow
 
 check-model:
 	python3 model/check_model.py

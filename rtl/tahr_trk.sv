@@ -573,7 +573,6 @@ module tahr_trk (
 
   // SEQUENCER
   trk_sequencer u_sequencer (
-    .scan_mode       (scan_mode),
     .clk             (core_clk_gated),
     .rst_n           (core_rst_sync_n),
     .registers_running (registers_running),

@@ -2,6 +2,7 @@ set both_corners 1
 source flow/lib/read.tcl
 source flow/lib/checks.tcl
 source $::env(FLOW_HOOKS)
+source flow/lib/clock_gates.tcl
 
 # CLOCK MUXES
 # The muxes are instantiated at the smallest useful size, and each one starts a whole tree.
@@ -14,7 +15,9 @@ foreach mux [get_cells u_clock_reset/u_*_clock_mux/u_cell] {
 # scan clock's feed to the muxes is built in shift mode afterwards.
 estimate_parasitics -placement
 set_placement_padding -masters $tie_master -left 1 -right 1
+time_clock_gates_at_zero $flow_corners
 clock_tree_synthesis -buf_list $clock_tree_cells {*}[clock_tree_limits $clock_skew_limit $clock_slew_aim]
+lift_clock_gates $block
 
 # The tree builder sizes each mux as the root buffer of its tree and took two of them down to mux2_2,
 # which added up to 0.15 ns and a 0.4 ns slew at the root. A mux below the planned size gets it back.

@@ -234,6 +234,8 @@ set clock_tree_cells {
   sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16
 }
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
+set root_clock_gate u_clock_reset/u_core_clock_gate/u_cell
+set clock_gate_tolerance 0.1               ;# ns that gated sinks may end after the free registers' mean
 set hold_margin 0.1
 
 # The scan clock's feed: a branch buffer at the port for each mux, and a repeater halfway to a mux

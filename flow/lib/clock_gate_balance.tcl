@@ -1,0 +1,16 @@
+set both_corners 1
+set clock_tree_built 1
+source flow/lib/read.tcl
+source flow/lib/checks.tcl
+source flow/lib/clock_gates.tcl
+set_propagated_clock [all_clocks]
+
+# GATED BRANCHES
+# The tree was built with the gates at zero delay, so their sinks end a gate delay late less the step
+# that each gate climbed. Gates whose sinks still end late climb further, timed on estimated wires.
+balance_clock_gates $block $slow_corner $clock_gate_tolerance 4
+
+detailed_placement
+check_placement -verbose
+check_supplies $block $power_net $ground_net
+source flow/lib/save.tcl

@@ -1,0 +1,210 @@
+# CLOCK GATES OF THE TREE
+# The tree builder puts each clock gate under a leaf cell and, since the gate adds a stage, delays
+# every other branch to match. The gates are timed at zero delay while the tree is built, and then
+# each one climbs to the net above the cell that drives it, so that it stands in place of a leaf
+# cell and the branches keep their depth.
+proc clock_gate_cells {} {
+  global root_clock_gate
+  set found {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"] {
+    if {[get_full_name $cell] ne $root_clock_gate} { lappend found $cell }
+  }
+  return $found
+}
+
+proc time_clock_gates_at_zero {corners} {
+  foreach cell [clock_gate_cells] {
+    set name [get_full_name $cell]
+    foreach corner $corners {
+      set_assigned_delay -cell -corner $corner -from [get_pins $name/CLK] -to [get_pins $name/GCLK] 0.0
+    }
+  }
+}
+
+proc tree_cell_driving {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(clkbuf|buf|clkinv|inv)_[0-9]+$} [[$inst getMaster] getName]]} { return $inst }
+    return ""
+  }
+  return ""
+}
+
+# A gate climbs one stage above a buffer, or two above a pair of inverters, to keep its polarity.
+proc lift_clock_gates {block} {
+  set lifted 0
+  set stages 0
+  set removed 0
+  foreach cell [clock_gate_cells] {
+    set gate [$block findInst [get_full_name $cell]]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set target ""
+    set inversions 0
+    set climb $net
+    for {set level 1} {$level <= 2} {incr level} {
+      set driver [tree_cell_driving $climb]
+      if {$driver eq ""} break
+      if {[string match *inv* [[$driver getMaster] getName]]} { incr inversions }
+      set climb [[$driver findITerm A] getNet]
+      if {$inversions % 2 == 0} {
+        set target $climb
+        break
+      }
+    }
+    if {$target eq ""} {
+      puts "clock gate [$gate getName] stays under [$net getName]"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $target
+    incr lifted
+    incr stages $level
+
+    # Tree cells left without a load go, from the old net upward.
+    set check $net
+    while {1} {
+      set loads 0
+      foreach iterm [$check getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads > 0} break
+      set driver [tree_cell_driving $check]
+      if {$driver eq ""} break
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $check
+      incr removed
+      set check $above
+    }
+  }
+  puts "clock gates: $lifted lifted by $stages stages, $removed tree cells removed"
+}
+
+# SINKS BEHIND A GATE
+# Register and memory clock pins in the fanout of a gate's output, through the tree cells below it.
+proc clock_gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {__(clkbuf|buf|clkinv|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mid_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 5 [get_pins $pin] }
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising clock arrival at $pin" }
+  expr {($early + $late) / 2.0}
+}
+
+# Mean arrival of the registers of a clock that no gate but the root gate drives.
+proc free_register_mean {clock corner gated} {
+  set times {}
+  foreach pin [all_registers -clock [get_clocks $clock] -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match *clkp* [get_property $cell ref_name]]} continue
+    if {[dict exists $gated [get_full_name $pin]]} continue
+    with_output_to_variable text { report_arrival -scene $corner -digits 5 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { lappend times [expr {($early + $late) / 2.0}] }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# BALANCE
+# Each gate whose sinks end later than the free registers of its clock by more than the tolerance
+# climbs one more step of its tree, while that brings its sinks nearer the mean.
+proc balance_clock_gates {block corner tolerance rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set gated {}
+    set gate_sinks {}
+    foreach cell [clock_gate_cells] {
+      set gate [$block findInst [get_full_name $cell]]
+      set sinks [clock_gate_sinks $gate]
+      dict set gate_sinks [$gate getName] $sinks
+      foreach sink $sinks { dict set gated $sink 1 }
+    }
+    set means {}
+    set climbed 0
+    set worst 0.0
+    foreach {name sinks} $gate_sinks {
+      set gate [$block findInst $name]
+      set clock [lindex [get_property [get_pins $name/CLK] clocks] 0]
+      if {$clock eq ""} continue
+      set clock_name [get_name $clock]
+      if {![dict exists $means $clock_name]} { dict set means $clock_name [free_register_mean $clock_name $corner $gated] }
+      set mean [dict get $means $clock_name]
+      set times [lmap sink $sinks { mid_arrival $sink $corner }]
+      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+      set worst [expr {max($worst, $late)}]
+      if {$late <= $tolerance} continue
+
+      # The step's own delay is the arrival gained at the gate's input.
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      set target [polarity_step_above $net]
+      if {$target eq ""} continue
+      set here [mid_arrival $name/CLK $corner]
+      set above [net_clock_arrival $target $corner]
+      if {$above eq "" || abs($late - ($here - $above)) >= $late} continue
+      $clock_pin disconnect
+      $clock_pin connect $target
+      remove_unloaded_tree_cells $net
+      incr climbed
+    }
+    puts [format "clock gate balance round %d: %d gates climbed, latest gated sinks %.3f ns after the mean" $round $climbed $worst]
+    if {!$climbed} break
+  }
+}
+
+proc polarity_step_above {net} {
+  set inversions 0
+  set climb $net
+  for {set level 1} {$level <= 2} {incr level} {
+    set driver [tree_cell_driving $climb]
+    if {$driver eq ""} { return "" }
+    if {[string match *inv* [[$driver getMaster] getName]]} { incr inversions }
+    set climb [[$driver findITerm A] getNet]
+    if {$inversions % 2 == 0} { return $climb }
+  }
+  return ""
+}
+
+# Arrival at the input pins of the tree cells on a net, which all see the same wire closely enough.
+proc net_clock_arrival {net corner} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [mid_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
+    }
+  }
+  return ""
+}
+
+proc remove_unloaded_tree_cells {net} {
+  set check $net
+  while {1} {
+    set loads 0
+    foreach iterm [$check getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 0} return
+    set driver [tree_cell_driving $check]
+    if {$driver eq ""} return
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $check
+    set check $above
+  }
+}
