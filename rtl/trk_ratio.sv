@@ -84,6 +84,30 @@ module trk_ratio (
   logic signed [47:0] scale_input;
   logic signed [47:0] scaled;
   logic               rows_written;
+  logic [63:0]        row_real;
+  logic [63:0]        row_imaginary;
+
+  // clock gates
+  logic               point_load;
+  logic               point_clk;
+  logic               waiting_load;
+  logic               operand_load;
+  logic               operand_clk;
+  logic               partial_load;
+  logic [1:0]         partial_clk;      // 1: high, 0: low
+  logic               product_load;
+  logic               product_clk;
+  logic               real_low_load;
+  logic               real_low_clk;
+  logic               imag_low_load;
+  logic               imag_low_clk;
+  logic               high_addend_load;
+  logic               high_addend_clk;
+  logic               real_high_load;
+  logic               real_high_clk;
+  logic               imag_high_load;
+  logic               imag_high_clk;
+  logic               row_load;
 
   // POINT BOOKKEEPING
   // The bookkeeping is done when the word arrives, so a word that waits in the queue
@@ -103,7 +127,16 @@ module trk_ratio (
   assign word_count_next = word_clear ? 17'd1 : word_count + 17'd1;
   assign word_final = (word_count_next == point_length);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign point_load = point_abort || point_start || accept;
+
+  trk_clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (point_load),
+    .test_enable (scan_mode),
+    .gclk        (point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       open <= 1'b0;
@@ -135,6 +168,9 @@ module trk_ratio (
   // standby, so one word may wait while the one before it is still being issued.
   assign advance = current_valid & (issue_index == 2'd3);
 
+  // The current word stays on the unit clock, because it loads in every cycle while the
+  // queue is empty and a gate would close only in the three issue cycles of each word. The
+  // two waiting flags stay with it, since both gates of the waiting word are full.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
@@ -142,7 +178,6 @@ module trk_ratio (
       current_clear <= 1'b0;
       current_final <= 1'b0;
       waiting_valid <= 1'b0;
-      waiting_word <= '0;
       waiting_clear <= 1'b0;
       waiting_final <= 1'b0;
       issue_index <= '0;
@@ -168,13 +203,39 @@ module trk_ratio (
 
       if (accept && current_valid && !(advance && !waiting_valid)) begin
         waiting_valid <= 1'b1;
-        waiting_word <= sample_word[63:0];
         waiting_clear <= word_clear;
         waiting_final <= word_final;
       end else if (advance) begin
         waiting_valid <= 1'b0;
       end
     end
+  end
+
+  // waiting word
+  assign waiting_load = accept && current_valid && !(advance && !waiting_valid);
+
+  for (genvar half = 0; half < 2; half++) begin : g_waiting
+    logic        waiting_clk;
+    logic [31:0] waiting_half;
+
+    trk_clock_gate u_waiting_gate (
+      .clk         (clk),
+      .enable      (waiting_load),
+      .test_enable (scan_mode),
+      .gclk        (waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        waiting_half <= '0;
+      end else if (!point_abort) begin
+        if (accept && current_valid && !(advance && !waiting_valid)) begin
+          waiting_half <= sample_word[32 * half +: 32];
+        end
+      end
+    end
+
+    assign waiting_word[32 * half +: 32] = waiting_half;
   end
 
   // OPERAND SELECT
@@ -185,8 +246,6 @@ module trk_ratio (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_test <= '0;
-      operand_ref <= '0;
       operand_valid <= 1'b0;
       operand_index <= '0;
       operand_clear <= 1'b0;
@@ -196,6 +255,23 @@ module trk_ratio (
       operand_index <= issue_index;
       operand_clear <= current_clear;
       operand_final <= current_final & ~point_abort;
+    end
+  end
+
+  assign operand_load = current_valid;
+
+  trk_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_mode),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_test <= '0;
+      operand_ref <= '0;
+    end else begin
       if (current_valid) begin
         case (issue_index)
           2'd0: begin
@@ -224,8 +300,6 @@ module trk_ratio (
   // to keep each stage well inside the core period at the slow corner.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_high <= '0;
-      partial_low <= '0;
       partial_valid <= 1'b0;
       partial_index <= '0;
       partial_clear <= 1'b0;
@@ -235,8 +309,35 @@ module trk_ratio (
       partial_index <= operand_index;
       partial_clear <= operand_clear;
       partial_final <= operand_final & ~point_abort;
+    end
+  end
+
+  assign partial_load = operand_valid;
+
+  for (genvar half = 0; half < 2; half++) begin : g_partial
+    trk_clock_gate u_partial_gate (
+      .clk         (clk),
+      .enable      (partial_load),
+      .test_enable (scan_mode),
+      .gclk        (partial_clk[half])
+    );
+  end
+
+  always_ff @(posedge partial_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_high <= '0;
+    end else begin
       if (operand_valid) begin
         partial_high <= operand_test * $signed(operand_ref[15:8]);
+      end
+    end
+  end
+
+  always_ff @(posedge partial_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_low <= '0;
+    end else begin
+      if (operand_valid) begin
         partial_low <= operand_test * $signed({1'b0, operand_ref[7:0]});
       end
     end
@@ -244,7 +345,6 @@ module trk_ratio (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product <= '0;
       product_valid <= 1'b0;
       product_index <= '0;
       product_clear <= 1'b0;
@@ -254,6 +354,22 @@ module trk_ratio (
       product_index <= partial_index;
       product_clear <= partial_clear;
       product_final <= partial_final & ~point_abort;
+    end
+  end
+
+  assign product_load = partial_valid;
+
+  trk_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_mode),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else begin
       if (partial_valid) begin
         product <= (32'(partial_high) <<< 8) + 32'(partial_low);
       end
@@ -294,21 +410,72 @@ module trk_ratio (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      real_low <= '0;
-      imag_low <= '0;
       high_valid <= 1'b0;
+    end else begin
+      high_valid <= product_valid;
+    end
+  end
+
+  // lower halves
+  assign real_low_load = product_valid && low_real;
+  assign imag_low_load = product_valid && !low_real;
+
+  trk_clock_gate u_real_low_gate (
+    .clk         (clk),
+    .enable      (real_low_load),
+    .test_enable (scan_mode),
+    .gclk        (real_low_clk)
+  );
+
+  trk_clock_gate u_imag_low_gate (
+    .clk         (clk),
+    .enable      (imag_low_load),
+    .test_enable (scan_mode),
+    .gclk        (imag_low_clk)
+  );
+
+  always_ff @(posedge real_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_low <= '0;
+    end else begin
+      if (product_valid) begin
+        if (low_real) begin
+          real_low <= low_sum[23:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge imag_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      imag_low <= '0;
+    end else begin
+      if (product_valid) begin
+        if (!low_real) begin
+          imag_low <= low_sum[23:0];
+        end
+      end
+    end
+  end
+
+  // addend and carry for the upper halves
+  assign high_addend_load = product_valid;
+
+  trk_clock_gate u_high_addend_gate (
+    .clk         (clk),
+    .enable      (high_addend_load),
+    .test_enable (scan_mode),
+    .gclk        (high_addend_clk)
+  );
+
+  always_ff @(posedge high_addend_clk or negedge rst_n) begin
+    if (!rst_n) begin
       high_real <= 1'b0;
       high_clear <= 1'b0;
       high_carry <= 1'b0;
       high_addend <= '0;
     end else begin
-      high_valid <= product_valid;
       if (product_valid) begin
-        if (low_real) begin
-          real_low <= low_sum[23:0];
-        end else begin
-          imag_low <= low_sum[23:0];
-        end
         high_real <= low_real;
         high_clear <= low_clear;
         high_carry <= low_sum[24];
@@ -320,14 +487,39 @@ module trk_ratio (
   assign high_base = high_clear ? 24'd0 : (high_real ? real_high : imag_high);
   assign high_sum = high_base + high_addend + 24'(high_carry);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // upper halves
+  assign real_high_load = high_valid && high_real;
+  assign imag_high_load = high_valid && !high_real;
+
+  trk_clock_gate u_real_high_gate (
+    .clk         (clk),
+    .enable      (real_high_load),
+    .test_enable (scan_mode),
+    .gclk        (real_high_clk)
+  );
+
+  trk_clock_gate u_imag_high_gate (
+    .clk         (clk),
+    .enable      (imag_high_load),
+    .test_enable (scan_mode),
+    .gclk        (imag_high_clk)
+  );
+
+  always_ff @(posedge real_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       real_high <= '0;
-      imag_high <= '0;
     end else if (high_valid) begin
       if (high_real) begin
         real_high <= high_sum;
-      end else begin
+      end
+    end
+  end
+
+  always_ff @(posedge imag_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      imag_high <= '0;
+    end else if (high_valid) begin
+      if (!high_real) begin
         imag_high <= high_sum;
       end
     end
@@ -342,11 +534,13 @@ module trk_ratio (
   assign scale_input = (row_phase == 2'd1) ? sum_real : sum_imag;
   assign scaled = scale_input <<< scale_shift;
 
+  assign row_real = {restarted, first_point, 1'b0, {13{scaled[47]}}, scaled};
+  assign row_imaginary = {restarted, first_point, last_point, {13{scaled[47]}}, scaled};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_phase <= '0;
       row_valid <= 1'b0;
-      row_data <= '0;
       rows_written <= 1'b0;
       point_done <= 1'b0;
     end else begin
@@ -356,12 +550,10 @@ module trk_ratio (
       case (row_phase)
         2'd1: begin
           row_valid <= 1'b1;
-          row_data <= {restarted, first_point, 1'b0, {13{scaled[47]}}, scaled};
           row_phase <= 2'd2;
         end
         2'd2: begin
           row_valid <= 1'b1;
-          row_data <= {restarted, first_point, last_point, {13{scaled[47]}}, scaled};
           row_phase <= 2'd0;
           rows_written <= 1'b1;
         end
@@ -372,6 +564,39 @@ module trk_ratio (
         end
       endcase
     end
+  end
+
+  assign row_load = (row_phase == 2'd1) || (row_phase == 2'd2);
+
+  for (genvar half = 0; half < 2; half++) begin : g_row
+    logic        row_clk;
+    logic [31:0] row_half;
+
+    trk_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_load),
+      .test_enable (scan_mode),
+      .gclk        (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_half <= '0;
+      end else begin
+        case (row_phase)
+          2'd1: begin
+            row_half <= row_real[32 * half +: 32];
+          end
+          2'd2: begin
+            row_half <= row_imaginary[32 * half +: 32];
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    assign row_data[32 * half +: 32] = row_half;
   end
 
 endmodule
