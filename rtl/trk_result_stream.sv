@@ -49,6 +49,13 @@ module trk_result_stream (
   logic        output_second;
   logic [8:0]  points_sent;
 
+  // clock gates
+  logic        write_pointer_load;
+  logic        write_pointer_clk;
+  logic        read_pointer_load;
+  logic        read_pointer_clk;
+  logic        prefetch_load;
+
   // WRITE PORT
   // The ratio holds each row in its own register for one cycle, so the memories take it
   // straight from there.
@@ -56,7 +63,16 @@ module trk_result_stream (
   assign memory_write_address = write_pointer[8:0];
   assign memory_write_data = row_data;
 
-  always_ff @(posedge clk_gated or negedge rst_gated_n) begin
+  assign write_pointer_load = row_valid;
+
+  trk_clock_gate u_write_pointer_gate (
+    .clk         (clk_gated),
+    .enable      (write_pointer_load),
+    .test_enable (scan_mode),
+    .gclk        (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_gated_n) begin
     if (!rst_gated_n) begin
       write_pointer <= '0;
     end else if (row_valid) begin
@@ -89,30 +105,71 @@ module trk_result_stream (
     if (!rst_gated_n) begin
       memory_read_n <= 1'b1;
       read_capture <= 1'b0;
-      capture_second <= 1'b0;
-      read_pointer <= '0;
     end else begin
       read_capture <= ~memory_read_n;
       if (!memory_read_n) begin
         memory_read_n <= 1'b1;
-        capture_second <= read_pointer[0];
-        read_pointer <= read_pointer + 10'd1;
       end else if (rows_waiting && !read_capture && !prefetch_full) begin
         memory_read_n <= 1'b0;
       end
     end
   end
 
+  assign read_pointer_load = !memory_read_n;
+
+  trk_clock_gate u_read_pointer_gate (
+    .clk         (clk_gated),
+    .enable      (read_pointer_load),
+    .test_enable (scan_mode),
+    .gclk        (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge rst_gated_n) begin
+    if (!rst_gated_n) begin
+      capture_second <= 1'b0;
+      read_pointer <= '0;
+    end else begin
+      if (!memory_read_n) begin
+        capture_second <= read_pointer[0];
+        read_pointer <= read_pointer + 10'd1;
+      end
+    end
+  end
+
+  // The row flag and the fill toggle stay on the unit clock, because two flops are too few
+  // for a gate of their own.
   always_ff @(posedge clk_gated or negedge rst_gated_n) begin
     if (!rst_gated_n) begin
-      prefetch_data <= '0;
       prefetch_second <= 1'b0;
       fill_toggle <= 1'b0;
     end else if (read_capture) begin
-      prefetch_data <= memory_read_data;
       prefetch_second <= capture_second;
       fill_toggle <= ~fill_toggle;
     end
+  end
+
+  assign prefetch_load = read_capture;
+
+  for (genvar half = 0; half < 2; half++) begin : g_prefetch
+    logic        prefetch_clk;
+    logic [31:0] prefetch_half;
+
+    trk_clock_gate u_prefetch_gate (
+      .clk         (clk_gated),
+      .enable      (prefetch_load),
+      .test_enable (scan_mode),
+      .gclk        (prefetch_clk)
+    );
+
+    always_ff @(posedge prefetch_clk or negedge rst_gated_n) begin
+      if (!rst_gated_n) begin
+        prefetch_half <= '0;
+      end else if (read_capture) begin
+        prefetch_half <= memory_read_data[32 * half +: 32];
+      end
+    end
+
+    assign prefetch_data[32 * half +: 32] = prefetch_half;
   end
 
   // OUTPUT REGISTER
