@@ -20,6 +20,7 @@ module trk_sample_fifo (
 );
 
   localparam int unsigned DEPTH = 8;
+  localparam int unsigned SLICE_WIDTH = 22;   // word bits behind one gate, the last slice has 21
 
   // write control
   logic [1:0]  settle_count;            // CIC outputs still to discard
@@ -32,6 +33,7 @@ module trk_sample_fifo (
   logic        write_open;
   logic        push;
   logic [63:0] push_data;
+  logic [64:0] push_word;
 
   // write pointer and storage
   logic [64:0] storage [DEPTH];
@@ -49,6 +51,17 @@ module trk_sample_fifo (
   logic [3:0]  write_gray_sync;
   logic        read_alive;
   logic        empty;
+
+  // clock gates
+  logic        sequence_low_load;
+  logic        sequence_low_clk;
+  logic        sequence_high_load;
+  logic        sequence_high_clk;
+  logic        write_pointer_load;
+  logic        write_pointer_clk;
+  logic [DEPTH-1:0] storage_load;
+  logic        read_load;
+  logic [2:0]  read_clk;
 
   // SETTLING AND SEQUENCE
   // An output that meets a restart pulse is discarded as well, because it was built
@@ -69,14 +82,43 @@ module trk_sample_fifo (
   // a decimation period apart, so both halves agree again long before the next one is pushed.
   always_ff @(posedge smp_clk or negedge smp_fe_rst_n) begin
     if (!smp_fe_rst_n) begin
-      sequence_low <= '0;
-      sequence_high <= '0;
       sequence_carry <= 1'b0;
     end else begin
       sequence_carry <= settled & (&sequence_low);
+    end
+  end
+
+  assign sequence_low_load = settled;
+  assign sequence_high_load = sequence_carry;
+
+  trk_clock_gate u_sequence_low_gate (
+    .clk         (smp_clk),
+    .enable      (sequence_low_load),
+    .test_enable (scan_mode),
+    .gclk        (sequence_low_clk)
+  );
+
+  trk_clock_gate u_sequence_high_gate (
+    .clk         (smp_clk),
+    .enable      (sequence_high_load),
+    .test_enable (scan_mode),
+    .gclk        (sequence_high_clk)
+  );
+
+  always_ff @(posedge sequence_low_clk or negedge smp_fe_rst_n) begin
+    if (!smp_fe_rst_n) begin
+      sequence_low <= '0;
+    end else begin
       if (settled) begin
         sequence_low <= sequence_low + 15'd1;
       end
+    end
+  end
+
+  always_ff @(posedge sequence_high_clk or negedge smp_fe_rst_n) begin
+    if (!smp_fe_rst_n) begin
+      sequence_high <= '0;
+    end else begin
       if (sequence_carry) begin
         sequence_high <= sequence_high + 15'd1;
       end
@@ -111,10 +153,20 @@ module trk_sample_fifo (
     end
   end
 
+  assign push_word = {gap_pending, push_data};
+
   // WRITE POINTER AND STORAGE
   assign write_next = write_binary + 4'd1;
+  assign write_pointer_load = push;
 
-  always_ff @(posedge smp_clk or negedge fifo_wr_rst_n) begin
+  trk_clock_gate u_write_pointer_gate (
+    .clk         (smp_clk),
+    .enable      (write_pointer_load),
+    .test_enable (scan_mode),
+    .gclk        (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge fifo_wr_rst_n) begin
     if (!fifo_wr_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
@@ -124,13 +176,35 @@ module trk_sample_fifo (
     end
   end
 
-  always_ff @(posedge smp_clk or negedge fifo_wr_rst_n) begin
-    if (!fifo_wr_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        storage[i] <= '0;
+  // Each entry has three gates of its own, which open only for a push into that entry.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_storage
+    assign storage_load[entry] = push && (write_binary[2:0] == 3'(entry));
+
+    for (genvar slice = 0; slice < 3; slice++) begin : g_slice
+      localparam int unsigned LOW = SLICE_WIDTH * slice;
+      localparam int unsigned HIGH = (slice == 2) ? 64 : LOW + SLICE_WIDTH - 1;
+
+      logic            storage_clk;
+      logic [HIGH:LOW] storage_slice;
+
+      trk_clock_gate u_storage_gate (
+        .clk         (smp_clk),
+        .enable      (storage_load[entry]),
+        .test_enable (scan_mode),
+        .gclk        (storage_clk)
+      );
+
+      always_ff @(posedge storage_clk or negedge fifo_wr_rst_n) begin
+        if (!fifo_wr_rst_n) begin
+          storage_slice <= '0;
+        end else if (push) begin
+          if (write_binary[2:0] == 3'(entry)) begin
+            storage_slice <= push_word[HIGH:LOW];
+          end
+        end
       end
-    end else if (push) begin
-      storage[write_binary[2:0]] <= {gap_pending, push_data};
+
+      assign storage[entry][HIGH:LOW] = storage_slice;
     end
   end
 
@@ -163,17 +237,50 @@ module trk_sample_fifo (
   always_ff @(posedge core_clk or negedge fifo_rd_rst_n) begin
     if (!fifo_rd_rst_n) begin
       read_alive <= 1'b0;
-      read_binary <= '0;
-      read_gray <= '0;
       sample_valid <= 1'b0;
-      sample_word <= '0;
     end else begin
       read_alive <= 1'b1;
       sample_valid <= ~empty;
+    end
+  end
+
+  // read register, the pointers on the last gate
+  assign read_load = !empty;
+
+  for (genvar slice = 0; slice < 3; slice++) begin : g_read
+    localparam int unsigned LOW = SLICE_WIDTH * slice;
+    localparam int unsigned HIGH = (slice == 2) ? 64 : LOW + SLICE_WIDTH - 1;
+
+    logic [HIGH:LOW] sample_slice;
+
+    trk_clock_gate u_read_gate (
+      .clk         (core_clk),
+      .enable      (read_load),
+      .test_enable (scan_mode),
+      .gclk        (read_clk[slice])
+    );
+
+    always_ff @(posedge read_clk[slice] or negedge fifo_rd_rst_n) begin
+      if (!fifo_rd_rst_n) begin
+        sample_slice <= '0;
+      end else begin
+        if (!empty) begin
+          sample_slice <= storage[read_binary[2:0]][HIGH:LOW];
+        end
+      end
+    end
+
+    assign sample_word[HIGH:LOW] = sample_slice;
+  end
+
+  always_ff @(posedge read_clk[2] or negedge fifo_rd_rst_n) begin
+    if (!fifo_rd_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else begin
       if (!empty) begin
         read_binary <= read_next;
         read_gray <= read_next ^ (read_next >> 1);
-        sample_word <= storage[read_binary[2:0]];
       end
     end
   end
