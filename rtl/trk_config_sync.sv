@@ -79,6 +79,16 @@ module trk_config_sync (
   logic        seed_loaded;
   logic        seed_take;
 
+  // clock gates
+  logic        config_send_load;
+  logic [3:0]  config_send_clk;
+  logic        seed_send_load;
+  logic        seed_send_clk;
+  logic        config_copy_load;
+  logic [3:0]  config_copy_clk;
+  logic        seed_copy_load;
+  logic        seed_copy_clk;
+
   // REGISTER END
   trk_sync #(.WIDTH(2)) u_cfg_status_sync (
     .clk   (cfg_clk),
@@ -105,21 +115,50 @@ module trk_config_sync (
 
   // The send register changes only at a start, after the sample end has dropped its
   // acknowledge, so it is still whenever the sample end copies it.
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  assign config_send_load = cfg_start;
+
+  for (genvar part = 0; part < 4; part++) begin : g_config_send
+    trk_clock_gate u_config_send_gate (
+      .clk         (cfg_clk),
+      .enable      (config_send_load),
+      .test_enable (scan_mode),
+      .gclk        (config_send_clk[part])
+    );
+  end
+
+  always_ff @(posedge config_send_clk[0] or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       send_control <= 3'd0;
       send_decimation <= 9'd16;
       send_cic_shift <= 5'd12;
-      send_gain_trim <= 16'h4000;
-      send_nco_freq <= 32'd0;
-      send_loop_kp <= 16'd0;
-      send_loop_ki <= 16'd0;
     end else if (cfg_start) begin
       send_control <= cfg_control;
       send_decimation <= cfg_decimation;
       send_cic_shift <= cfg_cic_shift;
+    end
+  end
+
+  always_ff @(posedge config_send_clk[1] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      send_gain_trim <= 16'h4000;
+    end else if (cfg_start) begin
       send_gain_trim <= cfg_gain_trim;
+    end
+  end
+
+  always_ff @(posedge config_send_clk[2] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      send_nco_freq <= 32'd0;
+    end else if (cfg_start) begin
       send_nco_freq <= cfg_nco_freq;
+    end
+  end
+
+  always_ff @(posedge config_send_clk[3] or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      send_loop_kp <= 16'd0;
+      send_loop_ki <= 16'd0;
+    end else if (cfg_start) begin
       send_loop_kp <= cfg_loop_kp;
       send_loop_ki <= cfg_loop_ki;
     end
@@ -145,12 +184,13 @@ module trk_config_sync (
 
   assign seed_start = (seed_dirty | ~seed_loaded_seen) & ~seed_request & ~seed_ack_seen;
 
+  // The loop mode flop stays on core_clk, because with it the seed would need a second gate
+  // for a single flop.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       seed_dirty <= 1'b1;
       seed_request <= 1'b0;
       send_loop_mode <= 1'b0;
-      send_seed <= 32'd0;
     end else begin
       seed_dirty <= core_send | (seed_dirty & ~seed_start);
       if (seed_start) begin
@@ -160,6 +200,24 @@ module trk_config_sync (
       end
       if (seed_start) begin
         send_loop_mode <= core_loop_mode;
+      end
+    end
+  end
+
+  assign seed_send_load = seed_start;
+
+  trk_clock_gate u_seed_send_gate (
+    .clk         (core_clk),
+    .enable      (seed_send_load),
+    .test_enable (scan_mode),
+    .gclk        (seed_send_clk)
+  );
+
+  always_ff @(posedge seed_send_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      send_seed <= 32'd0;
+    end else begin
+      if (seed_start) begin
         send_seed <= core_seed;
       end
     end
@@ -193,21 +251,50 @@ module trk_config_sync (
 
   // A reset of the sending end that lands in the setup window of the copying edge can leave
   // a mixed set for a few cycles. The reset values are sent right after it and replace it.
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+  assign config_copy_load = cfg_take;
+
+  for (genvar part = 0; part < 4; part++) begin : g_config_copy
+    trk_clock_gate u_config_copy_gate (
+      .clk         (smp_clk),
+      .enable      (config_copy_load),
+      .test_enable (scan_mode),
+      .gclk        (config_copy_clk[part])
+    );
+  end
+
+  always_ff @(posedge config_copy_clk[0] or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       smp_control <= 3'd0;
       smp_decimation <= 9'd16;
       smp_cic_shift <= 5'd12;
-      smp_gain_trim <= 16'h4000;
-      smp_nco_freq <= 32'd0;
-      smp_loop_kp <= 16'd0;
-      smp_loop_ki <= 16'd0;
     end else if (cfg_take) begin
       smp_control <= send_control;
       smp_decimation <= send_decimation;
       smp_cic_shift <= send_cic_shift;
+    end
+  end
+
+  always_ff @(posedge config_copy_clk[1] or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      smp_gain_trim <= 16'h4000;
+    end else if (cfg_take) begin
       smp_gain_trim <= send_gain_trim;
+    end
+  end
+
+  always_ff @(posedge config_copy_clk[2] or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      smp_nco_freq <= 32'd0;
+    end else if (cfg_take) begin
       smp_nco_freq <= send_nco_freq;
+    end
+  end
+
+  always_ff @(posedge config_copy_clk[3] or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      smp_loop_kp <= 16'd0;
+      smp_loop_ki <= 16'd0;
+    end else if (cfg_take) begin
       smp_loop_kp <= send_loop_kp;
       smp_loop_ki <= send_loop_ki;
     end
@@ -233,12 +320,28 @@ module trk_config_sync (
     end
   end
 
+  // The loop mode copy stays on smp_clk for the same reason.
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       smp_loop_mode <= 1'b0;
-      smp_seed <= 32'd0;
     end else if (seed_take) begin
       smp_loop_mode <= send_loop_mode;
+    end
+  end
+
+  assign seed_copy_load = seed_take;
+
+  trk_clock_gate u_seed_copy_gate (
+    .clk         (smp_clk),
+    .enable      (seed_copy_load),
+    .test_enable (scan_mode),
+    .gclk        (seed_copy_clk)
+  );
+
+  always_ff @(posedge seed_copy_clk or negedge smp_rst_n) begin
+    if (!smp_rst_n) begin
+      smp_seed <= 32'd0;
+    end else if (seed_take) begin
       smp_seed <= send_seed;
     end
   end
