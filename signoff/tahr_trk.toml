@@ -84,7 +84,7 @@ reason = "levels from the ASIC, through trk_sync on core_clk_free and on smp_clk
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sample_fifo.storage"]
+from = ["u_sample_fifo.g_storage*"]
 reason = "FIFO words written on smp_clk_root; the reader takes an entry only after the synchronized Gray write pointer shows it"
 
 [[crossing]]
