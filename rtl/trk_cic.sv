@@ -72,6 +72,60 @@ module trk_cic (
     end
   end
 
+  // COMB CLOCK GATES
+  // Each strobe opens the gates of the registers it loads, one gate per register.
+  // The gates are open during reset too. A reset held low from time zero has no falling edge,
+  // so a simulation loads the reset values only on clock edges.
+  logic       comb_stage1_load;
+  logic       comb_stage2_load;
+  logic       comb_stage3_load;
+  logic       comb_stage4_load;
+  logic [1:0] comb_stage1_clk;    // delay1_low, comb1_low
+  logic [3:0] comb_stage2_clk;    // delay2_low, comb2_low, delay1_high, comb1_high
+  logic [3:0] comb_stage3_clk;    // delay3_low, comb3_low, delay2_high, comb2_high
+  logic [1:0] comb_stage4_clk;    // delay3_high, comb3_high
+
+  assign comb_stage1_load = !rst_n || decimate;
+  assign comb_stage2_load = !rst_n || comb_stage2;
+  assign comb_stage3_load = !rst_n || comb_stage3;
+  assign comb_stage4_load = !rst_n || comb_stage4;
+
+  for (genvar gate = 0; gate < 2; gate++) begin : g_comb_stage1
+    trk_clock_gate u_comb_stage1_gate (
+      .clk         (clk),
+      .enable      (comb_stage1_load),
+      .test_enable (scan_mode),
+      .gclk        (comb_stage1_clk[gate])
+    );
+  end
+
+  for (genvar gate = 0; gate < 4; gate++) begin : g_comb_stage2
+    trk_clock_gate u_comb_stage2_gate (
+      .clk         (clk),
+      .enable      (comb_stage2_load),
+      .test_enable (scan_mode),
+      .gclk        (comb_stage2_clk[gate])
+    );
+  end
+
+  for (genvar gate = 0; gate < 4; gate++) begin : g_comb_stage3
+    trk_clock_gate u_comb_stage3_gate (
+      .clk         (clk),
+      .enable      (comb_stage3_load),
+      .test_enable (scan_mode),
+      .gclk        (comb_stage3_clk[gate])
+    );
+  end
+
+  for (genvar gate = 0; gate < 2; gate++) begin : g_comb_stage4
+    trk_clock_gate u_comb_stage4_gate (
+      .clk         (clk),
+      .enable      (comb_stage4_load),
+      .test_enable (scan_mode),
+      .gclk        (comb_stage4_clk[gate])
+    );
+  end
+
   // COMB LOWER HALVES
   // A difference is formed as a + ~b + 1, so the carry kept for the upper half is the
   // inverted borrow.
@@ -85,35 +139,53 @@ module trk_cic (
   logic        comb2_carry;
   logic        comb3_carry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge comb_stage1_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       delay1_low <= '0;
+    end else if (decimate) begin
+      delay1_low <= integrator3_low;
+    end
+  end
+
+  always_ff @(posedge comb_stage1_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       comb1_low <= '0;
       comb1_carry <= 1'b0;
     end else if (decimate) begin
-      delay1_low <= integrator3_low;
       {comb1_carry, comb1_low} <= {1'b0, integrator3_low} + {1'b0, ~delay1_low} + 22'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge comb_stage2_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       delay2_low <= '0;
+    end else if (comb_stage2) begin
+      delay2_low <= comb1_low;
+    end
+  end
+
+  always_ff @(posedge comb_stage2_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       comb2_low <= '0;
       comb2_carry <= 1'b0;
     end else if (comb_stage2) begin
-      delay2_low <= comb1_low;
       {comb2_carry, comb2_low} <= {1'b0, comb1_low} + {1'b0, ~delay2_low} + 22'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge comb_stage3_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       delay3_low <= '0;
+    end else if (comb_stage3) begin
+      delay3_low <= comb2_low;
+    end
+  end
+
+  always_ff @(posedge comb_stage3_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       comb3_low <= '0;
       comb3_carry <= 1'b0;
     end else if (comb_stage3) begin
-      delay3_low <= comb2_low;
       {comb3_carry, comb3_low} <= {1'b0, comb2_low} + {1'b0, ~delay3_low} + 22'd1;
     end
   end
@@ -126,32 +198,50 @@ module trk_cic (
   logic [20:0] comb2_high;
   logic [20:0] comb3_high;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge comb_stage2_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       delay1_high <= '0;
-      comb1_high <= '0;
     end else if (comb_stage2) begin
       delay1_high <= integrator3_high;
+    end
+  end
+
+  always_ff @(posedge comb_stage2_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      comb1_high <= '0;
+    end else if (comb_stage2) begin
       comb1_high <= integrator3_high + ~delay1_high + 21'(comb1_carry);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge comb_stage3_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       delay2_high <= '0;
-      comb2_high <= '0;
     end else if (comb_stage3) begin
       delay2_high <= comb1_high;
+    end
+  end
+
+  always_ff @(posedge comb_stage3_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      comb2_high <= '0;
+    end else if (comb_stage3) begin
       comb2_high <= comb1_high + ~delay2_high + 21'(comb2_carry);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge comb_stage4_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       delay3_high <= '0;
-      comb3_high <= '0;
     end else if (comb_stage4) begin
       delay3_high <= comb2_high;
+    end
+  end
+
+  always_ff @(posedge comb_stage4_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      comb3_high <= '0;
+    end else if (comb_stage4) begin
       comb3_high <= comb2_high + ~delay3_high + 21'(comb3_carry);
     end
   end
