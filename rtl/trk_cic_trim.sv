@@ -56,7 +56,22 @@ module trk_cic_trim (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // WORD SETTING CLOCK GATE
+  // The gates are open during reset too. A reset held low from time zero has no falling edge,
+  // so a simulation loads the reset values only on clock edges.
+  logic word_setting_load;
+  logic word_setting_clk;
+
+  assign word_setting_load = !rst_n || (!settle_restart && count == 8'd0);
+
+  trk_clock_gate u_word_setting_gate (
+    .clk         (clk),
+    .enable      (word_setting_load),
+    .test_enable (scan_mode),
+    .gclk        (word_setting_clk)
+  );
+
+  always_ff @(posedge word_setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_shift <= 5'd12;
       word_trim <= 16'h4000;
@@ -166,12 +181,25 @@ module trk_cic_trim (
   end
 
   // OUTPUT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       output_load;
+  logic [1:0] output_clk;    // reference pair, test pair
+
+  assign output_load = !rst_n || sequence_bits[5] || sequence_bits[6] || sequence_bits[7]
+                     || sequence_bits[8];
+
+  for (genvar gate = 0; gate < 2; gate++) begin : g_output
+    trk_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_load),
+      .test_enable (scan_mode),
+      .gclk        (output_clk[gate])
+    );
+  end
+
+  always_ff @(posedge output_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       ref_i <= '0;
       ref_q <= '0;
-      test_i <= '0;
-      test_q <= '0;
     end else begin
       if (sequence_bits[5]) begin
         ref_i <= trimmed_saturated;
@@ -179,6 +207,14 @@ module trk_cic_trim (
       if (sequence_bits[6]) begin
         ref_q <= trimmed_saturated;
       end
+    end
+  end
+
+  always_ff @(posedge output_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      test_i <= '0;
+      test_q <= '0;
+    end else begin
       if (sequence_bits[7]) begin
         test_i <= trimmed_saturated;
       end
