@@ -108,21 +108,53 @@ module trk_loop (
   // 32 bits, and the seed needs no adder of its own. Both sums are modulo 2^40, and
   // 2^40 / 2^8 is the 2^32 wrap of the word. A front-end clear does not touch the seed,
   // so the integrator takes the seed again in the first cycle after it.
-  logic [39:0] integrator;
+  // verilator lint_off MULTIDRIVEN
+  logic [39:0] integrator;           // two halves, each written on its own gate
+  // verilator lint_on MULTIDRIVEN
   logic        integrator_ready;
+  logic [39:0] integrator_seed;
+  logic [39:0] integrator_sum;
   logic [39:0] word_sum;
 
+  assign integrator_seed = {seed, 8'b0};
+  assign integrator_sum = integrator + integral_step;
   assign word_sum = integrator + total_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates are open during reset too. A reset held low from time zero has no falling edge,
+  // so a simulation loads the reset values only on clock edges.
+  logic       integrator_load;
+  logic [1:0] integrator_clk;    // lower half, upper half and ready
+
+  assign integrator_load = !rst_n || !track || seed_load || !integrator_ready || update_pending;
+
+  for (genvar gate = 0; gate < 2; gate++) begin : g_integrator
+    trk_clock_gate u_integrator_gate (
+      .clk         (clk),
+      .enable      (integrator_load),
+      .test_enable (scan_mode),
+      .gclk        (integrator_clk[gate])
+    );
+  end
+
+  always_ff @(posedge integrator_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      integrator <= '0;
+      integrator[39:20] <= '0;
       integrator_ready <= 1'b0;
     end else if (!track || seed_load || !integrator_ready) begin
-      integrator <= {seed, 8'b0};
+      integrator[39:20] <= integrator_seed[39:20];
       integrator_ready <= 1'b1;
     end else if (update_pending) begin
-      integrator <= integrator + integral_step;
+      integrator[39:20] <= integrator_sum[39:20];
+    end
+  end
+
+  always_ff @(posedge integrator_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator[19:0] <= '0;
+    end else if (!track || seed_load || !integrator_ready) begin
+      integrator[19:0] <= integrator_seed[19:0];
+    end else if (update_pending) begin
+      integrator[19:0] <= integrator_sum[19:0];
     end
   end
 
@@ -130,22 +162,44 @@ module trk_loop (
   // After an update the word keeps its proportional part until the next update. Without
   // the loop enable it falls back to the seed plus the frozen integrator.
   logic word_updated;
+  logic freq_word_load;
+  logic freq_word_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign freq_word_load = !rst_n || !track || seed_load || !integrator_ready || update_pending
+                        || !(word_updated && loop_enable);
+
+  trk_clock_gate u_freq_word_gate (
+    .clk         (clk),
+    .enable      (freq_word_load),
+    .test_enable (scan_mode),
+    .gclk        (freq_word_clk)
+  );
+
+  always_ff @(posedge freq_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       freq_word <= '0;
-      word_updated <= 1'b0;
     end else if (!track) begin
       freq_word <= nco_freq;
-      word_updated <= 1'b0;
     end else if (seed_load || !integrator_ready) begin
       freq_word <= seed;
-      word_updated <= 1'b0;
     end else if (update_pending) begin
       freq_word <= word_sum[39:8];
-      word_updated <= 1'b1;
     end else if (!(word_updated && loop_enable)) begin
       freq_word <= integrator[39:8];
+    end
+  end
+
+  // The flag stays on the ungated clock, because a 33rd flop would overfill the word's gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_updated <= 1'b0;
+    end else if (!track) begin
+      word_updated <= 1'b0;
+    end else if (seed_load || !integrator_ready) begin
+      word_updated <= 1'b0;
+    end else if (update_pending) begin
+      word_updated <= 1'b1;
+    end else if (!(word_updated && loop_enable)) begin
       word_updated <= 1'b0;
     end
   end
