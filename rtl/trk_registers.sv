@@ -501,33 +501,99 @@ module trk_registers (
   end
 
   // SETTINGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates are open during reset too. A reset held low from time zero has no falling edge,
+  // so a simulation loads the reset values only on clock edges.
+  logic       settings_load;
+  logic [5:0] settings_clk;
+
+  assign settings_load = !rst_n || (write_accept && write_register);
+
+  for (genvar gate = 0; gate < 6; gate++) begin : g_settings
+    trk_clock_gate u_settings_gate (
+      .clk         (clk),
+      .enable      (settings_load),
+      .test_enable (scan_mode),
+      .gclk        (settings_clk[gate])
+    );
+  end
+
+  always_ff @(posedge settings_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       control <= '0;
+      samples_log2 <= 5'd4;
+      point_count <= 16'd1;
+    end else if (write_accept && write_register) begin
+      case (write_index)
+        INDEX_CONTROL: control <= write_merged[2:0];
+        INDEX_SAMPLES_LOG2: samples_log2 <= write_merged[4:0];
+        INDEX_POINT_COUNT: point_count <= write_merged[15:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge settings_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       decimation <= 9'd16;
       cic_shift <= 5'd12;
       gain_trim <= 16'h4000;
+    end else if (write_accept && write_register) begin
+      case (write_index)
+        INDEX_DECIMATION: decimation <= write_merged[8:0];
+        INDEX_CIC_SHIFT: cic_shift <= write_merged[4:0];
+        INDEX_GAIN_TRIM: gain_trim <= write_merged[15:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge settings_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       nco_freq <= '0;
+    end else if (write_accept && write_register) begin
+      case (write_index)
+        INDEX_NCO_FREQ: nco_freq <= write_merged;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge settings_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
       bin_step <= 32'h0008_0000;
+    end else if (write_accept && write_register) begin
+      case (write_index)
+        INDEX_BIN_STEP: bin_step <= write_merged;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge settings_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
       loop_kp <= '0;
       loop_ki <= '0;
-      samples_log2 <= 5'd4;
-      point_count <= 16'd1;
+    end else if (write_accept && write_register) begin
+      case (write_index)
+        INDEX_LOOP_KP: loop_kp <= write_merged[15:0];
+        INDEX_LOOP_KI: loop_ki <= write_merged[15:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge settings_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
       band_half_width <= 7'd2;
       channel <= 1'b0;
       noise_recip <= 24'h00_8143;
     end else if (write_accept && write_register) begin
       case (write_index)
-        INDEX_CONTROL: control <= write_merged[2:0];
-        INDEX_DECIMATION: decimation <= write_merged[8:0];
-        INDEX_CIC_SHIFT: cic_shift <= write_merged[4:0];
-        INDEX_GAIN_TRIM: gain_trim <= write_merged[15:0];
-        INDEX_NCO_FREQ: nco_freq <= write_merged;
-        INDEX_BIN_STEP: bin_step <= write_merged;
-        INDEX_LOOP_KP: loop_kp <= write_merged[15:0];
-        INDEX_LOOP_KI: loop_ki <= write_merged[15:0];
-        INDEX_SAMPLES_LOG2: samples_log2 <= write_merged[4:0];
-        INDEX_POINT_COUNT: point_count <= write_merged[15:0];
         INDEX_SWEEP_CONFIG: begin
           band_half_width <= write_merged[6:0];
           channel <= write_merged[8];
