@@ -2,7 +2,6 @@
 module trk_nco (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_mode,
   input  logic               nco_run,
   input  logic [31:0]        freq_word,
   output logic               table_csb1,
