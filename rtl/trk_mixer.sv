@@ -2,7 +2,6 @@
 module trk_mixer (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_mode,
   input  logic signed [13:0] sample,
   input  logic signed [15:0] lo,
   output logic signed [17:0] mixed
