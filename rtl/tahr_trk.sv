@@ -428,7 +428,6 @@ module tahr_trk (
 
   // NCO AND MIXERS
   trk_nco u_nco (
-    .scan_mode   (scan_mode),
     .clk         (smp_clk_root),
     .rst_n       (smp_fe_rst_n),
     .nco_run     (smp_control[0]),
@@ -441,7 +440,6 @@ module tahr_trk (
   );
 
   trk_mixer u_mixer_test_i (
-    .scan_mode(scan_mode),
     .clk    (smp_clk_root),
     .rst_n  (smp_fe_rst_n),
     .sample (adc_test_sample),
@@ -450,7 +448,6 @@ module tahr_trk (
   );
 
   trk_mixer u_mixer_test_q (
-    .scan_mode(scan_mode),
     .clk    (smp_clk_root),
     .rst_n  (smp_fe_rst_n),
     .sample (adc_test_sample),
@@ -459,7 +456,6 @@ module tahr_trk (
   );
 
   trk_mixer u_mixer_ref_i (
-    .scan_mode(scan_mode),
     .clk    (smp_clk_root),
     .rst_n  (smp_fe_rst_n),
     .sample (adc_ref_sample),
@@ -468,7 +464,6 @@ module tahr_trk (
   );
 
   trk_mixer u_mixer_ref_q (
-    .scan_mode(scan_mode),
     .clk    (smp_clk_root),
     .rst_n  (smp_fe_rst_n),
     .sample (adc_ref_sample),
