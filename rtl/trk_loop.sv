@@ -108,14 +108,15 @@ module trk_loop (
   // 32 bits, and the seed needs no adder of its own. Both sums are modulo 2^40, and
   // 2^40 / 2^8 is the 2^32 wrap of the word. A front-end clear does not touch the seed,
   // so the integrator takes the seed again in the first cycle after it.
-  // verilator lint_off MULTIDRIVEN
-  logic [39:0] integrator;           // two halves, each written on its own gate
-  // verilator lint_on MULTIDRIVEN
+  logic [39:0] integrator;
+  logic [39:20] integrator_high;     // each half on its own gate
+  logic [19:0]  integrator_low;
   logic        integrator_ready;
   logic [39:0] integrator_seed;
   logic [39:0] integrator_sum;
   logic [39:0] word_sum;
 
+  assign integrator = {integrator_high, integrator_low};
   assign integrator_seed = {seed, 8'b0};
   assign integrator_sum = integrator + integral_step;
   assign word_sum = integrator + total_step;
@@ -138,23 +139,23 @@ module trk_loop (
 
   always_ff @(posedge integrator_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      integrator[39:20] <= '0;
+      integrator_high <= '0;
       integrator_ready <= 1'b0;
     end else if (!track || seed_load || !integrator_ready) begin
-      integrator[39:20] <= integrator_seed[39:20];
+      integrator_high <= integrator_seed[39:20];
       integrator_ready <= 1'b1;
     end else if (update_pending) begin
-      integrator[39:20] <= integrator_sum[39:20];
+      integrator_high <= integrator_sum[39:20];
     end
   end
 
   always_ff @(posedge integrator_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      integrator[19:0] <= '0;
+      integrator_low <= '0;
     end else if (!track || seed_load || !integrator_ready) begin
-      integrator[19:0] <= integrator_seed[19:0];
+      integrator_low <= integrator_seed[19:0];
     end else if (update_pending) begin
-      integrator[19:0] <= integrator_sum[19:0];
+      integrator_low <= integrator_sum[19:0];
     end
   end
 
