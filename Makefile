@@ -184,7 +184,7 @@ $(DETAIL_ROUTE): $(STAMPS)/detail_route.sum $(GLOBAL_ROUTE)
 # Hold in shift mode, then slew, setup and hold in functional mode, and antennas near their ratios,
 # each on extracted wires, with the rows emptied of fill and the touched nets routed again.
 $(STAMPS)/eco.sum: $(STAMPS)/detail_route.sum FORCE
-	$(call stamp,$< flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_balance.tcl $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:SIGNAL LAYERS:CLOCK TREE:ROUTING)
+	$(call stamp,$< flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_balance.tcl flow/lib/clock_gates.tcl $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:SIGNAL LAYERS:CLOCK TREE:ROUTING)
 
 $(ECO): $(STAMPS)/eco.sum $(DETAIL_ROUTE)
 	$(call stage,$(DETAIL_ROUTE),10_eco_shift,shift,eco)

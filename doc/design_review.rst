@@ -284,3 +284,72 @@ E4 concern it only. E5 found a fault of release 1.0 (route-29), which release
        core"). ``ID`` reads 0x54524B02.
      - the register reset check of the release 1.1 bench, which fails on the 1.0 RTL
        (runs/bench.rst), and the sign-off of ``tahr_trk_eco1``
+
+Release 1.2 clock gating
+------------------------
+
+The release 1.2 plan (clock gates on the memory ports and on registers that
+the 1.1 RTL already loads under an enable) was reviewed against the
+requirements and the built design of release 1.1. Three faults and two weaker
+points were found, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1. The last butterfly of an FFT reads rows a and b on port 1 of both
+       banks, port 1's gate closes, and port 0 then writes the results back
+       to the same rows. In the kit's memories the word line enable is the
+       latched chip select and the low phase of the clock, so port 1's word
+       line stays on while port 0 writes. The same holds at the spectrum
+       window, the table loads and the stream's read of a result row.
+     - serious
+     - Each memory gate is open for the access edge and the edge after it,
+       so the macro latches a deselect before its clock stops, and also
+       during its port's reset and in shift mode (``port0_selected``,
+       ``port1_selected`` in the memory wrappers).
+     - the memory gate monitor with the workload on the RTL and the routed
+       netlist (``make workload-rtl``, ``make workload-netlist``), and its
+       self-test on gates that drop the edge after an access
+       (``make memory-gate-selftest``)
+   * - G2. One sdlclkp_4 costs 0.26 to 0.43 ns at ss. ``scan_clk`` had
+       0.197 ns left to its 3.5 ns limit in release 1.1, so a gate added
+       ahead of the tree overruns it. Gated flops also see the reset
+       release later than the synchronizers, and port registers can split
+       around a shifted mean.
+     - serious
+     - The trees are built with the gates at zero delay. Each gate then
+       climbs above the cell that drives it, the root gate climbs to the
+       top of the free clock's tree, and gates whose sinks end away from
+       the mean move to another net of their tree, on estimated wires after
+       the tree and on extracted wires in the routed repair.
+     - ``make clock-check`` in both modes at ss and ff, and the sign-off's
+       slack and clock checks, on every routed layout (runs/clock_gating.rst)
+   * - G3. The loop's products and sums load in every ``smp_clk`` cycle.
+       Gating them on the decimation strobe makes the products take e[n]
+       while the sums take e[n-1], and the update reaches the NCO 8 + R
+       cycles after the CIC output, against the bound of 8.
+     - serious
+     - A register is gated only where the 1.1 RTL loads it under an enable,
+       on that enable, and keeps its hold multiplexer. Registers that load
+       in every cycle, the loop's products and sums among them, stay on the
+       free branch.
+     - ``make gate-proof`` (every unit against the 1.1 RTL, and every gated
+       flop holds while its gate is closed), the sign-off's equivalence and
+       RTL checks, and the 1.1 bench unchanged
+   * - G4. Deriving the outline again for the new cell area moves the die
+       size and the pins that the ASIC floorplan has reserved.
+     - weaker point
+     - The 1.0 outline, pin positions and memory places are kept.
+     - ``make routed-check``, and the pin order of release 1.2 against 1.1
+   * - G5. A gate that synthesis infers may have its test enable tied low,
+       and a gated clock of ten registers or fewer may be left with no tree.
+     - weaker point
+     - Synthesis infers no gate here, so every gate is written in the RTL
+       with its test enable on ``scan_mode``, in groups of 8 to 32 flops.
+     - the scan flush through every chain of the routed netlist
+       (``make scan-flush-routed``) and the sign-off's clock check

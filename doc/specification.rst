@@ -102,6 +102,117 @@ may stop for up to 200 us at a band change.
        bypassed to its reset pin, and ``band_clear`` is blocked. Capture at
        speed is not a signed-off mode.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 1.2 gates the clock of every memory port and of the register groups
+that the RTL loads under an enable. Every gate is ``trk_clock_gate``, the
+kit's latch-based ``sky130_fd_sc_hd__sdlclkp_4``, with its test enable on
+``scan_mode``, so every gate is open in shift mode. Nothing that a port sees
+changes, cycle by cycle.
+
+Each memory port's gate passes the edge that makes an access and the edge
+after it, so the macro latches its chip select high before its clock stops.
+The macro keeps a selected row's word line on in the low phase of its clock,
+and a port whose clock stopped right after an access would hold that row open
+while the other port writes it. The gate is also open while the reset of the
+logic that drives its chip select is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 20 34
+
+   * - Memory
+     - Port 0 clock, reset
+     - Port 1 clock, reset
+     - Enable of each port
+   * - ``u_nco_table``
+     - ``cfg_clk_root``, ``cfg_rst_sync_n``
+     - ``smp_clk_root``, ``smp_fe_rst_n``
+     - ``!csb``, or ``!csb`` at the last edge
+       (``port0_selected``, ``port1_selected``), or the port's reset
+   * - ``u_twiddle``
+     - ``cfg_clk_root``, ``cfg_rst_sync_n``
+     - ``core_clk_gated``, ``core_rst_sync_n``
+     - as above
+   * - ``u_spectrum``
+     - ``core_clk_gated``, ``core_rst_sync_n``
+     - ``cfg_clk_root``, ``cfg_rst_sync_n``
+     - as above
+   * - ``u_fft_bank0``, ``u_fft_bank1``, ``u_capture_test``,
+       ``u_capture_ref``, ``u_result_lo``, ``u_result_hi``
+     - ``core_clk_gated``, ``core_rst_sync_n``
+     - ``core_clk_gated``, ``core_rst_sync_n``
+     - as above
+
+A register group is gated only where the 1.1 RTL loads it under an enable.
+Its gate opens on that enable, and the register keeps its hold multiplexer,
+so its value never rests on the gate. A group holds 8 to 32 flops, and a
+wider register is split into slices, each behind its own gate with the same
+enable. Some gates also open while their unit's reset is asserted, so that a
+reset held from power-up loads its values on clock edges in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Unit
+     - Clock
+     - Gated registers and their enables
+   * - ``trk_sample_fifo``
+     - ``smp_clk_root``, ``core_clk_gated``
+     - each storage entry on a push to its address; the write pointer on a
+       push; the gap sequence on settling and on its carry; the read word
+       and read pointers while the FIFO is not empty
+   * - ``trk_config_sync``
+     - ``cfg_clk_root``, ``smp_clk_root``
+     - the send registers when a transfer starts; the smp copies when the
+       synchronized request is taken
+   * - ``trk_ratio``
+     - ``core_clk_gated``
+     - the point state on start, abort or a taken word; the waiting word;
+       the operand, partial products, product and the real and imaginary
+       sums on their valid strobes; the result row in its two write phases
+   * - ``trk_result_stream``
+     - ``core_clk_gated``
+     - the write pointer on a written row; the read pointer on a read; the
+       prefetch register on a captured read
+   * - ``trk_spectrum``
+     - ``core_clk_gated``
+     - the peak bin and power, band and noise estimates, seed and signal
+       power on their result steps and on a results clear
+   * - ``trk_capture``
+     - ``core_clk_gated``
+     - the frame counter on frame start, store or cancel; the write data on
+       a store; the port 1 address on an FFT read
+   * - ``trk_fft``
+     - ``core_clk_gated``
+     - the issue counter, write counter, cycle count and the FFT length
+       result on their own enables
+   * - ``trk_cic`` (4)
+     - ``smp_clk_root``
+     - each comb stage on its decimation strobe (the integrators load in
+       every cycle and are not gated)
+   * - ``trk_cic_trim``
+     - ``smp_clk_root``
+     - the word settings when settled; the output pairs on their sequence
+       steps
+   * - ``trk_loop``
+     - ``smp_clk_root``
+     - the integrator and the frequency word on their updates, seeds and
+       restarts (the products and sums load in every cycle and are not
+       gated)
+   * - ``trk_registers``
+     - ``cfg_clk_root``
+     - the setting registers on a register write
+
+The synchronizers, reset synchronizers, the standby controller, the stream
+output stage, the NCO, the mixers and the sequencer are not gated. The count
+of gates and of gated flops per unit is in the Tahr-TRK clock gating record.
+
+In the clock trees each gate stands in place of a leaf cell of its domain's
+tree (Floorplan, clock trees), so it adds no stage to the longest branch.
+
 Resets and clock control
 ------------------------
 

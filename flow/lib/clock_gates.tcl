@@ -105,7 +105,7 @@ proc clock_gate_sinks {gate} {
 
 proc mid_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 5 [get_pins $pin] }
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising clock arrival at $pin" }
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { error "no rising clock arrival at $pin" }
   expr {($early + $late) / 2.0}
 }
 
@@ -123,11 +123,48 @@ proc free_register_mean {clock corner gated} {
 }
 
 # BALANCE
-# Each gate whose sinks end later than the free registers of its clock by more than the tolerance
-# climbs one more step of its tree, while that brings its sinks nearer the mean.
-proc balance_clock_gates {block corner tolerance rounds} {
+# Each gate whose sinks end more than the tolerance away from the mean of its clock's free registers
+# moves to the net of its clock's tree whose arrival brings them nearest the mean: a net of the same
+# polarity, driven by a tree cell within reach of the gate. The step between levels of the tree is
+# 0.2 to 0.7 ns, so a gate can also move sideways to a branch that ends earlier or later.
+proc tree_nets_of {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![regexp {__(clkbuf|buf|clkinv|inv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    set input [$inst findITerm A]
+    if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK" && ![string match clkbuf_* [$inst getName]]} continue
+    lappend found [$output getNet]
+  }
+  return $found
+}
+
+# Inversions from a net up to the first driver that is no tree cell, and that driver's name.
+proc net_polarity {net} {
+  set inversions 0
+  set climb $net
+  for {set level 0} {$level < 40} {incr level} {
+    set driver [tree_cell_driving $climb]
+    if {$driver eq ""} break
+    if {[string match *inv* [[$driver getMaster] getName]]} { incr inversions }
+    set climb [[$driver findITerm A] getNet]
+  }
+  foreach iterm [$climb getITerms] {
+    if {[$iterm isOutputSignal]} { return [list [expr {$inversions % 2}] [[$iterm getInst] getName]] }
+  }
+  return [list [expr {$inversions % 2}] [$climb getName]]
+}
+
+proc location_um {inst} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+
+proc balance_clock_gates {block corner tolerance reach rounds wires} {
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    if {$wires eq "estimated"} { estimate_parasitics -placement }
     set gated {}
     set gate_sinks {}
     foreach cell [clock_gate_cells] {
@@ -136,8 +173,18 @@ proc balance_clock_gates {block corner tolerance rounds} {
       dict set gate_sinks [$gate getName] $sinks
       foreach sink $sinks { dict set gated $sink 1 }
     }
+
+    # Candidate nets with their polarity, root, place and arrival.
+    set candidates {}
+    foreach net [tree_nets_of $block] {
+      set arrival [net_clock_arrival $net $corner]
+      if {$arrival eq ""} continue
+      set driver [tree_cell_driving $net]
+      lappend candidates [list $net {*}[net_polarity $net] {*}[location_um $driver] $arrival]
+    }
+
     set means {}
-    set climbed 0
+    set moved 0
     set worst 0.0
     foreach {name sinks} $gate_sinks {
       set gate [$block findInst $name]
@@ -145,27 +192,37 @@ proc balance_clock_gates {block corner tolerance rounds} {
       if {$clock eq ""} continue
       set clock_name [get_name $clock]
       if {![dict exists $means $clock_name]} { dict set means $clock_name [free_register_mean $clock_name $corner $gated] }
-      set mean [dict get $means $clock_name]
       set times [lmap sink $sinks { mid_arrival $sink $corner }]
-      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-      set worst [expr {max($worst, $late)}]
-      if {$late <= $tolerance} continue
+      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $means $clock_name]}]
+      set worst [expr {max($worst, abs($late))}]
+      if {abs($late) <= $tolerance} continue
 
-      # The step's own delay is the arrival gained at the gate's input.
       set clock_pin [$gate findITerm CLK]
       set net [$clock_pin getNet]
-      set target [polarity_step_above $net]
-      if {$target eq ""} continue
+      lassign [net_polarity $net] polarity root
       set here [mid_arrival $name/CLK $corner]
-      set above [net_clock_arrival $target $corner]
-      if {$above eq "" || abs($late - ($here - $above)) >= $late} continue
+      set wanted [expr {$here - $late}]
+      lassign [location_um $gate] x y
+      set best ""
+      set best_error [expr {abs($late)}]
+      foreach candidate $candidates {
+        lassign $candidate other other_polarity other_root other_x other_y arrival
+        if {$other eq $net || $other_polarity != $polarity || $other_root ne $root} continue
+        if {abs($other_x - $x) + abs($other_y - $y) > $reach} continue
+        set error [expr {abs($arrival - $wanted)}]
+        if {$error < $best_error - 0.05} {
+          set best $other
+          set best_error $error
+        }
+      }
+      if {$best eq ""} continue
       $clock_pin disconnect
-      $clock_pin connect $target
+      $clock_pin connect $best
       remove_unloaded_tree_cells $net
-      incr climbed
+      incr moved
     }
-    puts [format "clock gate balance round %d: %d gates climbed, latest gated sinks %.3f ns after the mean" $round $climbed $worst]
-    if {!$climbed} break
+    puts [format "clock gate balance round %d on %s wires: %d gates moved, gated sinks up to %.3f ns from the mean" $round $wires $moved $worst]
+    if {!$moved || $wires ne "estimated"} break
   }
 }
 
@@ -186,7 +243,8 @@ proc polarity_step_above {net} {
 proc net_clock_arrival {net corner} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      return [mid_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
+      if {[catch {mid_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner} arrival]} { return "" }
+      return $arrival
     }
   }
   return ""
@@ -207,4 +265,32 @@ proc remove_unloaded_tree_cells {net} {
     odb::dbNet_destroy $check
     set check $above
   }
+}
+
+# ROOT GATE
+# The tree builder hangs the root gate under the first cells of the free clock's tree, and pads the
+# free registers to match the gated tree below it. The root gate climbs to the top of that tree, as
+# far as tree cells of an even count of inversions lead, so every gated register gains their delay.
+proc lift_root_gate {block name} {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set target ""
+  set inversions 0
+  set climb $net
+  while {1} {
+    set driver [tree_cell_driving $climb]
+    if {$driver eq ""} break
+    if {[string match *inv* [[$driver getMaster] getName]]} { incr inversions }
+    set climb [[$driver findITerm A] getNet]
+    if {$inversions % 2 == 0} { set target $climb }
+  }
+  if {$target eq ""} {
+    puts "root gate stays under [$net getName]"
+    return
+  }
+  $clock_pin disconnect
+  $clock_pin connect $target
+  remove_unloaded_tree_cells $net
+  puts "root gate moved up to [$target getName]"
 }

@@ -12,14 +12,17 @@ source flow/lib/extract.tcl
 remove_fillers
 global_route -start_incremental
 
-# The clock balance is made on extracted wires, which estimates foretold only roughly: core_clk
-# with cfg_clk in functional mode, and the scan clock's domains in shift mode.
+# The clock balance is made on extracted wires, which estimates foretold only roughly: the gated
+# branches and then core_clk with cfg_clk in functional mode, and the scan clock's domains in shift
+# mode. Estimates put gated sinks up to 0.6 ns off where the routed tree had them within 0.2 ns.
 source flow/lib/clock_balance.tcl
+source flow/lib/clock_gates.tcl
 if {$mode eq "shift"} {
   hold_scan_feed 0
   balance_scan_clock extracted
   hold_scan_feed 1
 } else {
+  balance_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_reach 1 extracted
   balance_synchronous_pair extracted
 }
 if {$mode eq "func"} {
