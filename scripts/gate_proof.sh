@@ -130,26 +130,11 @@ class Aliases:
             self.parent[a] = b
 
 
-def cut(module):
-    names = {}
-    for cell in list(module.cells_.values()):
+class Flop:
+    def __init__(self, module, name, cell):
         kind = cell.type.str()
-        if kind not in CLOCKED and kind not in LATCHES:
-            continue
-        name = register(cell)
-        if "$" in name or name in names:
-            problems.append(f"flop {plain(cell.name)} has no name of its own to pair by")
-            continue
-        q = port(cell, "Q")
-        names[name] = q.size()
-        state = module.addWire(ident(f"state:{name}"), q.size())
-        state.port_input = True
-        module.connect(q, ys.SigSpec(state))
-
-        def expose(role, sig):
-            wire = module.addWire(ident(f"{role}:{name}"), sig.size())
-            wire.port_output = True
-            module.connect(ys.SigSpec(wire), sig)
+        self.q = port(cell, "Q")
+        self.roles = {}
 
         def active(pin, polarity):
             sig = port(cell, pin)
@@ -158,22 +143,101 @@ def cut(module):
             return module.Not(ident(f"$inverse:{name}:{pin}"), sig)
 
         if kind in CLOCKED:
-            expose("clock", active("CLK", "CLK_POLARITY"))
+            self.roles["clock"] = active("CLK", "CLK_POLARITY")
         else:
-            expose("latch", active("EN", "EN_POLARITY"))
-        expose("next", port(cell, "D"))
+            self.roles["latch"] = active("EN", "EN_POLARITY")
+        self.roles["next"] = port(cell, "D")
         if kind in ("$adff", "$adlatch"):
-            expose("reset", active("ARST", "ARST_POLARITY"))
-            expose("reset_value", ys.SigSpec(cell.getParam(ident("ARST_VALUE"))))
+            self.roles["reset"] = active("ARST", "ARST_POLARITY")
+            self.roles["reset_value"] = ys.SigSpec(cell.getParam(ident("ARST_VALUE")))
         if kind == "$aldff":
-            expose("reset", active("ALOAD", "ALOAD_POLARITY"))
-            expose("reset_value", port(cell, "AD"))
+            self.roles["reset"] = active("ALOAD", "ALOAD_POLARITY")
+            self.roles["reset_value"] = port(cell, "AD")
         if kind == "$dffsr":
-            expose("set", active("SET", "SET_POLARITY"))
-            expose("clear", active("CLR", "CLR_POLARITY"))
+            self.roles["set"] = active("SET", "SET_POLARITY")
+            self.roles["clear"] = active("CLR", "CLR_POLARITY")
+
+
+def cut(module):
+    found = {}
+    for cell in list(module.cells_.values()):
+        kind = cell.type.str()
+        if kind not in CLOCKED and kind not in LATCHES:
+            continue
+        name = register(cell)
+        if "$" in name or name in found:
+            problems.append(f"flop {plain(cell.name)} has no name of its own to pair by")
+            continue
+        found[name] = Flop(module, name, cell)
         module.remove(cell)
-    module.fixup_ports()
-    return names
+    return found
+
+
+# A split register gets its clock and reset once per bit, because its slices have their own.
+def expose(module, name, bits, split):
+    state = module.addWire(ident(f"state:{name}"), len(bits))
+    state.port_input = True
+    for index, (flop, bit) in enumerate(bits):
+        module.connect(flop.q.extract(bit, 1), ys.SigSpec(state).extract(index, 1))
+    for role, first in bits[0][0].roles.items():
+        if role not in ("clock", "latch", "reset"):
+            sig = ys.SigSpec()
+            for flop, bit in bits:
+                sig.append(flop.roles[role].extract(bit, 1))
+        elif split:
+            sig = ys.SigSpec()
+            for flop, bit in bits:
+                sig.append(flop.roles[role])
+        else:
+            sig = first
+        wire = module.addWire(ident(f"{role}:{name}"), sig.size())
+        wire.port_output = True
+        module.connect(ys.SigSpec(wire), sig)
+
+
+def ranges(numbers):
+    spans = []
+    for number in sorted(numbers):
+        if spans and spans[-1][1] == number - 1:
+            spans[-1][1] = number
+        else:
+            spans.append([number, number])
+    return ", ".join(f"[{high}:{low}]" if high != low else f"[{low}]" for low, high in reversed(spans))
+
+
+def element(module, name, width):
+    wire = module.wire(ident(name))
+    if wire:
+        return ys.SigSpec(wire) if wire.width == width else None
+    match = re.fullmatch(r"(.*)\[([0-9]+)\]", name)
+    array = module.wire(ident(match[1])) if match else None
+    if not array or array.width % width:
+        return None
+
+    # The elaborator flattens an unpacked array with the element of its left bound at the top, so
+    # the declared range is read from the source. Only [SIZE] and [A:B] with numbers are read.
+    base = match[1].rsplit(".", 1)[-1]
+    declaration = re.compile(r"\b(?:logic|reg|wire|bit)\b[^;=]*?\b" + re.escape(base) +
+                             r"\s*\[([^\]]*)\]\s*;")
+    found = []
+    for file in os.environ["PROOF_NEW_FILES"].split():
+        with open(file) as handle:
+            source = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
+        found += declaration.findall(source)
+    count = array.width // width
+    index = int(match[2])
+    bounds = found[0].split(":") if len(found) == 1 else []
+    if len(bounds) == 1:
+        left, right = 0, count - 1
+    elif len(bounds) == 2 and all(bound.strip().isdigit() for bound in bounds):
+        left, right = (int(bound) for bound in bounds)
+    else:
+        problems.append(f"the range of array {match[1]} of release 1.2 is not one the proof reads")
+        return None
+    if abs(right - left) + 1 != count or not min(left, right) <= index <= max(left, right):
+        return None
+    slot = abs(index - left)
+    return ys.SigSpec(array).extract(array.width - (slot + 1) * width, width)
 
 
 def open_gates(module, compared):
@@ -270,7 +334,8 @@ summary.append(f"gated {sum(port(cell, 'Q').size() for cell in gated.values())}"
 # HOLD NETLIST
 # Each register behind a new gate gets an output that shows it changing, for the report of a failure.
 changes = {name: top.Ne(ident(f"$change:{name}"), port(cell, "D"), port(cell, "Q")) for name, cell in gated.items()}
-cut(top)
+for name, flop in cut(top).items():
+    expose(top, name, [(flop, bit) for bit in range(flop.q.size())], False)
 open_gates(top, set())
 for wire in top.wires_.values():
     wire.port_output = False
@@ -306,22 +371,77 @@ if "scan_mode" not in ports(gold_top) and "scan_mode" in ports(gate_top):
     wire.port_input = True
     gold_top.fixup_ports()
 
+# PAIRING BY NAME
 gold_registers = cut(gold_top)
 gate_registers = cut(gate_top)
-for name in sorted(set(gold_registers) - set(gate_registers)):
-    problems.append(f"register {name} of release 1.1 has no partner")
-for name in sorted(set(gate_registers) - set(gold_registers)):
-    problems.append(f"register {name} of release 1.2 has no partner")
-for name in sorted(set(gold_registers) & set(gate_registers)):
-    if gold_registers[name] != gate_registers[name]:
+paired = set(gold_registers) & set(gate_registers)
+for name in sorted(paired):
+    if gold_registers[name].q.size() != gate_registers[name].q.size():
         problems.append(f"register {name} changed width")
+
+# PAIRING BY BITS
+# A register of release 1.1 that was split into slices keeps its name on a wire in release 1.2.
+# Each bit of that wire must come straight from one flop bit that no other bit claims.
+aliases = Aliases(gate_top)
+owner = {aliases.find(sig): (name, bit) for name, flop in gate_registers.items()
+         for bit, sig in enumerate(flop.q.bits())}
+split = {}
+claimed = {}
+for name in sorted(set(gold_registers) - paired):
+    flop = gold_registers[name]
+    sig = element(gate_top, name, flop.q.size())
+    if sig is None:
+        problems.append(f"register {name} of release 1.1 has no partner")
+        continue
+    bits = []
+    for index, bit in enumerate(sig.bits()):
+        partner = owner.get(aliases.find(bit))
+        if partner is None or partner[0] in paired:
+            continue
+        if partner in claimed:
+            problems.append(f"bit {partner[1]} of register {partner[0]} of release 1.2 "
+                            f"drives {claimed[partner][0]}[{claimed[partner][1]}] and {name}[{index}]")
+            continue
+        if set(gate_registers[partner[0]].roles) != set(flop.roles):
+            problems.append(f"register {name} of release 1.1 and {partner[0]} of release 1.2 are "
+                            f"different kinds of flop")
+            continue
+        claimed[partner] = (name, index)
+        bits.append((index, partner))
+    if len(bits) < flop.q.size():
+        missing = set(range(flop.q.size())) - {index for index, _ in bits}
+        problems.append(f"register {name} of release 1.1 has no partner for bits {ranges(missing)}")
+        continue
+    split[name] = [(gate_registers[partner], bit) for _, (partner, bit) in bits]
+    summary.append(f"split {name}")
+alone = set()
+for name in sorted(set(gate_registers) - paired):
+    missing = {bit for bit in range(gate_registers[name].q.size()) if (name, bit) not in claimed}
+    if len(missing) == gate_registers[name].q.size():
+        problems.append(f"register {name} of release 1.2 has no partner")
+        alone.add(name)
+    elif missing:
+        problems.append(f"register {name} of release 1.2 has no partner for bits {ranges(missing)}")
+alone |= set(gold_registers) - paired - set(split)
+
+# REGISTER PORTS
+for name, flop in gold_registers.items():
+    expose(gold_top, name, [(flop, bit) for bit in range(flop.q.size())], name in split)
+for name in sorted(paired | alone & set(gate_registers)):
+    flop = gate_registers[name]
+    expose(gate_top, name, [(flop, bit) for bit in range(flop.q.size())], False)
+for name, bits in split.items():
+    expose(gate_top, name, bits, True)
+gold_top.fixup_ports()
+gate_top.fixup_ports()
 gold_ports = ports(gold_top)
 gate_ports = ports(gate_top)
 for name in sorted(set(gold_ports) | set(gate_ports)):
-    if name.split(":", 1)[-1] in set(gold_registers) ^ set(gate_registers):
+    if ":" in name and name.split(":", 1)[1] in alone:
         continue
     if gold_ports.get(name) != gate_ports.get(name):
         problems.append(f"port {name} differs")
+
 ys.run_pass(f"rename {unit} gold; write_rtlil {folder}/gold.il", gold)
 ys.run_pass(f"rename {unit} gate; write_rtlil {folder}/gate.il", gate)
 
@@ -349,9 +469,13 @@ sources() {
   echo "$list"
 }
 
+points() {
+  awk '$1 ~ /\\cmp_/ && $NF == 0 { sub(/.*cmp_/, "", $1); print $1 }' "$1" 2> /dev/null | head -4 | paste -sd ' '
+}
+
 limit=60
 prove() {
-  local unit=$1 dir=$out/$1 status differing
+  local unit=$1 dir=$out/$1 status
   mkdir -p "$dir"
   if [ ! -f "$out/release_1_1/rtl/$unit.sv" ]; then
     echo "FAIL $unit: release 1.1 has no $unit"
@@ -375,27 +499,42 @@ prove() {
 
   # PART A
   # Flops are cut, so both sides share every register and the proof holds from any state.
-  timeout $limit yosys -q -l "$dir/part_a.log" -p "read_rtlil $dir/gold.il; read_rtlil $dir/gate.il;
+  local log=$dir/part_a.log differing
+  timeout $limit yosys -q -l "$log" -p "read_rtlil $dir/gold.il; read_rtlil $dir/gate.il;
     miter -equiv -flatten -make_assert -make_outcmp gold gate miter; hierarchy -top miter; opt -fast;
     select -assert-count 1 t:\$assert; sat -prove-asserts -verify -show-ports" > /dev/null 2>&1
   status=$?
+  differing=$(points "$log")
+
   if [ $status -ne 0 ]; then
-    if grep -q "proof did fail" "$dir/part_a.log"; then
-      differing=$(awk '$1 ~ /\\cmp_/ && $NF == 0 { sub(/.*cmp_/, "", $1); print $1 }' "$dir/part_a.log" | head -4 | paste -sd ' ')
+    if grep -q "proof did fail" "$log"; then
       echo "FAIL $unit: part a, differs at ${differing:-a point named in $dir/part_a.log}"
     else
-      echo "FAIL $unit: part a undecided (exit $status), log in $dir/part_a.log"
+      echo "FAIL $unit: part a undecided (exit $status), log in $log"
     fi
     return
   fi
 
   # PART B
-  local gates=0 number name changed compared
-  while read -r _ number name; do
-    timeout $limit yosys -q -l "$dir/part_b_$number.log" -p "read_rtlil $dir/hold.il;
-      sat -set scan_mode 0 -prove hold_$number 1 -verify -show-ports" > /dev/null 2>&1
+  # The gates are proved together, and one by one only to name the gate that fails.
+  local gates targets number name changed
+  gates=$(grep -c "^gate " "$dir/summary.txt")
+  if [ "$gates" -gt 0 ]; then
+    targets=$(seq -f '-prove hold_%g 1' "$gates" | paste -sd ' ')
+    timeout $limit yosys -q -l "$dir/part_b.log" -p "read_rtlil $dir/hold.il;
+      sat -set scan_mode 0 $targets -verify -show-ports" > /dev/null 2>&1
     status=$?
-    if [ $status -ne 0 ]; then
+  fi
+  if [ "$gates" -gt 0 ] && [ $status -ne 0 ]; then
+    if ! grep -q "proof did fail" "$dir/part_b.log"; then
+      echo "FAIL $unit: part b undecided (exit $status), log in $dir/part_b.log"
+      return
+    fi
+    while read -r _ number name; do
+      timeout $limit yosys -q -l "$dir/part_b_$number.log" -p "read_rtlil $dir/hold.il;
+        sat -set scan_mode 0 -prove hold_$number 1 -verify -show-ports" > /dev/null 2>&1
+      status=$?
+      [ $status -eq 0 ] && continue
       if grep -q "proof did fail" "$dir/part_b_$number.log"; then
         changed=$(awk '$1 ~ /\\changes:/ && $NF == 1 { sub(/.*changes:/, "", $1); print $1 }' "$dir/part_b_$number.log" | head -4 | paste -sd ' ')
         echo "FAIL $unit: part b, flops change behind closed $name: ${changed:-see $dir/part_b_$number.log}"
@@ -403,12 +542,19 @@ prove() {
         echo "FAIL $unit: part b undecided for $name (exit $status), log in $dir/part_b_$number.log"
       fi
       return
-    fi
-    gates=$((gates + 1))
-  done < <(grep "^gate " "$dir/summary.txt")
-  compared=$(grep -c "^compared " "$dir/summary.txt")
+    done < <(grep "^gate " "$dir/summary.txt")
+    echo "FAIL $unit: part b failed for the gates together but for none alone, log in $dir/part_b.log"
+    return
+  fi
+
+  # VERDICT
+  local notes=()
+  number=$(grep -c "^split " "$dir/summary.txt")
+  [ "$number" -eq 0 ] || notes+=("$number register$([ "$number" -eq 1 ] || echo s) of release 1.1 paired by bits")
+  number=$(grep -c "^compared " "$dir/summary.txt")
+  [ "$number" -eq 0 ] || notes+=("$number gate of release 1.1 compared at its pins")
   echo "PROVED $unit: $gates gates, $(awk '$1 == "gated" { print $2 }' "$dir/summary.txt") gated flops$(
-    [ "$compared" -eq 0 ] || echo " ($compared gate of release 1.1 compared at its pins)")"
+    [ ${#notes[@]} -eq 0 ] || (IFS=';'; echo " (${notes[*]})" | sed 's/;/; /g'))"
 }
 
 # PROOFS
