@@ -131,16 +131,20 @@ class Aliases:
 
 
 class Flop:
-    def __init__(self, module, name, cell):
+    def __init__(self, module, name, cell, inverses):
         kind = cell.type.str()
         self.q = port(cell, "Q")
         self.roles = {}
 
+        # Flops on one active-low reset share one inverter, so that the reset is seen as one net.
         def active(pin, polarity):
             sig = port(cell, pin)
             if cell.getParam(ident(polarity)).as_bool():
                 return sig
-            return module.Not(ident(f"$inverse:{name}:{pin}"), sig)
+            key = tuple(sig.bits())
+            if key not in inverses:
+                inverses[key] = module.Not(ident(f"$inverse:{name}:{pin}"), sig)
+            return inverses[key]
 
         if kind in CLOCKED:
             self.roles["clock"] = active("CLK", "CLK_POLARITY")
@@ -160,6 +164,7 @@ class Flop:
 
 def cut(module):
     found = {}
+    inverses = {}
     for cell in list(module.cells_.values()):
         kind = cell.type.str()
         if kind not in CLOCKED and kind not in LATCHES:
@@ -168,7 +173,7 @@ def cut(module):
         if "$" in name or name in found:
             problems.append(f"flop {plain(cell.name)} has no name of its own to pair by")
             continue
-        found[name] = Flop(module, name, cell)
+        found[name] = Flop(module, name, cell, inverses)
         module.remove(cell)
     return found
 
@@ -442,12 +447,139 @@ for name in sorted(set(gold_ports) | set(gate_ports)):
     if gold_ports.get(name) != gate_ports.get(name):
         problems.append(f"port {name} differs")
 
+# CONTROLS OF RELEASE 1.1
+# The stepped part a moves every register at each edge of one clock and takes the reset as an input
+# of the step. A unit with latches, a second clock or reset, a gate in release 1.1, a flop with set
+# and clear or a clock or reset that a flop drives is not stepped.
+aliases = Aliases(gold_top)
+drivers = {}
+for cell in gold_top.cells_.values():
+    for pin, sig in cell.connections_.items():
+        if cell.output(pin):
+            for bit in sig.bits():
+                drivers[aliases.find(bit)] = cell
+state_bits = {aliases.find(bit) for wire in gold_top.wires_.values()
+              if plain(wire.name).startswith("state:") for bit in ys.SigSpec(wire).bits()}
+roles = {}
+for wire in gold_top.wires_.values():
+    role = plain(wire.name).split(":")[0]
+    for bit in ys.SigSpec(wire).bits() if wire.port_output else []:
+        roles.setdefault(role, set()).add(aliases.find(bit))
+reasons = [f"release 1.1 has gate {name}" for name in sorted(old_gates)]
+reasons += [f"release 1.1 has {kind}" for role, kind in (("latch", "latches"), ("set", "flops with set and clear"))
+            if role in roles]
+reasons += [f"release 1.1 has more than one {role}" for role in ("clock", "reset") if len(roles.get(role, ())) > 1]
+pending = [(bit, role) for role in ("clock", "reset") for bit in roles.get(role, ())]
+seen = set()
+while pending:
+    bit, role = pending.pop()
+    if bit in state_bits:
+        reasons.append(f"a flop drives a {role}")
+        break
+    if bit in seen or bit not in drivers:
+        continue
+    seen.add(bit)
+    for pin, sig in drivers[bit].connections_.items():
+        if drivers[bit].input(pin):
+            pending += [(aliases.find(other), role) for other in sig.bits()]
+if reasons:
+    summary.append(f"unstepped {reasons[0]}")
+
 ys.run_pass(f"rename {unit} gold; write_rtlil {folder}/gold.il", gold)
 ys.run_pass(f"rename {unit} gate; write_rtlil {folder}/gate.il", gate)
 
 with open(f"{folder}/summary.txt", "w") as handle:
     for line in summary + [f"problem {text}" for text in dict.fromkeys(problems)]:
         handle.write(line + "\n")
+PYTHON
+
+# STEPPED MODELS
+# Runs inside Yosys on gold.il and gate.il. It writes steps_N.il for N from 1 to 4 and reset_N.il
+# for N from 0 to 3, in which the release 1.1 model takes N clock edges with new inputs at each
+# before both releases are compared. The first state of steps_N is any state, and that of reset_N
+# is the reset state with the registers that have no reset left free. At an edge every register
+# loads its next state, or its reset value while its reset is asserted.
+cat > "$out/step_model.py" <<'PYTHON'
+import os
+from pyosys import libyosys as ys
+
+folder = os.environ["PROOF_DIR"]
+
+
+def ident(name):
+    return ys.IdString(name if name[0] in "\\$" else "\\" + name)
+
+
+def plain(name):
+    return name.str()[1:] if name.str().startswith("\\") else name.str()
+
+
+def build(start, depth):
+    design = ys.Design()
+    ys.run_pass(f"read_rtlil {folder}/gold.il; read_rtlil {folder}/gate.il", design)
+    ys.run_pass("miter -equiv -flatten -make_assert -make_outcmp gold gate miter", design)
+    gold = design.module(ident("gold"))
+    miter = design.module(ident("miter"))
+    top = design.addModule(ident("steps"))
+    ports = [wire for wire in gold.wires_.values() if wire.port_input or wire.port_output]
+
+    def free(name, width):
+        wire = top.addWire(ident(name), width)
+        wire.port_input = True
+        return ys.SigSpec(wire)
+
+    def step(label, state):
+        cell = top.addCell(ident(label), ident("gold"))
+        values = {}
+        for wire in ports:
+            name = plain(wire.name)
+            if wire.port_output:
+                values[name] = ys.SigSpec(top.addWire(ident(f"${label}:{name}"), wire.width))
+                sig = values[name]
+            elif name.startswith("state:"):
+                sig = state[name[6:]]
+            else:
+                sig = free(f"{label}:{name}", wire.width)
+            cell.setPort(ident(name), sig)
+        return values
+
+    state = {plain(wire.name)[6:]: free(f"start:{plain(wire.name)[6:]}", wire.width)
+             for wire in ports if wire.port_input and plain(wire.name).startswith("state:")}
+    if start == "reset":
+        values = step("reset", state)
+        state = {name: values.get(f"reset_value:{name}", sig) for name, sig in state.items()}
+    for number in range(depth):
+        values = step(f"edge_{number}", state)
+        for name, old in state.items():
+            new = values[f"next:{name}"]
+            if f"reset:{name}" in values:
+                reset = values[f"reset:{name}"]
+                new = top.Bwmux(ident(f"$reset_{number}:{name}"), new, values[f"reset_value:{name}"],
+                                reset if reset.size() == old.size() else reset.repeat(old.size()))
+            state[name] = new
+
+    check = top.addCell(ident("check"), ident("miter"))
+    for wire in miter.wires_.values():
+        name = plain(wire.name)
+        if wire.port_input and name.startswith("in_state:"):
+            sig = state[name[9:]]
+        elif wire.port_input:
+            sig = free(name, wire.width)
+        elif wire.port_output:
+            output = top.addWire(ident(name), wire.width)
+            output.port_output = True
+            sig = ys.SigSpec(output)
+        else:
+            continue
+        check.setPort(ident(name), sig)
+    top.fixup_ports()
+    ys.run_pass("hierarchy -top steps; flatten; hierarchy -top steps; opt_clean", design)
+    ys.run_pass(f"write_rtlil {folder}/{start}_{depth}.il", design)
+
+
+for depth in range(4):
+    build("reset", depth)
+    build("steps", depth + 1)
 PYTHON
 
 # SOURCES OF A UNIT
@@ -499,16 +631,53 @@ prove() {
 
   # PART A
   # Flops are cut, so both sides share every register and the proof holds from any state.
-  local log=$dir/part_a.log differing
+  local log=$dir/part_a.log depth=0 differing
   timeout $limit yosys -q -l "$log" -p "read_rtlil $dir/gold.il; read_rtlil $dir/gate.il;
     miter -equiv -flatten -make_assert -make_outcmp gold gate miter; hierarchy -top miter; opt -fast;
     select -assert-count 1 t:\$assert; sat -prove-asserts -verify -show-ports" > /dev/null 2>&1
   status=$?
   differing=$(points "$log")
 
+  # STEPPED PART A
+  # A register can differ only in states that the unit never reaches (band_valid set outside
+  # BAND in trk_spectrum). Such a unit is proved again by induction over N clock edges of release
+  # 1.1 from any state, for the least N up to 4, and from reset over the first N - 1 edges. Every
+  # state after reset is reached in one of the two ways.
+  local count last=3 result
+  if [ $status -ne 0 ] && grep -q "proof did fail" "$log" && ! grep -q "^unstepped " "$dir/summary.txt"; then
+    PROOF_DIR=$dir timeout $limit yosys -q -l "$dir/steps.log" -y "$out/step_model.py" > /dev/null 2>&1
+    for count in 1 2 3 4; do
+      log=$dir/part_a_steps_$count.log
+      timeout $limit yosys -q -l "$log" -p "read_rtlil $dir/steps_$count.il;
+        select -assert-count 1 t:\$assert; opt; sat -prove-asserts -verify -show-ports" > /dev/null 2>&1
+      status=$?
+      [ $status -eq 0 ] && depth=$count && break
+      grep -q "proof did fail" "$log" || break
+    done
+
+    # A failure from reset is a real difference, so it is also looked for when no N is enough.
+    [ $depth -eq 0 ] || last=$((depth - 1))
+    if [ $depth -ne 0 ] || grep -q "proof did fail" "$log"; then
+      for count in $(seq 0 $last); do
+        timeout $limit yosys -q -l "$dir/part_a_reset_$count.log" -p "read_rtlil $dir/reset_$count.il;
+          select -assert-count 1 t:\$assert; opt; sat -prove-asserts -verify -show-ports" > /dev/null 2>&1
+        result=$?
+        if [ $result -ne 0 ]; then
+          status=$result
+          log=$dir/part_a_reset_$count.log
+          break
+        fi
+      done
+    fi
+  fi
   if [ $status -ne 0 ]; then
     if grep -q "proof did fail" "$log"; then
-      echo "FAIL $unit: part a, differs at ${differing:-a point named in $dir/part_a.log}"
+      count=${log##*_}
+      echo "FAIL $unit: part a, differs at ${differing:-a point named in $dir/part_a.log}$(
+        case $log in
+          */part_a_reset_*) echo " and ${count%.log} edges after reset at $(points "$log")" ;;
+          */part_a_steps_*) echo " and after ${count%.log} edges at $(points "$log")" ;;
+        esac)$(grep -m 1 "^unstepped " "$dir/summary.txt" | sed 's/^unstepped \(.*\)/, not stepped because \1/')"
     else
       echo "FAIL $unit: part a undecided (exit $status), log in $log"
     fi
@@ -551,6 +720,7 @@ prove() {
   local notes=()
   number=$(grep -c "^split " "$dir/summary.txt")
   [ "$number" -eq 0 ] || notes+=("$number register$([ "$number" -eq 1 ] || echo s) of release 1.1 paired by bits")
+  [ $depth -eq 0 ] || notes+=("part a by induction over $depth clock edges")
   number=$(grep -c "^compared " "$dir/summary.txt")
   [ "$number" -eq 0 ] || notes+=("$number gate of release 1.1 compared at its pins")
   echo "PROVED $unit: $gates gates, $(awk '$1 == "gated" { print $2 }' "$dir/summary.txt") gated flops$(
