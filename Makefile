@@ -428,6 +428,21 @@ flow-checks-selftest: $(DETAIL_PLACE)
 	grep -E "^(refused|NOT REFUSED|flow checks)" $(BUILD)/selftest/flow_checks.log; \
 	if [ $$status -ne 0 ]; then tail -5 $(BUILD)/selftest/flow_checks.log; exit 1; fi
 
+# GATE PROOF
+# Every unit with its register gates as wires against its release 1.1 RTL, and every flop behind a
+# closed gate holding, so each register takes the same value in every cycle as in release 1.1. The
+# self-test plants a gate whose enable misses a load condition, which must fail.
+.PHONY: gate-proof gate-proof-selftest gate-report
+gate-proof:
+	bash scripts/gate_proof.sh $(BUILD)/gate_proof
+
+gate-proof-selftest:
+	bash scripts/gate_proof_selftest.sh $(BUILD)/gate_proof_selftest
+
+# Clock gates and gated flops of each unit on the routed layout.
+gate-report: $(FINAL_DEF)
+	python3 scripts/gate_report.py $(FINAL_DEF) --out $(REPORTS)/gate_report.rst
+
 # RESET STATE
 # A four-state simulation of the RTL from X, in which no control output may be unknown once the
 # resets have ended, and a copy with one reset removed that must fail.
@@ -559,7 +574,7 @@ routed-image: $(FINAL_DEF)
 ci-flow: power-sources-check check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
 
 # Every part runs under make -k, so that one failure does not hide another.
-ci: check-model check-bench reset-state reset-state-selftest workload-rtl \
+ci: check-model check-bench gate-proof gate-proof-selftest reset-state reset-state-selftest workload-rtl \
   workload-rtl-selftest memory-gate-selftest ci-flow
 
 check-model:

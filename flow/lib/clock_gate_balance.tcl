@@ -7,9 +7,8 @@ set_propagated_clock [all_clocks]
 
 # GATED BRANCHES
 # The tree was built with the gates at zero delay, so their sinks end a gate delay late less the step
-# that each gate climbed. Gates whose sinks still end far from the mean move to another net of the
-# tree, timed on estimated wires.
-balance_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_reach 4 estimated
+# that each gate climbed. Gates whose sinks still end late climb further, timed on estimated wires.
+climb_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_overshoot 4
 
 detailed_placement
 check_placement -verbose

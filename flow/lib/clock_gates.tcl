@@ -94,7 +94,8 @@ proc clock_gate_sinks {gate} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[regexp {__(clkbuf|buf|clkinv|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+        set below [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+        if {$below ne "NULL"} { lappend nets $below }
       } else {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       }
@@ -122,9 +123,53 @@ proc free_register_mean {clock corner gated} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+# CLIMB
+# After the tree, each gate whose sinks end later than the free registers of its clock by more than
+# the tolerance climbs one more polarity step of its tree (a buffer or a pair of inverters, 0.3 to
+# 0.7 ns), unless its sinks would then end more than the overshoot before the mean.
+proc climb_clock_gates {block corner tolerance overshoot rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set gated {}
+    set gate_sinks {}
+    foreach cell [clock_gate_cells] {
+      set gate [$block findInst [get_full_name $cell]]
+      set sinks [clock_gate_sinks $gate]
+      dict set gate_sinks [$gate getName] $sinks
+      foreach sink $sinks { dict set gated $sink 1 }
+    }
+    set means {}
+    set climbed 0
+    set worst 0.0
+    foreach {name sinks} $gate_sinks {
+      set gate [$block findInst $name]
+      set clock [lindex [get_property [get_pins $name/CLK] clocks] 0]
+      if {$clock eq ""} continue
+      set clock_name [get_name $clock]
+      if {![dict exists $means $clock_name]} { dict set means $clock_name [free_register_mean $clock_name $corner $gated] }
+      set times [lmap sink $sinks { mid_arrival $sink $corner }]
+      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [dict get $means $clock_name]}]
+      set worst [expr {max($worst, $late)}]
+      if {$late <= $tolerance} continue
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      set target [polarity_step_above $net]
+      if {$target eq ""} continue
+      set above [net_clock_arrival $target $corner]
+      if {$above eq "" || $late - ([mid_arrival $name/CLK $corner] - $above) < -$overshoot} continue
+      $clock_pin disconnect
+      $clock_pin connect $target
+      remove_unloaded_tree_cells $net
+      incr climbed
+    }
+    puts [format "clock gate climb round %d: %d gates climbed, latest gated sinks %.3f ns after the mean" $round $climbed $worst]
+    if {!$climbed} break
+  }
+}
+
 # BALANCE
-# Each gate whose sinks end more than the tolerance away from the mean of its clock's free registers
-# moves to the net of its clock's tree whose arrival brings them nearest the mean: a net of the same
+# On the routed layout, each gate whose sinks end more than the tolerance away from the mean of its
+# clock's free registers moves to the net of its clock's tree whose arrival brings them nearest the mean: a net of the same
 # polarity, driven by a tree cell within reach of the gate. The step between levels of the tree is
 # 0.2 to 0.7 ns, so a gate can also move sideways to a branch that ends earlier or later.
 proc tree_nets_of {block} {
@@ -149,6 +194,7 @@ proc net_polarity {net} {
     if {$driver eq ""} break
     if {[string match *inv* [[$driver getMaster] getName]]} { incr inversions }
     set climb [[$driver findITerm A] getNet]
+    if {$climb eq "NULL"} { return [list [expr {$inversions % 2}] ""] }
   }
   foreach iterm [$climb getITerms] {
     if {[$iterm isOutputSignal]} { return [list [expr {$inversions % 2}] [[$iterm getInst] getName]] }

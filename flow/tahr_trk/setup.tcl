@@ -236,6 +236,7 @@ set clock_tree_cells {
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
 set root_clock_gate u_clock_reset/u_core_clock_gate/u_cell
 set clock_gate_tolerance 0.1               ;# ns from the free registers' mean at which gated sinks may end
+set clock_gate_overshoot 0.3               ;# ns that they may end before it after a climb
 set clock_gate_reach 250.0                 ;# um from a gate to the driver of a net it may move to
 set hold_margin 0.1
 
