@@ -27,17 +27,27 @@ if [ $# -eq 3 ]; then
   sed "s|^ *$pattern|open_clock_gate \\\\u_clock_reset/u_core_clock_gate/u_cell |" "$3" > "$design"
   files=("$design")
 else
+  # Every other clock gate shares trk_clock_gate, so only the root gate's instance takes a copy of
+  # the wrapper around the unlatched cell.
   mkdir -p "$out/rtl"
   cp rtl/*.sv "$out/rtl/"
-  design=$out/rtl/trk_clock_gate.sv
+  design=$out/rtl/trk_clock_reset.sv
   bind_file=tests/gate/root_gate_bind_rtl.sv
-  pattern='sky130_fd_sc_hd__sdlclkp_4 u_cell'
-  sed -i "s|$pattern|open_clock_gate u_cell|" "$design"
+  pattern='trk_clock_gate u_core_clock_gate'
+  sed -i "s|$pattern|open_root_gate u_core_clock_gate|" "$design"
+  cat >> "$out/open_clock_gate.v" <<'MODEL'
+module open_root_gate (input clk, input enable, input test_enable, output gclk);
+  open_clock_gate u_cell (.CLK(clk), .GATE(enable), .SCE(test_enable), .GCLK(gclk));
+endmodule
+MODEL
   files=("$out"/rtl/*.sv)
 fi
-if grep -q "sdlclkp_4 .*u_core_clock_gate/u_cell\|sdlclkp_4 u_cell" "$design" ||
-   ! grep -q "^ *open_clock_gate .*u_cell" "$design"; then
+if [ $# -eq 3 ] && { grep -q "sdlclkp_4 .*u_core_clock_gate/u_cell" "$design" || ! grep -q "^ *open_clock_gate .*u_cell" "$design"; }; then
   echo "gate selftest: the clock gate cell was not replaced in $design"
+  exit 1
+fi
+if [ $# -eq 2 ] && ! grep -q "^ *open_root_gate u_core_clock_gate" "$design"; then
+  echo "gate selftest: the root gate was not replaced in $design"
   exit 1
 fi
 

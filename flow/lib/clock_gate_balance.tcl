@@ -9,6 +9,8 @@ set_propagated_clock [all_clocks]
 # The tree was built with the gates at zero delay, so their sinks end a gate delay late less the step
 # that each gate climbed. Gates whose sinks still end late climb further, timed on estimated wires.
 climb_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_overshoot 4
+balance_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_reach $clock_gate_fanout 2 estimated
+share_gate_drivers $block $clock_gate_fanout
 
 detailed_placement
 check_placement -verbose

@@ -208,7 +208,15 @@ proc location_um {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
 
-proc balance_clock_gates {block corner tolerance reach rounds wires} {
+proc gates_on_net {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} { incr count }
+  }
+  return $count
+}
+
+proc balance_clock_gates {block corner tolerance reach fanout rounds wires} {
   for {set round 0} {$round < $rounds} {incr round} {
     if {$wires eq "estimated"} { estimate_parasitics -placement }
     set gated {}
@@ -232,6 +240,7 @@ proc balance_clock_gates {block corner tolerance reach rounds wires} {
     set means {}
     set moved 0
     set worst 0.0
+    set left {}
     foreach {name sinks} $gate_sinks {
       set gate [$block findInst $name]
       set clock [lindex [get_property [get_pins $name/CLK] clocks] 0]
@@ -254,6 +263,7 @@ proc balance_clock_gates {block corner tolerance reach rounds wires} {
       foreach candidate $candidates {
         lassign $candidate other other_polarity other_root other_x other_y arrival
         if {$other eq $net || $other_polarity != $polarity || $other_root ne $root} continue
+        if {[gates_on_net $other] >= $fanout} continue
         if {abs($other_x - $x) + abs($other_y - $y) > $reach} continue
         set error [expr {abs($arrival - $wanted)}]
         if {$error < $best_error - 0.05} {
@@ -264,8 +274,14 @@ proc balance_clock_gates {block corner tolerance reach rounds wires} {
       if {$best eq ""} continue
       $clock_pin disconnect
       $clock_pin connect $best
-      remove_unloaded_tree_cells $net
+      lappend left [$net getName]
       incr moved
+    }
+
+    # Tree cells left without a load go once every gate has moved, since the candidates name nets.
+    foreach name [lsort -unique $left] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} { remove_unloaded_tree_cells $net }
     }
     puts [format "clock gate balance round %d on %s wires: %d gates moved, gated sinks up to %.3f ns from the mean" $round $wires $moved $worst]
     if {!$moved || $wires ne "estimated"} break
@@ -275,7 +291,7 @@ proc balance_clock_gates {block corner tolerance reach rounds wires} {
 proc polarity_step_above {net} {
   set inversions 0
   set climb $net
-  for {set level 1} {$level <= 2} {incr level} {
+  for {set level 1} {$level <= 3} {incr level} {
     set driver [tree_cell_driving $climb]
     if {$driver eq ""} { return "" }
     if {[string match *inv* [[$driver getMaster] getName]]} { incr inversions }
@@ -339,4 +355,58 @@ proc lift_root_gate {block name} {
   $clock_pin connect $target
   remove_unloaded_tree_cells $net
   puts "root gate moved up to [$target getName]"
+}
+
+# SHARED DRIVERS
+# Gates that climb land on nets that already drive a level of the tree, and a few dozen of them
+# overload its cell (41 loads and a 0.87 ns slew on a clkinv_8 in route-33). Where a tree net drives
+# more gates than the limit, the gates beyond the first group move, a group at a time by place, to
+# copies of the net's driver beside them, so the copies stand at the same level.
+proc share_gate_drivers {block limit} {
+  set copies 0
+  set nets {}
+  foreach cell [clock_gate_cells] {
+    set net [[[$block findInst [get_full_name $cell]] findITerm CLK] getNet]
+    if {[tree_cell_driving $net] ne ""} { dict lappend nets [$net getName] [get_full_name $cell] }
+  }
+  dict for {name gates} $nets {
+    if {[llength $gates] <= $limit} continue
+    set net [$block findNet $name]
+    set driver [tree_cell_driving $net]
+    set master [$driver getMaster]
+    set output [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]
+    set input_net [[$driver findITerm A] getNet]
+    set placed [lsort -real -index 1 [lmap gate $gates { list $gate {*}[location_um [$block findInst $gate]] }]]
+    for {set first $limit} {$first < [llength $placed]} {incr first $limit} {
+      set group [lrange $placed $first [expr {$first + $limit - 1}]]
+      set copy_name [unique_name $block clock_gate_driver]
+      set copy [odb::dbInst_create $block $master $copy_name]
+      set copy_net [odb::dbNet_create $block $copy_name]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm $output] connect $copy_net
+      set x 0.0
+      set y 0.0
+      foreach entry $group {
+        lassign $entry gate gate_x gate_y
+        set pin [[$block findInst $gate] findITerm CLK]
+        $pin disconnect
+        $pin connect $copy_net
+        set x [expr {$x + $gate_x / [llength $group]}]
+        set y [expr {$y + $gate_y / [llength $group]}]
+      }
+      set micron [$block getDbUnitsPerMicron]
+      $copy setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  global_connect
+  puts "clock gate drivers: $copies copies for gates beyond $limit on a net"
+}
+
+proc unique_name {block base} {
+  set count 0
+  while {[$block findInst ${base}_$count] ne "NULL" || [$block findNet ${base}_$count] ne "NULL"} { incr count }
+  return ${base}_$count
 }

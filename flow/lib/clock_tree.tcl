@@ -19,6 +19,7 @@ time_clock_gates_at_zero $flow_corners
 clock_tree_synthesis -buf_list $clock_tree_cells {*}[clock_tree_limits $clock_skew_limit $clock_slew_aim]
 lift_clock_gates $block
 lift_root_gate $block $root_clock_gate
+share_gate_drivers $block $clock_gate_fanout
 
 # The tree builder sizes each mux as the root buffer of its tree and took two of them down to mux2_2,
 # which added up to 0.15 ns and a 0.4 ns slew at the root. A mux below the planned size gets it back.

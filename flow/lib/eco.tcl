@@ -22,7 +22,8 @@ if {$mode eq "shift"} {
   balance_scan_clock extracted
   hold_scan_feed 1
 } else {
-  balance_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_reach 1 extracted
+  balance_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_reach $clock_gate_fanout 1 extracted
+  share_gate_drivers $block $clock_gate_fanout
   balance_synchronous_pair extracted
 }
 if {$mode eq "func"} {

@@ -238,6 +238,7 @@ set root_clock_gate u_clock_reset/u_core_clock_gate/u_cell
 set clock_gate_tolerance 0.1               ;# ns from the free registers' mean at which gated sinks may end
 set clock_gate_overshoot 0.3               ;# ns that they may end before it after a climb
 set clock_gate_reach 250.0                 ;# um from a gate to the driver of a net it may move to
+set clock_gate_fanout 8                    ;# gates that one tree cell drives besides its own loads
 set hold_margin 0.1
 
 # The scan clock's feed: a branch buffer at the port for each mux, and a repeater halfway to a mux
