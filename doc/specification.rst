@@ -211,7 +211,8 @@ output stage, the NCO, the mixers and the sequencer are not gated. The count
 of gates and of gated flops per unit is in the Tahr-TRK clock gating record.
 
 In the clock trees each gate stands in place of a leaf cell of its domain's
-tree (Floorplan, clock trees), so it adds no stage to the longest branch.
+tree (Floorplan, section Clock trees), so it adds no stage to the longest
+branch.
 
 Resets and clock control
 ------------------------
@@ -1157,6 +1158,29 @@ half). On the north edge ``smp_clk`` is at the west end, ``core_clk``,
 ``cfg_clk`` is at the east end. Scan ports are on the south edge, each chain's
 ends below its domain's region. West and east pins are on met3, north and
 south pins on met2.
+
+Clock trees
+~~~~~~~~~~~
+
+Each domain's tree starts at its clock mux (``core_clk`` through the root
+gate after its mux) and is built from strong inverters and buffers with a
+slew aim of 0.21 ns at ss, which leaves the clock pins under 0.15 ns at
+typical once routed. The scan clock's feed to the three muxes is built in
+shift mode afterwards, with delay cells ahead of the early muxes until the
+three domains' means agree.
+
+A clock gate must stand in place of a leaf cell of its tree, not add a stage
+to it. The tree builder is given every gate but the root gate at zero delay,
+so that it balances the gated branches without delaying the others. Each gate
+then moves up to the net above the cell that drives it, one buffer or two
+inverters, to keep its polarity. Gates whose sinks still end more than
+0.25 ns after the mean of their clock's ungated registers climb further on
+estimated wires, and on the routed layout every gate whose sinks end more
+than 0.1 ns from that mean moves to the tree net of the same polarity, within
+400 um, whose extracted arrival brings them nearest it. A tree net drives at
+most four gates besides its own loads, and more go to copies of its driver
+placed beside them. Every cell that drives gates takes the strongest size of
+its kind.
 
 Power grid
 ----------

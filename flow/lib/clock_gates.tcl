@@ -375,12 +375,31 @@ proc share_gate_drivers {block limit} {
     set driver [tree_cell_driving $net]
     set master [$driver getMaster]
     set output [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]
+
+
     set input_net [[$driver findITerm A] getNet]
-    set placed [lsort -real -index 1 [lmap gate $gates { list $gate {*}[location_um [$block findInst $gate]] }]]
+    # Gates are grouped by place: in bands 250 um high, from west to east.
+    set placed {}
+    foreach gate $gates {
+      lassign [location_um [$block findInst $gate]] x y
+      lappend placed [list $gate $x $y [expr {floor($y / 250.0) * 100000.0 + $x}]]
+    }
+    set placed [lsort -real -index 3 $placed]
     for {set first $limit} {$first < [llength $placed]} {incr first $limit} {
       set group [lrange $placed $first [expr {$first + $limit - 1}]]
+
+      # A copy is sized by the span of its gates: a full-size copy loads the net above it with 20 to
+      # 35 fF of input (a level-2 net of smp_clk reached 0.48 pF in route-36), while a size-4 copy
+      # took 0.5 ns and a 0.66 ns slew over gates 1 mm apart in route-37.
+      set xs [lmap entry $group { lindex $entry 1 }]
+      set ys [lmap entry $group { lindex $entry 2 }]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set size [expr {$span < 150 ? 4 : $span < 400 ? 8 : 16}]
+      regsub {_[0-9]+$} [$master getName] "_$size" sized_name
+      set copy_master [[ord::get_db] findMaster $sized_name]
+      if {$copy_master eq "NULL"} { set copy_master $master }
       set copy_name [unique_name $block clock_gate_driver]
-      set copy [odb::dbInst_create $block $master $copy_name]
+      set copy [odb::dbInst_create $block $copy_master $copy_name]
       set copy_net [odb::dbNet_create $block $copy_name]
       $copy_net setSigType CLOCK
       [$copy findITerm A] connect $input_net
@@ -409,4 +428,86 @@ proc unique_name {block base} {
   set count 0
   while {[$block findInst ${base}_$count] ne "NULL" || [$block findNet ${base}_$count] ne "NULL"} { incr count }
   return ${base}_$count
+}
+
+# EARLY GATES
+# On the routed layout a gate whose sinks still end more than the tolerance before the mean gets a
+# delay cell ahead of its clock pin, the one whose delay at the slow corner comes nearest the gap.
+proc pad_early_clock_gates {block corner tolerance pad_cells} {
+  set gated {}
+  set gate_sinks {}
+  foreach cell [clock_gate_cells] {
+    set gate [$block findInst [get_full_name $cell]]
+    set sinks [clock_gate_sinks $gate]
+    dict set gate_sinks [$gate getName] $sinks
+    foreach sink $sinks { dict set gated $sink 1 }
+  }
+  set means {}
+  set padded 0
+  foreach {name sinks} $gate_sinks {
+    set clock [lindex [get_property [get_pins $name/CLK] clocks] 0]
+    if {$clock eq ""} continue
+    set clock_name [get_name $clock]
+    if {![dict exists $means $clock_name]} { dict set means $clock_name [free_register_mean $clock_name $corner $gated] }
+    set times [lmap sink $sinks { mid_arrival $sink $corner }]
+    set early [expr {[dict get $means $clock_name] - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$early <= $tolerance} continue
+    set best ""
+    set best_error $early
+    foreach {cell delay} $pad_cells {
+      if {abs($early - $delay) < $best_error} {
+        set best $cell
+        set best_error [expr {abs($early - $delay)}]
+      }
+    }
+    if {$best eq ""} continue
+    insert_buffer -buffer_cell $best -load_pins [list $name/CLK] -location [location_um [$block findInst $name]] \
+      -buffer_name clock_gate_pad -net_name clock_gate_pad
+    incr padded
+  }
+  puts "clock gate pads: $padded"
+}
+
+# EARLY LEAVES
+# A tree cell whose own register sinks end more than the tolerance before the mean of its clock's
+# free registers gets a delay cell ahead of it, like an early gate. Only cells that drive registers
+# alone count, and only while the clock's latest register stays ahead of the insertion limit.
+proc pad_early_leaves {block corner tolerance pad_cells limit} {
+  set padded 0
+  foreach clock_name {core_clk cfg_clk smp_clk} {
+    set gated {}
+    foreach cell [clock_gate_cells] {
+      foreach sink [clock_gate_sinks [$block findInst [get_full_name $cell]]] { dict set gated $sink 1 }
+    }
+    set mean [free_register_mean $clock_name $corner $gated]
+    set leaves {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -rise_clock $clock_name -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [string match *clkp* [get_property $cell ref_name]]} continue
+      set name [get_full_name $pin]
+      if {[dict exists $gated $name]} continue
+      set net [[[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]] getNet]
+      set driver [tree_cell_driving $net]
+      if {$driver eq ""} continue
+      dict lappend leaves [$driver getName] [mid_arrival $name $corner]
+    }
+    dict for {leaf times} $leaves {
+      set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$early <= $tolerance} continue
+      set latest [tcl::mathfunc::max {*}$times]
+      set best ""
+      set best_error $early
+      foreach {cell delay} $pad_cells {
+        if {abs($early - $delay) < $best_error && $latest + $delay < $limit} {
+          set best $cell
+          set best_error [expr {abs($early - $delay)}]
+        }
+      }
+      if {$best eq ""} continue
+      insert_buffer -buffer_cell $best -load_pins [list $leaf/A] -location [location_um [$block findInst $leaf]] \
+        -buffer_name clock_leaf_pad -net_name clock_leaf_pad
+      incr padded
+    }
+  }
+  puts "clock leaf pads: $padded"
 }

@@ -24,6 +24,8 @@ if {$mode eq "shift"} {
 } else {
   balance_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_reach $clock_gate_fanout 1 extracted
   share_gate_drivers $block $clock_gate_fanout
+  pad_early_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_pad_cells
+  pad_early_leaves $block $slow_corner $clock_leaf_tolerance $clock_gate_pad_cells $clock_leaf_limit
   balance_synchronous_pair extracted
 }
 if {$mode eq "func"} {

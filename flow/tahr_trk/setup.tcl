@@ -239,6 +239,14 @@ set clock_gate_tolerance 0.1               ;# ns from the free registers' mean a
 set clock_gate_overshoot 0.3               ;# ns that they may end before it after a climb
 set clock_gate_reach 250.0                 ;# um from a gate to the driver of a net it may move to
 set clock_gate_fanout 8                    ;# gates that one tree cell drives besides its own loads
+set clock_leaf_tolerance 0.15              ;# ns before the mean at which a leaf cell is padded
+set clock_leaf_limit 3.3                   ;# ns that a padded leaf's registers must stay under
+# Delay cells ahead of an early gate or leaf, with their delay at the slow corner (ns, about).
+set clock_gate_pad_cells {
+  sky130_fd_sc_hd__clkbuf_2 0.15
+  sky130_fd_sc_hd__clkbuf_1 0.25
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.45
+}
 set hold_margin 0.1
 
 # The scan clock's feed: a branch buffer at the port for each mux, and a repeater halfway to a mux
