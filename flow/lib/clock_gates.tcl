@@ -400,7 +400,7 @@ proc share_gate_drivers {block limit} {
       if {$copy_master eq "NULL"} { set copy_master $master }
       set copy_name [unique_name $block clock_gate_driver]
       set copy [odb::dbInst_create $block $copy_master $copy_name]
-      set copy_net [odb::dbNet_create $block $copy_name]
+      set copy_net [odb::dbNet_create $block ${copy_name}_clock]
       $copy_net setSigType CLOCK
       [$copy findITerm A] connect $input_net
       [$copy findITerm $output] connect $copy_net
@@ -424,9 +424,10 @@ proc share_gate_drivers {block limit} {
   puts "clock gate drivers: $copies copies for gates beyond $limit on a net"
 }
 
+# A netlist may not give a cell and a net one name, so the copy's net takes a name of its own.
 proc unique_name {block base} {
   set count 0
-  while {[$block findInst ${base}_$count] ne "NULL" || [$block findNet ${base}_$count] ne "NULL"} { incr count }
+  while {[$block findInst ${base}_$count] ne "NULL" || [$block findNet ${base}_${count}_clock] ne "NULL"} { incr count }
   return ${base}_$count
 }
 
