@@ -361,7 +361,7 @@ proc lift_root_gate {block name} {
 # Gates that climb land on nets that already drive a level of the tree, and a few dozen of them
 # overload its cell (41 loads and a 0.87 ns slew on a clkinv_8 in route-33). Where a tree net drives
 # more gates than the limit, the gates beyond the first group move, a group at a time by place, to
-# copies of the net's driver beside them, so the copies stand at the same level.
+# copies of the net's driver, so the copies stand at the same level.
 proc share_gate_drivers {block limit} {
   set copies 0
   set nets {}
@@ -388,13 +388,16 @@ proc share_gate_drivers {block limit} {
     for {set first $limit} {$first < [llength $placed]} {incr first $limit} {
       set group [lrange $placed $first [expr {$first + $limit - 1}]]
 
-      # A copy is sized by the span of its gates: a full-size copy loads the net above it with 20 to
-      # 35 fF of input (a level-2 net of smp_clk reached 0.48 pF in route-36), while a size-4 copy
-      # took 0.5 ns and a 0.66 ns slew over gates 1 mm apart in route-37.
-      set xs [lmap entry $group { lindex $entry 1 }]
-      set ys [lmap entry $group { lindex $entry 2 }]
+      # A copy stands beside the driver that it copies, so that the net above keeps its length (copies
+      # at their gates pulled that net's slew to 0.71 ns in route-38), and takes size 8 of its kind, or
+      # 4 where its gates lie within 150 um. Nine full-size copies on one level-2 net of smp_clk held
+      # it at a 0.66 ns slew in route-41, while a size-4 copy took 0.5 ns over gates 1 mm apart in
+      # route-37.
+      lassign [location_um $driver] driver_x driver_y
+      set xs [concat $driver_x [lmap entry $group { lindex $entry 1 }]]
+      set ys [concat $driver_y [lmap entry $group { lindex $entry 2 }]]
       set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      set size [expr {$span < 150 ? 4 : $span < 400 ? 8 : 16}]
+      set size [expr {$span < 150 ? 4 : 8}]
       regsub {_[0-9]+$} [$master getName] "_$size" sized_name
       set copy_master [[ord::get_db] findMaster $sized_name]
       if {$copy_master eq "NULL"} { set copy_master $master }
@@ -404,18 +407,13 @@ proc share_gate_drivers {block limit} {
       $copy_net setSigType CLOCK
       [$copy findITerm A] connect $input_net
       [$copy findITerm $output] connect $copy_net
-      set x 0.0
-      set y 0.0
       foreach entry $group {
-        lassign $entry gate gate_x gate_y
-        set pin [[$block findInst $gate] findITerm CLK]
+        set pin [[$block findInst [lindex $entry 0]] findITerm CLK]
         $pin disconnect
         $pin connect $copy_net
-        set x [expr {$x + $gate_x / [llength $group]}]
-        set y [expr {$y + $gate_y / [llength $group]}]
       }
       set micron [$block getDbUnitsPerMicron]
-      $copy setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+      $copy setLocation [expr {int($driver_x * $micron)}] [expr {int($driver_y * $micron)}]
       $copy setPlacementStatus PLACED
       incr copies
     }

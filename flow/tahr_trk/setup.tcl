@@ -238,7 +238,7 @@ set root_clock_gate u_clock_reset/u_core_clock_gate/u_cell
 set clock_gate_tolerance 0.1               ;# ns from the free registers' mean at which gated sinks may end
 set clock_gate_overshoot 0.3               ;# ns that they may end before it after a climb
 set clock_gate_reach 250.0                 ;# um from a gate to the driver of a net it may move to
-set clock_gate_fanout 8                    ;# gates that one tree cell drives besides its own loads
+set clock_gate_fanout 12                   ;# gates that one tree cell drives besides its own loads
 set clock_leaf_tolerance 0.15              ;# ns before the mean at which a leaf cell is padded
 set clock_leaf_limit 3.3                   ;# ns that a padded leaf's registers must stay under
 # Delay cells ahead of an early gate or leaf, with their delay at the slow corner (ns, about).
@@ -250,12 +250,12 @@ set clock_gate_pad_cells {
 set hold_margin 0.1
 
 # The scan clock's feed: a branch buffer at the port for each mux, and a repeater halfway to a mux
-# beyond the span (um). A clkbuf_16 drives the 1.8 mm to the farthest mux within the slew limit,
-# while a repeater on the way added a stage of 0.43 ns in route-26 (runs/clock_insertion.rst), so the
-# span lies beyond the core.
+# beyond the span (um). A repeater on the way added a stage of 0.43 ns in route-26
+# (runs/clock_insertion.rst), but the tree builder now leaves the core mux 1.35 mm from the port,
+# where a clkbuf_16 alone reached it at a 0.53 ns slew in route-41, over the limit.
 set scan_feed_cells(branch) sky130_fd_sc_hd__clkbuf_16
 set scan_feed_cells(repeater) sky130_fd_sc_hd__clkbuf_16
-set scan_feed_span 3000.0
+set scan_feed_span 1300.0
 
 # Delay cells go ahead of a clock mux until the mean arrivals that should match are this close (ns):
 # core_clk with cfg_clk, and the three muxes' domains in shift mode. At the slow corner the short
