@@ -8,39 +8,35 @@ block. The ports and registers are given in the Tahr-TRK interface, and the
 clocks, resets and timing targets in the Tahr-TRK specification. These notes
 give what the ASIC needs to place, time and feed the block.
 
-This note describes release 1.1 (``ID`` 0x54524B02), the ECO of run ``eco1``
-on release 1.0's layout ``route-29``. Release 1.0 differs only in the core's
-view of a register reset inside a standby (Tahr-TRK interface, "Register
-reset during standby"), and its ports, pins, outline and pin order are the
-same. The figures below are from the routed layout of run ``eco1`` and its
-whole sign-off with the release bars, both made by one clean
-``make signoff`` of commit 28ba1df (``runs/eco1.rst``). The tables of
-clocks, resets, port slack, scan chains and IR drop are printed by
+This note describes release 1.2 (``ID`` 0x54524B02), run ``route-42`` of
+commit 441e522, which gates the clock of every memory port and of 53% of the
+flops. It has the function of release 1.1, and the outline, pin positions,
+pin order and memory places of releases 1.0 and 1.1, so it drops into the
+same place on the ASIC. The figures below are from the routed layout of run
+``route-42`` and its whole sign-off, both made by one clean ``make signoff``
+of that commit. The tables of clocks, resets, port slack, scan chains and IR
+drop are printed by
 
 ::
 
-    python3 scripts/integration_figures.py build/tahr_trk_eco1 build/tahr_trk_eco1/signoff --run eco1 \
-      --views build/tahr_trk
+    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-42
 
-from the build folder of the layout and the sign-off's output folder, with
-the memory views of the release 1.0 build. The script refuses a sign-off
-that judged another DEF than the build folder holds. For the reset ports it
-runs one timing session of the router per mode and corner on the routed DEF
-with the sign-off's SPEF, and it stops if any reset path differs from the
-sign-off's own slack by more than 20 ps. The pin positions are in the
-Tahr-TRK pin order, which ``scripts/pin_table.py`` generates from the routed
-DEF of the same run.
+from the build folder of the layout and the sign-off's output folder. The
+script refuses a sign-off that judged another DEF than the build folder
+holds. For the reset ports it runs one timing session of the router per mode
+and corner on the routed DEF with the sign-off's SPEF, and it stops if any
+reset path differs from the sign-off's own slack by more than 20 ps. The pin
+positions are in the Tahr-TRK pin order, which ``scripts/pin_table.py``
+generates from the routed DEF of the same run. It is the pin order of
+release 1.1 line for line.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of release 1.1 into
-``build/tahr_trk_eco1/handoff/``, and ``make views-check`` checks the
-abstract against the routed layout. The same ``make signoff`` run built and
-checked them. ``make views RELEASE=1.0`` builds those of release 1.0 into
-``build/tahr_trk/handoff/``. The
-figures here are read from the build folder and the sign-off, not from the
-views.
+``make views`` builds the hand-off views into ``build/tahr_trk/handoff/``,
+and ``make views-check`` checks the abstract against the routed layout. The
+same ``make signoff`` run built and checked them. The figures here are read
+from the build folder and the sign-off, not from the views.
 
 .. list-table::
    :header-rows: 1

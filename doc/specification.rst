@@ -1173,14 +1173,20 @@ A clock gate must stand in place of a leaf cell of its tree, not add a stage
 to it. The tree builder is given every gate but the root gate at zero delay,
 so that it balances the gated branches without delaying the others. Each gate
 then moves up to the net above the cell that drives it, one buffer or two
-inverters, to keep its polarity. Gates whose sinks still end more than
-0.25 ns after the mean of their clock's ungated registers climb further on
-estimated wires, and on the routed layout every gate whose sinks end more
-than 0.1 ns from that mean moves to the tree net of the same polarity, within
-400 um, whose extracted arrival brings them nearest it. A tree net drives at
-most four gates besides its own loads, and more go to copies of its driver
-placed beside them. Every cell that drives gates takes the strongest size of
-its kind.
+inverters, to keep its polarity, and gates whose sinks still end more than
+0.1 ns after the mean of their clock's ungated registers climb further on
+estimated wires, as long as they end no more than 0.3 ns before it. A tree
+net drives at most twelve gates besides its own loads, and more go to copies
+of its driver beside it, of size 8 (size 4 where the gates lie within
+150 um).
+
+On the routed layout, in functional mode and ahead of the shift mode's own
+repair, every gate whose sinks end more than 0.1 ns from that mean moves to
+the tree net of the same polarity, within 250 um and with room, whose
+extracted arrival brings them nearest it. A gate or a leaf cell whose sinks
+still end more than 0.1 ns (a leaf, 0.15 ns) before the mean gets a delay
+cell ahead of it, while the leaf's registers stay under 3.3 ns. The scan
+clock's feed gets a repeater halfway to a mux more than 1.3 mm from its port.
 
 Power grid
 ----------

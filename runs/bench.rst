@@ -371,3 +371,55 @@ Weaknesses
 - With ``ctl_smp_valid`` high no check pins the word at which a new trim
   applies, because the specification gives no cycle for the copy into the
   sample domain.
+
+Release 1.2
+-----------
+
+Release 1.2 runs the same locked bench on the gated RTL. The sign-off of run
+``route-42`` (commit 441e522, the clean ``make signoff``) passed all 18 bench
+items, coverage at 98.7% of lines and 98.0% of branches, and the mutants at
+27 of 30 and 16 of 20 in control logic. The draw follows the gated RTL, so
+its numbers differ from release 1.1's. Seventeen mutants were set aside by
+the sign-off's rule (a RAM's idle pins, unused reads or scan mode) and
+redrawn. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Reason no test catches it
+   * - 4
+     - capture ``test_din0[8]`` stuck at 1
+     - the stuck bit is written into the test capture buffer; not analysed
+       further
+   * - 8
+     - ratio ``waiting_clear`` on abort
+     - the word queue is used only when two words reach the ratio within 4
+       core cycles, as mutant 5 of release 1.1
+   * - 31
+     - sample FIFO ``sequence_high`` bit 14 inverted
+     - shows only after 32,768 settled words, as mutant 30 of release 1.1
+   * - 93
+     - ``invalid_count`` not reset
+     - not analysed
+   * - 97
+     - the loop's frequency word gate enable with its last term inverted
+     - the word's hold multiplexer keeps loads that the bench checks; the
+       gate proof (``make gate-proof``) refuses this mutant, with
+       ``FAIL trk_loop: part b, flops change behind closed
+       u_freq_word_gate: freq_word``
+   * - 105
+     - ratio ``current_final`` inverted
+     - the old mutant 102, equal at the ports by the proof of release 1.1
+   * - 113
+     - ratio ``~point_abort`` stuck at 1 in ``operand_valid``
+     - not analysed
+
+The bench is locked, so no better test of the bench answers these. Mutant
+97 is the one that a gate can add, and the gate proof, which CI runs, is
+its test. The mutant 102 proof of release 1.1 (``make mutant-proof``)
+patches the ratio unit of 1.1, and its patch does not apply to the gated
+unit, so it fails on release 1.2.
+

@@ -30,3 +30,17 @@ route-28,2026-12-21,96d33a9,as route-26 with one clkbuf_16 per mux and no repeat
 route-28b,2026-12-21,96d33a9,as route-28 with the second antenna round (one o21ai_0 to o21ai_1); 4 threads,GDS,1.760,0,1.521,0,3.600,0,0.151 (ff),no overflow,0 (router),47.87,,30178,
 route-29,2026-12-21,96d33a9,clean make signoff of a12c0cc (release 1.0); same DEF as route-28b; 8 threads,GDS,1.760,0,1.521,0,3.600,0,0.141 (ff; sign-off),no overflow,0 (router),47.87,2704974,30178,45923
 eco1,2026-12-21,e34e53e (eco/rtl.patch),release 1.1 ECO on route-29 (E5): running level on the free clock held until the gated core samples it; ID 0x54524B02; 49 cells added; 5 removed; none moved,GDS,0.677,0,1.521,0,3.598,0,0.141 (ff; sign-off),no overflow,0 (router),47.88,2705492,30031,45967
+route-30,2026-12-21,0d3a348,release 1.2 with the gates of seven units; gates at zero delay in the tree then lifted and climbed while late,detail route,not read,,not read,,not read,,not read,not read,0 (router),not read,,29807,
+route-31,2026-12-21,735cf6c (working tree),every unit gated; a climb may overshoot the mean by 0.3 ns; root gate lift tried,detail route,not read,,not read,,not read,,not read,not read,0 (router),not read,,29791,
+route-32,2026-12-21,bc4c566,gates moved to the tree net nearest in arrival after the tree and on extracted wires,GDS,1.423,0,1.160,0,3.350,0,0.150 (ff),no overflow,0 (router),48.10,2725963,29791,47425
+route-33,2026-12-21,c2aceba,route-31's climb and the move on extracted wires alone; whole sign-off fails electrical only (82 pins over the slew limit at gate clock pins); power 51.609 mW,GDS,2.356,0,1.763,0,3.212,0,0.133 (ff; sign-off),no overflow,0 (router),48.24,2718306,29791,47425
+route-34,2026-12-21,8ea54b2,at most eight gates on a tree net and the rest on copies of its driver,GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-35,2026-12-21,8ea54b2 (working tree),at most four gates a net; drivers of gates at size 16; climb beyond 0.25 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-36,2026-12-21,8ea54b2 (working tree),route-34 with delay cells ahead of early gates on the routed layout; functional repair ahead of shift,GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-37,2026-12-21,8ea54b2 (working tree),delay cells ahead of early leaf cells too; size-4 driver copies,GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-38,2026-12-21,92a6eee,driver copies sized by the span of their gates and grouped by place; every functional domain meets insertion and skew,GDS,1.563,0,1.407,0,3.333,0,0.160 (ff),no overflow,0 (router),48.1,2718306,29791,47276
+route-39,2026-12-21,92a6eee (working tree),gates timed at -0.35 ns while the tree is built (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-40,2026-12-21,92a6eee (working tree),tree roots held beside the ports during the tree (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-41,2026-12-21,37337ff (working tree),driver copies placed beside the driver they copy; scan_clk 3.743 ns but two nets over the slew limit,GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-42,2026-12-21,441e522,driver copies at most size 8 and twelve gates a net; repeater on scan feeds beyond 1.3 mm; release 1.2 layout (DEF sha256 b5c438e825d4),GDS,1.467,0,1.402,0,3.067,0,0.149 (ff),no overflow,0 (router),48.12,2719433,29791,47425
+route-43,2026-12-21,441e522 (trial branch),every register gate split by copies into groups of at most eight flops before the tree (282 copies; not kept),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,

@@ -175,6 +175,56 @@ ECO's run gave the three figures, the root gate pulses and the four
     root gate: 129395 high and 129394 low pulses, 2 gate-off intervals, 2 standby entries
     workload: pass, log in build/tahr_trk/workload/eco1_netlist/sim.log
 
+Release 1.2
+-----------
+
+Release 1.2 adds 151 clock gates, and the workload now also runs a monitor on
+each of the 18 memory ports (Tahr-TRK design review, case G1), which fails
+when the port's gate stops an access edge, the edge after an access or an
+edge in reset. ``make workload-netlist`` ran on the routed netlist of run
+``route-42`` (DEF sha256 b5c438e825d4, the same DEF as the clean release
+run of commit 441e522) in 15 s, and ``make workload-rtl`` on the RTL of that
+commit in 4 s. The figures, the root gate pulses and the four ``smp_clk``
+stops equal release 1.1's:
+
+::
+
+    fft_cycles               2309     2600
+    core_stop_cycles            3        4
+    smp_restart_cycles          5       16
+    root gate: shortest high pulse 6.250 ns, shortest low pulse 6.250 ns, limit 6.250 ns
+    root gate: 129395 high and 129394 low pulses, 2 gate-off intervals, 2 standby entries
+    MEMORY GATE PASS
+
+The memory ports on the routed netlist, in clock edges at the gate's input:
+
+::
+
+    port                    edges accesses   passed suppressed    reset  unknown  stops failures
+    u_nco_table port 0      65508      256      521      64987        9        0      0        0
+    u_nco_table port 1      84170    81711    81805       2365       94        0      4        0
+    u_fft_bank0 port 0     129409     6912     6931     122478       16        0      0        0
+    u_fft_bank0 port 1     129409     6912     7444     121965       16        0      0        0
+    u_twiddle port 0        65508      256      521      64987        9        0      0        0
+    u_twiddle port 1       129409     6912     6931     122478       16        0      0        0
+    u_capture_test port 0  129409     2488     4227     125182       16        0      0        0
+    u_capture_test port 1  129409      768      787     128622       16        0      0        0
+    u_capture_ref port 0   129409     1720     3456     125953       16        0      0        0
+    u_capture_ref port 1   129409        0       16     129393       16        0      0        0
+    u_spectrum port 0      129409     1551     1570     127839       16        0      0        0
+    u_spectrum port 1       65508     1533     3075      62433        9        0      0        0
+    u_result_lo port 0     129409      260      406     129003       16        0      0        0
+    u_result_lo port 1     129409      260      536     128873       16        0      0        0
+
+``u_fft_bank1`` and ``u_result_hi`` repeat ``u_fft_bank0`` and
+``u_result_lo``. Every port but the NCO table's read port is gated on more
+than 94% of its edges. The four stops after an access are on the NCO table's
+read port, where ``smp_clk`` itself stopped: three band changes and the end
+of the run. ``make memory-gate-selftest`` applies a patch whose gates drop
+the edge after an access to a copy of the RTL, and the workload then fails
+with ``MEMORY GATE FAIL`` on 16 of the 18 ports and for no other reason.
+The two ports that it cannot fail are listed below.
+
 Self-test
 ---------
 
@@ -198,6 +248,14 @@ was refused by the target for lack of the monitor's lines.
 
 Not checked
 -----------
+
+- The memory gate monitor runs at zero delay and sees neither shift mode
+  nor the word-line hazard itself, only the clock edges and chip selects at
+  the macro pins. ``u_capture_ref`` port 1 makes no access in the workload,
+  so only its reset edges are checked, and on the NCO table's read port
+  every edge after an access is an access or an edge in reset, so the rule
+  of the edge after is never tried there. No standby stop came right after
+  a core memory access.
 
 * Timing. Every cell switches in zero time and no delays are annotated, so
   clock tree delay, the setup of ``GATE`` to the latch and pulse shrinking in
