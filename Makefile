@@ -530,8 +530,9 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 # project's own checks of what sign-off does not measure (utilization, outline, insertion delay and
 # skew, the abstract against the layout, and the root gate and figures of the workload on the routed
 # netlist). Run it as make -k signoff, so that a miss in one does not hide the others.
-signoff: signoff-run routed-check clock-check workload-netlist scan-flush-routed reset-state views views-check
-	$(MAKE) --no-print-directory power-breakdown
+# The power breakdown reads the sign-off's output, so it comes last, and make runs the list in order.
+signoff: signoff-run routed-check clock-check workload-netlist scan-flush-routed reset-state views views-check \
+  power-breakdown
 
 # The sign-off command feeds the grid at the west and east ends of the met5 supply straps, which the
 # floorplan places. signoff/tahr_trk_power.toml is generated from them and committed, because the

@@ -97,31 +97,35 @@ ungated ``core_clk``. Our port budgets count from the mean clock arrival at
 our port registers, so the ASIC should delay the clocks of the neighbouring
 blocks by the sign-off mean given below.
 
-Insertion delay and skew of run ``eco1``. Mean, latest and skew come from
+Insertion delay and skew of run ``route-42``. Mean, latest and skew come from
 the flow's clock check on the flow's own extraction, with each register's
 arrival taken midway between early and late. The sign-off mean is the mean
 arrival that the port budgets count from, on the sign-off's extraction. The
 limits are 3.5 ns insertion at ss and 0.6 ns skew.
 
-=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
-Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check  Sign-off mean (ns)
-=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
-func   cfg_clk   ss_100C_1v60  523        3.091      3.114        0.078      met         3.218
-func   cfg_clk   ff_n40C_1v95  523        1.144      1.163        0.045      met         1.215
-func   core_clk  ss_100C_1v60  2102       3.135      3.209        0.205      met         3.176
-func   core_clk  ff_n40C_1v95  2102       1.179      1.210        0.088      met         1.215
-func   smp_clk   ss_100C_1v60  3092       2.557      2.594        0.194      met         2.615
-func   smp_clk   ff_n40C_1v95  3092       0.987      1.007        0.089      met         1.027
-shift  scan_clk  ss_100C_1v60  5717       3.209      3.303        0.251      met         3.229
-shift  scan_clk  ff_n40C_1v95  5717       1.205      1.234        0.091      met         1.230
-=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
+=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
+Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check      Sign-off mean (ns)
+=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
+func   cfg_clk   ss_100C_1v60  526        3.246      3.410        0.275      met             3.368
+func   cfg_clk   ff_n40C_1v95  526        1.192      1.248        0.110      met             1.262
+func   core_clk  ss_100C_1v60  2116       3.257      3.394        0.293      met             3.307
+func   core_clk  ff_n40C_1v95  2116       1.193      1.234        0.105      met             1.227
+func   smp_clk   ss_100C_1v60  3093       2.937      3.217        0.433      met             2.943
+func   smp_clk   ff_n40C_1v95  3093       1.105      1.254        0.238      met             1.119
+shift  scan_clk  ss_100C_1v60  5735       3.834      4.127        0.465      insertion over  3.841
+shift  scan_clk  ff_n40C_1v95  5735       1.412      1.569        0.238      met             1.436
+=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
 
-Every tree meets the 3.5 ns limit at ss, ``scan_clk`` with 0.20 ns to
-spare. The path from ``scan_clk`` passes one branch buffer at the port and,
-for ``cfg_clk`` and ``smp_clk``, delay cells that bring the three domains
-within 0.1 ns of each other, ahead of the clock mux and the functional tree.
-The memories' clock pins are not counted as registers. Their load on the
-trees comes from the memories' typical views at both corners.
+Every functional tree meets the 3.5 ns limit at both corners, but
+``scan_clk`` in shift mode ends at 4.127 ns at ss, 0.63 ns over it, which
+stays open in this release (Tahr-TRK clock gating record). The path from
+``scan_clk`` passes one branch buffer at the port, a repeater on the way to
+the core and cfg muxes, and, for ``cfg_clk`` and ``smp_clk``, delay cells that
+bring the three domains within 0.1 ns of each other, ahead of the clock mux
+and the functional tree. The 151 clock gates stand inside the trees, at the
+level of the leaf cells. The memories' clock pins are not counted as
+registers. Their load on the trees comes from the memories' typical views at
+both corners.
 
 Resets
 ------
@@ -254,7 +258,7 @@ counts are read from the RTL and are not measured by a testbench.
        sample and ``ctl_smp_ready`` rises on edge 3. The first word written
        carries the gap flag, after three CIC outputs of settling.
 
-Recovery and removal of the reset ports in run ``eco1``, from the
+Recovery and removal of the reset ports in run ``route-42``, from the
 timing sessions described above (ns). The sessions agreed with the sign-off
 on every common path to within 16.2 ps. In func mode a port reaches only its
 synchronizers' own flops. Those paths are bounded by a 12.5 ns max delay with
@@ -264,15 +268,15 @@ and the three counts overlap on the flops behind the AND gates.
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 Mode   Port        Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
-func   core_rst_n  8              0             7.918        10.855       not timed   not timed
-func   cfg_rst_n   4              0             9.912        11.541       not timed   not timed
-func   smp_rst_n   10             0             9.471        11.392       not timed   not timed
-shift  core_rst_n  1597           1597          17.519       24.486       1.557       0.557
-shift  cfg_rst_n   529            529           17.409       24.419       1.512       0.539
-shift  smp_rst_n   3177           3177          19.642       25.332       0.773       0.292
+func   core_rst_n  8              0             9.748        11.483       not timed   not timed
+func   cfg_rst_n   4              0             10.245       11.667       not timed   not timed
+func   smp_rst_n   10             0             9.442        11.382       not timed   not timed
+shift  core_rst_n  1611           1611          16.565       24.110       0.940       0.325
+shift  cfg_rst_n   532            532           17.092       24.307       0.940       0.338
+shift  smp_rst_n   3178           3178          18.354       24.870       1.172       0.416
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 
-Recovery and removal of the internal nets in func mode, run ``eco1``,
+Recovery and removal of the internal nets in func mode, run ``route-42``,
 taken from the sign-off's own timing tables (ns). The sign-off's summary
 gives only the worst recovery and removal of the whole block, so each row
 groups the pins behind one synchronizer's second flop. ``band_clear`` reaches
@@ -281,14 +285,15 @@ the two flops of ``u_smp_fe_reset`` across clocks, through the 12.5 ns bound.
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 Source                               Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 ===================================  =============  ============  ===========  ===========  ==========  ==========
-u_clock_reset/u_cfg_handshake_reset  4              4             10.427       14.122       4.495       1.575
-u_clock_reset/u_cfg_reset            521            521           15.644       21.122       1.253       0.400
-u_clock_reset/u_core_free_reset      100            100           5.245        9.658        0.503       0.145
-u_clock_reset/u_core_reset           864            864           4.069        9.194        1.330       0.422
-u_clock_reset/u_fifo_read_reset      83             83            7.113        10.313       2.083       0.711
-u_clock_reset/u_fifo_write_reset     542            542           11.397       14.467       1.386       0.439
-u_clock_reset/u_smp_fe_reset         2402           2402          9.957        13.962       1.222       0.393
-u_clock_reset/u_smp_reset            136            136           12.930       15.021       1.094       0.332
+u_clock_reset/band_clear             2              0             9.118        11.332       not timed   not timed
+u_clock_reset/u_cfg_handshake_reset  4              4             9.272        13.755       5.525       1.905
+u_clock_reset/u_cfg_reset            524            524           13.748       20.415       1.039       0.342
+u_clock_reset/u_core_free_reset      100            100           4.615        9.472        0.502       0.148
+u_clock_reset/u_core_reset           878            878           2.654        8.646        1.635       0.539
+u_clock_reset/u_fifo_read_reset      83             83            6.301        9.984        2.420       0.859
+u_clock_reset/u_fifo_write_reset     542            542           9.176        13.634       2.914       1.036
+u_clock_reset/u_smp_fe_reset         2403           2403          8.597        13.449       2.261       0.765
+u_clock_reset/u_smp_reset            136            136           12.865       14.943       0.880       0.337
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 
 Port budgets
@@ -297,7 +302,7 @@ Port budgets
 Each budget is the external delay that the sign-off configuration allows at
 a port, counted from the sign-off mean arrival of the port's clock. The
 minimum external delay is 0 everywhere. The slack is the worst of run
-``eco1``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
+``route-42``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
 port, on ``scan_clk``. An input's slack is taken
 over the register paths whose worst path starts at that port. Every port
 path starts or ends at a flop beside the port (Tahr-TRK interface, section
@@ -306,13 +311,13 @@ path starts or ends at a flop beside the port (Tahr-TRK interface, section
 =============  =====  ===  =======================  ==============  =============
 Ports          Mode   Dir  External min / max (ns)  Worst setup ss  Worst hold ff
 =============  =====  ===  =======================  ==============  =============
-adc_*          func   in   0 / 7.5                  5.870           0.287
-s_axi_*        func   in   0 / 11                   9.734           0.141
-s_axi_*        func   out  0 / 10                   12.261          0.289
-m_axis_tready  func   in   0 / 6.8                  2.153           0.267
-m_axis_*       func   out  0 / 6.25                 4.123           0.328
-*              shift  in   0 / 20                   24.986          0.147
-*              shift  out  0 / 20                   25.569          0.282
+adc_*          func   in   0 / 7.5                  5.735           0.338
+s_axi_*        func   in   0 / 11                   8.587           0.275
+s_axi_*        func   out  0 / 10                   12.433          0.364
+m_axis_tready  func   in   0 / 6.8                  1.991           0.382
+m_axis_*       func   out  0 / 6.25                 4.058           0.316
+*              shift  in   0 / 20                   15.987          0.237
+*              shift  out  0 / 20                   25.406          0.323
 =============  =====  ===  =======================  ==============  =============
 
 In func mode the reset pins, ``ctl_standby_req`` and ``ctl_smp_valid`` meet a
@@ -330,7 +335,7 @@ Standby is a level. The ASIC raises ``ctl_standby_req``, and the third
 stops, with ``ctl_standby_ack`` rising on that edge. When the request falls,
 the clock runs again on the third edge that sees it low and
 ``ctl_standby_ack`` falls. The testbench measured 3 edges on the RTL and on
-the routed netlist of ``eco1`` (``core_stop_cycles``, bound 4). During standby the stream port completes a
+the routed netlist of ``route-42`` (``core_stop_cycles``, bound 4). During standby the stream port completes a
 beat it already holds, the registers stay readable and writable, and commands
 wait as requests.
 
@@ -346,22 +351,22 @@ cycles, the front end is not cleared and writes resume with the gap flag.
 Scan
 ----
 
-The eight chains of run ``eco1`` (5,717 flops) each stay within one clock
+The eight chains of run ``route-42`` (5,735 flops) each stay within one clock
 domain, so they need no lockup latch. The chain ports are on the south edge
 below their domain.
 
-=====  ========  =====  ===========================================  ========================================================
-Chain  Domain    Flops  First flop (scan_in)                         Last flop (scan_out)
-=====  ========  =====  ===========================================  ========================================================
-0      smp_clk   1031   u_cic_ref_i/integrator1_high[18]$_DFF_PP0_   u_cic_ref_i/integrator3_low[0]$_DFF_PP0_
-1      smp_clk   1031   u_cic_test_i/integrator3_high[18]$_DFF_PP0_  u_nco/table_word[23]$_DFF_PP0_
-2      smp_clk   1030   u_cic_test_i/integrator2_high[20]$_DFF_PP0_  u_clock_reset/u_smp_fe_reset/release_stage2$_DFF_PN0_
-3      core_clk  525    u_capture/ref_din0[7]$_DFFE_PP_              u_fft/bank0_data[29]$_DFF_P_
-4      core_clk  525    u_ratio/waiting_word[11]$_DFFE_PP0P_         u_clock_reset/u_core_free_reset/release_stage2$_DFF_PN0_
-5      core_clk  526    u_ratio/high_addend[20]$_DFFE_PP0P_          u_spectrum_unit/spectrum_data[26]$_DFF_P_
-6      core_clk  526    u_ratio/row_data[49]$_DFFE_PP0P_             u_sequencer/sweep_ack$_DFFE_PP0P_
-7      cfg_clk   523    u_registers/band_half_width[4]$_DFFE_PP0P_   u_registers/s_axi_rdata[30]$_DFFE_PP0P_
-=====  ========  =====  ===========================================  ========================================================
+=====  ========  =====  =================================================  =====================================================
+Chain  Domain    Flops  First flop (scan_in)                               Last flop (scan_out)
+=====  ========  =====  =================================================  =====================================================
+0      smp_clk   1031   u_cic_ref_i/integrator1_high[0]$_DFF_PP0_          u_cic_ref_i/integrator1_low[9]$_DFF_PP0_
+1      smp_clk   1031   u_cic_ref_i/integrator2_high[13]$_DFF_PP0_         u_nco/cos_out[13]$_DFF_PP0_
+2      smp_clk   1031   u_cic_ref_i/integrator1_high[14]$_DFF_PP0_         u_clock_reset/u_smp_fe_reset/release_stage2$_DFF_PN0_
+3      core_clk  529    u_capture_ref/port0_selected$_DFF_PP0_             u_fft_bank0/port0_selected$_DFF_PP0_
+4      core_clk  529    u_ratio/g_waiting[0].waiting_half[26]$_DFFE_PP0P_  u_clock_reset/band_clear$_DFFE_PP0P_
+5      core_clk  529    u_ratio/high_addend[17]$_DFFE_PP0P_                u_spectrum_unit/signal_power_high[16]$_SDFFE_PP0P_
+6      core_clk  529    u_ratio/g_row[1].row_half[19]$_DFFE_PP0P_          u_clock_reset/u_cfg_running_sync/sync_stage2$_DFF_P_
+7      cfg_clk   526    u_registers/band_half_width[1]$_DFFE_PP1P_         u_clock_reset/u_cfg_reset/release_stage2$_DFF_PN0_
+=====  ========  =====  =================================================  =====================================================
 
 The shift mode is the only signed-off test mode, and capture at speed is not
 signed off. Its constraints set ``scan_mode`` and ``scan_en`` to 1 and hold
@@ -395,19 +400,19 @@ net every 54.4 um, 37 straps per net) on the west and east edges. In the DEF
 each supply pin also holds the whole strap. The ASIC must feed both edges,
 because a strap fed from one end only drops four times as much.
 
-Static IR drop of run ``eco1`` at sign-off, with ideal supplies at the 74
+Static IR drop of run ``route-42`` at sign-off, with ideal supplies at the 74
 strap ends of each net. This is an estimate, because the memories' power is
 only what their Liberty and the 3 mW budget per memory state.
 
 =====  =====  =========  ========  =========  =====================================
 Net    Check  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
 =====  =====  =========  ========  =========  =====================================
-vccd1  PASS   4.78       0.26533   3          u_fft_bank1/u_macro (1523.32, 936.02)
-vssd1  PASS   4.73       0.26267   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vccd1  PASS   2.64       0.14683   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vssd1  PASS   2.6        0.14439   3          u_fft_bank1/u_macro (1523.32, 936.02)
 =====  =====  =========  ========  =========  =====================================
 
-The power of the same run is 89.58 mW at tt on the workload test, of which
-the memories draw 57.99 mW. The activity comes from a simulation without
+The power of the same run is 51.60 mW at tt on the workload test, of which
+the memories draw 28.80 mW, 27 mW of it the fixed 3 mW a macro. The activity comes from a simulation without
 cell delays, so glitch power is left out. The 3% limit counts from our
 supply pins, and the drop of the ASIC grid up to them must come out of the
 chip's own share.

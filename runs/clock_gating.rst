@@ -199,6 +199,55 @@ tree, and the trees came out later still (core_clk 3.456 ns mean), so the
 depth is not that pair alone. What remains open is a tree below the root
 gate no deeper than in release 1.1, with the gates in it.
 
+Route-42's own stage tables (``scripts/clock_stages.tcl`` in both modes at
+ss on the final SPEF) show where shift mode loses its time. In functional
+mode the builder reaches the core mux at (1470, 711) from the port at the
+north edge with two inverters, and the mux's output leaves at 1.15 ns. The
+scan clock covers the same 1.32 mm with the branch buffer and the repeater,
+and its mux output leaves at 1.67 ns. In release 1.1 the builder had left
+that mux at (1426, 1163), 0.9 mm from the port, where the branch buffer alone
+was faster than the functional feed. Shift mode therefore ends 0.57 ns after
+functional mode on core_clk (3.830 against 3.257 ns mean), against 0.09 ns in
+release 1.1, and the other domains are padded to match:
+
+::
+
+    scan_clk by domain, ss_100C_1v60 (mid arrivals, ns)
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+    Domain Registers Mean  Latest Feed  Pads  Mux   Root gate Tree to mean
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+    cfg    526       3.773 3.937  0.895 0.533 0.570 0.000     1.775
+    core   2116      3.830 3.966  1.199 0.000 0.470 0.460     1.701
+    smp    3093      3.847 4.127  0.696 0.772 0.424 0.000     1.954
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+
+Route-44 then held every mux, and the root gate with the core mux, within
+0.9 mm of the ``scan_clk`` port and built the trees again. Shift mode came to
+3.896 ns, but the functional trees grew (core_clk 3.626 ns latest, now over
+the limit) and eight pins broke a slew limit, so it was taken back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 13 13 13 13
+
+   * - Run
+     - Change
+     - core_clk
+     - cfg_clk
+     - smp_clk
+     - scan_clk (shift)
+   * - route-44
+     - tree roots pulled back to 0.9 mm from ``scan_clk`` and the trees
+       built again (taken back)
+     - 3.364 / 3.626, 0.465
+     - 3.308 / 3.435, 0.283
+     - 3.340 / 3.464, 0.295
+     - 3.615 / 3.896, 0.477
+
+A further attempt would place the roots for both modes at once, and bring
+smp_clk's latest register nearer its mean (0.28 ns above it in shift mode
+on route-42).
+
 Not checked
 -----------
 
@@ -208,4 +257,4 @@ Not checked
   decide the result.
 - The delays of the pad cells in the setup are approximate, and the pads
   were judged by the routed result, not cell by cell.
-- The stage table above is of route-38; route-42's was not made.
+- The stage tables were made on route-38 and route-42 only.

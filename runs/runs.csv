@@ -44,3 +44,4 @@ route-40,2026-12-21,92a6eee (working tree),tree roots held beside the ports duri
 route-41,2026-12-21,37337ff (working tree),driver copies placed beside the driver they copy; scan_clk 3.743 ns but two nets over the slew limit,GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
 route-42,2026-12-21,441e522,driver copies at most size 8 and twelve gates a net; repeater on scan feeds beyond 1.3 mm; release 1.2 layout (DEF sha256 b5c438e825d4),GDS,1.467,0,1.402,0,3.067,0,0.149 (ff),no overflow,0 (router),48.12,2719433,29791,47425
 route-43,2026-12-21,441e522 (trial branch),every register gate split by copies into groups of at most eight flops before the tree (282 copies; not kept),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-44,2026-12-21,441e522 (working tree),tree roots pulled back to 0.9 mm from scan_clk and the trees built again (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,

@@ -1,6 +1,43 @@
 Sign-off of the 48% outline
 ===========================
 
+Release 1.2, clean make signoff of commit 441e522
+-------------------------------------------------
+
+A fresh clone of commit 441e522 with an empty build folder ran ``make -k
+signoff SIGNOFF_FLAGS=--record`` at the pinned 8 threads. The routed layout
+is ``route-42`` (DEF sha256 b5c438e825d4), the same DEF as the run in the
+working build folder that chose it. The sign-off ended in SIGNOFF PASS with
+29 checks passed and 5 not applicable, the ``power_mw`` goal met at
+51.602 mW, and recorded its figures in ``runs/signoff.csv``. The whole
+report is in ``runs/signoff_route42.txt``. Some of its lines:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 521 s
+    PASS  power        6 of 6 items passed, 538 s
+    PASS  drc          3 of 3 items passed, 2559 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS tahr_trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks in the same run: routed-check passed (utilization 48.12%, aspect ratio 1.402, die
+5,756,617 um2, memories, pins, layers and the 8 scan chains), the workload
+on the routed netlist passed with the root gate and memory gate monitors
+(2,309, 3 and 5 for the three figures), the scan flush passed through all 8
+chains of the routed netlist, the reset state passed, and the ten hand-off
+views were built and the abstract check passed. clock-check passed in
+functional mode and failed in shift mode on the insertion delay of
+``scan_clk`` alone (4.127 ns latest at ss against 3.5 ns), and make stopped
+before the power breakdown, which was then a recipe line of the target and
+now comes last among its prerequisites. It ran alone afterwards on the same
+output (51.602 mW, equal to the sign-off's ``power_mw``). The run took 51 min
+(3,060 s) from the empty build folder, with CI sharing the machine for
+14 min of it.
+
+The release bars were not run, because the pending list holds the project's
+row for the scan clock's insertion delay, and a release allows nothing open.
+
+
 Clean make signoff of commit 37b84c3
 ------------------------------------
 
