@@ -45,40 +45,26 @@ foreach net $old_nets { odb::dbNet_destroy $net }
 puts "scan clock feed: [llength $old_cells] repair cells removed"
 
 # NEW FEED
-# One strong inverter beside the port, the only load of the port's weak driver, and for each mux a
-# strong inverter a third of the way to it, as the tree builder feeds each functional mux from its
-# port through a pair of inverters. Buffers beside the port left the core mux's output 0.52 ns after
-# the functional feed's in route-42, an inverter for each mux beside the port gave the port a
-# 0.52 ns slew in route-45, and a pair of its own for the farthest mux came out slower in route-47.
+# Each mux gets its own strong buffer beside the port, and a repeater halfway to it where it lies
+# farther than the span, so that the three branches load the port alike and the feed is no slower
+# than a functional clock's. The tree builder's own feed padded the near muxes by over 2 ns to match
+# the late smp_clk tree, which the balance below does with far fewer cells.
 set micron [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
 set port_y [expr {[[$block getCoreArea] yMax] / double($micron) - 5.0}]
-set port_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_feed_cells(port)] scan_clock_port]
-set inner_net [odb::dbNet_create $block scan_clock_inner]
-$inner_net setSigType CLOCK
-[$port_inverter findITerm A] connect $scan_net
-[$port_inverter findITerm Y] connect $inner_net
-$port_inverter setLocation [expr {int($port_x * $micron)}] [expr {int($port_y * $micron)}]
-$port_inverter setPlacementStatus PLACED
-set feed 0
 foreach mux $muxes {
   lassign [location_of $mux] x y
-  set mux_pin [$mux findITerm A1]
-  set branch_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_feed_cells(branch)] scan_clock_branch_$feed]
-  set branch_net [odb::dbNet_create $block scan_clock_branch_net_$feed]
-  $branch_net setSigType CLOCK
-  [$branch_inverter findITerm A] connect $inner_net
-  [$branch_inverter findITerm Y] connect $branch_net
-  $mux_pin disconnect
-  $mux_pin connect $branch_net
-  set branch_x [expr {$port_x + ($x - $port_x) * $scan_feed_branch_share}]
-  set branch_y [expr {$port_y + ($y - $port_y) * $scan_feed_branch_share}]
-  $branch_inverter setLocation [expr {int($branch_x * $micron)}] [expr {int($branch_y * $micron)}]
-  $branch_inverter setPlacementStatus PLACED
-  incr feed
+  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  set first [$mux getName]/A1
+  if {$distance > $scan_feed_span} {
+    set repeater [insert_buffer -buffer_cell $scan_feed_cells(repeater) -load_pins [list $first] \
+      -location [list [expr {($x + $port_x) / 2}] [expr {($y + $port_y) / 2}]] -buffer_name scan_clock_repeater -net_name scan_clock_repeater]
+    set first [expr {[catch { $repeater getName } name] ? [get_full_name $repeater] : $name}]/A
+  }
+  insert_buffer -buffer_cell $scan_feed_cells(branch) -load_pins [list $first] -location [list $port_x $port_y] \
+    -buffer_name scan_clock_branch -net_name scan_clock_branch
 }
-global_connect
 read_constraints constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 
