@@ -162,57 +162,55 @@ Figures are mean / latest arrival at ss and the skew, in ns.
      - 3.023 / 3.317, 0.497
      - 4.139 / 4.484, 0.563
 
-Route-42 is the layout of release 1.2. It meets insertion and skew in
-functional mode at both corners, and skew in shift mode, but ``scan_clk``
-ends at 4.127 ns at ss against the limit of 3.5 ns. Route-41 came nearest
-(3.743 ns), but nine full-size driver copies on one level-2 net of
-``smp_clk`` held it at a 0.66 ns slew, and the scan feed to the core mux
+   * - route-44
+     - tree roots pulled back to 0.9 mm from ``scan_clk`` and the trees
+       built again (taken back)
+     - 3.364 / 3.626, 0.465
+     - 3.308 / 3.435, 0.283
+     - 3.340 / 3.464, 0.295
+     - 3.615 / 3.896, 0.477
+   * - route-45
+     - route-42 with the scan feed as a pair of inverters for each mux,
+       one beside the port and one halfway, and the scan clock's domains
+       balanced within 0.25 ns
+     - 3.266 / 3.400, 0.294
+     - 3.253 / 3.406, 0.270
+     - 2.929 / 3.190, 0.424
+     - 3.733 / 3.975, 0.480
+   * - route-46
+     - one inverter beside the port for all three muxes and one a third of
+       the way to each
+     - 3.313 / 3.463, 0.313
+     - 3.265 / 3.419, 0.271
+     - 2.958 / 3.226, 0.430
+     - 3.435 / 3.718, 0.525
+   * - route-47
+     - a pair of its own for the farthest mux, halfway (taken back)
+     - 3.275 / 3.408, 0.282
+     - 3.254 / 3.410, 0.274
+     - 2.937 / 3.218, 0.435
+     - 3.519 / 3.779, 0.489
+
+Route-42 is the layout of release 1.2. It passed the whole sign-off
+(``runs/signoff.rst``), with ``scan_clk`` at 4.127 ns. Route-41 had come
+nearer (3.743 ns), but nine full-size driver copies on one level-2 net of
+``smp_clk`` held it at a 0.66 ns slew and the scan feed to the core mux
 arrived at 0.53 ns, both over the 0.5 ns limit that sign-off holds. Route-42
-mends both, and the feed's repeater costs about 0.3 ns.
+mended both, and its feed's repeater cost about 0.3 ns.
 
-The clock check's stage table of the shift mode on route-38
-(``scripts/clock_stages.tcl``, ss, the final stage's own SPEF) splits the
-arrival by domain:
-
-::
-
-    scan_clk by domain, ss_100C_1v60 (mid arrivals, ns)
-    ====== ========= ===== ====== ===== ===== ===== ========= ============
-    Domain Registers Mean  Latest Feed  Pads  Mux   Root gate Tree to mean
-    ====== ========= ===== ====== ===== ===== ===== ========= ============
-    cfg    526       3.634 3.780  0.670 0.596 0.570 0.000     1.798
-    core   2116      3.547 3.667  0.804 0.000 0.579 0.461     1.703
-    smp    3093      3.561 3.923  0.598 0.560 0.424 0.000     1.979
-    ====== ========= ===== ====== ===== ===== ===== ========= ============
-
-Against release 1.1 (core feed 0.746, mux 0.588, root gate 0.471 and tree
-to mean 1.422 ns), the core tree below the root gate is 0.28 ns deeper, and
-even the core domain alone ends at 3.667 ns in shift mode, so no padding of
-the other domains can meet the limit. The tree builder moves each root
-toward its sinks, and left the core mux 1.35 mm from the ``scan_clk`` port,
-so the scan feed crosses that distance as one wire. Holding the roots beside
-the ports (route-40) made the functional trees later instead (core_clk
-3.679 ns). We took the extra depth for the inverter pair that the builder puts
-behind most gates, since the builder balances every branch to it. Route-43
-split every group to at most eight flops, which a gate drives without a
-tree, and the trees came out later still (core_clk 3.456 ns mean), so the
-depth is not that pair alone. What remains open is a tree below the root
-gate no deeper than in release 1.1, with the gates in it.
-
-Route-42's own stage tables (``scripts/clock_stages.tcl`` in both modes at
-ss on the final SPEF) show where shift mode loses its time. In functional
-mode the builder reaches the core mux at (1470, 711) from the port at the
-north edge with two inverters, and the mux's output leaves at 1.15 ns. The
-scan clock covers the same 1.32 mm with the branch buffer and the repeater,
-and its mux output leaves at 1.67 ns. In release 1.1 the builder had left
-that mux at (1426, 1163), 0.9 mm from the port, where the branch buffer alone
-was faster than the functional feed. Shift mode therefore ends 0.57 ns after
-functional mode on core_clk (3.830 against 3.257 ns mean), against 0.09 ns in
-release 1.1, and the other domains are padded to match:
+Route-42's stage tables (``scripts/clock_stages.tcl`` in both modes at ss on
+the final SPEF) show where shift mode lost its time. In functional mode the
+builder reaches the core mux at (1470, 711) from the port at the north edge
+through two inverters, and the mux's output leaves at 1.15 ns. The scan clock
+covered the same 1.32 mm with a buffer beside the port and the repeater, and
+its mux output left at 1.67 ns. In release 1.1 the builder had left that mux
+0.9 mm from the port, where the buffer alone was faster than the functional
+feed. Shift mode therefore ended 0.57 ns after functional mode on core_clk
+(3.830 against 3.257 ns mean), against 0.09 ns in release 1.1:
 
 ::
 
-    scan_clk by domain, ss_100C_1v60 (mid arrivals, ns)
+    scan_clk by domain, route-42, ss_100C_1v60 (mid arrivals, ns)
     ====== ========= ===== ====== ===== ===== ===== ========= ============
     Domain Registers Mean  Latest Feed  Pads  Mux   Root gate Tree to mean
     ====== ========= ===== ====== ===== ===== ===== ========= ============
@@ -221,32 +219,57 @@ release 1.1, and the other domains are padded to match:
     smp    3093      3.847 4.127  0.696 0.772 0.424 0.000     1.954
     ====== ========= ===== ====== ===== ===== ===== ========= ============
 
-Route-44 then held every mux, and the root gate with the core mux, within
-0.9 mm of the ``scan_clk`` port and built the trees again. Shift mode came to
-3.896 ns, but the functional trees grew (core_clk 3.626 ns latest, now over
-the limit) and eight pins broke a slew limit, so it was taken back:
+Holding the roots near the port (route-40, route-44) made the functional
+trees later instead. Routes 45 to 47 rebuilt the scan feed as the builder
+builds a functional one, from inverters, and let the scan clock's domains
+lie up to 0.25 ns apart, which the skew limit allows, rather than 0.1 ns.
+One inverter for each mux beside the port gave the port's weak driver a
+0.52 ns slew (route-45), and a pair of its own for the farthest mux came out
+slower than a shared one (route-47). Route-46, with one strong inverter
+beside the port and one a third of the way to each mux, came nearest:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 38 13 13 13 13
+::
 
-   * - Run
-     - Change
-     - core_clk
-     - cfg_clk
-     - smp_clk
-     - scan_clk (shift)
-   * - route-44
-     - tree roots pulled back to 0.9 mm from ``scan_clk`` and the trees
-       built again (taken back)
-     - 3.364 / 3.626, 0.465
-     - 3.308 / 3.435, 0.283
-     - 3.340 / 3.464, 0.295
-     - 3.615 / 3.896, 0.477
+    scan_clk by domain, route-46, ss_100C_1v60 (mid arrivals, ns)
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+    Domain Registers Mean  Latest Feed  Pads  Mux   Root gate Tree to mean
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+    cfg    526       3.367 3.521  0.794 0.206 0.569 0.000     1.798
+    core   2116      3.567 3.718  0.905 0.000 0.486 0.467     1.709
+    smp    3093      3.355 3.623  0.772 0.194 0.424 0.000     1.966
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
 
-A further attempt would place the roots for both modes at once, and bring
-smp_clk's latest register nearer its mean (0.28 ns above it in shift mode
-on route-42).
+The clean ``make signoff`` of its commit (25c37d3) built the same DEF
+(sha256 a381adc9fb4e) and then failed two checks that route-42 had passed,
+and was stopped there:
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 157 s
+            fail nets: 1 nets break an antenna rule: net6162 on met4 at u_result_hi/u_macro/addr0[8] (ratio 8450.93, at most 3834.44)
+    FAIL  electrical   17 of 19 items passed, 232 s
+            fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew28021/A 0.5711 ns (at most 0.5), rebuffer675/X 0.5708 ns (at most 0.5)
+
+Neither net is a clock net. The flow's own antenna check had listed net6162
+in both rounds of the antenna repair, which adds diodes at gate pins and
+could not mend a long met4 wire ending at a memory pin, and the two pins lie
+just over the limit that the slew repair, with its margin on the flow's own
+extraction, leaves. The feed change was taken back, and route-42 stays the
+layout of release 1.2, with ``scan_clk`` at 4.127 ns.
+
+In route-46 the core domain alone sets the scan clock's insertion delay. Its
+scan feed still leaves the mux 0.31 ns after the functional feed (the port's
+driver, at a 0.34 ns slew, loads one strong inverter where the functional
+port loads a small one), and the core tree below the root gate is about
+0.28 ns deeper than in release 1.1 (1.709 against 1.422 ns to the mean in
+shift mode). Route-43 split every group to at most eight flops, which a gate
+drives without a tree of its own, and the trees came out later still, so
+that depth is not the inverter pair that the builder puts behind most gates
+alone. What remains open is a core tree below the root gate as shallow as in
+release 1.1 with the gates in it, or a scan feed to the core mux as fast as
+the functional one, on a layout whose antennas and slews also pass. The
+next step is route-46's feed with a buffer at memory pins behind long wires
+and a wider slew margin.
 
 Not checked
 -----------
@@ -257,4 +280,4 @@ Not checked
   decide the result.
 - The delays of the pad cells in the setup are approximate, and the pads
   were judged by the routed result, not cell by cell.
-- The stage tables were made on route-38 and route-42 only.
+- Stage tables were made for routes 38, 42, 45, 46 and 47 only.

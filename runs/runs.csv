@@ -45,3 +45,6 @@ route-41,2026-12-21,37337ff (working tree),driver copies placed beside the drive
 route-42,2026-12-21,441e522,driver copies at most size 8 and twelve gates a net; repeater on scan feeds beyond 1.3 mm; release 1.2 layout (DEF sha256 b5c438e825d4),GDS,1.467,0,1.402,0,3.067,0,0.149 (ff),no overflow,0 (router),48.12,2719433,29791,47425
 route-43,2026-12-21,441e522 (trial branch),every register gate split by copies into groups of at most eight flops before the tree (282 copies; not kept),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
 route-44,2026-12-21,441e522 (working tree),tree roots pulled back to 0.9 mm from scan_clk and the trees built again (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-45,2026-12-21,854b25b (working tree),scan feed as a pair of inverters for each mux (beside the port and halfway); scan domains balanced within 0.25 ns,GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-46,2026-12-21,25c37d3,one inverter beside the scan_clk port for all muxes and one a third of the way to each; scan_clk 3.718 ns; its clean make signoff failed antenna (1 net) and slew (2 pins) (taken back; DEF sha256 a381adc9fb4e),GDS,1.684,0,1.231,0,3.287,0,0.149 (ff),no overflow,0 (router),48.15,,29791,
+route-47,2026-12-21,854b25b (working tree),a pair of scan feed inverters of its own for the farthest mux (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
