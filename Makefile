@@ -226,8 +226,16 @@ $(SLEW_ECO): $(STAMPS)/slew_eco.sum $(ANTENNA_ECO)
 $(STAMPS)/final.sum: $(STAMPS)/slew_eco.sum FORCE
 	$(call stamp,$< flow/lib/final.tcl flow/lib/extract.tcl flow/lib/timing_summary.tcl $(FLOW_COMMON),PLATFORM)
 
+# The open antenna check runs once more on the final layout, since the slew repair routes nets again,
+# and a net that it still refuses stops the flow here rather than at sign-off.
 $(FINAL_DEF): $(STAMPS)/final.sum $(SLEW_ECO)
 	$(call stage,$(SLEW_ECO),final/$(DESIGN),,final)
+	FLOW_DESIGN=$(DESIGN) ANTENNA_DEF=$@ ANTENNA_REPORT=$(REPORTS)/final_antennas_open.rpt \
+	  ANTENNA_LIST=$(REPORTS)/antenna_nets_final.txt openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  scripts/antenna_nets.tcl > $(BUILD)/final_antennas_open.log 2>&1 || { tail -5 $(BUILD)/final_antennas_open.log; exit 1; }
+	@grep "^antenna nets" $(BUILD)/final_antennas_open.log
+	@grep -q "^antenna nets: 0$$" $(BUILD)/final_antennas_open.log || \
+	  { cat $(REPORTS)/antenna_nets_final.txt; rm -f $@; echo "the open antenna check refuses these nets of the final layout"; exit 1; }
 
 # GDS
 # The routed DEF with the drawn layout of every cell and memory, merged by KLayout.

@@ -18,6 +18,7 @@ global_route -start_incremental
 set count 0
 set serial 0
 set resized 0
+set buffered 0
 foreach entry $entries {
   if {[string trim $entry] eq ""} continue
   set net [$block findNet [lindex $entry 0]]
@@ -29,6 +30,24 @@ foreach entry $entries {
   foreach pin [lrange $entry 1 end] {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} { error "antenna list names $pin, whose cell the layout lacks" }
+    if {[[$inst getMaster] isBlock]} {
+      # A memory pin has the smallest gate area of all, and a diode beside it was not enough on a long
+      # met4 net into u_result_hi in route-46 (ratio 8,451 against 3,834). A buffer beside the pin
+      # leaves the pin a short wire of its own and puts the long one on the buffer's larger gate.
+      set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+      if {$iterm eq "NULL"} { error "antenna list names $pin, which its memory lacks" }
+      set found [get_pins [string map {[ \\[ ] \\]} $pin]]
+      if {[llength $found] != 1} { error "antenna list names $pin, which the timer finds [llength $found] times" }
+      set box [$iterm getBBox]
+      set micron [$block getDbUnitsPerMicron]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      set added [insert_buffer -buffer_cell $antenna_buffer_master -load_pins $found \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
+        -buffer_name antenna_buffer -net_name antenna_buffer]
+      puts "antenna repair: [get_full_name $added] ahead of $pin"
+      incr buffered
+      continue
+    }
     if {$repaired && [regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} {
       set larger [lsearch -inline -all -not -exact [lmap step {1 2 4 8} {
         expr {$step > $size && [[ord::get_db] findMaster $family$step] ne "NULL" ? "$family$step" : ""}
@@ -49,7 +68,7 @@ foreach entry $entries {
     incr count
   }
 }
-puts "antenna repair: $count diodes and $resized larger gates on [llength $entries] nets"
+puts "antenna repair: $count diodes, $buffered memory pin buffers and $resized larger gates on [llength $entries] nets"
 global_connect
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement

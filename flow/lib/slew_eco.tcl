@@ -32,11 +32,33 @@ proc pin_of {name} {
   return $iterm
 }
 
+# The mode's constants leave the nets that they hold without a slew, but sign-off judges those nets
+# too: route-46 passed this stage and then failed sign-off at two pins of the scan_en tree (0.571 ns).
+# The constants are lifted while the slews are read, and set again after.
+proc case_constants {} {
+  global design mode
+  set file [open constraints/${design}_$mode.sdc]
+  set constants {}
+  foreach line [split [read $file] \n] {
+    if {![string match set_case_analysis* [string trim $line]]} continue
+    if {![regexp {^\s*set_case_analysis\s+([01])\s+(\[get_ports [^]]+\])\s*$} $line -> value query]} {
+      error "unparsed case analysis in constraints/${design}_$mode.sdc: $line"
+    }
+    lappend constants [list $value $query]
+  }
+  close $file
+  if {![llength $constants]} { error "constraints/${design}_$mode.sdc sets no case analysis to lift" }
+  return $constants
+}
+set case_constants [case_constants]
+
 proc slow_nets {target} {
-  global block slew_limit
+  global block slew_limit case_constants
+  foreach constant $case_constants { unset_case_analysis [uplevel #0 [list subst [lindex $constant 1]]] }
   set_max_transition $target [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators -digits 4 }
   set_max_transition $slew_limit [current_design]
+  foreach constant $case_constants { set_case_analysis [lindex $constant 0] [uplevel #0 [list subst [lindex $constant 1]]] }
   set nets {}
   foreach line [split $text \n] {
     set line [string trim $line]

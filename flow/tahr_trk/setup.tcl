@@ -268,6 +268,7 @@ set balance_pad_cells(long) sky130_fd_sc_hd__clkdlybuf4s50_1
 
 # ROUTING
 set diode_master sky130_fd_sc_hd__diode_2
+set antenna_buffer_master sky130_fd_sc_hd__buf_4  ;# ahead of a memory pin that the open antenna check refuses
 set antenna_margin 30                      ;# percent below the antenna ratios
 set eco_antenna_margin 20                  ;# the same on the routed layout
 set slew_margin 20                         ;# percent below the slew limits in the routed repair
