@@ -1166,8 +1166,13 @@ Each domain's tree starts at its clock mux (``core_clk`` through the root
 gate after its mux) and is built from strong inverters and buffers with a
 slew aim of 0.21 ns at ss, which leaves the clock pins under 0.15 ns at
 typical once routed. The scan clock's feed to the three muxes is built in
-shift mode afterwards, with delay cells ahead of the early muxes until the
-three domains' means agree.
+shift mode afterwards: one strong inverter beside the ``scan_clk`` port, and
+a strong inverter a third of the way to each mux, as the builder feeds a
+functional mux from its port through a pair of inverters, on the wide and
+spaced wire rule that the builder gives the functional feeds. Delay cells ahead
+of the early muxes then bring each domain's mean within 0.25 ns of the
+latest, which keeps the skew limit and hold between the domains without
+adding to the insertion delay of the latest.
 
 A clock gate must stand in place of a leaf cell of its tree, not add a stage
 to it. The tree builder is given every gate but the root gate at zero delay,
@@ -1185,8 +1190,7 @@ repair, every gate whose sinks end more than 0.1 ns from that mean moves to
 the tree net of the same polarity, within 250 um and with room, whose
 extracted arrival brings them nearest it. A gate or a leaf cell whose sinks
 still end more than 0.1 ns (a leaf, 0.15 ns) before the mean gets a delay
-cell ahead of it, while the leaf's registers stay under 3.3 ns. The scan
-clock's feed gets a repeater halfway to a mux more than 1.3 mm from its port.
+cell ahead of it, while the leaf's registers stay under 3.3 ns.
 
 Power grid
 ----------

@@ -61,7 +61,7 @@ proc domain_means {wires} {
 # Delay cells ahead of the scan input of the early muxes, until every domain's mean is within the
 # tolerance of the latest.
 proc balance_scan_clock {wires} {
-  global block muxes clock_balance_tolerance balance_pad_cells
+  global block muxes scan_balance_tolerance balance_pad_cells
   set pad_count 0
   for {set round 0} {$round < 12} {incr round} {
     set means [domain_means $wires]
@@ -70,7 +70,7 @@ proc balance_scan_clock {wires} {
     set padded 0
     dict for {mux mean} $means {
       set short [expr {$latest - $mean}]
-      if {$short < $clock_balance_tolerance} continue
+      if {$short < $scan_balance_tolerance} continue
       set cell [expr {$short > 1.2 ? $balance_pad_cells(long) : $short > 0.85 ? $balance_pad_cells(medium) : $balance_pad_cells(short)}]
       insert_buffer -buffer_cell $cell -load_pins [list $mux/A1] -location [location_of [$block findInst $mux]] \
         -buffer_name scan_clock_pad -net_name scan_clock_pad

@@ -45,26 +45,88 @@ foreach net $old_nets { odb::dbNet_destroy $net }
 puts "scan clock feed: [llength $old_cells] repair cells removed"
 
 # NEW FEED
-# Each mux gets its own strong buffer beside the port, and a repeater halfway to it where it lies
-# farther than the span, so that the three branches load the port alike and the feed is no slower
-# than a functional clock's. The tree builder's own feed padded the near muxes by over 2 ns to match
-# the late smp_clk tree, which the balance below does with far fewer cells.
+# One strong cell beside the port, the only load of the port's weak driver, and for each group of
+# muxes in the setup a strong cell part of the way to the group's mean place, as the tree builder
+# feeds each functional mux from its port through a pair of inverters. Buffers beside the port left
+# the core mux's output 0.52 ns after the functional feed's in route-42, an inverter for each mux
+# beside the port gave the port a 0.52 ns slew in route-45, and a pair of its own for the farthest
+# mux came out slower in route-47. A small inverter beside the port and a buffer pair were slower
+# than a strong inverter pair on three branches (runs/clock_gating.rst). The cells must keep the
+# clock's polarity.
 set micron [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
 set port_y [expr {[[$block getCoreArea] yMax] / double($micron) - 5.0}]
-foreach mux $muxes {
-  lassign [location_of $mux] x y
-  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-  set first [$mux getName]/A1
-  if {$distance > $scan_feed_span} {
-    set repeater [insert_buffer -buffer_cell $scan_feed_cells(repeater) -load_pins [list $first] \
-      -location [list [expr {($x + $port_x) / 2}] [expr {($y + $port_y) / 2}]] -buffer_name scan_clock_repeater -net_name scan_clock_repeater]
-    set first [expr {[catch { $repeater getName } name] ? [get_full_name $repeater] : $name}]/A
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
-  insert_buffer -buffer_cell $scan_feed_cells(branch) -load_pins [list $first] -location [list $port_x $port_y] \
-    -buffer_name scan_clock_branch -net_name scan_clock_branch
+  error "[$inst getName] has no output pin"
 }
+set inversions [llength [lsearch -all -regexp [list $scan_feed_cells(port) $scan_feed_cells(branch)] {__clkinv|__inv}]]
+if {$inversions % 2} { error "the scan feed's cells $scan_feed_cells(port) and $scan_feed_cells(branch) invert the clock" }
+set port_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_feed_cells(port)] scan_clock_port]
+set inner_net [odb::dbNet_create $block scan_clock_inner]
+$inner_net setSigType CLOCK
+[$port_inverter findITerm A] connect $scan_net
+[output_of $port_inverter] connect $inner_net
+$port_inverter setLocation [expr {int($port_x * $micron)}] [expr {int($port_y * $micron)}]
+$port_inverter setPlacementStatus PLACED
+set feed 0
+set branch_nets {}
+foreach branch $scan_feed_branches {
+  set domains [lrange $branch 0 end-1]
+  set share [lindex $branch end]
+  set sum_x 0.0
+  set sum_y 0.0
+  set group {}
+  foreach domain $domains {
+    set mux [$block findInst u_clock_reset/u_${domain}_clock_mux/u_cell]
+    if {$mux eq "NULL" || $mux ni $muxes} { error "the scan feed names a domain $domain without a clock mux" }
+    lassign [location_of $mux] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend group $mux
+  }
+  set branch_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_feed_cells(branch)] scan_clock_branch_$feed]
+  set branch_net [odb::dbNet_create $block scan_clock_branch_net_$feed]
+  $branch_net setSigType CLOCK
+  [$branch_inverter findITerm A] connect $inner_net
+  [output_of $branch_inverter] connect $branch_net
+  foreach mux $group {
+    set mux_pin [$mux findITerm A1]
+    $mux_pin disconnect
+    $mux_pin connect $branch_net
+  }
+  set branch_x [expr {$port_x + ($sum_x / [llength $group] - $port_x) * $share}]
+  set branch_y [expr {$port_y + ($sum_y / [llength $group] - $port_y) * $share}]
+  $branch_inverter setLocation [expr {int($branch_x * $micron)}] [expr {int($branch_y * $micron)}]
+  $branch_inverter setPlacementStatus PLACED
+  lappend branch_nets $branch_net
+  incr feed
+}
+set fed [lsort -unique [concat {*}[lmap branch $scan_feed_branches { lrange $branch 0 end-1 }]]]
+if {[llength $fed] != 3} { error "the scan feed's branches reach [llength $fed] domains, not the three" }
+
+# WIRE RULE
+# The feed's nets take the wide, spaced rule that the tree builder gave the functional feeds. On the
+# default rule the scan feed to the core mux arrived at a 0.32 ns slew after a 0.13 ns wire in
+# route-46, where the functional feed of the same length, on the wide rule, had 0.17 and 0.02 ns.
+set feed_rule NULL
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set feed_rule [[[output_of [$iterm getInst]] getNet] getNonDefaultRule]
+    break
+  }
+}
+if {$feed_rule eq "NULL"} { error "the functional feed of core_clk has no wire rule to copy" }
+set ruled 0
+foreach net [list $inner_net {*}$branch_nets] {
+  $net setNonDefaultRule $feed_rule
+  incr ruled
+}
+puts "scan clock feed: $ruled nets on the rule [$feed_rule getName]"
+global_connect
 read_constraints constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 

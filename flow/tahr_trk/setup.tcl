@@ -249,19 +249,20 @@ set clock_gate_pad_cells {
 }
 set hold_margin 0.1
 
-# The scan clock's feed: a branch buffer at the port for each mux, and a repeater halfway to a mux
-# beyond the span (um). A repeater on the way added a stage of 0.43 ns in route-26
-# (runs/clock_insertion.rst), but the tree builder now leaves the core mux 1.35 mm from the port,
-# where a clkbuf_16 alone reached it at a 0.53 ns slew in route-41, over the limit.
-set scan_feed_cells(branch) sky130_fd_sc_hd__clkbuf_16
-set scan_feed_cells(repeater) sky130_fd_sc_hd__clkbuf_16
-set scan_feed_span 1300.0
+# The scan clock's feed: one inverter beside the port, and strong inverters that each feed a group of
+# muxes from this share of the way to the group's mean place.
+set scan_feed_cells(port) sky130_fd_sc_hd__clkinv_16
+set scan_feed_cells(branch) sky130_fd_sc_hd__clkinv_16
+set scan_feed_branches {{core 0.33} {cfg 0.33} {smp 0.33}}
 
 # Delay cells go ahead of a clock mux until the mean arrivals that should match are this close (ns):
 # core_clk with cfg_clk, and the three muxes' domains in shift mode. At the slow corner the short
 # cell adds about 0.15 ns, the medium one 0.8 and the long one over 1 ns, so the long cells are
 # used only for gaps beyond 0.85 and 1.2 ns.
 set clock_balance_tolerance 0.1
+# The scan clock's domains need to agree only as far as the skew limit and hold between them ask, and
+# each delay cell adds to the insertion delay of shift mode, so their means may lie further apart.
+set scan_balance_tolerance 0.25
 set balance_pad_cells(short) sky130_fd_sc_hd__clkbuf_2
 set balance_pad_cells(medium) sky130_fd_sc_hd__clkdlybuf4s25_1
 set balance_pad_cells(long) sky130_fd_sc_hd__clkdlybuf4s50_1
