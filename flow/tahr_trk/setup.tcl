@@ -233,7 +233,9 @@ set clock_tree_cells {
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
   sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__buf_16
 }
-set clock_mux_cell sky130_fd_sc_hd__mux2_4
+# The muxes start the trees at the largest size: at the mux's load in the design, a rising clock
+# passes mux2_8 in 0.38 ns at the slow corner against 0.44 ns through mux2_4.
+set clock_mux_cell sky130_fd_sc_hd__mux2_8
 set root_clock_gate u_clock_reset/u_core_clock_gate/u_cell
 set clock_gate_tolerance 0.1               ;# ns from the free registers' mean at which gated sinks may end
 set clock_gate_overshoot 0.3               ;# ns that they may end before it after a climb
