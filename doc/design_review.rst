@@ -326,7 +326,9 @@ points were found, and the plan was changed for each.
        climbs above the cell that drives it, the root gate climbs to the
        top of the free clock's tree, and gates whose sinks end away from
        the mean move to another net of their tree, on estimated wires after
-       the tree and on extracted wires in the routed repair.
+       the tree and on extracted wires in the routed repair. Not closed:
+       ``scan_clk`` ends at 3.568 ns at ss in shift mode on route-52, 0.068
+       ns over the limit, and stands in the pending list.
      - ``make clock-check`` in both modes at ss and ff, and the sign-off's
        slack and clock checks, on every routed layout (runs/clock_gating.rst)
    * - G3. The loop's products and sums load in every ``smp_clk`` cycle.

@@ -1162,8 +1162,8 @@ south pins on met2.
 Clock trees
 ~~~~~~~~~~~
 
-Each domain's tree starts at its clock mux (``core_clk`` through the root
-gate after its mux) and is built from strong inverters and buffers with a
+Each domain's tree starts at its clock mux, at the library's largest size
+(mux2_8), with ``core_clk`` through the root gate after its mux, and is built from strong inverters and buffers with a
 slew aim of 0.21 ns at ss, which leaves the clock pins under 0.15 ns at
 typical once routed. The scan clock's feed to the three muxes is built in
 shift mode afterwards: one strong inverter beside the ``scan_clk`` port, and

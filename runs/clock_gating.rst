@@ -190,6 +190,68 @@ Figures are mean / latest arrival at ss and the skew, in ns.
      - 3.254 / 3.410, 0.274
      - 2.937 / 3.218, 0.435
      - 3.519 / 3.779, 0.489
+   * - route-48
+     - route-46's feed with strong inverters on the functional feeds' wire
+       rule, a buffer ahead of memory pins that the open antenna check
+       refuses, slews judged with the mode constants lifted
+     - 3.307 / 3.459, 0.317
+     - 3.270 / 3.430, 0.276
+     - 2.958 / 3.227, 0.429
+     - 3.400 / 3.627, 0.429
+   * - route-49
+     - route-48 with the builder's option that ignores the time behind
+       gates (taken back)
+     - 3.978 / 4.286, 1.390
+     - 3.981 / 4.296, 0.526
+     - 3.458 / 4.177, 1.079
+     - not run
+   * - route-50
+     - route-48 with the core mux's scan branch halfway (taken back)
+     - 3.246 / 3.388, 0.304
+     - 3.241 / 3.405, 0.273
+     - 2.925 / 3.188, 0.418
+     - 3.401 / 3.670, 0.522
+   * - route-51
+     - route-48 with gated sinks held within 0.05 ns of the mean, not
+       0.1 (taken back)
+     - 3.345 / 3.493, 0.330
+     - 3.250 / 3.383, 0.270
+     - 2.975 / 3.228, 0.424
+     - 3.433 / 3.683, 0.479
+   * - route-52
+     - the muxes at mux2_8 (commit 974619a)
+     - 3.208 / 3.339, 0.298
+     - 3.226 / 3.394, 0.283
+     - 2.420 / 2.558, 0.286
+     - 3.319 / 3.568, 0.482
+   * - route-53
+     - route-52 with late gates climbing on the routed layout and no pad
+       that leaves a gate late (taken back)
+     - 3.205 / 3.339, 0.298
+     - 3.226 / 3.393, 0.282
+     - 2.407 / 2.558, 0.322
+     - 3.311 / 3.568, 0.518
+   * - route-54
+     - route-52 with the core mux held beside the ``core_clk`` port and fed
+       by the scan port directly (taken back)
+     - 3.214 / 3.510, 0.452
+     - 3.265 / 3.410, 0.264
+     - 2.432 / 2.578, 0.301
+     - 3.471 / 3.849, 0.595
+   * - route-55
+     - route-52 with the root gate ahead of a mux of its own, so that the
+       scan clock passes no gate (RTL changed; taken back)
+     - 3.595 / 3.819, 0.430
+     - 3.636 / 3.917, 0.608
+     - 2.860 / 2.978, 0.291
+     - 3.402 / 3.745, 0.608
+   * - route-56
+     - route-52 with a port inverter of its own for the core mux's scan
+       feed, as the functional feed is built (taken back)
+     - 3.244 / 3.378, 0.303
+     - 3.241 / 3.378, 0.278
+     - 2.421 / 2.563, 0.322
+     - 3.437 / 3.681, 0.505
 
 Route-42 is the layout of release 1.2. It passed the whole sign-off
 (``runs/signoff.rst``), with ``scan_clk`` at 4.127 ns. Route-41 had come
@@ -267,9 +329,122 @@ drives without a tree of its own, and the trees came out later still, so
 that depth is not the inverter pair that the builder puts behind most gates
 alone. What remains open is a core tree below the root gate as shallow as in
 release 1.1 with the gates in it, or a scan feed to the core mux as fast as
-the functional one, on a layout whose antennas and slews also pass. The
-next step is route-46's feed with a buffer at memory pins behind long wires
-and a wider slew margin.
+the functional one, on a layout whose antennas and slews also pass.
+
+Routes 48 to 56
+---------------
+
+Route-48 (commit e54afee) is route-46's feed with both fixes that its clean
+sign-off called for: the antenna stage puts a buffer ahead of a memory pin
+that the open antenna check still refuses, the slew repair judges slews with
+the mode's case constants lifted, and the flow stops on a final DEF whose
+antenna list is not empty. Its clean ``make signoff`` passed every check
+(``runs/signoff.rst``), and ``scan_clk`` ended at 3.627 ns.
+
+Before route-48, six feed trials ran the flow from the tree stage on copies
+of the database at 4 threads: a small port inverter (clkinv_8) with branches
+at 0.45 for core and 0.33 for the others (3.741 ns, the port inverter's slew
+0.52 ns), the same with one branch for cfg and smp (3.723 ns), that with a
+clkinv_16 at the port (3.693 ns, the shared branch left smp latest), and
+clkbuf_16 at the port and in the branches at three sets of shares (3.832,
+3.692 and 3.806 ns; a clkbuf_16 takes 0.48 ns). None came near route-48's
+inverter pair, and none was kept.
+
+Route-48's registers, by domain and by whether a gate drives them, at ss in
+shift mode (``scan_clk``) and in functional mode (mid arrivals, ns):
+
+::
+
+    domain  kind   registers  shift mean  shift latest  func mean  func latest
+    core    gated        893       3.523         3.624      3.357        3.459
+    core    free        1223       3.435         3.521      3.270        3.355
+    cfg     gated        279       3.356         3.519      3.268        3.430
+    cfg     free         247       3.361         3.473      3.273        3.384
+    smp     gated       1865       3.308         3.604      2.909        3.204
+    smp     free        1228       3.432         3.627      3.033        3.227
+
+1,335 registers ended after 3.5 ns, so no few late branches set the figure.
+The core domain's registers behind gates end 0.09 ns after its free ones on
+average, and the whole core domain ends 0.17 ns later in shift mode than in
+functional mode, which is the scan feed: at the core mux's scan input the
+clock arrives 0.14 ns after the functional clock at the other input, 0.08 ns
+of it at the port, whose driver (``buf_2`` by the specification's electrical
+constraints) loads a clkinv_16 and 0.043 pF where the functional port loads a
+clkinv_8 and 0.026 pF. smp_clk and cfg_clk were padded by 0.2 ns each to lie
+within 0.25 ns of the core domain's mean, so they end as late as it does.
+
+The trials after route-48 each took one cause:
+
+- Route-49 let the builder balance without the time behind the gates. The
+  free registers then came as early as 2.9 ns, but the gated ones up to
+  6.7 ns by the builder's estimate, and the climb and the moves on the
+  routed layout could not bring them back (core_clk skew 1.39 ns).
+- Route-50 put the core mux's scan branch halfway, as the functional feed
+  has it. The port inverter then drove longer wires, its slew at the branch
+  rose to 0.32 ns, and the feed did not gain.
+- Route-51 held gated sinks within 0.05 ns of the free registers' mean. More
+  early gates were padded, which raised the mean, and the latest register did
+  not move.
+- Route-52 set the muxes to mux2_8. At the mux's load in the design a rising
+  edge passes mux2_8 in 0.38 ns at ss against 0.44 ns through mux2_4 (the
+  Liberty tables, read with the timer on a one-cell netlist), the trees
+  were built anew from the larger root, and every domain ended earlier. It
+  is the layout of commit 974619a, and it came out the same at the pinned 8
+  threads as at 4.
+- Route-53 let a gate whose sinks end late climb on the routed layout and
+  barred the pads that would leave a gate late. Its first form moved 56 gates
+  onto upper tree nets and made core_clk 1.2 ns later, and was stopped; its
+  second, limited to gates whose latest sink ends after the latest free
+  register, found no gate that a pad could then bring back, since a climb is
+  0.5 to 0.7 ns, and the layout came out as route-52.
+- Route-54 held the core mux beside the ``core_clk`` port so that both
+  clocks share the way to the tree, and fed its scan input from the port
+  directly. The port's driver then reached the mux at a 0.38 ns slew, the
+  mux took 0.77 ns and left a 0.61 ns slew at the free tree's first cell,
+  and the free core registers ended last (3.849 ns).
+- Route-55 put the root gate ahead of a clock mux of its own
+  (``u_gated_clock_mux``), so that in scan mode the scan clock reaches the
+  gated tree without the gate's 0.45 ns; the release 1.1 gate proof was
+  taught to compare a gate of both releases outside scan mode, and proved all
+  15 units. The tree below that mux came out 0.38 ns deeper than route-52's
+  (buffer levels of 0.4 to 0.5 ns where route-52 has inverters of 0.2 to
+  0.3 ns), the functional core and cfg trees missed 3.5 ns, and shift mode
+  gained nothing (3.745 ns). Two earlier runs of the same structure, not
+  kept as routes, had shown the same depth (core_clk 3.803 ns, cfg_clk 3.951 ns
+  latest at ss), and holding the new mux and the root gate at the loads'
+  mean place made the builder's estimate later still (4.25 to 4.41 ns).
+- Route-56 gave the core mux's scan feed a port inverter of its own and a
+  branch halfway, as the builder builds the functional feed. Two inverters
+  at the port loaded its driver a little more than one clkinv_16 does
+  (0.27 ns), the small port inverter left a 0.37 ns slew at the branch,
+  the router led the new net round a detour on met1 and met3, and the feed
+  reached the mux 0.20 ns later than route-52's.
+
+Route-52 is therefore the layout of release 1.2. ``scan_clk`` ends at
+3.568 ns latest at ss in shift mode, 0.068 ns over the limit, set by the
+core domain's gated registers (the latest behind ``u_ratio/u_operand_gate``),
+while every functional domain keeps at least 0.10 ns:
+
+::
+
+    scan_clk by domain, route-52, ss_100C_1v60 (mid arrivals, ns)
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+    Domain Registers Mean  Latest Feed  Pads  Mux   Root gate Tree to mean
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+    cfg    526       3.349 3.516  0.815 0.384 0.444 0.000     1.706
+    core   2116      3.434 3.568  0.896 0.000 0.386 0.446     1.706
+    smp    3093      3.221 3.372  0.861 0.406 0.363 0.000     1.591
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+
+At the core mux, the scan clock arrives 0.21 ns after the functional clock
+(0.94 against 0.74 ns, late), at a 0.24 ns slew against 0.16 ns: 0.09 ns at
+the port's driver, 0.085 ns in the branch inverter, which drives 1.03 mm to
+the mux where the functional one drives 0.70 mm, and 0.05 ns in that wire.
+A scan feed as fast as the functional one would bring ``scan_clk`` to about
+3.35 ns; none of the feeds tried reached it, because one weak port driver
+feeds three muxes up to 1.3 mm apart. What remains open is that feed, or a
+core tree below the root gate as shallow as release 1.1's with the gates in
+it.
 
 Not checked
 -----------
@@ -280,4 +455,13 @@ Not checked
   decide the result.
 - The delays of the pad cells in the setup are approximate, and the pads
   were judged by the routed result, not cell by cell.
-- Stage tables were made for routes 38, 42, 45, 46 and 47 only.
+- Stage tables were made for routes 38, 42, 45, 46, 47, 48, 50, 52, 54, 55
+  and 56 only.
+- Routes 49 to 51 and 53 to 56 ran the flow from the tree stage on copies of
+  route-48's or route-52's database at 4 threads (route-55 from synthesis),
+  and were read with ``make clock-check`` alone: their sign-off, power and
+  timing were not run. Route-52 was made again at the pinned 8 threads and
+  came out the same; its whole sign-off is the clean run of its commit.
+- The cell delays quoted for mux2_4, mux2_8, mux2i_4 and sdlclkp_4 were read
+  from the slow corner's Liberty with the timer on a one-cell netlist at a
+  fixed load and input slew, not in the layout.

@@ -48,3 +48,12 @@ route-44,2026-12-21,441e522 (working tree),tree roots pulled back to 0.9 mm from
 route-45,2026-12-21,854b25b (working tree),scan feed as a pair of inverters for each mux (beside the port and halfway); scan domains balanced within 0.25 ns,GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
 route-46,2026-12-21,25c37d3,one inverter beside the scan_clk port for all muxes and one a third of the way to each; scan_clk 3.718 ns; its clean make signoff failed antenna (1 net) and slew (2 pins) (taken back; DEF sha256 a381adc9fb4e),GDS,1.684,0,1.231,0,3.287,0,0.149 (ff),no overflow,0 (router),48.15,,29791,
 route-47,2026-12-21,854b25b (working tree),a pair of scan feed inverters of its own for the farthest mux (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-48,2026-12-21,e54afee,route-46's feed on the functional feeds' wire rule; buffer ahead of memory pins on the open antenna list; slews judged with mode constants lifted; scan_clk 3.627 ns; clean make signoff passed (DEF sha256 627fbb76fd8a),GDS,1.546,0,1.251,0,3.259,0,0.139 (ff),no overflow,0 (router),48.15,2721055,29791,47446
+route-49,2026-12-21,e54afee (working tree),tree builder told to ignore the time behind gates; core_clk skew 1.39 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-50,2026-12-21,e54afee (working tree),core mux's scan branch halfway; scan_clk 3.670 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-51,2026-12-21,e54afee (working tree),gated sinks held within 0.05 ns of the mean; scan_clk 3.683 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-52,2026-12-21,974619a,clock muxes at mux2_8; scan_clk 3.568 ns; release 1.2 layout (DEF sha256 18715bc84ec2),GDS,1.689,0,1.226,0,3.371,0,0.150 (ff),no overflow,0 (router),48.06,2715737,29791,46936
+route-53,2026-12-21,974619a (working tree),late gates climb on the routed layout; no gate climbed within pad reach; scan_clk 3.568 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-54,2026-12-21,974619a (working tree),core mux held beside the core_clk port and fed by scan_clk directly; scan_clk 3.849 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-55,2026-12-21,974619a (working tree; RTL changed),root gate ahead of a mux of its own; core_clk 3.819 and cfg_clk 3.917 ns latest at ss; scan_clk 3.745 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,not read,
+route-56,2026-12-21,974619a (working tree),a port inverter of its own for the core mux's scan feed; scan_clk 3.681 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,

@@ -1,6 +1,33 @@
 Sign-off of the 48% outline
 ===========================
 
+Clean make signoff of commit e54afee (route-48)
+-----------------------------------------------
+
+A fresh clone of commit e54afee with an empty build folder ran ``make -k
+signoff SIGNOFF_FLAGS=--record`` at the pinned 8 threads, in 62 min from the
+empty folder. The routed layout is ``route-48`` (DEF sha256 627fbb76fd8a).
+The sign-off ended in SIGNOFF PASS with 29 checks passed and 5 not
+applicable, with 51.616 mW on the workload; the antenna and electrical checks
+that had failed on route-46 passed. The whole report is in
+``runs/signoff_route48.txt``. Some of its lines:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 242 s
+    PASS  electrical   19 of 19 items passed, 423 s
+    PASS  drc          3 of 3 items passed, 3134 s
+    SIGNOFF PASS tahr_trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks in the same run: routed-check passed (48.15%),
+clock-check passed in functional mode and failed in shift mode on
+``scan_clk`` alone (3.627 ns latest at ss), the workload on the routed
+netlist, the scan flush of all 8 chains, the reset state, the views with
+their abstract check and the power breakdown (51.616 mW, equal to
+``power_mw``) passed. Its ``runs/signoff.csv`` was not kept, since route-52
+followed it.
+
+
 Release 1.2, clean make signoff of commit 441e522
 -------------------------------------------------
 
