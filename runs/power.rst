@@ -191,19 +191,24 @@ Limits of the breakdown:
 Release 1.2
 -----------
 
-Release 1.2 (run ``route-42``, commit 441e522) draws 51.602 mW at tt on the
+Release 1.2 (run ``route-52``, commit 974619a) draws 51.468 mW at tt on the
 same workload, by the sign-off of the clean ``make signoff`` of that commit,
-against the goal of at most 55 mW. The tables set it beside release 1.1, and
-were printed by
+against the goal of at most 55 mW. Route-42 (commit 441e522) drew 51.602 mW
+and route-48 (commit e54afee) 51.616 mW; the three differ in the clock trees
+and repairs alone. The tables set route-52 beside release 1.1, and were
+printed by
 
 .. code-block:: bash
 
    python3 scripts/power_breakdown.py build/tahr_trk/signoff build/tahr_trk/final/tahr_trk.def \
        --limits signoff/tahr_trk.limits.toml \
-       --compare ../rel11/build/tahr_trk_eco1/signoff ../rel11/build/tahr_trk_eco1/final/tahr_trk.def
+       --compare ../rel11/build/tahr_trk_eco1/signoff_power ../rel11/build/tahr_trk_eco1/final/tahr_trk.def
 
-with ``../rel11`` the build of release 1.1's clean run. The difference is
-release 1.1 less release 1.2. Both totals equal their runs' ``power_mw``.
+with ``../rel11`` a fresh clone of commit 28ba1df, whose ``make eco1-gds``
+built the eco1 DEF again (sha256 ee20ba7b4924, as in its release run), and
+whose ``signoff run signoff/tahr_trk_eco1.toml --only power`` gave
+89.576 mW, as that run did. The difference is release 1.1 less release 1.2.
+Both totals equal their runs' ``power_mw``.
 
 By kind
 ~~~~~~~
@@ -211,13 +216,13 @@ By kind
 ========================  ===========  ================  =============
 Kind                      tahr_trk mW  tahr_trk_eco1 mW  Difference mW
 ========================  ===========  ================  =============
-Memory, macros (Liberty)        1.800            30.993        +29.194
+Memory, macros (Liberty)        1.800            30.993        +29.193
 Memory, fixed per macro        27.000            27.000          0.000
 Flop                            8.753            16.664         +7.911
-Clock gate                      0.331             0.015         -0.316
-Clock tree                      8.601             9.876         +1.274
-Other                           5.117             5.028         -0.090
-Total                          51.602            89.576        +37.974
+Clock gate                      0.331             0.015         -0.315
+Clock tree                      8.589             9.876         +1.287
+Other                           4.996             5.028         +0.032
+Total                          51.468            89.576        +38.108
 ========================  ===========  ================  =============
 
 The fixed macro power is given per macro by the sign-off configuration or the command line.
@@ -228,20 +233,20 @@ By unit
 ======================================  ===========  ================  =============
 Unit                                    tahr_trk mW  tahr_trk_eco1 mW  Difference mW
 ======================================  ===========  ================  =============
-CIC decimators and gain trim                  3.399             5.826         +2.427
+CIC decimators and gain trim                  3.362             5.826         +2.465
 FFT                                           1.994             2.159         +0.165
-Mixers                                        1.838             1.896         +0.058
-Ratio                                         0.474             1.830         +1.356
-Registers                                     0.459             0.793         +0.334
-Loop                                          0.667             0.740         +0.074
-Spectrum                                      0.733             1.304         +0.571
-Sample FIFO and configuration crossing        0.296             2.411         +2.115
-Sequencer, capture and result stream          1.113             1.671         +0.558
-NCO and clock and reset controller            0.668             0.654         -0.014
-Memory wrappers                              29.254            58.351        +29.097
-Clock tree                                    8.483             9.837         +1.354
-Top-level glue and port buffers               2.225             2.104         -0.121
-Total                                        51.602            89.576        +37.974
+Mixers                                        1.832             1.896         +0.064
+Ratio                                         0.473             1.830         +1.356
+Registers                                     0.458             0.793         +0.334
+Loop                                          0.669             0.740         +0.072
+Spectrum                                      0.733             1.304         +0.570
+Sample FIFO and configuration crossing        0.289             2.411         +2.122
+Sequencer, capture and result stream          1.111             1.671         +0.560
+NCO and clock and reset controller            0.617             0.654         +0.037
+Memory wrappers                              29.256            58.351        +29.095
+Clock tree                                    8.486             9.837         +1.351
+Top-level glue and port buffers               2.187             2.104         -0.083
+Total                                        51.468            89.576        +38.108
 ======================================  ===========  ================  =============
 
 Memory includes the fixed power of each macro. Cells without a unit are in the clock tree row when
@@ -255,10 +260,10 @@ Where it went
   on at most 6% of its cycles. The NCO table keeps 1.00 of the 1.80 mW,
   because the NCO reads it in 97% of ``smp_clk`` cycles.
 - The register gates halve the flops' power (16.66 to 8.75 mW). The sample
-  FIFO and the configuration crossing gain most (2.41 to 0.30 mW), with 96%
-  and 90% of their flops gated, then the CICs (5.83 to 3.40 mW), whose
+  FIFO and the configuration crossing gain most (2.41 to 0.29 mW), with 96%
+  and 90% of their flops gated, then the CICs (5.83 to 3.36 mW), whose
   integrators load in every cycle and stay ungated.
-- The clock tree falls by 1.27 mW only, because the gates stand at the
+- The clock tree falls by 1.29 mW only, because the gates stand at the
   leaves: the tree above them still switches in every cycle, and 151 gates
   and their driver copies and delay cells add to it. The gates themselves
   take 0.33 mW.

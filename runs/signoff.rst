@@ -1,6 +1,42 @@
 Sign-off of the 48% outline
 ===========================
 
+Release 1.2, clean make signoff of commit 974619a (route-52)
+------------------------------------------------------------
+
+A fresh clone of commit 974619a with an empty build folder ran ``make -k
+signoff SIGNOFF_FLAGS=--record`` at the pinned 8 threads, in 59 min from the
+empty folder. The routed layout is ``route-52`` (DEF sha256 18715bc84ec2),
+the same DEF as the run in the working build folder at 8 threads. The
+sign-off ended in SIGNOFF PASS with 29 checks passed and 5 not applicable,
+the ``power_mw`` goal met at 51.468 mW, and recorded its figures in
+``runs/signoff.csv``. The whole report is in ``runs/signoff_route52.txt``.
+Some of its lines:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 203 s
+    PASS  electrical   19 of 19 items passed, 343 s
+    PASS  power        6 of 6 items passed, 685 s
+    PASS  drc          3 of 3 items passed, 3010 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS tahr_trk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks in the same run: routed-check passed (utilization
+48.06%, aspect ratio 1.402, die 5,756,617 um2, memories, pins, layers and the
+8 scan chains), the workload on the routed netlist passed with the root gate
+and memory gate monitors (2,309, 3 and 5 for the three figures; no access or
+edge after an access stopped on any of the 18 ports), the scan flush passed
+through all 8 chains of the routed netlist, the reset state passed, the ten
+hand-off views were built and their abstract and constraint checks passed,
+and the power breakdown matched ``power_mw``. clock-check passed in
+functional mode and failed in shift mode on the insertion delay of
+``scan_clk`` alone (3.568 ns latest at ss against 3.5 ns).
+
+The release bars were not run, because the pending list holds the project's
+row for the scan clock's insertion delay, and a release allows nothing open.
+
+
 Clean make signoff of commit e54afee (route-48)
 -----------------------------------------------
 
@@ -28,8 +64,8 @@ their abstract check and the power breakdown (51.616 mW, equal to
 followed it.
 
 
-Release 1.2, clean make signoff of commit 441e522
--------------------------------------------------
+Clean make signoff of commit 441e522 (route-42)
+-----------------------------------------------
 
 A fresh clone of commit 441e522 with an empty build folder ran ``make -k
 signoff SIGNOFF_FLAGS=--record`` at the pinned 8 threads. The routed layout

@@ -111,7 +111,7 @@ def main():
         total_flops += count
         total_gated += behind
         lines.append(f"{unit:<19} {gate_count.get(unit, 0):>5} {count:>5} {behind:>6} {100.0 * behind / count:>4.0f}%")
-    lines.append("=================== ===== ===== ====== =====")
+    lines.append("------------------- ----- ----- ------ -----")
     lines.append(f"{'all units':<19} {sum(gate_count.values()):>5} {total_flops:>5} {total_gated:>6} "
                  f"{100.0 * total_gated / total_flops:>4.0f}%")
     lines.append("=================== ===== ===== ====== =====")
