@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 if {$chosen eq "NULL"} { error "no tree buffer of the CIC registers found" }
 puts "damage: [$chosen getName] ([[$chosen getMaster] getName], $most CIC registers) becomes [$weakest getName]"
-set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 global_route -start_incremental
 $chosen swapMaster $weakest
 foreach iterm [$chosen getITerms] {

@@ -12,7 +12,7 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 detailed_route -output_drc $report_dir/9_route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
 check_antennas -report_file $report_dir/9_antennas.rpt
 

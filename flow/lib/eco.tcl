@@ -47,7 +47,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 detailed_route -output_drc $report_dir/[file tail $stage_output]_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
 filler_placement $fill_masters
 global_connect

@@ -5,7 +5,7 @@ source flow/lib/checks.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
-set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 global_route -congestion_report_file $report_dir/8_congestion.rpt
 
 # REPAIR ON ROUTED ESTIMATES

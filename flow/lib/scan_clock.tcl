@@ -45,14 +45,13 @@ foreach net $old_nets { odb::dbNet_destroy $net }
 puts "scan clock feed: [llength $old_cells] repair cells removed"
 
 # NEW FEED
-# One strong cell beside the port, the only load of the port's weak driver, and for each group of
-# muxes in the setup a strong cell part of the way to the group's mean place, as the tree builder
-# feeds each functional mux from its port through a pair of inverters. Buffers beside the port left
-# the core mux's output 0.52 ns after the functional feed's in route-42, an inverter for each mux
-# beside the port gave the port a 0.52 ns slew in route-45, and a pair of its own for the farthest
-# mux came out slower in route-47. A small inverter beside the port and a buffer pair were slower
-# than a strong inverter pair on three branches (runs/clock_gating.rst). The cells must keep the
-# clock's polarity.
+# The scan clock reaches the mux of the domain whose tree ends latest as the tree builder feeds a
+# functional mux from its port: a small inverter beside the port, and a strong inverter, the trunk,
+# beside the last cell of the functional feed to the same mux. The other muxes take taps: an inverter
+# on the port inverter's output or a buffer on the trunk's output, placed a share of the way to their
+# mux. In route-52 one strong inverter beside the port for all three muxes loaded the port's weak
+# driver with 0.043 pF where the functional port loads a small inverter with 0.026 pF, and the scan
+# clock reached the core mux 0.21 ns after the functional clock (runs/clock_gating.rst).
 set micron [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
@@ -63,50 +62,82 @@ proc output_of {inst} {
   }
   error "[$inst getName] has no output pin"
 }
-set inversions [llength [lsearch -all -regexp [list $scan_feed_cells(port) $scan_feed_cells(branch)] {__clkinv|__inv}]]
-if {$inversions % 2} { error "the scan feed's cells $scan_feed_cells(port) and $scan_feed_cells(branch) invert the clock" }
+proc feed_mux {domain} {
+  global block muxes
+  set mux [$block findInst u_clock_reset/u_${domain}_clock_mux/u_cell]
+  if {$mux eq "NULL" || $mux ni $muxes} { error "the scan feed names a domain $domain without a clock mux" }
+  return $mux
+}
+proc place_at {inst x y} {
+  global micron
+  $inst setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+  $inst setPlacementStatus PLACED
+}
+proc inverts {master} { regexp {__(clk)?inv_} $master }
+lassign $scan_feed_trunk trunk_domain trunk_master
+if {![inverts $scan_feed_cells(port)] || ![inverts $trunk_master]} {
+  error "the scan feed's port cell $scan_feed_cells(port) and trunk cell $trunk_master must both invert"
+}
 set port_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_feed_cells(port)] scan_clock_port]
 set inner_net [odb::dbNet_create $block scan_clock_inner]
 $inner_net setSigType CLOCK
 [$port_inverter findITerm A] connect $scan_net
 [output_of $port_inverter] connect $inner_net
-$port_inverter setLocation [expr {int($port_x * $micron)}] [expr {int($port_y * $micron)}]
-$port_inverter setPlacementStatus PLACED
-set feed 0
-set branch_nets {}
-foreach branch $scan_feed_branches {
-  set domains [lrange $branch 0 end-1]
-  set share [lindex $branch end]
-  set sum_x 0.0
-  set sum_y 0.0
-  set group {}
-  foreach domain $domains {
-    set mux [$block findInst u_clock_reset/u_${domain}_clock_mux/u_cell]
-    if {$mux eq "NULL" || $mux ni $muxes} { error "the scan feed names a domain $domain without a clock mux" }
-    lassign [location_of $mux] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    lappend group $mux
-  }
-  set branch_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_feed_cells(branch)] scan_clock_branch_$feed]
-  set branch_net [odb::dbNet_create $block scan_clock_branch_net_$feed]
-  $branch_net setSigType CLOCK
-  [$branch_inverter findITerm A] connect $inner_net
-  [output_of $branch_inverter] connect $branch_net
-  foreach mux $group {
-    set mux_pin [$mux findITerm A1]
-    $mux_pin disconnect
-    $mux_pin connect $branch_net
-  }
-  set branch_x [expr {$port_x + ($sum_x / [llength $group] - $port_x) * $share}]
-  set branch_y [expr {$port_y + ($sum_y / [llength $group] - $port_y) * $share}]
-  $branch_inverter setLocation [expr {int($branch_x * $micron)}] [expr {int($branch_y * $micron)}]
-  $branch_inverter setPlacementStatus PLACED
-  lappend branch_nets $branch_net
-  incr feed
+place_at $port_inverter $port_x $port_y
+
+set trunk_mux [feed_mux $trunk_domain]
+# The trunk inverter stands two rows above the last cell of the same mux's functional feed, where the
+# tree builder found room clear of the memories; the two ports lie 10 um apart.
+set functional_driver ""
+foreach iterm [[[$trunk_mux findITerm A0] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set functional_driver [$iterm getInst] }
 }
-set fed [lsort -unique [concat {*}[lmap branch $scan_feed_branches { lrange $branch 0 end-1 }]]]
-if {[llength $fed] != 3} { error "the scan feed's branches reach [llength $fed] domains, not the three" }
+if {$functional_driver eq "" || ![regexp {__(clk)?(buf|inv)_} [[$functional_driver getMaster] getName]]} {
+  error "the functional input of [$trunk_mux getName] has no tree cell to stand beside"
+}
+lassign [location_of $functional_driver] trunk_x trunk_y
+set trunk_y [expr {$trunk_y + 2 * 2.72}]
+set trunk_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] scan_clock_trunk]
+set trunk_net [odb::dbNet_create $block scan_clock_trunk_net]
+$trunk_net setSigType CLOCK
+[$trunk_inverter findITerm A] connect $inner_net
+[output_of $trunk_inverter] connect $trunk_net
+place_at $trunk_inverter $trunk_x $trunk_y
+set mux_pin [$trunk_mux findITerm A1]
+$mux_pin disconnect
+$mux_pin connect $trunk_net
+set feed_nets [list $inner_net $trunk_net]
+set fed [list $trunk_domain]
+
+foreach {domain master source share} $scan_feed_taps {
+  # A tap on the port inverter's output inverts, one on the trunk's output does not, so that every
+  # mux sees the clock's own polarity.
+  switch -- $source {
+    port { set source_inst $port_inverter; set source_net $inner_net; set must_invert 1 }
+    trunk { set source_inst $trunk_inverter; set source_net $trunk_net; set must_invert 0 }
+    default { error "the scan feed's tap for $domain names the source $source, not port or trunk" }
+  }
+  if {[inverts $master] != $must_invert} { error "the scan feed's tap cell $master for $domain on the $source net keeps the wrong polarity" }
+  set mux [feed_mux $domain]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_clock_tap_$domain]
+  set tap_net [odb::dbNet_create $block scan_clock_tap_net_$domain]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $source_net
+  [output_of $tap] connect $tap_net
+  set mux_pin [$mux findITerm A1]
+  $mux_pin disconnect
+  $mux_pin connect $tap_net
+  # This share of the way from its source cell to its mux, and at least 10 um towards the mux.
+  lassign [location_of $source_inst] from_x from_y
+  lassign [location_of $mux] x y
+  set tap_x [expr {$from_x + ($x - $from_x) * $share}]
+  set tap_y [expr {$from_y + ($y - $from_y) * $share}]
+  if {abs($tap_x - $from_x) < 10.0} { set tap_x [expr {$from_x + ($x > $from_x ? 10.0 : -10.0)}] }
+  place_at $tap $tap_x $tap_y
+  lappend feed_nets $tap_net
+  lappend fed $domain
+}
+if {[llength [lsort -unique $fed]] != 3} { error "the scan feed reaches [llength [lsort -unique $fed]] domains, not the three" }
 
 # WIRE RULE
 # The feed's nets take the wide, spaced rule that the tree builder gave the functional feeds. On the
@@ -121,7 +152,7 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
 }
 if {$feed_rule eq "NULL"} { error "the functional feed of core_clk has no wire rule to copy" }
 set ruled 0
-foreach net [list $inner_net {*}$branch_nets] {
+foreach net $feed_nets {
   $net setNonDefaultRule $feed_rule
   incr ruled
 }

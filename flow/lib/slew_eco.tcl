@@ -179,7 +179,7 @@ if {[dict size $resized]} {
   }
   puts "slew eco: [dict size $touched] nets routed again"
   global_route -end_incremental
-  set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+  set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
   set drc_report $report_dir/[file tail $stage_output]_drc.rpt
   detailed_route -output_drc $drc_report -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
 

@@ -251,11 +251,13 @@ set clock_gate_pad_cells {
 }
 set hold_margin 0.1
 
-# The scan clock's feed: one inverter beside the port, and strong inverters that each feed a group of
-# muxes from this share of the way to the group's mean place.
-set scan_feed_cells(port) sky130_fd_sc_hd__clkinv_16
-set scan_feed_cells(branch) sky130_fd_sc_hd__clkinv_16
-set scan_feed_branches {{core 0.33} {cfg 0.33} {smp 0.33}}
+# The scan clock's feed: a small inverter beside the port, and a strong inverter beside the functional
+# feed's last cell for core_clk, whose tree ends latest. cfg_clk takes an inverter beside the port, on
+# the port inverter's output, and smp_clk a buffer beside the trunk, on its output: each tap is named
+# with its cell, its source (port or trunk) and its share of the way from the source to its mux.
+set scan_feed_cells(port) sky130_fd_sc_hd__clkinv_8
+set scan_feed_trunk {core sky130_fd_sc_hd__clkinv_16}
+set scan_feed_taps {cfg sky130_fd_sc_hd__clkinv_16 port 0.0 smp sky130_fd_sc_hd__clkbuf_16 trunk 0.0}
 
 # Delay cells go ahead of a clock mux until the mean arrivals that should match are this close (ns):
 # core_clk with cfg_clk, and the three muxes' domains in shift mode. At the slow corner the short
@@ -270,6 +272,11 @@ set balance_pad_cells(medium) sky130_fd_sc_hd__clkdlybuf4s25_1
 set balance_pad_cells(long) sky130_fd_sc_hd__clkdlybuf4s50_1
 
 # ROUTING
+# Clock nets that reach no register or memory clock pin: the feeds from the ports to the muxes and the
+# trunks of the trees, on the two upper signal layers, whose wire has a fifth of met1's and met2's
+# resistance.
+set clock_bottom met3
+set clock_top met4
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_buffer_master sky130_fd_sc_hd__buf_4  ;# ahead of a memory pin that the open antenna check refuses
 set antenna_margin 30                      ;# percent below the antenna ratios
