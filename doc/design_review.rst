@@ -326,9 +326,12 @@ points were found, and the plan was changed for each.
        climbs above the cell that drives it, the root gate climbs to the
        top of the free clock's tree, and gates whose sinks end away from
        the mean move to another net of their tree, on estimated wires after
-       the tree and on extracted wires in the routed repair. Not closed:
-       ``scan_clk`` ends at 3.568 ns at ss in shift mode on route-52, 0.068
-       ns over the limit, and stands in the pending list.
+       the tree and on extracted wires in the routed repair. The scan
+       clock's feed reaches the ``core_clk`` mux as the functional feed
+       does, from a small inverter beside the port. On route-59, the layout
+       of release 1.2, every domain ends within 3.5 ns in both modes at ss
+       and ff, the latest ``scan_clk`` at 3.428 ns at ss, with skew at most
+       0.349 ns.
      - ``make clock-check`` in both modes at ss and ff, and the sign-off's
        slack and clock checks, on every routed layout (runs/clock_gating.rst)
    * - G3. The loop's products and sums load in every ``smp_clk`` cycle.

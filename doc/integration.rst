@@ -8,18 +8,18 @@ block. The ports and registers are given in the Tahr-TRK interface, and the
 clocks, resets and timing targets in the Tahr-TRK specification. These notes
 give what the ASIC needs to place, time and feed the block.
 
-This note describes release 1.2 (``ID`` 0x54524B02), run ``route-52`` of
-commit 974619a, which gates the clock of every memory port and of 53% of the
+This note describes release 1.2 (``ID`` 0x54524B02), run ``route-59`` of
+commit 23020b7, which gates the clock of every memory port and of 53% of the
 flops. It has the function of release 1.1, and the outline, pin positions,
 pin order and memory places of releases 1.0 and 1.1, so it drops into the
 same place on the ASIC. The figures below are from the routed layout of run
-``route-52`` and its whole sign-off, both made by one clean ``make signoff``
-of that commit. The tables of clocks, resets, port slack, scan chains and IR
+``route-59`` and its whole sign-off, both made by one clean ``make signoff``
+with the release bars of that commit. The tables of clocks, resets, port slack, scan chains and IR
 drop are printed by
 
 ::
 
-    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-52
+    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-59
 
 from the build folder of the layout and the sign-off's output folder. The
 script refuses a sign-off that judged another DEF than the build folder
@@ -97,32 +97,33 @@ ungated ``core_clk``. Our port budgets count from the mean clock arrival at
 our port registers, so the ASIC should delay the clocks of the neighbouring
 blocks by the sign-off mean given below.
 
-Insertion delay and skew of run ``route-52``. Mean, latest and skew come from
+Insertion delay and skew of run ``route-59``. Mean, latest and skew come from
 the flow's clock check on the flow's own extraction, with each register's
 arrival taken midway between early and late. The sign-off mean is the mean
 arrival that the port budgets count from, on the sign-off's extraction. The
 limits are 3.5 ns insertion at ss and 0.6 ns skew.
 
-=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
-Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check      Sign-off mean (ns)
-=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
-func   cfg_clk   ss_100C_1v60  526        3.226      3.394        0.283      met             3.321
-func   cfg_clk   ff_n40C_1v95  526        1.197      1.254        0.111      met             1.257
-func   core_clk  ss_100C_1v60  2116       3.208      3.339        0.298      met             3.263
-func   core_clk  ff_n40C_1v95  2116       1.193      1.232        0.097      met             1.232
-func   smp_clk   ss_100C_1v60  3093       2.420      2.558        0.286      met             2.456
-func   smp_clk   ff_n40C_1v95  3093       0.920      1.002        0.160      met             0.947
-shift  scan_clk  ss_100C_1v60  5735       3.319      3.568        0.482      insertion over  3.375
-shift  scan_clk  ff_n40C_1v95  5735       1.258      1.339        0.189      met             1.298
-=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
+Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check  Sign-off mean (ns)
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
+func   cfg_clk   ss_100C_1v60  526        3.198      3.352        0.265      met         3.384
+func   cfg_clk   ff_n40C_1v95  526        1.191      1.247        0.110      met         1.279
+func   core_clk  ss_100C_1v60  2116       3.205      3.338        0.298      met         3.278
+func   core_clk  ff_n40C_1v95  2116       1.193      1.232        0.099      met         1.238
+func   smp_clk   ss_100C_1v60  3093       2.419      2.559        0.279      met         2.465
+func   smp_clk   ff_n40C_1v95  3093       0.919      1.001        0.160      met         0.949
+shift  scan_clk  ss_100C_1v60  5735       3.252      3.428        0.349      met         3.326
+shift  scan_clk  ff_n40C_1v95  5735       1.221      1.304        0.164      met         1.267
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
 
-Every functional tree meets the 3.5 ns limit at both corners, but
-``scan_clk`` in shift mode ends at 3.568 ns at ss, 0.068 ns over it, which
-stays open in this release (Tahr-TRK clock gating record). The path from
-``scan_clk`` passes one strong inverter beside the port and one a third of
-the way to each mux, and, for ``cfg_clk`` and ``smp_clk``, delay cells that
-bring each domain's mean within 0.25 ns of the latest, ahead of the clock mux
-and the functional tree. The 151 clock gates stand inside the trees, at the
+Every tree meets the 3.5 ns limit at both corners in both modes; the latest
+is ``scan_clk`` in shift mode at 3.428 ns at ss (Tahr-TRK clock gating
+record). The path from ``scan_clk`` to the ``core_clk`` mux passes a small
+inverter beside the port and a strong inverter beside the functional feed's
+last cell; the ``cfg_clk`` mux takes a strong inverter beside the port, with
+a delay cell ahead of the mux that brings its mean within 0.25 ns of the
+latest, and the ``smp_clk`` mux a strong buffer beside the core feed's
+inverter. All of them lie ahead of the clock mux and the functional tree. The 151 clock gates stand inside the trees, at the
 level of the leaf cells. The memories' clock pins are not counted as
 registers. Their load on the trees comes from the memories' typical views at
 both corners.
@@ -258,7 +259,7 @@ counts are read from the RTL and are not measured by a testbench.
        sample and ``ctl_smp_ready`` rises on edge 3. The first word written
        carries the gap flag, after three CIC outputs of settling.
 
-Recovery and removal of the reset ports in run ``route-52``, from the
+Recovery and removal of the reset ports in run ``route-59``, from the
 timing sessions described above (ns). The sessions agreed with the sign-off
 on every common path to within 18.3 ps. In func mode a port reaches only its
 synchronizers' own flops. Those paths are bounded by a 12.5 ns max delay with
@@ -268,15 +269,15 @@ and the three counts overlap on the flops behind the AND gates.
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 Mode   Port        Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
-func   core_rst_n  8              0             9.243        11.322       not timed   not timed
-func   cfg_rst_n   4              0             10.201       11.650       not timed   not timed
-func   smp_rst_n   10             0             9.423        11.371       not timed   not timed
-shift  core_rst_n  1611           1611          16.928       24.348       0.515       0.168
-shift  cfg_rst_n   532            532           15.673       23.859       0.754       0.268
-shift  smp_rst_n   3178           3178          17.039       24.346       0.999       0.329
+func   core_rst_n  8              0             9.899        11.548       not timed   not timed
+func   cfg_rst_n   4              0             10.385       11.716       not timed   not timed
+func   smp_rst_n   10             0             9.428        11.387       not timed   not timed
+shift  core_rst_n  1611           1611          17.773       24.634       0.679       0.231
+shift  cfg_rst_n   532            532           17.549       24.420       1.234       0.420
+shift  smp_rst_n   3178           3178          19.327       25.241       1.105       0.376
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 
-Recovery and removal of the internal nets in func mode, run ``route-52``,
+Recovery and removal of the internal nets in func mode, run ``route-59``,
 taken from the sign-off's own timing tables (ns). The sign-off's summary
 gives only the worst recovery and removal of the whole block, so each row
 groups the pins behind one synchronizer's second flop. ``band_clear`` reaches
@@ -285,15 +286,15 @@ the two flops of ``u_smp_fe_reset`` across clocks, through the 12.5 ns bound.
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 Source                               Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 ===================================  =============  ============  ===========  ===========  ==========  ==========
-u_clock_reset/band_clear             2              0             9.069        11.317       not timed   not timed
-u_clock_reset/u_cfg_handshake_reset  4              4             9.480        13.832       5.362       1.848
-u_clock_reset/u_cfg_reset            524            524           12.076       19.879       1.075       0.345
-u_clock_reset/u_core_free_reset      100            100           4.759        9.499        0.499       0.147
-u_clock_reset/u_core_reset           878            878           3.079        8.888        1.690       0.566
-u_clock_reset/u_fifo_read_reset      83             83            6.316        9.996        2.504       0.883
-u_clock_reset/u_fifo_write_reset     542            542           9.120        13.593       2.349       0.834
-u_clock_reset/u_smp_fe_reset         2403           2403          7.433        12.988       0.817       0.255
-u_clock_reset/u_smp_reset            136            136           12.608       14.863       0.914       0.334
+u_clock_reset/band_clear             2              0             9.812        11.565       not timed   not timed
+u_clock_reset/u_cfg_handshake_reset  4              4             10.853       14.283       4.150       1.447
+u_clock_reset/u_cfg_reset            524            524           14.497       20.639       1.509       0.534
+u_clock_reset/u_core_free_reset      100            100           5.893        9.883        0.460       0.125
+u_clock_reset/u_core_reset           878            878           3.188        8.937        1.491       0.527
+u_clock_reset/u_fifo_read_reset      83             83            6.672        10.105       2.495       0.898
+u_clock_reset/u_fifo_write_reset     542            542           10.376       14.038       1.629       0.587
+u_clock_reset/u_smp_fe_reset         2403           2403          9.269        13.707       1.670       0.562
+u_clock_reset/u_smp_reset            136            136           12.629       14.870       0.929       0.337
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 
 Port budgets
@@ -302,7 +303,7 @@ Port budgets
 Each budget is the external delay that the sign-off configuration allows at
 a port, counted from the sign-off mean arrival of the port's clock. The
 minimum external delay is 0 everywhere. The slack is the worst of run
-``route-52``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
+``route-59``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
 port, on ``scan_clk``. An input's slack is taken
 over the register paths whose worst path starts at that port. Every port
 path starts or ends at a flop beside the port (Tahr-TRK interface, section
@@ -311,13 +312,13 @@ path starts or ends at a flop beside the port (Tahr-TRK interface, section
 =============  =====  ===  =======================  ==============  =============
 Ports          Mode   Dir  External min / max (ns)  Worst setup ss  Worst hold ff
 =============  =====  ===  =======================  ==============  =============
-adc_*          func   in   0 / 7.5                  5.859           0.199
-s_axi_*        func   in   0 / 11                   9.256           0.162
-s_axi_*        func   out  0 / 10                   12.474          0.356
-m_axis_tready  func   in   0 / 6.8                  2.375           0.260
-m_axis_*       func   out  0 / 6.25                 4.301           0.298
-*              shift  in   0 / 20                   15.987          0.102
-*              shift  out  0 / 20                   25.481          0.347
+adc_*          func   in   0 / 7.5                  5.726           0.302
+s_axi_*        func   in   0 / 11                   9.137           0.177
+s_axi_*        func   out  0 / 10                   12.419          0.342
+m_axis_tready  func   in   0 / 6.8                  2.499           0.258
+m_axis_*       func   out  0 / 6.25                 4.263           0.295
+*              shift  in   0 / 20                   16.323          0.181
+*              shift  out  0 / 20                   25.544          0.303
 =============  =====  ===  =======================  ==============  =============
 
 In func mode the reset pins, ``ctl_standby_req`` and ``ctl_smp_valid`` meet a
@@ -335,7 +336,7 @@ Standby is a level. The ASIC raises ``ctl_standby_req``, and the third
 stops, with ``ctl_standby_ack`` rising on that edge. When the request falls,
 the clock runs again on the third edge that sees it low and
 ``ctl_standby_ack`` falls. The testbench measured 3 edges on the RTL and on
-the routed netlist of ``route-52`` (``core_stop_cycles``, bound 4). During standby the stream port completes a
+the routed netlist of ``route-59`` (``core_stop_cycles``, bound 4). During standby the stream port completes a
 beat it already holds, the registers stay readable and writable, and commands
 wait as requests.
 
@@ -351,7 +352,7 @@ cycles, the front end is not cleared and writes resume with the gap flag.
 Scan
 ----
 
-The eight chains of run ``route-52`` (5,735 flops) each stay within one clock
+The eight chains of run ``route-59`` (5,735 flops) each stay within one clock
 domain, so they need no lockup latch. The chain ports are on the south edge
 below their domain.
 
@@ -400,18 +401,18 @@ net every 54.4 um, 37 straps per net) on the west and east edges. In the DEF
 each supply pin also holds the whole strap. The ASIC must feed both edges,
 because a strap fed from one end only drops four times as much.
 
-Static IR drop of run ``route-52`` at sign-off, with ideal supplies at the 74
+Static IR drop of run ``route-59`` at sign-off, with ideal supplies at the 74
 strap ends of each net. This is an estimate, because the memories' power is
 only what their Liberty and the 3 mW budget per memory state.
 
 =====  =====  =========  ========  =========  =====================================
 Net    Check  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
 =====  =====  =========  ========  =========  =====================================
-vccd1  PASS   2.64       0.14683   3          u_fft_bank1/u_macro (1523.32, 936.02)
-vssd1  PASS   2.6        0.14444   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vccd1  PASS   2.65       0.14706   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vssd1  PASS   2.6        0.14467   3          u_fft_bank1/u_macro (1523.32, 936.02)
 =====  =====  =========  ========  =========  =====================================
 
-The power of the same run is 51.47 mW at tt on the workload test, of which
+The power of the same run is 51.56 mW at tt on the workload test, of which
 the memories draw 28.80 mW, 27 mW of it the fixed 3 mW a macro. The activity comes from a simulation without
 cell delays, so glitch power is left out. The 3% limit counts from our
 supply pins, and the drop of the ASIC grid up to them must come out of the

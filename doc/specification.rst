@@ -1166,10 +1166,15 @@ Each domain's tree starts at its clock mux, at the library's largest size
 (mux2_8), with ``core_clk`` through the root gate after its mux, and is built from strong inverters and buffers with a
 slew aim of 0.21 ns at ss, which leaves the clock pins under 0.15 ns at
 typical once routed. The scan clock's feed to the three muxes is built in
-shift mode afterwards: one strong inverter beside the ``scan_clk`` port, and
-a strong inverter a third of the way to each mux, as the builder feeds a
-functional mux from its port through a pair of inverters, on the wide and
-spaced wire rule that the builder gives the functional feeds. Delay cells ahead
+shift mode afterwards, as the builder feeds a functional mux from its port:
+a small inverter (clkinv_8) beside the ``scan_clk`` port, its driver's only
+load, and a strong inverter (clkinv_16) beside the last cell of the
+functional feed to the ``core_clk`` mux, whose tree ends latest. The
+``cfg_clk`` mux takes a strong inverter beside the port, on the small
+inverter's output, and the ``smp_clk`` mux a strong buffer (clkbuf_16) beside
+the core feed's inverter, on its output. The feed's nets take the wide and
+spaced wire rule that the builder gives the functional feeds, and clock nets
+that reach no register or memory clock pin are routed on met3 and met4. Delay cells ahead
 of the early muxes then bring each domain's mean within 0.25 ns of the
 latest, which keeps the skew limit and hold between the domains without
 adding to the insertion delay of the latest.

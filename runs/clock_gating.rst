@@ -252,8 +252,43 @@ Figures are mean / latest arrival at ss and the skew, in ns.
      - 3.241 / 3.378, 0.278
      - 2.421 / 2.563, 0.322
      - 3.437 / 3.681, 0.505
+   * - route-57
+     - route-52 with clock nets that reach no register or memory clock pin
+       routed on met3 and met4
+     - 3.212 / 3.347, 0.294
+     - 3.204 / 3.344, 0.261
+     - 2.418 / 2.551, 0.272
+     - 3.320 / 3.558, 0.459
+   * - route-58
+     - route-57 with the scan feed rebuilt: a clkinv_8 beside the port, a
+       clkinv_16 trunk beside the functional feed's last cell for the core
+       mux, and a clkbuf_16 beside it for each of cfg and smp
+     - 3.206 / 3.342, 0.301
+     - 3.224 / 3.357, 0.271
+     - 2.410 / 2.544, 0.273
+     - 3.308 / 3.558, 0.501
+   * - route-59
+     - route-58 with the cfg mux fed by a clkinv_16 beside the port, on the
+       port inverter's output (commit 189ac5d)
+     - 3.205 / 3.338, 0.298
+     - 3.198 / 3.352, 0.265
+     - 2.419 / 2.559, 0.279
+     - 3.252 / 3.428, 0.349
+   * - route-60
+     - route-59 with the cfg inverter a third of the way to its mux (taken
+       back)
+     - 3.217 / 3.357, 0.298
+     - 3.238 / 3.373, 0.272
+     - 2.435 / 2.583, 0.300
+     - 3.310 / 3.508, 0.380
+   * - route-61
+     - route-58 with the cfg buffer halfway to its mux (taken back)
+     - 3.208 / 3.356, 0.307
+     - 3.182 / 3.335, 0.269
+     - 2.419 / 2.568, 0.291
+     - 3.255 / 3.443, 0.360
 
-Route-42 is the layout of release 1.2. It passed the whole sign-off
+Route-42 was then the layout of release 1.2. It passed the whole sign-off
 (``runs/signoff.rst``), with ``scan_clk`` at 4.127 ns. Route-41 had come
 nearer (3.743 ns), but nine full-size driver copies on one level-2 net of
 ``smp_clk`` held it at a 0.66 ns slew and the scan feed to the core mux
@@ -420,10 +455,11 @@ The trials after route-48 each took one cause:
   the router led the new net round a detour on met1 and met3, and the feed
   reached the mux 0.20 ns later than route-52's.
 
-Route-52 is therefore the layout of release 1.2. ``scan_clk`` ends at
-3.568 ns latest at ss in shift mode, 0.068 ns over the limit, set by the
-core domain's gated registers (the latest behind ``u_ratio/u_operand_gate``),
-while every functional domain keeps at least 0.10 ns:
+Route-52 was therefore the layout of release 1.2 until route-59.
+``scan_clk`` ended at 3.568 ns latest at ss in shift mode, 0.068 ns over the
+limit, set by the core domain's gated registers (the latest behind
+``u_ratio/u_operand_gate``), while every functional domain kept at least
+0.10 ns:
 
 ::
 
@@ -441,10 +477,51 @@ At the core mux, the scan clock arrives 0.21 ns after the functional clock
 the port's driver, 0.085 ns in the branch inverter, which drives 1.03 mm to
 the mux where the functional one drives 0.70 mm, and 0.05 ns in that wire.
 A scan feed as fast as the functional one would bring ``scan_clk`` to about
-3.35 ns; none of the feeds tried reached it, because one weak port driver
-feeds three muxes up to 1.3 mm apart. What remains open is that feed, or a
-core tree below the root gate as shallow as release 1.1's with the gates in
-it.
+3.35 ns; none of the feeds tried up to route-56 reached it, because one weak
+port driver fed three muxes up to 1.3 mm apart.
+
+Route-59: the core mux fed as the functional feed is built
+----------------------------------------------------------
+
+Routes 57 to 61 took that feed apart. Route-57 moved only the clock nets that
+reach no register or memory clock pin (the feeds and the trees' trunks) to
+met3 and met4; the scan feed's long nets had already run mostly on met3 and
+met4 in route-52, and ``scan_clk`` gained 0.010 ns. Route-58 gave the core mux a feed of the
+functional feed's form: a clkinv_8 beside the port, the only load of the
+port's driver, and a clkinv_16 trunk two rows above the functional feed's
+last cell, where the tree builder had found room west of the memory column,
+with a clkbuf_16 beside the trunk for each of the other muxes. The core
+domain's feed fell from 0.896 to 0.705 ns and its latest register from 3.568
+to 3.359 ns, but the cfg buffer took 0.46 ns and left a 0.30 ns slew at the
+cfg mux, so cfg_clk ended last at 3.558 ns. Route-59 fed the cfg mux from
+the port inverter's output through a clkinv_16 beside the port instead, which
+loads that inverter a little more (the trunk's input slew rose from 0.25 to
+0.32 ns), and kept the smp buffer on the trunk. A cfg inverter a third of the
+way to its mux lengthened the port inverter's net (route-60, 3.508 ns), and
+a cfg buffer halfway along the trunk's net gave 3.443 ns (route-61).
+
+Route-59 is the layout of release 1.2 (commit 189ac5d, DEF sha256
+bb89903c971a, the same at 4 threads and at the pinned 8). ``scan_clk`` ends
+at 3.428 ns latest at ss in shift mode with 0.349 ns of skew, and every clock
+check passes in both modes at both corners:
+
+::
+
+    scan_clk by domain, route-59, ss_100C_1v60 (mid arrivals, ns)
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+    Domain Registers Mean  Latest Feed  Pads  Mux   Root gate Tree to mean
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+    cfg    526       3.190 3.344  0.783 0.257 0.442 0.000     1.709
+    core   2116      3.295 3.428  0.777 0.000 0.365 0.447     1.706
+    smp    3093      3.233 3.373  1.196 0.000 0.435 0.000     1.602
+    ====== ========= ===== ====== ===== ===== ===== ========= ============
+
+The scan clock now reaches the core mux 0.08 ns after the functional clock
+(0.82 against 0.74 ns, late), at a 0.19 ns slew: the port's driver loads the
+clkinv_8 in 0.15 ns (0.26 ns in route-52), the clkinv_8 takes 0.25 ns and the
+trunk 0.38 ns. The core domain's tree below the mux is unchanged, and its
+gated registers still end last (``u_ratio/u_operand_gate``), 0.072 ns under
+the limit.
 
 Not checked
 -----------
@@ -455,13 +532,18 @@ Not checked
   decide the result.
 - The delays of the pad cells in the setup are approximate, and the pads
   were judged by the routed result, not cell by cell.
-- Stage tables were made for routes 38, 42, 45, 46, 47, 48, 50, 52, 54, 55
-  and 56 only.
+- Stage tables were made for routes 38, 42, 45, 46, 47, 48, 50, 52, 54, 55,
+  56, 58, 59, 60 and 61 only.
 - Routes 49 to 51 and 53 to 56 ran the flow from the tree stage on copies of
   route-48's or route-52's database at 4 threads (route-55 from synthesis),
   and were read with ``make clock-check`` alone: their sign-off, power and
   timing were not run. Route-52 was made again at the pinned 8 threads and
   came out the same; its whole sign-off is the clean run of its commit.
+- Routes 57, 58, 60 and 61 ran the flow on copies of route-52's database at
+  4 threads, route-57 from global routing and the others from the tree
+  stage, and were read with ``make clock-check`` and stage tables alone.
+  Route-59 ran the same way and was made again at the pinned 8 threads with
+  the same DEF; its whole sign-off is the clean release run of its commit.
 - The cell delays quoted for mux2_4, mux2_8, mux2i_4 and sdlclkp_4 were read
   from the slow corner's Liberty with the timer on a one-cell netlist at a
   fixed load and input slew, not in the layout.

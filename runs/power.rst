@@ -191,11 +191,12 @@ Limits of the breakdown:
 Release 1.2
 -----------
 
-Release 1.2 (run ``route-52``, commit 974619a) draws 51.468 mW at tt on the
-same workload, by the sign-off of the clean ``make signoff`` of that commit,
-against the goal of at most 55 mW. Route-42 (commit 441e522) drew 51.602 mW
-and route-48 (commit e54afee) 51.616 mW; the three differ in the clock trees
-and repairs alone. The tables set route-52 beside release 1.1, and were
+Release 1.2 (run ``route-59``, commit 23020b7) draws 51.562 mW at tt on the
+same workload, by the sign-off of the clean release run of that commit,
+against the goal of at most 55 mW. Route-42 (commit 441e522) drew 51.602 mW,
+route-48 (commit e54afee) 51.616 mW and route-52 (commit 974619a)
+51.468 mW; the four differ in the clock trees, the scan clock's feed and the
+repairs alone. The tables set route-59 beside release 1.1, and were
 printed by
 
 .. code-block:: bash
@@ -218,11 +219,11 @@ Kind                      tahr_trk mW  tahr_trk_eco1 mW  Difference mW
 ========================  ===========  ================  =============
 Memory, macros (Liberty)        1.800            30.993        +29.193
 Memory, fixed per macro        27.000            27.000          0.000
-Flop                            8.753            16.664         +7.911
+Flop                            8.759            16.664         +7.905
 Clock gate                      0.331             0.015         -0.315
-Clock tree                      8.589             9.876         +1.287
-Other                           4.996             5.028         +0.032
-Total                          51.468            89.576        +38.108
+Clock tree                      8.653             9.876         +1.222
+Other                           5.020             5.028         +0.008
+Total                          51.562            89.576        +38.014
 ========================  ===========  ================  =============
 
 The fixed macro power is given per macro by the sign-off configuration or the command line.
@@ -233,20 +234,20 @@ By unit
 ======================================  ===========  ================  =============
 Unit                                    tahr_trk mW  tahr_trk_eco1 mW  Difference mW
 ======================================  ===========  ================  =============
-CIC decimators and gain trim                  3.362             5.826         +2.465
-FFT                                           1.994             2.159         +0.165
-Mixers                                        1.832             1.896         +0.064
-Ratio                                         0.473             1.830         +1.356
+CIC decimators and gain trim                  3.370             5.826         +2.457
+FFT                                           1.998             2.159         +0.161
+Mixers                                        1.837             1.896         +0.058
+Ratio                                         0.474             1.830         +1.356
 Registers                                     0.458             0.793         +0.334
-Loop                                          0.669             0.740         +0.072
+Loop                                          0.668             0.740         +0.072
 Spectrum                                      0.733             1.304         +0.570
-Sample FIFO and configuration crossing        0.289             2.411         +2.122
-Sequencer, capture and result stream          1.111             1.671         +0.560
-NCO and clock and reset controller            0.617             0.654         +0.037
+Sample FIFO and configuration crossing        0.294             2.411         +2.118
+Sequencer, capture and result stream          1.113             1.671         +0.558
+NCO and clock and reset controller            0.614             0.654         +0.040
 Memory wrappers                              29.256            58.351        +29.095
-Clock tree                                    8.486             9.837         +1.351
-Top-level glue and port buffers               2.187             2.104         -0.083
-Total                                        51.468            89.576        +38.108
+Clock tree                                    8.548             9.837         +1.289
+Top-level glue and port buffers               2.199             2.104         -0.095
+Total                                        51.562            89.576        +38.014
 ======================================  ===========  ================  =============
 
 Memory includes the fixed power of each macro. Cells without a unit are in the clock tree row when
@@ -259,16 +260,16 @@ Where it went
   1.80 mW. Every port but the NCO table's read port now sees a clock edge
   on at most 6% of its cycles. The NCO table keeps 1.00 of the 1.80 mW,
   because the NCO reads it in 97% of ``smp_clk`` cycles.
-- The register gates halve the flops' power (16.66 to 8.75 mW). The sample
+- The register gates halve the flops' power (16.66 to 8.76 mW). The sample
   FIFO and the configuration crossing gain most (2.41 to 0.29 mW), with 96%
-  and 90% of their flops gated, then the CICs (5.83 to 3.36 mW), whose
+  and 90% of their flops gated, then the CICs (5.83 to 3.37 mW), whose
   integrators load in every cycle and stay ungated.
-- The clock tree falls by 1.29 mW only, because the gates stand at the
+- The clock tree falls by 1.22 mW only, because the gates stand at the
   leaves: the tree above them still switches in every cycle, and 151 gates
   and their driver copies and delay cells add to it. The gates themselves
   take 0.33 mW.
 - What remains is 27.0 mW of fixed macro power, which the configuration
   sets at 3 mW a macro, 8.8 mW in flops (the FFT's pipeline, the mixers and
-  the CIC integrators load in every cycle) and 8.6 mW of tree. The fixed
+  the CIC integrators load in every cycle) and 8.7 mW of tree. The fixed
   power is half of the total, and the goal leaves 28 mW for the rest.
 

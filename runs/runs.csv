@@ -57,3 +57,8 @@ route-53,2026-12-21,974619a (working tree),late gates climb on the routed layout
 route-54,2026-12-21,974619a (working tree),core mux held beside the core_clk port and fed by scan_clk directly; scan_clk 3.849 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
 route-55,2026-12-21,974619a (working tree; RTL changed),root gate ahead of a mux of its own; core_clk 3.819 and cfg_clk 3.917 ns latest at ss; scan_clk 3.745 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,not read,
 route-56,2026-12-21,974619a (working tree),a port inverter of its own for the core mux's scan feed; scan_clk 3.681 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-57,2026-12-21,974619a (working tree),clock nets that reach no register clock pin routed on met3 and met4; scan_clk 3.558 ns (kept in route-59),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-58,2026-12-21,974619a (working tree),scan feed: clkinv_8 beside the port and a clkinv_16 trunk beside the functional feed's last cell for the core mux; clkbuf_16 taps for cfg and smp; cfg_clk sets scan_clk at 3.558 ns,GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-59,2026-12-21,189ac5d,route-58 with the cfg mux fed by a clkinv_16 beside the port; scan_clk 3.428 ns; release 1.2 layout (DEF sha256 bb89903c971a),GDS,1.548,0,1.340,0,3.396,0,0.150 (ff),no overflow,0 (router),48.07,2716629,29791,46933
+route-60,2026-12-21,189ac5d (working tree),route-59 with the cfg inverter a third of the way to its mux; scan_clk 3.508 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-61,2026-12-21,189ac5d (working tree),route-58 with the cfg buffer halfway along the trunk's net; scan_clk 3.443 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
