@@ -1,6 +1,50 @@
 Sign-off of the 48% outline
 ===========================
 
+Release 1.2, clean make signoff with the release bars of commit 23020b7 (route-59)
+-----------------------------------------------------------------------------------
+
+A fresh clone of commit 23020b7 with an empty build folder ran ``make -k
+signoff SIGNOFF_FLAGS=--release`` at the pinned 8 threads, in 61 min from the
+empty folder. The routed layout is ``route-59`` (DEF sha256 bb89903c971a), the
+same DEF as the run in the working build folder at 8 threads and the trial
+at 4. The sign-off ended in SIGNOFF PASS with the release bars, 30 checks
+passed and 4 not applicable, the ``power_mw`` goal met at 51.562 mW, and the
+record check passed against ``runs/signoff.csv``. The whole report is in
+``runs/signoff_release_route59.txt``. Some of its lines:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        48 of 48 items passed, 326 s
+    PASS  clocks       16 of 16 items passed, 714 s
+    PASS  power        6 of 6 items passed, 784 s
+    PASS  mutants      2 of 2 items passed, 1496 s
+    PASS  drc          3 of 3 items passed, 3087 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tahr_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks in the same run all passed: routed-check
+(utilization 48.07%, aspect ratio 1.402, die 5,756,617 um2, memories, pins,
+layers and the 8 scan chains), clock-check in both modes at ss and ff
+(``scan_clk`` 3.428 ns latest at ss in shift mode, the latest of any domain),
+the workload on the routed netlist with the root gate and memory gate
+monitors (2,309, 3 and 5 for the three figures; no access or edge after an
+access stopped on any of the 18 ports), the scan flush through all 8 chains
+of the routed netlist, the reset state, the ten hand-off views with their
+abstract and constraint checks, and the power breakdown (51.562 mW, equal to
+``power_mw``). The pending list was empty.
+
+Before it, the same clean run of commit 189ac5d (the flow change alone)
+passed every check but the record: the excepted endpoints rose from 524 to
+526 with the new feed cells, and a release compares exact counts with the
+record. ``signoff run --record`` on that build (SIGNOFF PASS, 29 passed and 5
+not applicable, the same figures) wrote ``runs/signoff.csv``, which commit
+23020b7 holds. Every figure of the two runs is the same but the time of the
+RTL simulation.
+
+
 Release 1.2, clean make signoff of commit 974619a (route-52)
 ------------------------------------------------------------
 
