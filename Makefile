@@ -44,7 +44,7 @@ CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed power-breakdown power-breakdown-selftest clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed power-breakdown power-breakdown-selftest memory-slack clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -538,8 +538,8 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 # project's own checks of what sign-off does not measure (utilization, outline, insertion delay and
 # skew, the abstract against the layout, and the root gate and figures of the workload on the routed
 # netlist). Run it as make -k signoff, so that a miss in one does not hide the others.
-# The power breakdown reads the sign-off's output, so it comes last, and make runs the list in order.
-signoff: signoff-run routed-check clock-check workload-netlist scan-flush-routed reset-state views views-check \
+# The power breakdown reads the sign-off's output, so it depends on the sign-off run (see POWER).
+signoff: signoff-run routed-check clock-check workload-netlist scan-flush-routed reset-state views views-check memory-slack \
   power-breakdown
 
 # The sign-off command feeds the grid at the west and east ends of the met5 supply straps, which the
@@ -565,14 +565,28 @@ signoff-run: $(FINAL_GDS) power-sources-check
 
 # POWER
 # The sign-off's power of each instance by cell kind and unit, and a self-test on damaged copies.
+# Under make signoff both read the sign-off run's report, so they wait for it even with -j. Alone
+# they read the report that is already there.
 POWER_SIGNOFF ?= $(BUILD)/signoff
-power-breakdown: $(FINAL_DEF)
+SIGNOFF_REPORT_RUN := $(if $(filter signoff signoff-run,$(MAKECMDGOALS)),signoff-run)
+
+power-breakdown: $(FINAL_DEF) $(SIGNOFF_REPORT_RUN)
 	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(FINAL_DEF) --limits signoff/$(DESIGN).limits.toml \
 	  --out $(REPORTS)/power.rst
 
-power-breakdown-selftest: $(FINAL_DEF)
+power-breakdown-selftest: $(FINAL_DEF) $(SIGNOFF_REPORT_RUN)
 	bash scripts/power_breakdown_selftest.sh $(POWER_SIGNOFF) $(FINAL_DEF) $(BUILD)/selftest/power_breakdown \
 	  --limits signoff/$(DESIGN).limits.toml
+
+# MEMORY PATHS
+# Worst setup slack at ss from each memory's read data and into its inputs, on the sign-off's database
+# and SPEF with the memories' typical views, the only ones the kit has (integration notes, "Memories").
+memory-slack: $(FINAL_DEF) $(SIGNOFF_REPORT_RUN)
+	MEMORY_ODB=$(POWER_SIGNOFF)/layout/final.odb MEMORY_SPEF=$(POWER_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+	  MEMORY_SDC=$(firstword $(FUNC_SDC)) MEMORY_LIBS="$(SLOW_LIB) $(MEMORY_LIBS)" \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/memory_slack.tcl > $(BUILD)/memory_slack.log 2>&1 || \
+	  { tail -5 $(BUILD)/memory_slack.log; exit 1; }
+	@grep -v '^\[' $(BUILD)/memory_slack.log | tee $(REPORTS)/memory_slack.txt | head -10
 
 routed-image: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_OUTPUT=$(REPORTS)/routed.png IMAGE_WIDTH=1400 IMAGE_ROUTED=1 \

@@ -61,7 +61,7 @@ from the build folder and the sign-off, not from the views.
      - stand-alone constraints for ``func`` and for ``shift``
 
 Paths into or out of a memory are estimates in the Liberty models, because
-the memories have typical timing views only.
+the memories have typical timing views only (see "Memories").
 
 Clocks
 ------
@@ -328,6 +328,57 @@ them is bounded by 12.5 ns with clock latency ignored and has no hold check.
 Every port has a ``sky130_fd_sc_hd__buf_2`` driver and a 20 fF load in the
 constraints.
 
+Memories
+--------
+
+The block holds nine of the kit's SRAM macros, four
+``sky130_sram_1kbyte_1rw1r_32x256_8`` and five
+``sky130_sram_2kbyte_1rw1r_32x512_8``. A macro takes its address on the
+rising edge of its port clock and drives its read data after the falling
+edge, so every read has half a ``core_clk`` period, 6.25 ns at 80 MHz, from
+the falling edge to the register that takes the data. The kit has only
+typical views of both macros (tt, 1.8 V, 25 C), which give 0.34 to 0.53 ns
+from the falling edge to read data, and the sign-off times every memory path
+with them at every corner.
+
+Worst setup slack at ss of run ``route-59``, from ``make memory-slack`` on the
+sign-off's database and SPEF with propagated clocks and the typical memory
+views, in ns:
+
+==================  ==============  ===============
+Memory              From read data  Into the inputs
+==================  ==============  ===============
+``u_capture_ref``   3.963           9.262
+``u_capture_test``  4.207           9.595
+``u_fft_bank0``     3.642           9.302
+``u_fft_bank1``     4.484           9.763
+``u_nco_table``     8.420           19.058
+``u_result_hi``     3.847           9.545
+``u_result_lo``     3.641           9.679
+``u_spectrum``      8.786           22.314
+``u_twiddle``       8.231           18.489
+==================  ==============  ===============
+
+The memory's slow-corner delay is a known risk. The kit has no slow-corner
+view of either macro. Its only hot view is of an older OpenRAM macro of the
+same 32 x 256 organization, at tt and 100 C, and it gives 5.9 to 7.8 ns from
+clock to read data, against 0.45 to 0.60 ns for the same macro at 25 C.
+Taken at face value, such a read does not fit the half cycle. The worst read
+path (``u_result_lo`` into the stream's prefetch register) has 3.64 ns of
+slack with a read delay of 0.44 ns, so it meets timing only while the read
+delay at ss stays below about 4.1 ns. A read delay of 5.9 to 7.8 ns would
+leave it 1.8 to 3.7 ns short, and every FFT bank, capture and result memory
+would fail with it, while the NCO table, the twiddle memory and the spectrum
+memory would keep about 1 ns. The input paths are not at risk, because that
+hot view keeps the setup and hold of the 25 C view.
+
+The ASIC team should ask for Liberty views of both macros at the block's
+sign-off corners (ss at 1.60 V and 100 C, ff at 1.95 V and -40 C), with the
+delay from the falling clock edge to read data, setup and hold at every
+input pin, the clock's minimum pulse widths and the power. A read delay at
+ss above about 4.1 ns does not close at 80 MHz, and the read would then need
+a full cycle, which is a design change.
+
 Standby and band change
 -----------------------
 
@@ -348,6 +399,15 @@ The ASIC raises ``ctl_smp_valid`` only once ``smp_clk`` runs within its
 range again. ``ctl_smp_ready`` then rises within 16 ``smp_clk`` edges of the
 first edge that sees ``ctl_smp_valid`` high, and the same runs measured 5 (``smp_restart_cycles``). If ``ctl_smp_valid`` returns within the 64
 cycles, the front end is not cleared and writes resume with the gap flag.
+
+The clear counts 64 ``core_clk`` cycles, 800 ns at 80 MHz, which covers
+three ``smp_clk`` edges at 5 MHz, so the sample side has stopped its FIFO
+writes and configuration updates before the clear reaches its flops. The
+block is therefore specified for an 80 MHz ``core_clk``, and a faster core
+clock shortens the clear. At 100 MHz, with ``smp_clk`` at 5 MHz and
+``ctl_smp_valid`` falling a quarter period after an edge, the clear would
+come 650 to 660 ns after the fall, after three ``smp_clk`` edges instead of
+four, which the testbench's band test refuses.
 
 Scan
 ----
@@ -426,8 +486,8 @@ What the block does not check
 * The inside of the memories. DRC and LVS treat the kit's SRAM macros as
   black boxes.
 * Memory timing at ss and ff. The memories have typical views only, so every
-  slack on a path into or out of a memory is an estimate, and so are the
-  power and IR figures above.
+  slack on a path into or out of a memory is an estimate (see "Memories"),
+  and so are the power and IR figures above.
 * Runt pulses and metastability. The simulations model neither, so the
   requirements on ``smp_clk`` below are not covered by a run.
 * Capture at speed, which is not a signed-off mode.
