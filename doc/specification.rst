@@ -145,6 +145,22 @@ logic that drives its chip select is asserted.
      - ``core_clk_gated``, ``core_rst_sync_n``
      - as above
 
+The root gate can stop ``core_clk_gated`` on the edge after an access, when
+standby begins in the middle of an FFT, a capture, a power pass or a
+result write. The port's own gate cannot pass an edge that the root gate
+stopped, so the macro keeps the row's word line on through the standby.
+This is allowed because nothing writes that row until the wake:
+
+* Both ports of the FFT banks, the capture memories and the result memories
+  are on ``core_clk_gated`` and stop together.
+* The ``cfg_clk_root`` ports of ``u_twiddle`` and ``u_spectrum`` take an
+  access only while ``SWEEP_BUSY`` reads 0 (Tahr-TRK interface, section
+  "Tables"), and ``SWEEP_BUSY`` reads 1 through a standby that stops a sweep,
+  also across a register reset inside it.
+* The first edge that the root gate passes after the wake is the edge after
+  the access, and the port's gate must pass it, so the macro then latches its
+  chip select high.
+
 A register group is gated only where the 1.1 RTL loads it under an enable.
 Its gate opens on that enable, and the register keeps its hold multiplexer,
 so its value never rests on the gate. A group holds 8 to 32 flops, and a
