@@ -44,7 +44,7 @@ CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed power-breakdown power-breakdown-selftest memory-slack clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest mutant-93-proof mutant-93-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed power-breakdown power-breakdown-selftest memory-slack clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -522,6 +522,25 @@ mutant-proof-selftest:
 	  { echo "mutant-proof-selftest: the broken copy failed for another reason"; exit 1; }
 	@echo "mutant-proof-selftest: the broken copy was refused"
 
+# MUTANT 93 PROOF
+# The clock and reset unit against a copy patched with mutant 93 of the sign-off's control draw, every
+# port compared on each step of a global clock with all clocks, resets and inputs free. It takes about
+# 2 s.
+mutant-93-proof:
+	bash scripts/mutant_93_proof.sh $(BUILD)/mutant_93_proof
+
+# A copy whose band_clear loses its reset as well must end in a counterexample at the ports.
+mutant-93-proof-selftest:
+	@mkdir -p $(BUILD)/mutant_93_proof_selftest
+	@if bash scripts/mutant_93_proof.sh $(BUILD)/mutant_93_proof_selftest/run tests/proofs/band_clear_reset_missing.patch \
+	    > $(BUILD)/mutant_93_proof_selftest/proof.log 2>&1; then \
+	  cat $(BUILD)/mutant_93_proof_selftest/proof.log; echo "mutant-93-proof-selftest: the broken copy was proved"; exit 1; \
+	fi
+	@grep -E "^(mutant|FAIL|Output)" $(BUILD)/mutant_93_proof_selftest/proof.log
+	@grep -q "^FAIL ports differ" $(BUILD)/mutant_93_proof_selftest/proof.log || \
+	  { echo "mutant-93-proof-selftest: the broken copy failed for another reason"; exit 1; }
+	@echo "mutant-93-proof-selftest: the broken copy was refused"
+
 # EARLY SIGN-OFF
 EARLY_DEF ?= $(BUILD)/6_detail_place.def
 early: $(if $(filter $(BUILD)/6_detail_place.def,$(EARLY_DEF)),$(DETAIL_PLACE),$(SCAN_STITCH))
@@ -599,7 +618,7 @@ routed-image: $(FINAL_DEF)
 ci-flow: power-sources-check check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
 
 # Every part runs under make -k, so that one failure does not hide another.
-ci: check-model check-bench gate-proof gate-proof-selftest reset-state reset-state-selftest workload-rtl \
+ci: check-model check-bench gate-proof gate-proof-selftest mutant-93-proof mutant-93-proof-selftest reset-state reset-state-selftest workload-rtl \
   workload-rtl-selftest memory-gate-selftest ci-flow
 
 check-model:
