@@ -503,24 +503,29 @@ scan-flush-routed: $(FINAL_DEF)
 scan-flush-selftest: $(DETAIL_PLACE)
 	bash scripts/scan_flush_selftest.sh $(BUILD)/6_detail_place.v $(REPORTS)/scan_chains.rpt $(BUILD)/scan/selftest
 
-# MUTANT 102 PROOF
-# The ratio unit against a copy patched with mutant 102 of the sign-off's control draw, ports compared
-# from reset for any inputs. The proof takes 70 to 80 s, so CI does not run it.
+# MUTANT PROOFS
+# The ratio unit against copies patched with mutants 105 and 113 of the sign-off's control draw, ports
+# compared from reset for any inputs, with an invariant of each mutant proved alongside. Each proof
+# takes under 10 s, and CI runs them.
 mutant-proof:
-	bash scripts/mutant_102_proof.sh $(BUILD)/mutant_proof
+	bash scripts/mutant_proof.sh $(BUILD)/mutant_proof/105 105
+	bash scripts/mutant_proof.sh $(BUILD)/mutant_proof/113 113
 
-# A copy whose operand stage alone reads current_final inverted starts the rows on the wrong word and
-# must end in a counterexample at the ports. It takes seconds and, like the proof, is not run in CI.
+# A copy whose operand stage alone reads current_final inverted starts the rows on the wrong word, and
+# a copy whose abort keeps the operand stage's valid and final flags writes the rows of an aborted
+# point. Each must end in a counterexample at the ports. Each takes about 10 s.
 mutant-proof-selftest:
 	@mkdir -p $(BUILD)/mutant_proof_selftest
-	@if bash scripts/mutant_102_proof.sh $(BUILD)/mutant_proof_selftest/run tests/proofs/operand_flag_only.patch \
-	    > $(BUILD)/mutant_proof_selftest/proof.log 2>&1; then \
-	  cat $(BUILD)/mutant_proof_selftest/proof.log; echo "mutant-proof-selftest: the broken copy was proved"; exit 1; \
-	fi
-	@grep -E "^(mutant|FAIL|Output)" $(BUILD)/mutant_proof_selftest/proof.log
-	@grep -q "^FAIL ports differ" $(BUILD)/mutant_proof_selftest/proof.log || \
-	  { echo "mutant-proof-selftest: the broken copy failed for another reason"; exit 1; }
-	@echo "mutant-proof-selftest: the broken copy was refused"
+	@for case in "105 operand_flag_only" "113 abort_keeps_final"; do \
+	  set -- $$case; \
+	  log=$(BUILD)/mutant_proof_selftest/$$2.log; \
+	  if bash scripts/mutant_proof.sh $(BUILD)/mutant_proof_selftest/$$2 $$1 tests/proofs/$$2.patch > $$log 2>&1; then \
+	    cat $$log; echo "mutant-proof-selftest: the copy $$2 was proved"; exit 1; \
+	  fi; \
+	  grep -E "^(mutant|FAIL|Output)" $$log; \
+	  grep -q "^FAIL ports differ" $$log || { echo "mutant-proof-selftest: the copy $$2 failed for another reason"; exit 1; }; \
+	  echo "mutant-proof-selftest: the copy $$2 was refused"; \
+	done
 
 # MUTANT 93 PROOF
 # The clock and reset unit against a copy patched with mutant 93 of the sign-off's control draw, every
@@ -618,7 +623,8 @@ routed-image: $(FINAL_DEF)
 ci-flow: power-sources-check check-floorplan check-floorplan-selftest flow-checks-selftest scan-flush scan-flush-selftest equivalence early
 
 # Every part runs under make -k, so that one failure does not hide another.
-ci: check-model check-bench gate-proof gate-proof-selftest mutant-93-proof mutant-93-proof-selftest reset-state reset-state-selftest workload-rtl \
+ci: check-model check-bench gate-proof gate-proof-selftest mutant-proof mutant-proof-selftest mutant-93-proof \
+  mutant-93-proof-selftest reset-state reset-state-selftest workload-rtl \
   workload-rtl-selftest memory-gate-selftest ci-flow
 
 check-model:
