@@ -1117,13 +1117,14 @@ module tahr_trk_tb;
 
   // Spectrum window against the result registers: peak, band power,
   // noise per bin and corrected power follow from the 512 bins.
+  logic [31:0] window_power [SPECTRUM_BINS];
+
   task automatic check_spectrum_window(input int half_width, input logic [31:0] recip);
-    logic [31:0] bin_power [SPECTRUM_BINS];
     logic [31:0] peak_bin, peak_power, band_lo, band_hi, noise, signal_lo, signal_hi;
     longint total, band, expected_noise, expected_signal, signal;
     int best;
     for (int index = 0; index < SPECTRUM_BINS; index++)
-      reg_read(SPECTRUM_BASE + 14'(index * 4), bin_power[index]);
+      reg_read(SPECTRUM_BASE + 14'(index * 4), window_power[index]);
     reg_read(PEAK_BIN_ADDR, peak_bin);
     reg_read(PEAK_POWER_ADDR, peak_power);
     reg_read(BAND_POWER_LO_ADDR, band_lo);
@@ -1134,17 +1135,17 @@ module tahr_trk_tb;
     best = 0;
     total = 0;
     for (int index = 0; index < SPECTRUM_BINS; index++) begin
-      total += longint'(bin_power[index]);
-      if (bin_power[index] > bin_power[best])
+      total += longint'(window_power[index]);
+      if (window_power[index] > window_power[best])
         best = index;
     end
     if (peak_bin !== 32'(best))
       fail($sformatf("PEAK_BIN %0d, largest bin of the spectrum window is %0d", peak_bin, best));
-    if (peak_power !== bin_power[best])
-      fail($sformatf("PEAK_POWER %0d, spectrum window bin %0d holds %0d", peak_power, best, bin_power[best]));
+    if (peak_power !== window_power[best])
+      fail($sformatf("PEAK_POWER %0d, spectrum window bin %0d holds %0d", peak_power, best, window_power[best]));
     band = 0;
     for (int offset = -half_width; offset <= half_width; offset++)
-      band += longint'(bin_power[(best + offset + SPECTRUM_BINS) % SPECTRUM_BINS]);
+      band += longint'(window_power[(best + offset + SPECTRUM_BINS) % SPECTRUM_BINS]);
     if (band_hi[31:16] !== 0 || {band_hi[15:0], band_lo} !== band[47:0])
       fail($sformatf("BAND_POWER 0x%04h%08h, sum of bins %0d +/- %0d is 0x%012h",
                      band_hi, band_lo, best, half_width, band));
@@ -1160,14 +1161,27 @@ module tahr_trk_tb;
   // With TEST_PATTERN = 1 and CHANNEL = 1 the FFT takes a ramp of sequence
   // numbers, restarted at any gap. For k > 0 the DFT of a ramp divided by 512
   // has the magnitude 1 / (2 sin(pi k / 512)) whatever its first number, and
-  // the rounding of nine stages moves it by a few LSB at most.
+  // the rounding of nine stages moves it by a few LSB at most. Test Q holds
+  // bits 29-15 of the number, 0 for the first 32,768 words after a front-end
+  // clear, and X[0] only meets twiddle entry 0 (32767 + j0), whose rounding
+  // keeps a zero imaginary part zero, so bin 0 must hold a perfect square.
   localparam real RAMP_TOLERANCE = 2.0;
 
   task automatic check_ramp_spectrum(input string what);
     logic [31:0] bin_power;
     real expected, measured, worst;
     int worst_bin;
+    longint root;
     read_expect(PEAK_BIN_ADDR, 0, '1, OKAY);
+    reg_read(SPECTRUM_BASE, bin_power);
+    root = longint'($sqrt(real'(bin_power)));
+    while (root * root > longint'(bin_power))
+      root--;
+    while ((root + 1) * (root + 1) <= longint'(bin_power))
+      root++;
+    if (root * root != longint'(bin_power))
+      fail($sformatf("%s: bin 0 of the ramp spectrum holds %0d, not a square (%0d^2 + %0d), so X[0] has an imaginary part",
+                     what, bin_power, root, longint'(bin_power) - root * root));
     worst = 0.0;
     worst_bin = 0;
     for (int index = 1; index < SPECTRUM_BINS; index++) begin
@@ -1434,8 +1448,36 @@ module tahr_trk_tb;
       check_settling(int'(case_words[last_base]), longint'(case_words[last_base + 10]),
                      longint'(case_words[last_base + 11]));
     check_small_shift(selection == "odd");
-    if (selection == "16")
+    if (selection == "16") begin
       check_trim_handshake();
+      check_zero_test_sweep(16);
+    end
+  endtask
+
+  // A test sample of 0 mixes to 0 whatever the NCO, and a zero comb output
+  // trims to (0 + 2^13) >>> 14 = 0, so once every captured output's window
+  // holds zero samples the test buffer is all zero. A butterfly of zeros
+  // gives (0 + 0 + 2^15) >>> 16 = 0, so every bin is 0, the peak is bin 0 by
+  // the tie rule and SEED is NCO_FREQ.
+  task automatic check_zero_test_sweep(input int ratio);
+    logic [31:0] nco_freq;
+    wait_measure_idle(50.0, "before the zero test sweep");
+    set_dc(0, -700);
+    reg_read(NCO_FREQ_ADDR, nco_freq);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h102);
+    reg_write(NOISE_RECIP_ADDR, 32'h8143);
+    #(4.0 * ratio * smp_period);
+    run_sweep(520.0 * ratio * smp_period / 1000.0 + 100.0);
+    read_expect(PEAK_BIN_ADDR, 0, '1, OKAY);
+    read_expect(PEAK_POWER_ADDR, 0, '1, OKAY);
+    read_expect(BAND_POWER_LO_ADDR, 0, '1, OKAY);
+    read_expect(BAND_POWER_HI_ADDR, 0, '1, OKAY);
+    read_expect(NOISE_POWER_ADDR, 0, '1, OKAY);
+    read_expect(SIGNAL_POWER_LO_ADDR, 0, '1, OKAY);
+    read_expect(SIGNAL_POWER_HI_ADDR, 0, '1, OKAY);
+    read_expect(SEED_ADDR, nco_freq, '1, OKAY);
+    read_expect(SPECTRUM_BASE, 0, '1, OKAY);
+    reg_write(SWEEP_CONFIG_ADDR, 2);
   endtask
 
   // One settled CIC output for a constant input with the NCO at phase 0,
@@ -1717,6 +1759,26 @@ module tahr_trk_tb;
     read_expect(PEAK_BIN_ADDR, 7, '1, OKAY);
     read_expect(SEED_ADDR, TRACK_NCO_FREQ + 32'(7 * 32'h0008_0000), '1, OKAY);
     wait_locked(200.0, "loop after the sweep at 7 bins");
+    check_loop_disable();
+  endtask
+
+  // LOOP_KI is set to 0 so that the integrator holds, and the tone moves a
+  // quarter bin (1.83 kHz) off the seed, where the proportional term alone
+  // keeps lock with about 3.5 degrees of error. With LOOP_ENABLE cleared the
+  // word must drop back to the seed plus the held integrator, so the
+  // reference turns at 1.83 kHz and LOCKED must fall.
+  task automatic check_loop_disable();
+    logic [31:0] status;
+    reg_write(LOOP_KI_ADDR, 0);
+    wait_config_idle(20.0);
+    move_tone(7.25, 0.0);
+    #40000.0;
+    read_status(status);
+    if (!status[LOCKED])
+      fail($sformatf("proportional loop a quarter bin off the seed not locked (STATUS 0x%08h)", status));
+    reg_write(CONTROL_ADDR, NCO_RUN);
+    wait_config_idle(20.0);
+    wait_status(LOCKED, 0, 60.0, "LOOP_ENABLE cleared a quarter bin off the seed");
   endtask
 
   // Tone on both channels at a number of R = 16 bins from TRACK_NCO_FREQ,
@@ -2864,6 +2926,242 @@ module tahr_trk_tb;
     read_expect(PEAK_BIN_ADDR, 0, '1, OKAY);
   endtask
 
+  // cfg_rst_n falls in standby and is still low at the wake, with points
+  // stored, one open and a sweep request pending. The reset stays low for
+  // longer than a point after the wake, so a core that went on would write
+  // one more. After it the stored points must have left and nothing else,
+  // the request must be gone, and a new command must run once.
+  localparam real RESET_AFTER_WAKE_US = 8.0;
+
+  task automatic check_register_reset_over_wake();
+    string what = "register reset held over the wake";
+    string first;
+    logic [31:0] status, data;
+    logic [1:0]  write_resp, read_resp;
+    int base, stored, wrong;
+    real deadline, release_time;
+    bit ready;
+    sink_hold = 1;
+    base = point_real.size();
+    start_measurement(40);
+    deadline = $realtime + 50000.0;
+    do begin
+      #300.0;
+      read_status(status);
+    end while (status[24:16] < 2 && $realtime < deadline);
+    #2000.0;
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    standby_enter();
+    read_status(held_status);
+    stored = held_status[24:16];
+    if (!held_status[MEASURE_BUSY] || stored < 2)
+      fail($sformatf("%s: STATUS 0x%08h at standby entry, expected a running measurement and 2 or more results",
+                     what, held_status));
+    read_expect(COMMAND_ADDR, 1, '1, OKAY);
+
+    // reset from inside the standby to past the wake
+    @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 0;
+    #2000.0;
+    standby_leave();
+    sink_hold = 0;
+    release_time = wake_time + RESET_AFTER_WAKE_US * 1000.0;
+    while ($realtime < release_time) begin
+      @(negedge cfg_clk);
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail($sformatf("%s: AXI4-Lite ready or valid high during cfg_rst_n after the wake", what));
+        break;
+      end
+    end
+    @(posedge cfg_clk);
+    #2.0;
+    cfg_rst_n = 1;
+
+    // STATUS presented in the first cycle after the release
+    fork
+      begin
+        for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+          @(posedge cfg_clk);
+          #1.0;
+          ready = s_axi_awready || s_axi_wready || s_axi_arready;
+          if (edge_index < 3 && (ready || s_axi_bvalid || s_axi_rvalid))
+            fail($sformatf("%s: AXI4-Lite ready or valid high on cfg_clk edge %0d after cfg_rst_n", what,
+                           edge_index));
+          else if (edge_index == 3 && !ready)
+            fail($sformatf("%s: no AXI4-Lite ready from cfg_clk edge 3 after cfg_rst_n, with a read waiting",
+                           what));
+        end
+      end
+      axi_transfer(0, 0, 0, 0, 0, 0, 1, STATUS_ADDR, 0, 0, 0, write_resp, data, read_resp);
+    join
+    if (read_resp !== OKAY || (data & 32'h0000_0027) !== 0)
+      fail($sformatf("%s: STATUS 0x%08h (response %0d) in the first cycle after cfg_rst_n, expected SWEEP_BUSY, MEASURE_BUSY, SWEEP_DONE and STANDBY 0",
+                     what, data, read_resp));
+    expect_sweep_results(0, what);
+
+    // the stored points and no other
+    wrong = 0;
+    first = "none";
+    for (int index = base; index < point_real.size(); index++)
+      if (point_user[index] != (index == base ? 1 : 0) || point_last[index] || index >= base + stored
+          || point_time[index] > wake_time + 2000.0) begin
+        if (wrong == 0)
+          first = $sformatf("point %0d with tuser %0d, tlast %0d, %0.2f us after the wake", index - base + 1,
+                            point_user[index], point_last[index], (point_time[index] - wake_time) / 1000.0);
+        wrong++;
+      end
+    if (point_real.size() != base + stored || wrong > 0)
+      fail($sformatf("%s: %0d points of the aborted measurement delivered, %0d were stored, %0d wrong, first %s",
+                     what, point_real.size() - base, stored, wrong, first));
+
+    // the pending sweep was dropped, and a new command runs once
+    expect_no_command(4.0, what);
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    wait_config_idle(20.0);
+    read_expect(POINT_COUNT_ADDR, 1, '1, OKAY);
+    measurement_abort_allowed = 1;
+    expected_point_count = 1;
+    base = point_real.size();
+    reg_write(COMMAND_ADDR, 2);
+    wait_points(base + 1, 30.0, what);
+    #(3.0 * 16.0 * 16.0 * smp_period);
+    check_single_point(base, what);
+    read_expect(STATUS_ADDR, 0, 32'h7, OKAY);
+    read_expect(COMMAND_ADDR, 0, '1, OKAY);
+    read_expect(FFT_CYCLES_ADDR, 0, '1, OKAY);
+  endtask
+
+  // Each word dropped by the core is passed to DROP_COUNT as a request level
+  // that the core holds until the register domain acknowledges it, at least
+  // two core_clk cycles because the register side samples it on cfg_clk.
+  // Standby is entered at every core_clk offset over one word period after a
+  // point leaves, so that some stop lands while the request for the next
+  // dropped word is raised, and cfg_rst_n is pulsed with the gate closed.
+  // Steps of one cycle are kept because the word's phase against core_clk
+  // moves by a cycle from one trial to the next. The new counts may then
+  // hold that one event and no more, and some offset must show it. The
+  // measurement requested in standby starts on the first word after the
+  // wake when it carries the gap flag, else on the second, so by the middle
+  // of its point DROP_COUNT has grown by the words before it.
+  localparam int IN_FLIGHT_OFFSETS = 22;  // one word at R = 16 and 60 MHz is 21.3 cycles
+
+  task automatic check_word_count_in_flight();
+    string what = "word count in flight at standby";
+    longint drops, gaps, drops_open, before_point;
+    int base, counted, dropped_before;
+    real deadline;
+    bit in_flight;
+    counted = 0;
+    in_flight = 0;
+    before_point = -1;
+    expected_point_count = 1;
+    base = point_real.size();
+    reg_write(COMMAND_ADDR, 2);
+    for (int offset = 0; offset <= IN_FLIGHT_OFFSETS; offset++) begin
+      deadline = $realtime + 20000.0;
+      while (point_real.size() == base && $realtime < deadline)
+        @(posedge core_clk);
+      if (point_real.size() == base) begin
+        fail($sformatf("%s: no point from the measurement requested before the stop %0d cycles after a point", what,
+                       offset));
+        break;
+      end
+
+      // words dropped between the wake and the point
+      if (before_point >= 0) begin
+        dropped_before = point_user[base][1] ? 0 : 1;
+        if (drops_open - before_point < dropped_before
+            || drops_open - before_point > dropped_before + (in_flight ? 0 : 1))
+          fail($sformatf("%s: DROP_COUNT grew by %0d from the wake to the point after a stop %0d cycles after a point (tuser %0d, %0s in flight), expected %0d%s",
+                         what, drops_open - before_point, offset - 1, point_user[base],
+                         in_flight ? "a count" : "no count", dropped_before, in_flight ? "" : " or one more"));
+      end
+      if (offset == IN_FLIGHT_OFFSETS)
+        break;
+
+      // stop, reset and the new counts
+      repeat (offset)
+        @(posedge core_clk);
+      standby_enter();
+      @(posedge cfg_clk);
+      #2.0;
+      cfg_rst_n = 0;
+      repeat (3)
+        @(posedge cfg_clk);
+      #2.0;
+      cfg_rst_n = 1;
+      read_counter(DROP_COUNT_ADDR, drops);
+      read_counter(GAP_COUNT_ADDR, gaps);
+
+      reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+      wait_config_idle(20.0);
+      read_counter(DROP_COUNT_ADDR, before_point);
+      if (verbose)
+        note($sformatf("%s: standby %0d cycles after a point, DROP_COUNT %0d then %0d, GAP_COUNT %0d after the reset",
+                       what, offset, drops, before_point, gaps));
+      if (drops > 1 || gaps > 1 || before_point > 1 || before_point < drops)
+        fail($sformatf("%s: DROP_COUNT %0d then %0d and GAP_COUNT %0d after cfg_rst_n in standby entered %0d cycles after a point, expected 1 at most",
+                       what, drops, before_point, gaps, offset));
+      in_flight = before_point == 1;
+      counted += in_flight;
+
+      // next point requested in standby
+      base = point_real.size();
+      reg_write(COMMAND_ADDR, 2);
+      standby_leave();
+      #1000.0;
+      read_counter(DROP_COUNT_ADDR, drops_open);
+    end
+    note($sformatf("%s: %0d of %0d offsets stopped the core with a drop count in flight", what, counted,
+                   IN_FLIGHT_OFFSETS));
+    if (counted == 0)
+      fail($sformatf("%s: none of %0d offsets gave a count in flight, counted once after the reset", what,
+                     IN_FLIGHT_OFFSETS));
+  endtask
+
+  // Short standby pulses in a running measurement, each 18 words plus
+  // 12.7 ns after the one before, so that over 24 pulses the request meets
+  // every phase of the word period. In one or two of them a word enters the
+  // FIFO after the core has stopped, and the gap word written after the wake
+  // reaches the core right behind it. The gap word must still restart its
+  // point, so every point holds 16 consecutive sequence numbers (the pattern
+  // check of each point), and each pulse gives one gap word and one
+  // restarted point.
+  localparam int PULSES        = 24;
+  localparam int PULSE_CYCLES  = 20;
+  localparam int PULSE_SPACING = 385;  // core_clk cycles from one rise to the next
+
+  task automatic check_standby_pulses();
+    string what = "standby pulses in a measurement";
+    longint gaps;
+    int base, done, restarted;
+    reg_write(GAP_COUNT_ADDR, 0);
+    base = point_real.size();
+    done = measurements_completed;
+    start_measurement(28);
+    wait_points(base + 2, 40.0, what);
+    for (int pulse = 0; pulse < PULSES; pulse++) begin
+      standby_enter();
+      repeat (PULSE_CYCLES - STANDBY_EDGE - 1)
+        @(posedge core_clk);
+      standby_leave();
+      repeat (PULSE_SPACING - PULSE_CYCLES - STANDBY_EDGE - 1)
+        @(posedge core_clk);
+    end
+    if (measurements_completed != done)
+      fail($sformatf("%s: the measurement ended before the last pulse", what));
+    wait_measurements(done + 1, 100.0, what);
+    restarted = 0;
+    for (int index = base; index < point_real.size(); index++)
+      restarted += point_user[index][1];
+    read_counter(GAP_COUNT_ADDR, gaps);
+    if (restarted != PULSES || gaps != PULSES)
+      fail($sformatf("%s: %0d restarted points and GAP_COUNT %0d after %0d pulses, expected one of each per pulse",
+                     what, restarted, gaps, PULSES));
+  endtask
+
   task automatic test_standby();
     int base, done;
     longint gaps;
@@ -2971,6 +3269,9 @@ module tahr_trk_tb;
     // register reset inside standby
     check_register_reset_in_measurement();
     check_register_reset_in_sweep();
+    check_register_reset_over_wake();
+    check_word_count_in_flight();
+    check_standby_pulses();
   endtask
 
   task automatic test_backpressure();
@@ -3081,15 +3382,106 @@ module tahr_trk_tb;
     end
   endtask
 
+  // Two standby entries in one sweep, each cutting the edge after a memory
+  // access. The first comes half way through the transform, where the FFT
+  // uses its banks on nearly every edge. FFT_CYCLES counts edges with the
+  // gate open, so it must equal that of the sweep before. The second comes
+  // in the power pass, which reads one bin per edge from the bank of the
+  // bin's address parity, so a bank is often left whose next edge makes no
+  // access, and its gate must still pass that edge after the wake. The
+  // frame is complete before either, so the sweep must end well within a
+  // frame of the last wake.
+  localparam real TRANSFORM_STANDBY_US  = 152.0;  // after SWEEP_BUSY is seen
+  localparam real POWER_PASS_STANDBY_US = 17.5;   // after the first wake
+  localparam real SWEEP_REST_US         = 60.0;
+
+  task automatic standby_in_sweep(input string what);
+    logic [31:0] status;
+    standby_enter();
+    read_status(status);
+    if (!status[SWEEP_BUSY])
+      fail($sformatf("%s: STATUS 0x%08h at standby entry, expected a running sweep", what, status));
+    #2000.0;
+    standby_leave();
+  endtask
+
+  task automatic sweep_with_transform_standby();
+    string what = "sweep with standby in its transform and power pass";
+    logic [31:0] length_before, length;
+    reg_read(FFT_CYCLES_ADDR, length_before);
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    wait_status(SWEEP_BUSY, 1, 20.0, what);
+    #(TRANSFORM_STANDBY_US * 1000.0);
+    standby_in_sweep(what);
+    #(POWER_PASS_STANDBY_US * 1000.0 - ($realtime - wake_time));
+    standby_in_sweep(what);
+    wait_sweep(400.0);
+    if (verbose)
+      note($sformatf("%s: sweep seen to end %0.1f us after the last wake", what, ($realtime - wake_time) / 1000.0));
+    if ($realtime - wake_time > SWEEP_REST_US * 1000.0)
+      fail($sformatf("%s: the sweep ended %0.1f us after the last wake, expected under %0.0f us with the frame already captured",
+                     what, ($realtime - wake_time) / 1000.0, SWEEP_REST_US));
+    reg_read(FFT_CYCLES_ADDR, length);
+    if (length !== length_before)
+      fail($sformatf("%s: FFT_CYCLES %0d, the sweep before gave %0d (only edges with the gate open count)",
+                     what, length, length_before));
+  endtask
+
+  // A tone REFERENCE_BIN bins from NCO_FREQ at R = 16 on the reference
+  // channel, test pattern off, transformed from u_capture_ref. The DFT of a
+  // tone on an exact bin, divided by 512, holds its complex amplitude in that
+  // bin and nothing elsewhere. The mixer's baseband amplitude is
+  // A x 32767 / 8192 and the CIC scales it by its droop at the bin, so the
+  // peak power is known within the rounding, and every other bin holds a few
+  // LSB of rounding (2 seen against the limit of about 250).
+  localparam int  REFERENCE_BIN       = -23;
+  localparam real REFERENCE_TOLERANCE = 0.01;
+  localparam real REFERENCE_LEAKAGE   = 1.0e-6;
+
+  task automatic reference_channel_sweep();
+    string what = "sweep of the reference channel";
+    real angle, droop, amplitude, expected, worst;
+    int peak, worst_bin;
+    logic [31:0] seed;
+    peak = (REFERENCE_BIN + SPECTRUM_BINS) % SPECTRUM_BINS;
+    angle = 3.141592653589793 * REFERENCE_BIN / SPECTRUM_BINS;
+    droop = ($sin(angle) / (16.0 * $sin(angle / 16.0))) ** 3;
+    amplitude = TRACK_AMPLITUDE * 32767.0 / 8192.0 * droop;
+    expected = amplitude * amplitude;
+    reg_write(SWEEP_CONFIG_ADDR, 32'h002);
+    run_sweep(400.0);
+    read_expect(PEAK_BIN_ADDR, peak, '1, OKAY);
+    seed = TRACK_NCO_FREQ + 32'(REFERENCE_BIN * 524288);
+    read_expect(SEED_ADDR, seed, '1, OKAY);
+    check_spectrum_window(2, 32'h8143);
+    if (real'(window_power[peak]) < (1.0 - REFERENCE_TOLERANCE) * expected
+        || real'(window_power[peak]) > (1.0 + REFERENCE_TOLERANCE) * expected)
+      fail($sformatf("%s: bin %0d holds %0d, expected %0.0f within %0.0f%%", what, peak, window_power[peak],
+                     expected, 100.0 * REFERENCE_TOLERANCE));
+    worst = 0.0;
+    worst_bin = 0;
+    for (int index = 0; index < SPECTRUM_BINS; index++)
+      if (index != peak && real'(window_power[index]) > worst) begin
+        worst = real'(window_power[index]);
+        worst_bin = index;
+      end
+    if (verbose)
+      note($sformatf("%s: bin %0d holds %0d against %0.0f, largest other bin %0d holds %0.0f", what, peak,
+                     window_power[peak], expected, worst_bin, worst));
+    if (worst > REFERENCE_LEAKAGE * expected)
+      fail($sformatf("%s: bin %0d holds %0.0f, more than %0.0e of the tone's power in bin %0d", what, worst_bin,
+                     worst, REFERENCE_LEAKAGE, peak));
+  endtask
+
   task automatic test_workload();
     int base, expected_gaps;
     longint gaps;
     watchdog_us = 4000.0;
     start_run(1);
-    set_tone(1, TRACK_AMPLITUDE, TRACK_NCO_FREQ, 0.37);
+    set_tone(1, TRACK_AMPLITUDE, longint'(TRACK_NCO_FREQ) + longint'(REFERENCE_BIN) * 524288, 0.37);
     set_tone(0, 0.75 * TRACK_AMPLITUDE, longint'(TRACK_NCO_FREQ) + 3000, 0.81);
-    configure_tracking(16, NCO_RUN | LOOP_ENABLE | TEST_PATTERN);
-    reg_write(SWEEP_CONFIG_ADDR, 32'h102);
+    configure_tracking(16, NCO_RUN | LOOP_ENABLE);
     set_samples(4);
     pattern_expected = 1;
     drops_within_forbidden = 1;
@@ -3100,11 +3492,15 @@ module tahr_trk_tb;
     reg_write(DROP_COUNT_ADDR, 0);
     expected_gaps = 0;
 
-    // sweep, then two measurements back to back with a band change
-    note("workload: sweep, two measurements and a band change of 15 us");
-    run_sweep(400.0);
-    check_ramp_spectrum("first sweep");
+    // sweep of the reference channel, then two measurements back to back
+    // with a band change
+    note("workload: sweep of the reference channel, two measurements and a band change of 15 us");
+    reference_channel_sweep();
     expected_gaps += 2;
+    reg_write(CONTROL_ADDR, NCO_RUN | LOOP_ENABLE | TEST_PATTERN);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h102);
+    wait_config_idle(20.0);
+    #2000.0;
     start_measurement(30);
     wait_points(2, 50.0, "first measurement");
     reg_write(COMMAND_ADDR, 2);
@@ -3141,14 +3537,15 @@ module tahr_trk_tb;
     sink_hold = 0;
     wait_measurements(3, 300.0, "third measurement");
 
-    // the full 200 us stop, then a sweep
-    note("workload: band change of 200 us, then a sweep");
+    // the full 200 us stop, then a sweep with standby in its transform and
+    // in its power pass
+    note("workload: band change of 200 us, then a sweep with two standby entries");
     band_change(200.0, 3, 0.0, 16);
     expected_gaps += 1;
     #5000.0;
-    run_sweep(400.0);
-    check_ramp_spectrum("sweep after the 200 us stop");
-    expected_gaps += 2;
+    sweep_with_transform_standby();
+    check_ramp_spectrum("sweep with standby in its transform and power pass");
+    expected_gaps += 4;
 
     // measurement with two band changes
     note("workload: measurement with two band changes");
