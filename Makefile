@@ -44,7 +44,7 @@ CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest mutant-proof mutant-proof-selftest mutant-93-proof mutant-93-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed power-breakdown power-breakdown-selftest memory-slack clean FORCE
+.PHONY: synth floorplan place cts route eco slew-eco final gds views views-check views-check-selftest routed-check routed-check-selftest clock-check clock-check-func clock-check-shift clock-check-selftest clock-check-damaged signoff signoff-run power-sources power-sources-check equivalence check-floorplan check-floorplan-selftest flow-checks-selftest reset-state reset-state-selftest scan-flush scan-flush-selftest bench-carry mutant-proof mutant-proof-selftest mutant-93-proof mutant-93-proof-selftest early image routed-image ci-flow ci check-model check-bench scan-flush-routed power-breakdown power-breakdown-selftest memory-slack clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(NETLIST)
@@ -503,6 +503,13 @@ scan-flush-routed: $(FINAL_DEF)
 scan-flush-selftest: $(DETAIL_PLACE)
 	bash scripts/scan_flush_selftest.sh $(BUILD)/6_detail_place.v $(REPORTS)/scan_chains.rpt $(BUILD)/scan/selftest
 
+# SEQUENCE CARRY
+# test=backpressure with the carry case of the test-pattern count, which needs 32,768 settled words
+# after a front-end clear (8.7 ms simulated, about 30 s). No sign-off run passes the plusarg, so the
+# release run takes it here.
+bench-carry:
+	BENCH_BUILD=$(BUILD)/bench_carry bash tb/run_bench.sh "+test=backpressure +sequence_carry=1"
+
 # MUTANT PROOFS
 # The ratio unit against copies patched with mutants 105 and 113 of the sign-off's control draw, ports
 # compared from reset for any inputs, with an invariant of each mutant proved alongside. Each proof
@@ -564,7 +571,7 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 # netlist). Run it as make -k signoff, so that a miss in one does not hide the others.
 # The power breakdown reads the sign-off's output, so it depends on the sign-off run (see POWER).
 signoff: signoff-run routed-check clock-check workload-netlist scan-flush-routed reset-state views views-check memory-slack \
-  power-breakdown
+  bench-carry power-breakdown
 
 # The sign-off command feeds the grid at the west and east ends of the met5 supply straps, which the
 # floorplan places. signoff/tahr_trk_power.toml is generated from them and committed, because the

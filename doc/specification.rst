@@ -1399,7 +1399,8 @@ Figures the testbench prints
 ----------------------------
 
 The workload run is a sustained run with 4 band changes (one stop at the full
-200 us) and 2 standby entries, in which every crossed word is checked at the
+200 us) and 4 standby entries (two of them inside a sweep, in the transform and
+in the power pass), in which every crossed word is checked at the
 ports for loss and duplication. It prints these lines, which sign-off reads as
 goals:
 

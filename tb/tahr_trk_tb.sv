@@ -602,6 +602,7 @@ module tahr_trk_tb;
   bit   drops_within_forbidden = 0;
   int   front_end_epoch = 0;
   real  epoch_restart_time = 0.0;
+  real  count_origin_time = 0.0;  // restart before the last one
   real  epoch_word_ns = 0.0;
   bit   epoch_first_pending = 0;
   int   sweep_count = 0;
@@ -621,6 +622,13 @@ module tahr_trk_tb;
   int     audit_pairs_checked = 0;
 
   always @(negedge core_rst_n) core_reset_seen = 1;
+
+  localparam real SEQUENCE_WORD_NS_MIN = 16.0 * 16.666;
+
+  function automatic void restart_count();
+    count_origin_time = epoch_restart_time;
+    epoch_restart_time = $realtime;
+  endfunction
 
   // Sum of test I and test Q over a point of consecutive sequence numbers,
   // solved for the first number. Returns -1 when no run of consecutive
@@ -674,6 +682,14 @@ module tahr_trk_tb;
         fail($sformatf("point %0d: sequence starts at %0d, more words than the front end made since its clear",
                        index, first));
     end
+
+    // The front end makes at most one word per 16 smp_clk periods at 60 MHz.
+    // The bound counts from the restart before the last one, because a point
+    // of the old count can still be delivered after a clear.
+    if (real'(first) > (point_time[index] - count_origin_time) / SEQUENCE_WORD_NS_MIN + 2.0)
+      fail($sformatf("point %0d: sequence starts at %0d, more than the %0.0f words the front end can make in %0.1f us",
+                     index, first, (point_time[index] - count_origin_time) / SEQUENCE_WORD_NS_MIN,
+                     (point_time[index] - count_origin_time) / 1000.0));
 
     // A clear restarts the count, so only points of one epoch are compared.
     previous = index - 1;
@@ -998,6 +1014,7 @@ module tahr_trk_tb;
     if (!ctl_smp_ready)
       fail("ctl_smp_ready low 200 smp_clk cycles after reset");
     epoch_restart_time = $realtime;
+    count_origin_time = $realtime;
   endtask
 
   task automatic read_tables();
@@ -1313,7 +1330,7 @@ module tahr_trk_tb;
       smp_edges++;
       @(negedge smp_clk);
     end while (!ctl_smp_ready && smp_edges < 64);
-    epoch_restart_time = $realtime;
+    restart_count();
     epoch_word_ns = 0.0;
     if (!ctl_smp_ready) begin
       fail("ctl_smp_ready did not rise within 64 smp_clk edges of ctl_smp_valid");
@@ -2446,7 +2463,7 @@ module tahr_trk_tb;
           edges++;
           @(negedge smp_clk);
         end while (!ctl_smp_ready && edges < 64);
-        epoch_restart_time = $realtime;
+        restart_count();
         epoch_word_ns = 20.0 * smp_period;
         if (edges > SMP_RESTART_LIMIT)
           fail($sformatf("ctl_smp_ready rose %0d smp_clk edges after smp_rst_n, limit %0d",
@@ -2594,6 +2611,54 @@ module tahr_trk_tb;
     if (smp_edges_at_clear == 0)
       fail("the band change at 5 MHz did not reach the clear with smp_clk running");
     check_audits();
+
+    // core resets inside a band change, then a measurement after them
+    audit_every_point = 0;
+    measurement_abort_allowed = 1;
+    core_reset_in_band_change(4.0);
+    core_reset_in_band_change(0.4);
+    read_expect(STATUS_ADDR, 32'h10, 32'h13, OKAY);
+    base = point_real.size();
+    start_measurement(2);
+    wait_measurements(measurements_completed + 1, 100.0, "measurement after core resets in a band change");
+    if (point_real.size() - base != 2)
+      fail($sformatf("%0d points after core resets in a band change, expected 2", point_real.size() - base));
+  endtask
+
+  // A core reset restarts the band-change count, so ctl_smp_valid low for
+  // 40 cycles before the reset and 48 after it is short of the clear.
+  bit watching_ready = 0;
+  int ready_falls = 0;
+
+  always @(negedge ctl_smp_ready)
+    if (watching_ready)
+      ready_falls++;
+
+  task automatic core_reset_in_band_change(input real reset_cycles);
+    ready_falls = 0;
+    watching_ready = 1;
+    @(posedge smp_clk);
+    #(smp_period / 4.0);
+    ctl_smp_valid = 0;
+    stream_breaks++;
+    repeat (40)
+      @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 0;
+    #(reset_cycles * core_period);
+    core_rst_n = 1;
+    repeat (48)
+      @(posedge core_clk);
+    #(core_period / 4.0);
+    ctl_smp_valid = 1;
+    repeat (100)
+      @(posedge core_clk);
+    watching_ready = 0;
+    if (ready_falls != 0 || !ctl_smp_ready)
+      fail($sformatf("core reset of %0.1f cycles in a band change: ctl_smp_ready fell %0d times, expected it to stay high",
+                     reset_cycles, ready_falls));
+    else if (verbose)
+      note($sformatf("core reset of %0.1f cycles in a band change: ctl_smp_ready stayed high", reset_cycles));
   endtask
 
   // REGISTER RESET IN STANDBY
@@ -3276,7 +3341,7 @@ module tahr_trk_tb;
 
   task automatic test_backpressure();
     logic [31:0] status, value;
-    int results, first_index;
+    int results, first_index, carry;
     real deadline;
     watchdog_us = 2500.0;
     start_run(1);
@@ -3332,6 +3397,34 @@ module tahr_trk_tb;
     if (audit_pairs_checked == 0)
       fail("no DROP_COUNT pair spans the full result FIFO");
     check_stored_flags();
+    if ($value$plusargs("sequence_carry=%d", carry) && carry == 1)
+      check_sequence_carry();
+  endtask
+
+  // Test Q is bits 29-15 of the sequence number, so its first step comes
+  // 32,768 settled words after the last front-end clear, 8.7 ms at R = 16.
+  // The case runs only with +sequence_carry=1, because it adds about 30 s of
+  // simulator CPU. Points past the carry must also meet the sequence bound
+  // of every test-pattern point.
+  localparam int SEQUENCE_CARRY = 32768;
+
+  task automatic check_sequence_carry();
+    real target;
+    int done, base;
+    target = epoch_restart_time + (SEQUENCE_CARRY + 40.0) * 16.0 * smp_period;
+    watchdog_us = target / 1000.0 + 200.0;
+    #(target - $realtime);
+    done = measurements_completed;
+    base = point_real.size();
+    start_measurement(4);
+    wait_measurements(done + 1, 50.0, "measurement past the sequence carry");
+    for (int index = base; index < point_real.size(); index++) begin
+      if (verbose)
+        note($sformatf("point %0d past the sequence carry starts at %0d", index, point_sequence[index]));
+      if (point_sequence[index] < SEQUENCE_CARRY)
+        fail($sformatf("point %0d past the sequence carry: sequence starts at %0d, expected %0d or more",
+                       index, point_sequence[index], SEQUENCE_CARRY));
+    end
   endtask
 
   // Two measurements of 3 points wait in the result FIFO with tready low, and
@@ -3395,13 +3488,25 @@ module tahr_trk_tb;
   localparam real POWER_PASS_STANDBY_US = 17.5;   // after the first wake
   localparam real SWEEP_REST_US         = 60.0;
 
-  task automatic standby_in_sweep(input string what);
+  localparam int TWIDDLE_PROBE = 5;
+
+  task automatic standby_in_sweep(input string what, input bit probe_windows);
     logic [31:0] status;
+    real entered;
     standby_enter();
+    entered = $realtime;
     read_status(status);
     if (!status[SWEEP_BUSY])
       fail($sformatf("%s: STATUS 0x%08h at standby entry, expected a running sweep", what, status));
-    #2000.0;
+
+    // table windows stay closed while the root gate is
+    if (probe_windows) begin
+      write_expect(TWIDDLE_BASE + 14'(TWIDDLE_PROBE * 4), ~twiddle_words[TWIDDLE_PROBE], 4'hF, SLVERR);
+      read_expect(SPECTRUM_BASE, 0, '1, SLVERR);
+      if (!ctl_standby_ack)
+        fail($sformatf("%s: standby ended before the table accesses were answered", what));
+    end
+    #(2000.0 - ($realtime - entered));
     standby_leave();
   endtask
 
@@ -3413,10 +3518,11 @@ module tahr_trk_tb;
     reg_write(COMMAND_ADDR, 1);
     wait_status(SWEEP_BUSY, 1, 20.0, what);
     #(TRANSFORM_STANDBY_US * 1000.0);
-    standby_in_sweep(what);
+    standby_in_sweep(what, 1);
     #(POWER_PASS_STANDBY_US * 1000.0 - ($realtime - wake_time));
-    standby_in_sweep(what);
+    standby_in_sweep(what, 0);
     wait_sweep(400.0);
+    read_expect(TWIDDLE_BASE + 14'(TWIDDLE_PROBE * 4), twiddle_words[TWIDDLE_PROBE], '1, OKAY);
     if (verbose)
       note($sformatf("%s: sweep seen to end %0.1f us after the last wake", what, ($realtime - wake_time) / 1000.0));
     if ($realtime - wake_time > SWEEP_REST_US * 1000.0)
