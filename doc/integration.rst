@@ -8,9 +8,10 @@ block. The ports and registers are given in the Tahr-TRK interface, and the
 clocks, resets and timing targets in the Tahr-TRK specification. These notes
 give what the ASIC needs to place, time and feed the block.
 
-This note describes release 1.2 (``ID`` 0x54524B02), run ``route-59`` of
-commit 23020b7, which gates the clock of every memory port and of 53% of the
-flops. It has the function of release 1.1, and the outline, pin positions,
+This note describes releases 1.2 and 1.2.1 (``ID`` 0x54524B02), run
+``route-59`` of commit 23020b7, which gates the clock of every memory port
+and of 53% of the flops. Release 1.2.1 (commit 57c02c5) changes the
+testbench and the proofs only, and its release run rebuilt the same DEF. It has the function of release 1.1, and the outline, pin positions,
 pin order and memory places of releases 1.0 and 1.1, so it drops into the
 same place on the ASIC. The figures below are from the routed layout of run
 ``route-59`` and its whole sign-off, both made by one clean ``make signoff``
@@ -473,7 +474,9 @@ vssd1  PASS   2.6        0.14467   3          u_fft_bank1/u_macro (1523.32, 936.
 =====  =====  =========  ========  =========  =====================================
 
 The power of the same run is 51.56 mW at tt on the workload test, of which
-the memories draw 28.80 mW, 27 mW of it the fixed 3 mW a macro. The activity comes from a simulation without
+the memories draw 28.80 mW, 27 mW of it the fixed 3 mW a macro. The
+workload of release 1.2.1 adds two standby entries and sweeps the reference
+channel once, and its release run gave 51.75 mW and the same drop. The activity comes from a simulation without
 cell delays, so glitch power is left out. The 3% limit counts from our
 supply pins, and the drop of the ASIC grid up to them must come out of the
 chip's own share.

@@ -200,7 +200,9 @@ changes. A point abort empties the queue, and the next word loads the flag
 again. The Tahr-TRK specification (section "Ratio") defines only the result
 of the whole point, so no port behaviour it defines can differ.
 
-``make mutant-proof`` proves the equivalence on the RTL. The script patches
+In release 1.1, ``make mutant-proof`` proved the equivalence on the RTL. Its
+files are in commit 28ba1df, and release 1.2.1 replaced them (see below).
+The script patched
 a copy of the ratio with ``tests/proofs/mutant_102.patch``, which writes the
 two holds out as toggles and inverts the operand stage's read, and it stops
 if the RTL reads ``current_final`` anywhere else. The miter
@@ -421,5 +423,252 @@ The bench is locked, so no better test of the bench answers these. Mutant
 97 is the one that a gate can add, and the gate proof, which CI runs, is
 its test. The mutant 102 proof of release 1.1 (``make mutant-proof``)
 patches the ratio unit of 1.1, and its patch does not apply to the gated
-unit, so it fails on release 1.2.
+unit, so it fails on release 1.2. Release 1.2.1 answers every survivor
+below.
 
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes the testbench and the proofs, not the RTL or the
+layout. Its release run (the clean ``make -k -j2 signoff`` of commit 57c02c5)
+passed all 18 bench items, coverage at 99.3% of lines and 98.4% of branches,
+and the mutants at 29 of 30 and 17 of 20 in control logic, on the same draw
+as release 1.2. The survivors of that run are 31, 93, 105 and 113. Each survivor of release 1.2 was traced from the changed register to
+the ports: four can be shown at the ports by a short directed case, three
+change no port and are proved equal, and one needs more simulated time than
+the bench has. The new checks went into existing runs, since the bench keeps
+its twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 34 28
+
+   * - Mutant
+     - What it changes
+     - Case or proof
+     - Verdict
+   * - 4
+     - Every word written into the test capture memory has bit 8 of test Q
+       set. Only a sweep with ``CHANNEL`` = 1 reads that memory. With the
+       test pattern on, test Q is 0, so the FFT input gains 256j and bin 0
+       gains exactly 65,536, which no check read.
+     - test=workload: with the test pattern, X[0] is real, so bin 0 of the
+       ramp must be a perfect square. test=cic,ratio=16: a sweep of a silent
+       test channel must give zero results and ``SEED`` = ``NCO_FREQ``.
+     - caught by both
+   * - 8
+     - A word that carries the clear flag loses it when it must wait behind
+       the word before. At the ports this happens only after a wake, when
+       the word written as the core stopped and the gap word after the
+       standby reach the core one or two cycles apart. The restarted point
+       then keeps the products of earlier words.
+     - test=standby: 24 standby pulses of 250 ns, 385 core cycles apart,
+       step across the 266.7 ns word period in a test-pattern measurement.
+       Every point must hold 16 consecutive sequence numbers, and restarted
+       points and ``GAP_COUNT`` must equal the pulses.
+     - caught
+   * - 31
+     - The upper half of the test-pattern count steps from 0 to 16,385 at
+       its first carry, so test Q reads 16,384 too high from 32,768 settled
+       words after a front-end clear on.
+     - The carry case of test=backpressure, behind ``+sequence_carry=1``:
+       every point past the carry must start at a sequence number from
+       32,768 up to the words made since the clear. It needs 8.7 ms of
+       simulated time.
+     - survives the sign-off's runs (see below)
+   * - 93
+     - The band-change counter loses its reset. It also clears whenever the
+       synchronized ``ctl_smp_valid`` reads 1, and that synchronizer resets
+       to 1 on the same net, so both counters hold the same value from the
+       first edge of any reset on.
+     - ``make mutant-93-proof``
+     - proved equal at every port of the clock and reset unit
+   * - 97
+     - In track mode, clearing ``LOOP_ENABLE`` after a loop update leaves
+       the proportional part in the frequency word.
+     - test=loop: with ``LOOP_KI`` at 0 a proportional-only loop holds lock
+       a quarter bin off the seed, and clearing ``LOOP_ENABLE`` must drop
+       ``LOCKED`` within 60 us.
+     - caught
+   * - 105
+     - ``current_final`` inverted, the old mutant 102. Products 0 and 2 of
+       each word carry the flag inverted, and the rows start on product 3.
+     - ``make mutant-proof``
+     - proved equal at every port of the ratio unit
+   * - 113
+     - In an abort cycle with a word in issue, one extra product reaches
+       the sums. The first word taken after an abort clears both sums
+       before any row reads them.
+     - ``make mutant-proof``
+     - proved equal at every port of the ratio unit
+
+Failing lines of the new cases on their mutants (the mutant lab, a scratch
+build of the bench with every mutant of the sign-off's draw selectable):
+
+::
+
+    mutant 4:  BENCH FAIL ... sweep with standby: bin 0 of the ramp spectrum holds 1618052, not a square (1272^2 + 68)
+    mutant 4:  BENCH FAIL ... read 0x0044: 0x00010000, expected 0x00000000 (mask 0xffffffff)
+    mutant 8:  BENCH FAIL ... point 59: not 16 consecutive sequence numbers (real 0x000014d3f000, imag 0x000000000000, user 2)
+    mutant 97: BENCH FAIL at 1467.294 us: LOOP_ENABLE cleared a quarter bin off the seed: STATUS bit 3 not 0 after 60.0 us (STATUS 0x0000001c)
+    mutant 31: BENCH FAIL at 8753.250 us: point 272: sequence starts at 536903713, more than the 32825 words the front end can make in 8753.0 us
+
+Mutant 31 stays a survivor of the sign-off's runs. The test-pattern count
+reaches its first carry only 32,768 settled words after a front-end clear,
+8.7 ms at the fastest legal word rate (R = 16 at 60 MHz). No setting makes
+the words come faster, and standby, a stopped NCO or the test pattern off
+do not stop the count. Three tests were tried:
+
+- The bound now checked on every test-pattern point of the twelve runs (a
+  point starts at no more than the words made since the last front-end
+  clear) costs nothing, but no run gets past 32,768 words, so it cannot see
+  the mutant.
+- The carry case at the end of test=backpressure catches it (the lines
+  above), but it took 26 to 33 s of simulator CPU against about 4 s for the
+  run without it, and the twelve runs together already take 50 to 70 s. It
+  runs only with ``+sequence_carry=1``, which ``make bench-carry`` passes
+  and ``make signoff`` runs, outside the sign-off's count.
+- A standby during the wait, to spare the core's simulation, saved nothing
+  (29.7 s against 29.5 s).
+
+Mutant 93 and the two ratio mutants are proved rather than simulated,
+because no port sequence can show them. The sign-off command still counts
+all three as survivors, since its own proof on the whole design does not
+finish within its limit, and its draw is not changed.
+
+- ``make mutant-proof`` (``scripts/mutant_proof.sh``) patches a copy of the
+  ratio unit with ``tests/proofs/mutant_105.patch`` or
+  ``tests/proofs/mutant_113.patch``, models each clock gate as the load
+  enable of its flops, and builds a miter with the unit
+  (``tests/proofs/ratio_miter.sv``) that asserts every port equal and an
+  invariant of the mutant (for 105, the flag of a word in issue is the
+  original's flag exclusive-OR the lowest bit of the issue index, and every
+  other register is equal). ABC proves it by three frames of BMC from reset
+  and one step of induction after latch correspondence, in under 10 s each.
+  Every input is free in every cycle, ``scan_mode`` included. Without the
+  invariants, 130 s of ``dprove`` (105) and 300 s of ``dprove`` with 500 s of
+  PDR (113) stayed undecided.
+- ``make mutant-93-proof`` (``scripts/mutant_93_proof.sh``) compares the
+  clock and reset unit with a copy whose counter has no reset, on one global
+  step (Yosys ``clk2fflogic``) with every clock, reset and input free, so a
+  reset pulse between two clock edges is covered. The mutated counter starts
+  at any value, every other flop at zero, with the core reset held until the
+  first core clock edge. BDD reachability proves the miter in about 2 s.
+- Each script checks that the RTL still has the lines its patch stands for,
+  and fails on an undecided or unparsed verdict. The self-tests refuse
+  damaged copies with a port difference: the operand stage alone reading
+  the flag inverted and an abort that keeps the operand stage's flags (frame
+  11), and a ``band_clear`` without reset (frame 132).
+
+::
+
+    Networks are equivalent.  Time =     1.17 sec
+    PASS the mutated copy equals trk_ratio at every port from reset
+    The miter is proved unreachable after 134 iterations.  Time =     1.17 sec
+    Networks are equivalent.  Time =     1.33 sec
+    PASS the mutated copy equals trk_clock_reset at every port from reset
+
+The proofs do not cover the following. The patches render the mutants after
+reading the sign-off's mutated netlist, which the scripts cannot read, so a
+difference between the two would go unseen. The models are two-valued, the
+proofs cover the RTL and not the netlist, and the kit's gate and mux cells
+are modelled from their Liberty functions. The ratio proofs take the
+asynchronous reset at clock edges.
+
+The gaps that release 1.2 listed are closed by these checks, each seen to
+fail on a damaged copy of the RTL built outside the repository or on a
+damaged stimulus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Case and run
+     - Check
+     - Seen to fail on
+   * - ``cfg_rst_n`` still low at the wake, test=standby
+     - The reset falls 2 us into a standby and stays low 8 us past the
+       wake, with points stored, one open and a sweep pending. The
+       AXI4-Lite slave stays silent through the reset, STATUS and the sweep
+       results read 0 in the first cycle after the release, only the stored
+       points arrive, no command runs, and a new measurement gives one
+       point (Tahr-TRK interface, "Register reset during standby").
+     - a copy that passes the reset to the core only after the release:
+       ``3 points of the aborted measurement delivered, 2 were stored, 1
+       wrong``
+   * - word count in flight, test=standby
+     - Standby at 22 offsets, one core cycle apart, after a point's last
+       beat, each with a register reset in the standby. ``DROP_COUNT`` and
+       ``GAP_COUNT`` read at most 1 after the reset, some offset gives the
+       in-flight drop counted once (4 of 22 do), and the count after the
+       wake grows by the words dropped.
+     - a copy whose acknowledge leaves reset high: ``none of 22 offsets
+       gave a count in flight``; a copy that counts every event twice:
+       ``DROP_COUNT 2 then 2 ... expected 1 at most``
+   * - reference capture, test=workload
+     - The first sweep reads the reference channel, a tone 23 bins below
+       ``NCO_FREQ``: ``PEAK_BIN`` 489, ``SEED``, the spectrum window, the
+       peak power within 1% and every other bin at most 1e-6 of it.
+     - port 1 address bit 0 stuck: ``bin 489 holds 247177730, expected
+       250952670 within 1%``. Before, no run caught it.
+   * - standby inside a sweep, test=workload
+     - Standby in mid-transform and in the power pass. ``SWEEP_BUSY`` reads
+       1 in each, a twiddle write and a spectrum read in the first are
+       refused with SLVERR, the sweep ends within 60 us of the wake,
+       ``FFT_CYCLES`` equals the sweep before and the ramp spectrum holds.
+     - a copy that opens the windows in standby: ``write 0x1414 ...
+       response 0, expected 2``; a cycle count on the free clock:
+       ``FFT_CYCLES 2477, the sweep before gave 2309``
+   * - core reset inside a band change, test=band
+     - A core reset of 4 and of 0.4 cycles 40 cycles into a fall of
+       ``ctl_smp_valid``, which returns 48 cycles after the reset:
+       ``ctl_smp_ready`` stays high, and a measurement runs after it
+       (Tahr-TRK specification, "Band change").
+     - a copy whose count runs on through the reset: ``ctl_smp_ready fell
+       1 times, expected it to stay high``
+
+The standby inside a sweep gives the memory gate monitor its first stops
+right after an access on core memories (``runs/stop_restart.rst``). The
+stop in mid-transform wakes on an edge that is itself an access on all five
+ports, so only the power-pass stop tries the rule of the edge after an
+access, on ``u_fft_bank1`` port 1 and ``u_spectrum`` port 0. Which bank is
+read last depends on the ``smp_clk`` phase, which the bench does not
+control. With the monitor's self-test patch, the workload fails on that
+wake edge.
+
+The changes add simulated time to three runs and none to the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (us)
+     - After (us)
+   * - test=standby
+     - 1,032
+     - 1,348
+   * - test=cic,ratio=16
+     - 1,052
+     - 1,230
+   * - test=loop
+     - 1,376
+     - 1,433
+   * - test=band
+     - 1,219
+     - 1,235
+   * - all twelve
+     - 17,408
+     - 17,939
+
+What the new checks do not cover:
+
+- The abort at a wake with ``cfg_rst_n`` still low is not timed to the
+  edge, and "no command on the wake edge or the next" is not checked. A
+  reset that spans the wake is tried only in mid-measurement.
+- Only a ``DROP_COUNT`` event is caught in flight. ``GAP_COUNT`` is only
+  bounded by 1.
+- The window checks in standby cover one twiddle entry and one spectrum
+  word, in the transform standby only.
+- The mutant 97 case sees the frequency word only through ``LOCKED``, and
+  the mutant 8 case is sized for R = 16 at 60 MHz.

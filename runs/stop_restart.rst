@@ -225,6 +225,64 @@ the edge after an access to a copy of the RTL, and the workload then fails
 with ``MEMORY GATE FAIL`` on 16 of the 18 ports and for no other reason.
 The two ports that it cannot fail are listed below.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds two standby entries of 2 us to the workload's sweep after
+the 200 us band-change stop, one in mid-transform and one in the power pass,
+so the root gate now stops core memory ports right after an access (Tahr-TRK
+specification, "Clock gates", the paragraph on the root gate). The first
+sweep now reads the reference channel, which gives ``u_capture_ref`` port 1
+its first accesses. The workload on the routed netlist of ``route-59``, run
+by the clean ``make -k -j2 signoff`` of commit 57c02c5, passed in 15 s with
+the same three figures:
+
+::
+
+    root gate off at 1355900.000 ns for 2056.250 ns, 164 core_clk edges held back
+    root gate off at 1375487.500 ns for 2056.250 ns, 164 core_clk edges held back
+    root gate: shortest high pulse 6.250 ns, shortest low pulse 6.250 ns, limit 6.250 ns
+    root gate: 129623 high and 129622 low pulses, 4 gate-off intervals, 4 standby entries
+    memory gate u_fft_bank1 port 1: input clock stopped after the access at 1375481.250 ns, next edge at 1377543.750 ns
+    memory gate u_spectrum port 0: input clock stopped after the access at 1375481.250 ns, next edge at 1377543.750 ns
+
+::
+
+    port                    edges accesses   passed suppressed    reset  unknown  stops failures
+    u_nco_table port 0      65786      256      521      65265        9        0      0        0
+    u_nco_table port 1      84587    82128    82222       2365       94        0      4        0
+    u_fft_bank0 port 0     129637     6912     6931     122706       16        0      1        0
+    u_fft_bank0 port 1     129637     6912     7444     122193       16        0      1        0
+    u_fft_bank1 port 0     129637     6912     6931     122706       16        0      1        0
+    u_fft_bank1 port 1     129637     6912     7444     122193       16        0      2        0
+    u_twiddle port 0        65786      257      523      65263        9        0      0        0
+    u_twiddle port 1       129637     6912     6931     122706       16        0      1        0
+    u_capture_test port 0  129637     2232     3970     125667       16        0      0        0
+    u_capture_test port 1  129637      512      530     129107       16        0      0        0
+    u_capture_ref port 0   129637     1976     3713     125924       16        0      0        0
+    u_capture_ref port 1   129637      256      273     129364       16        0      0        0
+    u_spectrum port 0      129637     1551     1570     128067       16        0      1        0
+    u_spectrum port 1       65786     1536     3081      62705        9        0      0        0
+    u_result_lo port 0     129637      260      406     129231       16        0      0        0
+    u_result_lo port 1     129637      260      536     129101       16        0      0        0
+    u_result_hi port 0     129637      260      406     129231       16        0      0        0
+    u_result_hi port 1     129637      260      536     129101       16        0      0        0
+
+The mid-transform stop catches both FFT banks and the twiddle memory's read
+port right after an access, and the power-pass stop catches
+``u_fft_bank1`` port 1 and ``u_spectrum`` port 0. The stop in mid-transform
+wakes on an edge that is itself an access on all five of its ports, so only
+the power-pass stop tries the rule of the edge after an access. With the
+self-test's patch the workload fails on that wake edge
+(``MEMORY GATE FAIL u_fft_bank1 port 1: edge after an access at
+1377656.250 ns did not reach the macro clock``, on the RTL with the monitor's
+message limit raised in a scratch copy), and ``make memory-gate-selftest``
+now fails 17 of the 18 ports. During the mid-transform standby the bench
+writes the twiddle table and reads the spectrum window, and both are refused,
+so the twiddle memory's cfg port makes 257 accesses (256 loads and one read
+after the sweep). Which bank is read last at the power-pass stop follows
+the ``smp_clk`` phase, which the bench does not control.
+
 Self-test
 ---------
 
@@ -251,11 +309,12 @@ Not checked
 
 - The memory gate monitor runs at zero delay and sees neither shift mode
   nor the word-line hazard itself, only the clock edges and chip selects at
-  the macro pins. ``u_capture_ref`` port 1 makes no access in the workload,
-  so only its reset edges are checked, and on the NCO table's read port
-  every edge after an access is an access or an edge in reset, so the rule
-  of the edge after is never tried there. No standby stop came right after
-  a core memory access.
+  the macro pins. On the NCO table's read port every edge after an access
+  is an access or an edge in reset, so the rule of the edge after is never
+  tried there. Up to release 1.2, ``u_capture_ref`` port 1 made no access in
+  the workload and no standby stop came right after a core memory access.
+  In release 1.2.1 the rule is tried after a root gate stop only on the two
+  ports of the power-pass stop.
 
 * Timing. Every cell switches in zero time and no delays are annotated, so
   clock tree delay, the setup of ``GATE`` to the latch and pulse shrinking in
