@@ -1,0 +1,199 @@
+Tahr-TRK release notes
+======================
+
+Tahr-TRK is hardened flat as ``tahr_trk`` in sky130hd. Every release keeps
+the outline, pin positions, pin order and memory places of release 1.0, so
+each drops into the same place on the ASIC. A release is one commit, and its
+layout and sign-off come from a clean ``make signoff`` of that commit with the
+release bars.
+
+Releases
+--------
+
+=======  =======  ====================  ===========  ==============================================
+Release  Commit   Layout                ``ID``       State
+=======  =======  ====================  ===========  ==============================================
+1.2.1    57c02c5  ``route-59``          0x54524B02   signed off, every project check passed
+1.2      23020b7  ``route-59``          0x54524B02   signed off, every project check passed
+1.1      28ba1df  ``eco1`` on route-29  0x54524B02   signed off (``tahr_trk`` and ``tahr_trk_eco1``)
+1.0      a12c0cc  ``route-29``          0x54524B01   signed off, known fault E5 (fixed in 1.1)
+=======  =======  ====================  ===========  ==============================================
+
+Each release rebuilds from its own commit in a fresh clone::
+
+    git checkout 57c02c5 && make -k -j2 signoff SIGNOFF_FLAGS=--release   # 1.2.1, route-59
+    git checkout 23020b7 && make -k signoff SIGNOFF_FLAGS=--release   # 1.2, route-59
+    git checkout 28ba1df && make -k signoff SIGNOFF_FLAGS=--release   # 1.1, eco1 on route-29
+    git checkout a12c0cc && make -k signoff SIGNOFF_FLAGS=--release   # 1.0, route-29
+
+The commits of 1.0 and 1.1 predate the present locked limits, which add the
+power goal, so the sign-off's lock check fails on them, and with it their
+release verdict. Every other check runs as it did when they were signed off.
+The release runs are recorded in ``runs/signoff.rst``.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 keeps the RTL, constraints and layout of release 1.2 and adds
+tests and proofs that answer every mutant that survived the bench of release
+1.2. Its layout is ``route-59`` again, with the same DEF (sha256
+bb89903c971a).
+
+* The bench catches mutants 4, 8 and 97, and ``make mutant-proof`` and
+  ``make mutant-93-proof`` show mutants 93, 105 and 113 equal at the ports.
+  Mutant 31 is caught only by ``make bench-carry``, outside the sign-off's
+  runs (``runs/bench.rst``).
+* The bench checks a register reset held over the wake, a word count in
+  flight at the stop, the reference capture read, standby in mid-transform
+  and in the power pass, and a core reset inside a band change.
+* The release run is the clean ``make -k -j2 signoff`` of commit 57c02c5.
+  It gave SIGNOFF PASS with the release bars (30 checks passed, 4 not
+  applicable), every project check passed, and the pending list was empty.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's function. ``rtl/`` and
+``tb/`` are 1.1's RTL and bench with the clock gates added to the RTL, the
+bench unchanged, and ``ID`` still reads 0x54524B02. It gates the clock of
+every memory port and of 53% of the flops, with nothing changed at the
+ports, and meets the power goal at 51.56 mW, where release 1.1 used 89.58 mW
+(``runs/power.rst``). Its release run, the clean ``make signoff`` of commit
+23020b7, gave SIGNOFF PASS with the release bars, every project check
+passed, and the pending list was empty.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes case E5 of the Tahr-TRK design review, in which a register
+reset that begins and ends inside a standby never reached the core. The fix
+is an ECO on the routed database of release 1.0 (run ``eco1`` on
+``route-29``, ``runs/eco1.rst``), which adds 49 cells in free row space,
+removes 5 and moves none, and changes ``ID`` to 0x54524B02. Its release run,
+the clean ``make signoff`` of commit 28ba1df, gave SIGNOFF PASS for both
+``tahr_trk`` and ``tahr_trk_eco1``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first signed-off layout, run ``route-29``, from the clean
+``make signoff`` of commit a12c0cc with the release bars. Known fault: a
+register reset that begins and ends inside a standby never reaches the core
+(Tahr-TRK design review, case E5). Release 1.1 fixes it.
+
+Targets and results
+-------------------
+
+The 1.2.1 figures come from the clean ``make -k -j2 signoff`` of commit
+57c02c5 with ``SIGNOFF_FLAGS=--release``, which built every stage from
+synthesis to the GDS of run ``route-59`` at the pinned 8 threads (DEF sha256
+bb89903c971a, the DEF of release 1.2), ran the whole sign-off with the release
+bars and the project's own checks, and built the hand-off views. Every figure
+of the layout equals release 1.2's. The power, the bench and the memory gate
+rows moved with the new workload and bench, and release 1.2's values are
+given beside them. Release 1.1's figures are those of its release run. The
+limits are the Tahr-TRK specification's, and the figures that rest on the
+memories' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Target
+     - Limit
+     - Release 1.2.1 (route-59)
+     - Release 1.1 (eco1)
+   * - Power on the workload at tt (sign-off, an estimate)
+     - <= 55 mW
+     - 51.75 mW (1.2: 51.56 mW)
+     - 89.58 mW
+   * - Setup slack at ss, worst over every clock (sign-off)
+     - >= 0
+     - +1.601 ns
+     - +0.859 ns
+   * - Hold slack at ss / ff (sign-off)
+     - >= 0
+     - +0.460 / +0.125 ns
+     - +0.564 / +0.141 ns
+   * - Recovery at ss / ff, func and shift (sign-off)
+     - >= 0
+     - func +3.188 / +8.937, shift +17.55 / +24.42 ns
+     - func +4.069 / +9.194, shift +17.41 / +24.42 ns
+   * - Removal at ss / ff, func and shift (sign-off)
+     - >= 0
+     - func +0.460 / +0.125, shift +0.676 / +0.230 ns
+     - func +0.503 / +0.145, shift +0.771 / +0.293 ns
+   * - Insertion delay at ss, latest (mean): core / cfg / smp
+     - <= 3.5 ns
+     - 3.338 (3.205) / 3.352 (3.198) / 2.559 (2.419) ns
+     - 3.209 (3.135) / 3.114 (3.091) / 2.594 (2.557) ns
+   * - Insertion delay at ff, latest (mean): core / cfg / smp
+     - <= 3.5 ns
+     - 1.232 (1.193) / 1.247 (1.191) / 1.001 (0.919) ns
+     - 1.210 (1.179) / 1.163 (1.144) / 1.007 (0.987) ns
+   * - Insertion delay of scan_clk in shift mode, ss / ff latest
+     - <= 3.5 ns
+     - 3.428 / 1.304 ns
+     - 3.303 / 1.234 ns
+   * - Skew at ss: core / cfg / smp / scan
+     - <= 0.6 ns
+     - 0.298 / 0.265 / 0.279 / 0.349 ns
+     - 0.205 / 0.078 / 0.194 / 0.251 ns
+   * - Skew at ff: core / cfg / smp / scan
+     - <= 0.6 ns
+     - 0.099 / 0.110 / 0.160 / 0.164 ns
+     - 0.088 / 0.045 / 0.089 / 0.091 ns
+   * - Utilization of the routed layout
+     - 48.0 +- 0.5%
+     - 48.07%
+     - 47.88%
+   * - Aspect ratio of the core
+     - 1.4 +- 5%
+     - 1.402
+     - 1.402
+   * - Die area (the outline of release 1.0)
+     - <= 5,760,000 um2
+     - 5,756,617 um2 (2,835.66 x 2,030.08 um)
+     - 5,756,617 um2
+   * - Synthesized cells
+     - planned 31,700, at most 63,400
+     - 29,791
+     - 30,031
+   * - Clock gates, and flops behind register gates
+     - no limit
+     - 18 memory port gates, 133 register gates, 3,037 of 5,735 flops (53%)
+     - the root gate alone
+   * - FFT cycles, RTL / routed netlist
+     - <= 2,600
+     - 2,309 / 2,309
+     - 2,309 / 2,309
+   * - Core stop cycles (standby), RTL / routed netlist
+     - <= 4
+     - 3 / 3
+     - 3 / 3
+   * - smp restart cycles, RTL / routed netlist
+     - <= 16
+     - 5 / 5
+     - 5 / 5
+   * - Shortest root gate pulse over both standby entries
+     - >= 6.25 ns
+     - 6.25 ns (zero delay)
+     - 6.25 ns (zero delay)
+   * - Memory gates: accesses and edges after an access that a gate stopped
+     - none
+     - none on any of 18 ports, RTL and routed netlist (zero delay), with 9
+       root gate stops right after an access (1.2: none)
+     - n/a
+   * - Static IR drop
+     - <= 3% per rail
+     - 0.15% (2.65 mV), an estimate
+     - 0.27% (4.78 mV), an estimate
+   * - Bench, mutants, coverage
+     - all pass; 26/30, 14/20; 90%
+     - 18 of 18; 29/30, 17/20; 99.3% lines, 98.4% branches (1.2: 27/30,
+       16/20; 98.7%, 98.0%)
+     - 18 of 18; 26/30, 18/20; 98.6% lines, 98.8% branches
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS with the release bars (30 checks passed, 4 not applicable)
+     - SIGNOFF PASS with the release bars
