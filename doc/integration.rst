@@ -361,17 +361,61 @@ Memory              From read data  Into the inputs
 ==================  ==============  ===============
 
 The memory's slow-corner delay is a known risk. The kit has no slow-corner
-view of either macro. Its only hot view is of an older OpenRAM macro of the
-same 32 x 256 organization, at tt and 100 C, and it gives 5.9 to 7.8 ns from
-clock to read data, against 0.45 to 0.60 ns for the same macro at 25 C.
-Taken at face value, such a read does not fit the half cycle. The worst read
-path (``u_result_lo`` into the stream's prefetch register) has 3.64 ns of
-slack with a read delay of 0.44 ns, so it meets timing only while the read
-delay at ss stays below about 4.1 ns. A read delay of 5.9 to 7.8 ns would
-leave it 1.8 to 3.7 ns short, and every FFT bank, capture and result memory
-would fail with it, while the NCO table, the twiddle memory and the spectrum
-memory would keep about 1 ns. The input paths are not at risk, because that
-hot view keeps the setup and hold of the 25 C view.
+view of either macro. It has seven views of an older OpenRAM macro of the same
+32 x 256 organization, ``sram_1rw1r_32_256_8_sky130``, and the table gives
+their delay from the falling clock edge to read data, under the corner that
+each file's name carries. The figures are read from the ``cell_rise`` and
+``cell_fall`` tables of ``dout0`` and ``dout1`` in each view's Liberty file (3 x 3
+tables over clock transition and output load), and the header columns from
+each file's ``operating_conditions``.
+
+===========  =======  ===========  ===============  ==================  ============
+View         Process  Voltage (V)  Temperature (C)  Clock to data (ns)  Factor on tt
+===========  =======  ===========  ===============  ==================  ============
+tt           1.0      1.8          25               0.449 to 0.595      1
+ss           1.0      1.8          25               0.494 to 0.654      1.10
+ff           1.0      1.8          25               0.404 to 0.535      0.90
+tt at 1.7 V  1.0      1.7          25               0.476 to 0.630      1.06
+tt at 1.9 V  1.0      1.9          25               0.426 to 0.563      0.95
+tt at 0 C    1.0      1.8          0                0.343 to 0.455      0.765
+tt at 100 C  1.0      1.8          100              5.919 to 7.834      13.2
+===========  =======  ===========  ===============  ==================  ============
+
+What the views show:
+
+* Every delay of a view is the typical view's delay times one factor (the
+  last column), to within the rounding of the files. The output transitions
+  and the minimum period scale with it, and the setup, hold, pin
+  capacitance and leakage are the same in all seven files.
+* The ss and ff views declare the typical conditions in their headers
+  (process 1.0, 1.8 V, 25 C). They are named for a corner but describe none.
+* The 100 C view stands alone. Its factor of 13.2 sits beside 0.765 at 0 C,
+  and its leakage equals that at 0 C. In the kit's standard-cell Liberty,
+  the step from 25 C to 100 C at tt and 1.8 V changes the delay of
+  ``buf_2``, ``inv_2``, ``dfxtp_1`` and ``fa_1`` by less than 10% (at 0.1 ns
+  input transition and 10 fF), and the step to ss at 1.60 V and 100 C
+  multiplies it by 1.3 to 2.0.
+
+What they do not show:
+
+* None is at the block's sign-off corners (ss at 1.60 V and 100 C, ff at
+  1.95 V and -40 C), and none is of the two macros that the block uses.
+* The scaled ss view would put the read at 0.49 to 0.65 ns, well inside the
+  margin, and the 100 C view at 5.9 to 7.8 ns, which does not fit the half
+  cycle. Neither is a characterisation of the read at ss, so neither figure
+  decides the risk. A read that slowed like the kit's logic cells would
+  still close, but an SRAM's read is set by its bit lines and sense
+  amplifiers, which the logic cells do not model.
+* The setup and hold of the inputs are the same in every view, so the views
+  say nothing about the input paths at other corners. Those paths have
+  9.26 ns of slack or more with the typical view.
+
+The worst read path (``u_result_lo`` into the stream's prefetch register)
+has 3.64 ns of slack with a read delay of 0.44 ns, so it meets timing only
+while the read delay at ss stays below about 4.1 ns. Taken at face value, the
+100 C figure of 5.9 to 7.8 ns would leave it 1.8 to 3.7 ns short, and every
+FFT bank, capture and result memory would fail with it, while the NCO table,
+the twiddle memory and the spectrum memory would keep about 1 ns.
 
 The ASIC team should ask for Liberty views of both macros at the block's
 sign-off corners (ss at 1.60 V and 100 C, ff at 1.95 V and -40 C), with the
@@ -480,6 +524,42 @@ channel once, and its release run gave 51.75 mW and the same drop. The activity 
 cell delays, so glitch power is left out. The 3% limit counts from our
 supply pins, and the drop of the ASIC grid up to them must come out of the
 chip's own share.
+
+Fixes after tape-out
+--------------------
+
+The block has no spare cells, because every cell serves the function. A fix
+after the masks are made is therefore an all-layer ECO on the routed
+database, as the fix of release 1.1 was. Its run ``eco1`` on ``route-29``
+added 49 cells where only fill and decap cells had stood, removed 5 and
+moved none, so it changed the base layers as well as the metal. Only a
+change that needs no new cell could be made in metal alone. The rows of
+``route-59`` are 48.07% used, so there is room for new cells in place of
+fill.
+
+A new ECO reuses the scripts of release 1.1 at commit 28ba1df, which left
+the main line once 1.1's RTL became the base of 1.2:
+
+* ``eco/eco1_procs.tcl``, the procedures that find, add, remove and connect
+  cells and place a new cell at the nearest row position where only fill
+  lies;
+* ``eco/eco1_edit.tcl``, the edit itself, and ``eco/eco1_repair.tcl``, the
+  slew repair of the ECO's own nets in rounds, with every other cell locked;
+* the make targets ``eco1-source`` (the RTL and bench patches of ``eco/``
+  applied to a copy), ``eco1``, ``eco1-gds`` and the ECO's sign-off run;
+* ``signoff/tahr_trk_eco1.toml``, the ECO's own sign-off configuration with
+  the same limits and a ``[frozen]`` table that holds ports, pins, pin order,
+  outline and placement to the base layout.
+
+The record of that ECO is ``runs/eco1.rst``. The main flow's own stages on
+the routed database (the routed repair, the antenna rounds and the slew ECO
+in ``flow/lib``) serve the same kind of fix and take the same
+incremental-routing steps.
+
+``ID`` is a constant of the RTL (``BLOCK_ID``, 0x54524B02, in the register
+unit), so a respin that must read a different value changes the RTL and
+every layer. Release 1.1 changed it by nine gates ahead of
+``s_axi_rdata[1:0]`` in its ECO.
 
 What the block does not check
 -----------------------------
