@@ -215,7 +215,8 @@ synchronizer sits inside ``u_clock_reset``.
        missed such a reset).
    * - ``band_clear``
      - none (a flop on ``core_clk_free``)
-     - ``ctl_smp_valid`` low for 64 ``core_clk`` cycles
+     - ``ctl_smp_valid``, synchronized on ``core_clk_free``, low for 64
+       cycles
      - via ``u_smp_fe_reset``
      - Asserts ``smp_fe_rst_n`` only. It falls within three ``core_clk``
        cycles of ``ctl_smp_valid`` rising.
@@ -438,15 +439,17 @@ wait as requests.
 
 For a band change the ASIC lowers ``ctl_smp_valid`` while ``smp_clk`` is
 still within its range, or after it has stopped cleanly, and may then stop
-``smp_clk`` for up to 200 us. After 64 ``core_clk`` cycles the front end is
-cleared and ``ctl_smp_ready`` falls. The FIFO and the configuration are kept.
+``smp_clk`` for up to 200 us. The front end is then cleared on the
+``core_clk`` edge given in the Tahr-TRK interface, section "Band change",
+and ``ctl_smp_ready`` falls. The FIFO and the configuration are kept.
 The ASIC raises ``ctl_smp_valid`` only once ``smp_clk`` runs within its
 range again. ``ctl_smp_ready`` then rises within 16 ``smp_clk`` edges of the
-first edge that sees ``ctl_smp_valid`` high, and the same runs measured 5 (``smp_restart_cycles``). If ``ctl_smp_valid`` returns within the 64
-cycles, the front end is not cleared and writes resume with the gap flag.
+first edge that sees ``ctl_smp_valid`` high, and the same runs measured 5 (``smp_restart_cycles``). If ``ctl_smp_valid`` returns before the
+clear, the front end is not cleared and writes resume, with the gap flag if
+the sample domain has seen the low level.
 
-The clear counts 64 ``core_clk`` cycles, 800 ns at 80 MHz, which covers
-three ``smp_clk`` edges at 5 MHz, so the sample side has stopped its FIFO
+The clear counts free ``core_clk`` edges, and at 80 MHz it covers three
+``smp_clk`` edges at 5 MHz, so the sample side has stopped its FIFO
 writes and configuration updates before the clear reaches its flops. The
 block is therefore specified for an 80 MHz ``core_clk``, and a faster core
 clock shortens the clear. At 100 MHz, with ``smp_clk`` at 5 MHz and

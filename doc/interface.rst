@@ -168,12 +168,16 @@ for up to 200 us.
 1. The fall is synchronized on ``smp_clk``, which stops sample FIFO writes and
    configuration updates in the sample domain at a clock edge (when
    ``smp_clk`` still runs).
-2. 64 free ``core_clk`` cycles (800 ns) after the fall, the front end is
-   cleared asynchronously: NCO phase, mixers, CICs, trim, loop integrator and
-   the FIFO write control (write enable, gap and settling state). The delay
-   covers three ``smp_clk`` edges at the lowest running frequency (5 MHz), so
-   no flip-flop of the FIFO write side or of the configuration copies sees
-   the clear inside its setup window. ``ctl_smp_ready`` falls with the clear.
+2. The front end is cleared on the 66th free ``core_clk`` edge after the
+   fall (825 ns), or the 67th when the fall meets the setup window of the
+   ``core_clk`` synchronizer. After a core reset with ``ctl_smp_valid`` low,
+   it is cleared on the 68th edge after ``core_rst_n`` rises, or the 69th
+   when that rise meets the reset synchronizer's recovery window. The clear
+   is asynchronous and resets the NCO phase, mixers, CICs, trim, loop
+   integrator and the FIFO write control (write enable, gap and settling
+   state). The delay covers three ``smp_clk`` edges at the lowest running
+   frequency (5 MHz), so no flip-flop of the FIFO write side or of the
+   configuration copies sees the clear inside its setup window. ``ctl_smp_ready`` falls with the clear.
 3. The FIFO write pointer, the FIFO storage, its read-pointer synchronizer,
    the configuration copies and their handshake state are not cleared, so
    every word written before the stop is read once, and the configuration
@@ -185,6 +189,9 @@ for up to 200 us.
 After the release the CIC outputs are discarded until the filters have
 settled (see "Settling and the gap flag"), and the first word written
 carries the gap flag.
+
+A low pulse shorter than one ``smp_clk`` period may go unseen by the sample
+domain. Writes then go on, and no gap flag follows.
 
 Resets
 ------
@@ -313,7 +320,9 @@ bits are ignored.
      - unmapped
      - DECERR, reads return 0
 
-Register writes honour ``s_axi_wstrb`` byte by byte. Table writes pass the
+Register writes honour ``s_axi_wstrb`` byte by byte. Range rules test the
+field after the strobes are merged, and bits outside a field are ignored.
+Writes to RO registers are ignored and answered OKAY. Table writes pass the
 strobes to the memory's byte mask. Fields not listed read 0.
 
 .. list-table::
@@ -334,8 +343,9 @@ strobes to the memory's byte mask. Fields not listed read 0.
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``NCO_RUN``: the NCO reads its table and the front end runs.
-       bit 1 ``LOOP_ENABLE``: the loop tracks in track mode. bit 2
+     - bit 0 ``NCO_RUN``: the NCO reads its table. At 0 the NCO outputs
+       are 0, and the front end still writes words (zeros, or the test
+       pattern). bit 1 ``LOOP_ENABLE``: the loop tracks in track mode. bit 2
        ``TEST_PATTERN``: the sample domain sends the sequence pattern in place
        of the CIC outputs.
    * - 0x008
@@ -349,9 +359,10 @@ strobes to the memory's byte mask. Fields not listed read 0.
      - RO
      - see text
      - bit 0 ``SWEEP_BUSY``, bit 1 ``MEASURE_BUSY``, bit 2 ``SWEEP_DONE``
-       (results of the last sweep valid), bit 3 ``LOCKED``, bit 4
-       ``SMP_READY``, bit 5 ``STANDBY``, bit 6 ``CONFIG_BUSY``, bits 24-16
-       ``RESULTS`` (points waiting in the result FIFO, 0 to 256)
+       (results of the last sweep valid, clears when the core takes a
+       sweep), bit 3 ``LOCKED``, bit 4 ``SMP_READY``, bit 5 ``STANDBY``,
+       bit 6 ``CONFIG_BUSY``, bits 24-16 ``RESULTS`` (0 to 256, see "Result
+       stream")
    * - 0x010
      - ``DECIMATION``
      - RW
@@ -455,12 +466,13 @@ strobes to the memory's byte mask. Fields not listed read 0.
      - RW
      - 0
      - words discarded by the core between frames and points (saturates);
-       any write clears it
+       any write, whatever its strobes, clears it
    * - 0x064
      - ``GAP_COUNT``
      - RW
      - 0
-     - words received with the gap flag (saturates); any write clears it
+     - words received with the gap flag (saturates); any write, whatever
+       its strobes, clears it
    * - 0x068
      - ``FFT_CYCLES``
      - RO
@@ -468,9 +480,10 @@ strobes to the memory's byte mask. Fields not listed read 0.
      - ``core_clk`` cycles of the last FFT, gate open, from its first read
        to its last write-back
 
-``STATUS`` reads ``CONFIG_BUSY`` = 1 after a reset until the first transfer
-of the held words is acknowledged, and ``SMP_READY`` and ``LOCKED`` follow the
-sample domain, which a reset of the register domain alone does not touch.
+``STATUS`` reads ``CONFIG_BUSY`` = 1 after a reset of the register or the
+sample domain until the first transfer of the held words is acknowledged,
+and ``SMP_READY`` and ``LOCKED`` follow the sample domain, which a reset of
+the register domain alone does not touch.
 The other ``STATUS`` bits reset to 0.
 
 RW* registers feed the core. A write to one of them while ``SWEEP_BUSY`` or
@@ -511,7 +524,9 @@ Coarse sweep:
 6. The seed ``SEED = NCO_FREQ + b x BIN_STEP`` (modulo 2^32) is sent to the
    loop with track mode, where b is ``PEAK_BIN`` read as a signed bin (bins
    256 to 511 are -256 to -1). The loop starts from the seed with its
-   integrator cleared. ``SWEEP_DONE`` sets and ``SWEEP_BUSY`` clears.
+   integrator cleared. Once the sample domain has taken the seed,
+   ``SWEEP_DONE`` sets and ``SWEEP_BUSY`` clears, so ``SWEEP_BUSY`` stays 1
+   while ``smp_clk`` is stopped at that point.
 
 Measurement: ``POINT_COUNT`` points are measured one after another. A point
 starts on the next word after a result FIFO entry is free, takes
@@ -544,8 +559,10 @@ loads both tables after reset; their memories are not initialized.
        pending, when the FFT does not read the table. Otherwise SLVERR.
    * - Spectrum
      - Reads accepted while ``SWEEP_BUSY`` = 0 and return the power of bin
-       (offset - 0x1800) / 4 of the last sweep. Otherwise SLVERR, reads
-       return 0. Writes always give SLVERR.
+       (offset - 0x1800) / 4 of the last sweep. After a sweep aborted in its
+       power pass, the window holds that sweep's bins written so far and the
+       last completed sweep's above them. Otherwise SLVERR, reads return 0.
+       Writes always give SLVERR.
 
 AXI4-Lite slave
 ---------------
@@ -554,9 +571,12 @@ The slave carries out one transaction at a time. It accepts the address and
 data of a write in either order or together, and answers on B once both have
 arrived. When a complete write and a read address are both waiting at the
 same edge, the write is carried out first, so the read returns the written
-value. Ready signals come from flip-flops, so each accepted beat costs at
-least one cycle with ready low. Responses are OKAY (0), SLVERR (2) or
-DECERR (3), as given above.
+value. Otherwise requests are carried out in the order in which they become
+complete, a read once its address is in and a write once its address and
+data are both in, so a read that completes first returns the old value.
+Ready signals come from flip-flops, so each accepted beat costs at least one
+cycle with ready low. Responses are OKAY (0), SLVERR (2) or DECERR (3), as
+given above.
 
 Result stream
 -------------
@@ -584,9 +604,10 @@ reference words as complex integers (I + jQ); the value is exact.
 ``m_axis_tuser[0]`` is 1 on both beats of the first point of a measurement and
 ``m_axis_tuser[1]`` is 1 on both beats of a point that holds a word with the
 gap flag (a point restarted by a gap, or one that started on the first word
-after a gap). The
-result FIFO holds 256 points. A stalled sink only delays the start of
-further points; the sample crossing never stops.
+after a gap). ``RESULTS`` counts the points written and not yet sent. A point
+leaves the count when its second beat is taken, and the block holds at most
+256 points, the one in the output register included. A stalled sink only
+delays the start of further points; the sample crossing never stops.
 
 Settling and the gap flag
 -------------------------
@@ -603,8 +624,8 @@ standby, reset, band change or a full FIFO) carries the flag.
 
 With ``TEST_PATTERN`` = 1 the sample domain replaces the data of each settled
 word by a 30-bit sequence number s, which counts every settled CIC output
-(written or discarded) from the last front-end clear: test I = s bits 14-0,
-test Q = s bits 29-15 (both as non-negative numbers), reference I = 1 and
-reference Q = 0. The averaged product of a point then equals the mean of its
+(written or discarded), and s is 0 on the first settled output after a
+front-end clear. The word holds test I = s bits 14-0, test Q = s bits 29-15
+(both as non-negative numbers), reference I = 1 and reference Q = 0. The averaged product of a point then equals the mean of its
 sequence numbers' halves, so a word lost or repeated at the crossing shows at
 the stream port.

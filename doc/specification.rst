@@ -281,7 +281,9 @@ the chains shift.
      - ``smp_clk_root``
      - NCO phase and pipeline, mixers, CICs and trim, loop integrator and
        frequency word, lock detector, FIFO write control (enable, gap,
-       settling, test sequence). Its second stage drives ``ctl_smp_ready``.
+       settling, test sequence) and the ``ctl_smp_ready`` flop, which rises
+       on the edge after the release, so on edge 3 after ``smp_rst_n``
+       rises.
    * - ``fifo_wr_rst_n``
      - ``smp_rst_n`` and ``core_rst_n``
      - ``smp_clk_root``
@@ -326,8 +328,9 @@ window:
    (``smp_valid_sync``) and stops FIFO writes and configuration updates at a
    clock edge. This takes at most three smp_clk edges, 600 ns at the slowest
    running clock of 5 MHz.
-2. ``band_clear`` asserts ``smp_fe_rst_n`` 64 free ``core_clk`` cycles
-   (800 ns) after the fall is seen, which is later than those three edges.
+2. ``band_clear`` asserts ``smp_fe_rst_n`` on the free ``core_clk`` edge
+   given in the Tahr-TRK interface, section "Band change", which is later
+   than those three edges.
    By then the FIFO write enable and the configuration update enable are
    already 0, so the asynchronous clear of the write control changes nothing
    that the write pointer or the configuration copies sample.
@@ -336,15 +339,17 @@ The FIFO write pointer, its storage, its read-pointer synchronizer, the
 configuration copies and their handshake state are not on ``smp_fe_rst_n``.
 They hold while the clock is stopped, so every word written before the stop is
 read once and the configuration survives. When ``ctl_smp_valid`` rises,
-``band_clear`` falls within three free cycles and ``smp_fe_rst_n`` is
-released through its synchronizer, which also raises ``ctl_smp_ready``
-(see `Figures the testbench prints`_ for the bound). If ``ctl_smp_valid``
-returns high within 64 cycles, writes stop and resume without a clear, and
-the first word written carries the gap flag.
+``band_clear`` falls within three free cycles, ``smp_fe_rst_n`` is released
+through its synchronizer, and ``ctl_smp_ready`` rises on the next edge (see
+`Figures the testbench prints`_ for the bound). If ``ctl_smp_valid``
+returns high before the clear, writes resume without a clear, and the first
+word written carries the gap flag if the sample domain has seen the low
+level.
 
 A core reset during a band change resets ``band_clear`` and its counter, so
-the front end is cleared only if ``ctl_smp_valid`` is still low 64 cycles
-after the core reset ends. This is harmless, because the front end holds a
+the count starts again after the reset, and the front end is cleared only
+if ``ctl_smp_valid`` stays low until that count ends (Tahr-TRK interface,
+section "Band change"). This is harmless, because the front end holds a
 valid state while its clock is stopped cleanly, and the core's resend of the
 loop mode after its reset restarts settling. ``ctl_smp_ready`` then stays
 high through that band change.
@@ -1430,6 +1435,7 @@ goals:
 
 We expect at most 2,367 for ``fft_cycles`` (see `FFT`_) and 3 for
 ``core_stop_cycles``. For ``smp_restart_cycles``, ``band_clear`` falls at most
-three core cycles (37.5 ns) after the rise, before the fourth smp_clk edge at
-60 MHz, and the reset synchronizer then takes two edges. This gives at most 5,
-or 6 when the release lands in the first stage's recovery window.
+three core cycles (37.5 ns) after the rise, which at 60 MHz can be just after
+the third smp_clk edge. The reset synchronizer then takes two edges and the
+``ctl_smp_ready`` flop one more. This gives at most 6, or 7 when the release
+lands in the first stage's recovery window, within the bound of 16.
