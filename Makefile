@@ -503,6 +503,32 @@ scan-flush-routed: $(FINAL_DEF)
 scan-flush-selftest: $(DETAIL_PLACE)
 	bash scripts/scan_flush_selftest.sh $(BUILD)/6_detail_place.v $(REPORTS)/scan_chains.rpt $(BUILD)/scan/selftest
 
+# RESET CROSSINGS
+# Every level that a lone reset can change at any point of the other domain's cycle must reach the
+# flops of another reset through one flop only. The release RTL fails this check.
+.PHONY: crossing-check crossing-check-selftest
+crossing-check:
+	python3 scripts/crossing_check.py $(BUILD)/crossing
+
+# A block whose core takes a raw register-side request and the raw register reset into two flops
+# must fail on both, and the same block with the request taken by one flop must pass.
+crossing-check-selftest:
+	@mkdir -p $(BUILD)/crossing_selftest
+	@if python3 scripts/crossing_check.py $(BUILD)/crossing_selftest/bad --top crossing_bad \
+	    --files tests/crossing/crossing_selftest.sv --no-exceptions > $(BUILD)/crossing_selftest/bad.log 2>&1; then \
+	  cat $(BUILD)/crossing_selftest/bad.log; echo "crossing-check-selftest: the bad block passed"; exit 1; \
+	fi
+	@grep -E "^(VIOLATION|FAIL)" $(BUILD)/crossing_selftest/bad.log
+	@grep -q "^VIOLATION flop u_registers.request " $(BUILD)/crossing_selftest/bad.log && \
+	  grep -q "^VIOLATION reset net cfg_rst_n " $(BUILD)/crossing_selftest/bad.log && \
+	  ! grep -q "^FAIL" $(BUILD)/crossing_selftest/bad.log || \
+	  { echo "crossing-check-selftest: the bad block failed for another reason"; exit 1; }
+	@echo "crossing-check-selftest: the bad block was refused"
+	@python3 scripts/crossing_check.py $(BUILD)/crossing_selftest/good --top crossing_good \
+	  --files tests/crossing/crossing_selftest.sv --no-exceptions > $(BUILD)/crossing_selftest/good.log 2>&1 || \
+	  { cat $(BUILD)/crossing_selftest/good.log; echo "crossing-check-selftest: the good block failed"; exit 1; }
+	@echo "crossing-check-selftest: the good block passed"
+
 # SEQUENCE CARRY
 # test=backpressure with the carry case of the test-pattern count, which needs 32,768 settled words
 # after a front-end clear (8.7 ms simulated, about 30 s). No sign-off run passes the plusarg, so the
