@@ -83,6 +83,15 @@ module tahr_trk (
   logic [6:0]  band_half_width;
   logic        channel;
   logic [23:0] noise_recip;
+  logic [4:0]  measure_samples_log2;
+  logic [31:0] sweep_nco_freq;
+  logic [31:0] sweep_bin_step;
+  logic [6:0]  sweep_band_half_width;
+  logic [23:0] sweep_noise_recip;
+  logic        results_commit;
+  logic [31:0] spectrum_seed;
+  logic [1:0]  points_in_flight;
+  logic        point_ready;
   logic        config_write;
   logic        cfg_running;
   logic        registers_running;
@@ -561,6 +570,7 @@ module tahr_trk (
     .cic_valid      (word_valid),
     .cic_word       ({test_i, test_q, ref_i, ref_q}),
     .core_clk       (core_clk_gated),
+    .core_rst_n     (core_rst_sync_n),
     .fifo_rd_rst_n  (fifo_rd_rst_n),
     .sample_valid   (sample_valid),
     .sample_word    (sample_word)
@@ -570,6 +580,7 @@ module tahr_trk (
   trk_sequencer u_sequencer (
     .clk             (core_clk_gated),
     .rst_n           (core_rst_sync_n),
+    .scan_mode       (scan_mode),
     .registers_running (registers_running),
     .running_seen    (running_seen),
     .sweep_req       (sweep_req),
@@ -580,11 +591,21 @@ module tahr_trk (
     .measure_busy    (measure_busy),
     .sweep_done      (sweep_done),
     .point_count     (point_count),
+    .samples_log2    (samples_log2),
+    .nco_freq        (nco_freq),
+    .bin_step        (bin_step),
+    .band_half_width (band_half_width),
+    .noise_recip     (noise_recip),
+    .measure_samples_log2  (measure_samples_log2),
+    .sweep_nco_freq        (sweep_nco_freq),
+    .sweep_bin_step        (sweep_bin_step),
+    .sweep_band_half_width (sweep_band_half_width),
+    .sweep_noise_recip     (sweep_noise_recip),
     .loop_send       (loop_send),
     .loop_track      (loop_track),
     .loop_seed       (loop_seed),
     .loop_ack        (loop_ack),
-    .spectrum_seed   (seed),
+    .spectrum_seed   (spectrum_seed),
     .frame_start     (frame_start),
     .frame_open      (frame_open),
     .frame_done      (frame_done),
@@ -594,7 +615,10 @@ module tahr_trk (
     .spectrum_done   (spectrum_done),
     .sweep_abort     (sweep_abort),
     .results_clear   (results_clear),
+    .results_commit  (results_commit),
     .result_space    (result_space),
+    .points_in_flight (points_in_flight),
+    .point_ready     (point_ready),
     .point_start     (point_start),
     .point_first     (point_first),
     .point_last      (point_last),
@@ -654,6 +678,7 @@ module tahr_trk (
     .start             (fft_start),
     .cancel            (sweep_abort),
     .results_clear     (results_clear),
+    .results_commit    (results_commit),
     .busy              (fft_busy),
     .done              (fft_done),
     .fft_cycles        (fft_cycles),
@@ -695,12 +720,13 @@ module tahr_trk (
     .start           (spectrum_start),
     .cancel          (sweep_abort),
     .results_clear   (results_clear),
+    .results_commit  (results_commit),
     .busy            (spectrum_busy),
     .done            (spectrum_done),
-    .band_half_width (band_half_width),
-    .noise_recip     (noise_recip),
-    .nco_freq        (nco_freq),
-    .bin_step        (bin_step),
+    .band_half_width (sweep_band_half_width),
+    .noise_recip     (sweep_noise_recip),
+    .nco_freq        (sweep_nco_freq),
+    .bin_step        (sweep_bin_step),
     .power_request   (power_request),
     .power_bin       (power_bin),
     .power_valid     (power_valid),
@@ -711,12 +737,13 @@ module tahr_trk (
     .spectrum_addr0  (spectrum_addr0),
     .spectrum_din0   (spectrum_din0),
     .spectrum_dout0  (spectrum_dout0),
-    .peak_bin        (peak_bin),
-    .peak_power      (peak_power),
-    .band_power      (band_power),
-    .noise_power     (noise_power),
-    .signal_power    (signal_power),
-    .seed            (seed)
+    .seed            (spectrum_seed),
+    .result_peak_bin     (peak_bin),
+    .result_peak_power   (peak_power),
+    .result_band_power   (band_power),
+    .result_noise_power  (noise_power),
+    .result_signal_power (signal_power),
+    .result_seed         (seed)
   );
 
   // RATIO AND RESULT STREAM
@@ -726,11 +753,12 @@ module tahr_trk (
     .rst_n           (core_rst_sync_n),
     .sample_valid    (sample_valid),
     .sample_word     (sample_word),
-    .samples_log2    (samples_log2),
+    .samples_log2    (measure_samples_log2),
     .point_start     (point_start),
     .point_first     (point_first),
     .point_last      (point_last),
     .point_abort     (point_abort),
+    .point_ready     (point_ready),
     .point_accepting (point_accepting),
     .point_done      (point_done),
     .row_valid       (row_valid),
@@ -748,6 +776,7 @@ module tahr_trk (
     .gate_open            (~core_standby),
     .row_valid            (row_valid),
     .row_data             (row_data),
+    .points_in_flight     (points_in_flight),
     .result_space         (result_space),
     .result_count         (result_count),
     .memory_write_n       (result_write_n),

@@ -7,6 +7,7 @@ module trk_fft (
   input  logic        start,
   input  logic        cancel,
   input  logic        results_clear,       // the register domain is in reset
+  input  logic        results_commit,      // the sweep results load on the next edge
   output logic        busy,
   output logic        done,
   output logic [11:0] fft_cycles,
@@ -448,12 +449,27 @@ module trk_fft (
     end
   end
 
-  // The length is a sweep result, so it survives a core reset as the other
-  // results do and is cleared only while the register domain is in reset.
-  logic fft_cycles_load;
-  logic fft_cycles_clk;
+  // The length is a sweep result. It is kept without reset when the transform ends and
+  // copied to FFT_CYCLES with the other results at the end of the sweep.
+  logic [11:0] transform_cycles;
+  logic        transform_cycles_clk;
+  logic        fft_cycles_load;
+  logic        fft_cycles_clk;
 
-  assign fft_cycles_load = results_clear || (write_last && !cancel);
+  trk_clock_gate u_transform_cycles_gate (
+    .clk         (clk),
+    .enable      (write_last),
+    .test_enable (scan_mode),
+    .gclk        (transform_cycles_clk)
+  );
+
+  always_ff @(posedge transform_cycles_clk) begin
+    if (write_last) begin
+      transform_cycles <= cycle_count + 12'd1;
+    end
+  end
+
+  assign fft_cycles_load = results_clear || results_commit;
 
   trk_clock_gate u_fft_cycles_gate (
     .clk         (clk),
@@ -465,8 +481,8 @@ module trk_fft (
   always_ff @(posedge fft_cycles_clk) begin
     if (results_clear) begin
       fft_cycles <= '0;
-    end else if (write_last && !cancel) begin
-      fft_cycles <= cycle_count + 12'd1;
+    end else if (results_commit) begin
+      fft_cycles <= transform_cycles;
     end
   end
 

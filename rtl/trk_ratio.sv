@@ -10,10 +10,11 @@ module trk_ratio (
 
   // POINT CONTROL
   input  logic [4:0]  samples_log2,     // 4 to 16, held during a measurement
-  input  logic        point_start,      // pulse: open a point on the next word
+  input  logic        point_start,      // pulse: open a point on the next word, or queue it
   input  logic        point_first,      // sampled with point_start
   input  logic        point_last,       // sampled with point_start
   input  logic        point_abort,
+  output logic        point_ready,      // no point is queued
   output logic        point_accepting,  // the word now on the bus is taken
   output logic        point_done,       // pulse after both rows are written
 
@@ -28,6 +29,13 @@ module trk_ratio (
   logic        restarted;
   logic        first_point;
   logic        last_point;
+  logic        queued;
+  logic        queued_first;
+  logic        queued_last;
+  logic        row_restarted;
+  logic        row_first;
+  logic        row_last;
+  logic        point_end;
   logic [16:0] word_count;
   logic [16:0] word_count_next;
   logic [16:0] point_length;
@@ -113,6 +121,7 @@ module trk_ratio (
   // The bookkeeping is done when the word arrives, so a word that waits in the queue
   // has already been counted and the drop count in the sequencer stays exact.
   assign point_accepting = armed | open;
+  assign point_ready = ~queued;
   assign accept = sample_valid & point_accepting & ~point_abort;
   assign word_gap = sample_word[64];
   assign point_length = 17'd1 << samples_log2;
@@ -126,6 +135,7 @@ module trk_ratio (
   assign word_clear = armed | word_gap;
   assign word_count_next = word_clear ? 17'd1 : word_count + 17'd1;
   assign word_final = (word_count_next == point_length);
+  assign point_end = accept & word_final;
 
   assign point_load = point_abort || point_start || accept;
 
@@ -136,6 +146,9 @@ module trk_ratio (
     .gclk        (point_clk)
   );
 
+  // A point started while another takes words waits in the queue and is armed on the edge
+  // that takes the last word, so the word after it is never dropped. The flags of the rows
+  // are kept from that edge on, since the next point's flags replace the live ones.
   always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -143,22 +156,50 @@ module trk_ratio (
       restarted <= 1'b0;
       first_point <= 1'b0;
       last_point <= 1'b0;
+      queued <= 1'b0;
+      queued_first <= 1'b0;
+      queued_last <= 1'b0;
+      row_restarted <= 1'b0;
+      row_first <= 1'b0;
+      row_last <= 1'b0;
       word_count <= '0;
     end else if (point_abort) begin
       armed <= 1'b0;
       open <= 1'b0;
-    end else if (point_start) begin
-      armed <= 1'b1;
-      open <= 1'b0;
-      restarted <= 1'b0;
-      first_point <= point_first;
-      last_point <= point_last;
-    end else if (accept) begin
-      armed <= 1'b0;
-      open <= ~word_final;
-      word_count <= word_count_next;
-      if (word_gap) begin
-        restarted <= 1'b1;
+      queued <= 1'b0;
+    end else begin
+      if (accept) begin
+        armed <= 1'b0;
+        open <= ~word_final;
+        word_count <= word_count_next;
+        if (word_gap) begin
+          restarted <= 1'b1;
+        end
+      end
+
+      if (point_end) begin
+        row_restarted <= restarted;
+        row_first <= first_point;
+        row_last <= last_point;
+      end
+
+      if (point_start && (point_end || !(armed || open))) begin
+        armed <= 1'b1;
+        open <= 1'b0;
+        restarted <= 1'b0;
+        first_point <= point_first;
+        last_point <= point_last;
+      end else if (point_start) begin
+        queued <= 1'b1;
+        queued_first <= point_first;
+        queued_last <= point_last;
+      end else if (point_end && queued) begin
+        armed <= 1'b1;
+        open <= 1'b0;
+        restarted <= 1'b0;
+        first_point <= queued_first;
+        last_point <= queued_last;
+        queued <= 1'b0;
       end
     end
   end
@@ -534,8 +575,8 @@ module trk_ratio (
   assign scale_input = (row_phase == 2'd1) ? sum_real : sum_imag;
   assign scaled = scale_input <<< scale_shift;
 
-  assign row_real = {restarted, first_point, 1'b0, {13{scaled[47]}}, scaled};
-  assign row_imaginary = {restarted, first_point, last_point, {13{scaled[47]}}, scaled};
+  assign row_real = {row_restarted, row_first, 1'b0, {13{scaled[47]}}, scaled};
+  assign row_imaginary = {row_restarted, row_first, row_last, {13{scaled[47]}}, scaled};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

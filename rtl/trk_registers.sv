@@ -183,6 +183,14 @@ module trk_registers (
   logic         drop_clear;
   logic         gap_clear;
 
+  // core levels
+  logic         sweep_ack_seen;
+  logic         measure_ack_seen;
+  logic         sweep_busy_seen;
+  logic         measure_busy_seen;
+  logic         drop_req_seen;
+  logic         gap_req_seen;
+
   // DOMAIN RUNNING
   // The core sees the register domain reset through this level, so that no reset net is
   // also used as data.
@@ -191,6 +199,27 @@ module trk_registers (
       running <= 1'b0;
     end else begin
       running <= 1'b1;
+    end
+  end
+
+  // CORE LEVELS
+  // A core reset clears these levels at any point of the register cycle, so each is taken
+  // by one flop and only that flop is used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_ack_seen <= 1'b0;
+      measure_ack_seen <= 1'b0;
+      sweep_busy_seen <= 1'b0;
+      measure_busy_seen <= 1'b0;
+      drop_req_seen <= 1'b0;
+      gap_req_seen <= 1'b0;
+    end else begin
+      sweep_ack_seen <= sweep_ack;
+      measure_ack_seen <= measure_ack;
+      sweep_busy_seen <= sweep_busy;
+      measure_busy_seen <= measure_busy;
+      drop_req_seen <= drop_req;
+      gap_req_seen <= gap_req;
     end
   end
 
@@ -262,9 +291,9 @@ module trk_registers (
   // WINDOW RULES
   assign config_busy_status = config_busy | config_written;
   assign nco_table_open = ~control[0] & ~config_busy_status;
-  assign twiddle_open = ~sweep_busy & ~sweep_pending;
-  assign spectrum_open = ~sweep_busy;
-  assign core_settings_locked = sweep_busy | measure_busy | sweep_pending | measure_pending;
+  assign twiddle_open = ~sweep_busy_seen & ~sweep_pending;
+  assign spectrum_open = ~sweep_busy_seen;
+  assign core_settings_locked = sweep_busy_seen | measure_busy_seen | sweep_pending | measure_pending;
 
   // WRITE DECODE
   assign byte_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
@@ -377,7 +406,7 @@ module trk_registers (
         INDEX_CONTROL: register_value = {29'd0, control};
         INDEX_COMMAND: register_value = {30'd0, measure_pending, sweep_pending};
         INDEX_STATUS: register_value = {7'd0, result_count, 9'd0, config_busy_status, standby, smp_ready,
-                                        locked, sweep_done, measure_busy, sweep_busy};
+                                        locked, sweep_done, measure_busy_seen, sweep_busy_seen};
         INDEX_DECIMATION: register_value = {23'd0, decimation};
         INDEX_CIC_SHIFT: register_value = {27'd0, cic_shift};
         INDEX_GAIN_TRIM: register_value = {16'd0, gain_trim};
@@ -645,12 +674,12 @@ module trk_registers (
       sweep_req <= 1'b0;
       sweep_pending <= 1'b0;
     end else if (sweep_req) begin
-      if (sweep_ack) begin
+      if (sweep_ack_seen) begin
         sweep_req <= 1'b0;
         sweep_pending <= sweep_set;
       end
     end else begin
-      sweep_req <= ~sweep_ack & (sweep_pending | sweep_set);
+      sweep_req <= ~sweep_ack_seen & (sweep_pending | sweep_set);
       sweep_pending <= sweep_pending | sweep_set;
     end
   end
@@ -660,12 +689,12 @@ module trk_registers (
       measure_req <= 1'b0;
       measure_pending <= 1'b0;
     end else if (measure_req) begin
-      if (measure_ack) begin
+      if (measure_ack_seen) begin
         measure_req <= 1'b0;
         measure_pending <= measure_set;
       end
     end else begin
-      measure_req <= ~measure_ack & (measure_pending | measure_set);
+      measure_req <= ~measure_ack_seen & (measure_pending | measure_set);
       measure_pending <= measure_pending | measure_set;
     end
   end
@@ -681,10 +710,10 @@ module trk_registers (
       drop_ack <= 1'b0;
       drop_count <= '0;
     end else begin
-      drop_ack <= drop_req;
+      drop_ack <= drop_req_seen;
       if (drop_clear) begin
         drop_count <= '0;
-      end else if (drop_req && !drop_ack && (drop_count != 32'hFFFF_FFFF)) begin
+      end else if (drop_req_seen && !drop_ack && (drop_count != 32'hFFFF_FFFF)) begin
         drop_count <= drop_count + 32'd1;
       end
     end
@@ -695,10 +724,10 @@ module trk_registers (
       gap_ack <= 1'b0;
       gap_count <= '0;
     end else begin
-      gap_ack <= gap_req;
+      gap_ack <= gap_req_seen;
       if (gap_clear) begin
         gap_count <= '0;
-      end else if (gap_req && !gap_ack && (gap_count != 32'hFFFF_FFFF)) begin
+      end else if (gap_req_seen && !gap_ack && (gap_count != 32'hFFFF_FFFF)) begin
         gap_count <= gap_count + 32'd1;
       end
     end

@@ -12,6 +12,7 @@ module trk_result_stream (
   input  logic [63:0] row_data,
 
   // FILL LEVEL
+  input  logic [1:0]  points_in_flight,       // clk_gated: started, rows not yet written
   output logic        result_space,           // clk_gated: a point may start
   output logic [8:0]  result_count,           // clk_free: points waiting, 0 to 256
 
@@ -82,9 +83,10 @@ module trk_result_stream (
 
   // FILL LEVEL
   // A point leaves the count when its second beat has left the port, so the stored rows,
-  // the prefetch and the output register together never hold more than 256 points.
+  // the prefetch and the output register together never hold more than 256 points. A point
+  // starts only with an entry free for it and for each point still in the ratio.
   assign points_held = write_pointer[9:1] - points_sent;
-  assign result_space = ~points_held[8];
+  assign result_space = ({1'b0, points_held} + 10'(points_in_flight)) < 10'd256;
 
   always_ff @(posedge clk_free or negedge rst_free_n) begin
     if (!rst_free_n) begin

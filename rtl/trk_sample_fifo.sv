@@ -14,6 +14,7 @@ module trk_sample_fifo (
 
   // READ SIDE
   input  logic        core_clk,         // core_clk_gated
+  input  logic        core_rst_n,       // core_rst_sync_n
   input  logic        fifo_rd_rst_n,
   output logic        sample_valid,
   output logic [64:0] sample_word       // {gap, test_i, test_q, ref_i, ref_q}
@@ -51,6 +52,8 @@ module trk_sample_fifo (
   logic [3:0]  write_gray_sync;
   logic        read_alive;
   logic        empty;
+  logic        read_valid;
+  logic [64:0] read_word;
 
   // clock gates
   logic        sequence_low_load;
@@ -237,10 +240,10 @@ module trk_sample_fifo (
   always_ff @(posedge core_clk or negedge fifo_rd_rst_n) begin
     if (!fifo_rd_rst_n) begin
       read_alive <= 1'b0;
-      sample_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       read_alive <= 1'b1;
-      sample_valid <= ~empty;
+      read_valid <= ~empty;
     end
   end
 
@@ -251,7 +254,7 @@ module trk_sample_fifo (
     localparam int unsigned LOW = SLICE_WIDTH * slice;
     localparam int unsigned HIGH = (slice == 2) ? 64 : LOW + SLICE_WIDTH - 1;
 
-    logic [HIGH:LOW] sample_slice;
+    logic [HIGH:LOW] read_slice;
 
     trk_clock_gate u_read_gate (
       .clk         (core_clk),
@@ -260,17 +263,13 @@ module trk_sample_fifo (
       .gclk        (read_clk[slice])
     );
 
-    always_ff @(posedge read_clk[slice] or negedge fifo_rd_rst_n) begin
-      if (!fifo_rd_rst_n) begin
-        sample_slice <= '0;
-      end else begin
-        if (!empty) begin
-          sample_slice <= storage[read_binary[2:0]][HIGH:LOW];
-        end
+    always_ff @(posedge read_clk[slice]) begin
+      if (!empty) begin
+        read_slice <= storage[read_binary[2:0]][HIGH:LOW];
       end
     end
 
-    assign sample_word[HIGH:LOW] = sample_slice;
+    assign read_word[HIGH:LOW] = read_slice;
   end
 
   always_ff @(posedge read_clk[2] or negedge fifo_rd_rst_n) begin
@@ -283,6 +282,24 @@ module trk_sample_fifo (
         read_gray <= read_next ^ (read_next >> 1);
       end
     end
+  end
+
+  // CORE OUTPUT
+  // A lone smp_rst_n clears the read side at any point of the core cycle. The core sees
+  // the read side only through these flops, which that reset does not clear, so every core
+  // unit takes the same word or none. A read word torn by the reset never reaches the
+  // core as valid, because the same reset holds read_valid at 0 until after that edge.
+  // The word register has no gate, because a gate enable would race the same reset.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    sample_word <= read_word;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module trk_sequencer (
   input  logic        clk,              // core_clk_gated
   input  logic        rst_n,            // core_rst_sync_n
+  input  logic        scan_mode,
   input  logic        registers_running, // register domain out of reset, held on core_clk_free
   output logic        running_seen,     // registers_running at the last edge of clk
 
@@ -16,6 +17,16 @@ module trk_sequencer (
 
   // SETTINGS
   input  logic [15:0] point_count,
+  input  logic [4:0]  samples_log2,
+  input  logic [31:0] nco_freq,
+  input  logic [31:0] bin_step,
+  input  logic [6:0]  band_half_width,
+  input  logic [23:0] noise_recip,
+  output logic [4:0]  measure_samples_log2, // held from the take of a measurement
+  output logic [31:0] sweep_nco_freq,       // held from the take of a sweep
+  output logic [31:0] sweep_bin_step,
+  output logic [6:0]  sweep_band_half_width,
+  output logic [23:0] sweep_noise_recip,
 
   // LOOP MODE AND SEED
   output logic        loop_send,        // pulse: mode or seed changed
@@ -34,9 +45,12 @@ module trk_sequencer (
   input  logic        spectrum_done,
   output logic        sweep_abort,
   output logic        results_clear,    // the register domain is in reset
+  output logic        results_commit,   // the sweep results load on the next edge
 
   // POINTS
-  input  logic        result_space,
+  input  logic        result_space,     // a result entry is free besides the points in flight
+  output logic [1:0]  points_in_flight, // started and not yet written
+  input  logic        point_ready,      // the ratio can queue another point
   output logic        point_start,
   output logic        point_first,
   output logic        point_last,
@@ -62,11 +76,16 @@ module trk_sequencer (
     SPECTRUM,
     SEED_SEND,
     SEED_WAIT,
+    SWEEP_END,
     POINT_ARM,
     POINT_WAIT
   } state_t;
 
   state_t      state;
+  logic        sweep_req_seen;
+  logic        measure_req_seen;
+  logic        drop_ack_seen;
+  logic        gap_ack_seen;
   logic        abort;
   logic        take_sweep;
   logic        take_measure;
@@ -89,11 +108,28 @@ module trk_sequencer (
   assign abort = ~registers_running & (sweep_busy | measure_busy);
   assign results_clear = ~registers_running;
 
+  // REGISTER DOMAIN LEVELS
+  // A register reset clears these levels at any point of the core cycle, so each is taken
+  // by one flop and only that flop is used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_req_seen <= 1'b0;
+      measure_req_seen <= 1'b0;
+      drop_ack_seen <= 1'b0;
+      gap_ack_seen <= 1'b0;
+    end else begin
+      sweep_req_seen <= sweep_req;
+      measure_req_seen <= measure_req;
+      drop_ack_seen <= drop_ack;
+      gap_ack_seen <= gap_ack;
+    end
+  end
+
   // COMMAND ACKNOWLEDGE
   // Each command is a four-phase pair. The acknowledge and the busy level rise on the same
   // edge, so the register side never sees the request gone before busy is set.
-  assign take_sweep = (state == IDLE) & registers_running & sweep_req & ~sweep_ack;
-  assign take_measure = (state == IDLE) & registers_running & measure_req & ~measure_ack & ~take_sweep;
+  assign take_sweep = (state == IDLE) & registers_running & sweep_req_seen & ~sweep_ack;
+  assign take_measure = (state == IDLE) & registers_running & measure_req_seen & ~measure_ack & ~take_sweep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,14 +138,56 @@ module trk_sequencer (
     end else begin
       if (take_sweep) begin
         sweep_ack <= 1'b1;
-      end else if (!sweep_req) begin
+      end else if (!sweep_req_seen) begin
         sweep_ack <= 1'b0;
       end
       if (take_measure) begin
         measure_ack <= 1'b1;
-      end else if (!measure_req) begin
+      end else if (!measure_req_seen) begin
         measure_ack <= 1'b0;
       end
+    end
+  end
+
+  // HELD SETTINGS
+  // The core works from copies taken with the command, so a register reset during a run
+  // changes nothing that the core uses before the abort.
+  logic       sweep_settings_clk;
+  logic       measure_settings_clk;
+
+  trk_clock_gate u_sweep_settings_gate (
+    .clk         (clk),
+    .enable      (take_sweep),
+    .test_enable (scan_mode),
+    .gclk        (sweep_settings_clk)
+  );
+
+  trk_clock_gate u_measure_settings_gate (
+    .clk         (clk),
+    .enable      (take_measure),
+    .test_enable (scan_mode),
+    .gclk        (measure_settings_clk)
+  );
+
+  always_ff @(posedge sweep_settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_nco_freq <= '0;
+      sweep_bin_step <= '0;
+      sweep_band_half_width <= '0;
+      sweep_noise_recip <= '0;
+    end else if (take_sweep) begin
+      sweep_nco_freq <= nco_freq;
+      sweep_bin_step <= bin_step;
+      sweep_band_half_width <= band_half_width;
+      sweep_noise_recip <= noise_recip;
+    end
+  end
+
+  always_ff @(posedge measure_settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_samples_log2 <= 5'd4;
+    end else if (take_measure) begin
+      measure_samples_log2 <= samples_log2;
     end
   end
 
@@ -133,6 +211,7 @@ module trk_sequencer (
       point_first <= 1'b0;
       point_last <= 1'b0;
       points_left <= '0;
+      points_in_flight <= '0;
     end else begin
       loop_send <= 1'b0;
       frame_start <= 1'b0;
@@ -140,10 +219,17 @@ module trk_sequencer (
       spectrum_start <= 1'b0;
       point_start <= 1'b0;
 
+      // Rows that were started before an abort are still written, so the count stops at 0.
+      if (point_done && (points_in_flight != 2'd0)) begin
+        points_in_flight <= points_in_flight - 2'd1;
+      end
+
       if (abort) begin
         state <= IDLE;
         sweep_busy <= 1'b0;
         measure_busy <= 1'b0;
+        point_first <= 1'b0;
+        points_in_flight <= '0;
       end else begin
         case (state)
           IDLE: begin
@@ -202,29 +288,36 @@ module trk_sequencer (
 
           SEED_WAIT: begin
             if (loop_taken) begin
-              sweep_busy <= 1'b0;
-              state <= IDLE;
+              state <= SWEEP_END;
             end
           end
 
+          // the results load on this edge
+          SWEEP_END: begin
+            sweep_busy <= 1'b0;
+            state <= IDLE;
+          end
+
+          // The next point is queued while this one still takes words, so that it is armed
+          // on the edge that takes the last word.
           POINT_ARM: begin
-            if (result_space) begin
+            if (result_space && point_ready) begin
               point_start <= 1'b1;
               point_last <= (points_left == 16'd1);
+              points_in_flight <= points_in_flight + 2'd1 - 2'(point_done && (points_in_flight != 2'd0));
               state <= POINT_WAIT;
             end
           end
 
           POINT_WAIT: begin
-            if (point_done) begin
+            if (!point_last) begin
               point_first <= 1'b0;
               points_left <= points_left - 16'd1;
-              if (point_last) begin
-                measure_busy <= 1'b0;
-                state <= IDLE;
-              end else begin
-                state <= POINT_ARM;
-              end
+              state <= POINT_ARM;
+            end else if (point_done && (points_in_flight == 2'd1)) begin
+              point_first <= 1'b0;
+              measure_busy <= 1'b0;
+              state <= IDLE;
             end
           end
 
@@ -236,13 +329,18 @@ module trk_sequencer (
     end
   end
 
-  // SWEEP DONE
-  // Like the sweep results, the flag survives a core reset and is cleared with the
-  // register domain, so it has no reset of its own.
+  // SWEEP DONE AND RESULTS
+  // Like the sweep results, the commit strobe and the flag survive a core reset and are
+  // cleared with the register domain, so they have no reset of their own. The results and
+  // the flag load from the strobe alone, so a core reset at that edge cannot split them.
+  always_ff @(posedge clk) begin
+    results_commit <= (state == SEED_WAIT) & loop_taken & ~abort;
+  end
+
   always_ff @(posedge clk) begin
     if (results_clear || take_sweep) begin
       sweep_done <= 1'b0;
-    end else if ((state == SEED_WAIT) && loop_taken && !abort) begin
+    end else if (results_commit) begin
       sweep_done <= 1'b1;
     end
   end
@@ -255,8 +353,8 @@ module trk_sequencer (
   // passed to the register side as a four-phase pair, with up to three events waiting.
   assign drop_event = sample_valid & ~frame_open & ~point_accepting;
   assign gap_event = sample_valid & sample_gap;
-  assign drop_send = ~drop_req & ~drop_ack & (drop_pending != 2'd0);
-  assign gap_send = ~gap_req & ~gap_ack & (gap_pending != 2'd0);
+  assign drop_send = ~drop_req & ~drop_ack_seen & (drop_pending != 2'd0);
+  assign gap_send = ~gap_req & ~gap_ack_seen & (gap_pending != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,7 +365,7 @@ module trk_sequencer (
       drop_pending <= '0;
     end else begin
       if (drop_req) begin
-        drop_req <= ~drop_ack;
+        drop_req <= ~drop_ack_seen;
       end else begin
         drop_req <= drop_send;
       end
@@ -288,7 +386,7 @@ module trk_sequencer (
       gap_pending <= '0;
     end else begin
       if (gap_req) begin
-        gap_req <= ~gap_ack;
+        gap_req <= ~gap_ack_seen;
       end else begin
         gap_req <= gap_send;
       end

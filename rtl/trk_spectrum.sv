@@ -7,6 +7,7 @@ module trk_spectrum (
   input  logic        start,
   input  logic        cancel,
   input  logic        results_clear,
+  input  logic        results_commit,
   output logic        busy,
   output logic        done,
 
@@ -27,12 +28,15 @@ module trk_spectrum (
   output logic [31:0] spectrum_din0,
   input  logic [31:0] spectrum_dout0,
 
-  output logic [8:0]  peak_bin,
-  output logic [31:0] peak_power,
-  output logic [47:0] band_power,
-  output logic [31:0] noise_power,
-  output logic [47:0] signal_power,
-  output logic [31:0] seed
+  output logic [31:0] seed,             // this sweep's seed, for the loop
+
+  // SWEEP RESULTS
+  output logic [8:0]  result_peak_bin,
+  output logic [31:0] result_peak_power,
+  output logic [47:0] result_band_power,
+  output logic [31:0] result_noise_power,
+  output logic [47:0] result_signal_power,
+  output logic [31:0] result_seed
 );
 
   typedef enum logic [3:0] {
@@ -49,10 +53,14 @@ module trk_spectrum (
 
   state_t state;
 
-  // RESULTS
-  // The results are not reset by the core reset, so that the last sweep stays
-  // readable, and results_clear returns them to 0. They are built in place
-  // during a sweep, as the spectrum memory is.
+  // WORKING RESULTS
+  // The results are built here during the sweep and copied to the result registers at its
+  // end. Neither set has a reset, so a core reset cannot change them between two edges.
+  logic [8:0]  peak_bin;
+  logic [31:0] peak_power;
+  logic [47:0] band_power;
+  logic [31:0] noise_power;
+  logic [47:0] signal_power;
   logic [39:0] band_power_result;
   logic [19:0] band_power_low;
   logic [19:0] band_power_high;
@@ -362,6 +370,58 @@ module trk_spectrum (
       signal_power_high <= '0;
     end else if (state == SIGNAL_SUBTRACT) begin
       signal_power_high <= sum_result[40:21];
+    end
+  end
+
+  // SWEEP RESULTS
+  // They load only on the commit strobe, and results_clear returns them to 0.
+  logic       result_load;
+  logic [3:0] result_clk;
+
+  assign result_load = results_clear || results_commit;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_result
+    trk_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_load),
+      .test_enable (scan_mode),
+      .gclk        (result_clk[slice])
+    );
+  end
+
+  always_ff @(posedge result_clk[0]) begin
+    if (results_clear) begin
+      result_peak_bin <= '0;
+      result_peak_power <= '0;
+    end else if (results_commit) begin
+      result_peak_bin <= peak_bin;
+      result_peak_power <= peak_power;
+    end
+  end
+
+  always_ff @(posedge result_clk[1]) begin
+    if (results_clear) begin
+      result_band_power <= '0;
+    end else if (results_commit) begin
+      result_band_power <= band_power;
+    end
+  end
+
+  always_ff @(posedge result_clk[2]) begin
+    if (results_clear) begin
+      result_noise_power <= '0;
+      result_seed <= '0;
+    end else if (results_commit) begin
+      result_noise_power <= noise_power;
+      result_seed <= seed;
+    end
+  end
+
+  always_ff @(posedge result_clk[3]) begin
+    if (results_clear) begin
+      result_signal_power <= '0;
+    end else if (results_commit) begin
+      result_signal_power <= signal_power;
     end
   end
 
