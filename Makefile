@@ -505,7 +505,7 @@ scan-flush-selftest: $(DETAIL_PLACE)
 
 # RESET CROSSINGS
 # Every level that a lone reset can change at any point of the other domain's cycle must reach the
-# flops of another reset through one flop only. The release RTL fails this check.
+# flops of another reset through one flop only.
 .PHONY: crossing-check crossing-check-selftest
 crossing-check:
 	python3 scripts/crossing_check.py $(BUILD)/crossing
@@ -597,7 +597,7 @@ image: $(if $(filter $(BUILD)/6_detail_place.def,$(IMAGE_DEF)),$(DETAIL_PLACE),$
 # netlist). Run it as make -k signoff, so that a miss in one does not hide the others.
 # The power breakdown reads the sign-off's output, so it depends on the sign-off run (see POWER).
 signoff: signoff-run routed-check clock-check workload-netlist scan-flush-routed reset-state views views-check memory-slack \
-  bench-carry power-breakdown
+  bench-carry power-breakdown crossing-check
 
 # The sign-off command feeds the grid at the west and east ends of the met5 supply straps, which the
 # floorplan places. signoff/tahr_trk_power.toml is generated from them and committed, because the
@@ -658,7 +658,7 @@ ci-flow: power-sources-check check-floorplan check-floorplan-selftest flow-check
 # Every part runs under make -k, so that one failure does not hide another.
 ci: check-model check-bench gate-proof gate-proof-selftest mutant-proof mutant-proof-selftest mutant-93-proof \
   mutant-93-proof-selftest reset-state reset-state-selftest workload-rtl \
-  workload-rtl-selftest memory-gate-selftest ci-flow
+  workload-rtl-selftest memory-gate-selftest crossing-check crossing-check-selftest ci-flow
 
 check-model:
 	python3 model/check_model.py
