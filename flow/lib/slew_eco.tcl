@@ -105,7 +105,9 @@ proc next_size {master} {
 # RESIZE
 # Fill and decap leave the rows, so that the larger cells find room. A driver steps one size up while
 # its net stays over the target, and every step is timed again, since the larger input pin also loads
-# the net ahead of it. Clock nets and the held scan clock feed are left to the tree.
+# the net ahead of it. A clock net's driver steps up only within the tree's own cells: the tree builder
+# can leave a long upper net over the limit once the gates have climbed onto it (route-62, 1,270 um
+# on a clkinv_8 at 0.62 ns). The held scan clock feed is left to the tree.
 remove_fillers
 global_route -start_incremental
 
@@ -119,7 +121,8 @@ for {set step 0} {$step < $slew_eco_steps} {incr step} {
   dict for {net slew} $nets {
     set driver [driver_of $net]
     set reason ""
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && ($driver eq "NULL" ||
+        [lsearch -exact $clock_tree_cells [next_size [[$driver getMaster] getName]]] < 0)} {
       set reason "clock net"
     } elseif {[$net isDoNotTouch]} {
       set reason "held net"
