@@ -210,8 +210,9 @@ domain reaches every flip-flop in one cycle.
    * - ``core_rst_n``
      - Sequencer idle, capture, FFT, spectrum and ratio stopped, result FIFO
        emptied, stream output register emptied, standby controller reset with
-       the root gate open. The spectrum results and the spectrum memory are
-       not cleared.
+       the root gate open. The sweep results and ``FFT_CYCLES`` keep the last
+       completed sweep's values, also after a reset inside a sweep. The
+       spectrum memory is not cleared (see "Tables").
      - Both halves of the sample FIFO are reset (the sample side discards
        words until the core half is out of reset). The core end of the seed
        handshake restarts, so the loop returns to hold mode at ``NCO_FREQ``.
@@ -229,7 +230,9 @@ domain reaches every flip-flop in one cycle.
    * - ``smp_rst_n``
      - Front end cleared, configuration copies at reset values,
        ``ctl_smp_ready`` low.
-     - Both halves of the sample FIFO are reset. Once both ends of each
+     - Both halves of the sample FIFO are reset. The core sees the FIFO
+       change only on its own clock edges, so every core unit takes a word
+       in flight at the reset, or none does. Once both ends of each
        handshake are out of reset, the register side sends every held word
        again and the core side sends its seed and loop mode again, so the
        sample domain returns to the programmed configuration. The first word
@@ -530,7 +533,10 @@ Coarse sweep:
 
 Measurement: ``POINT_COUNT`` points are measured one after another. A point
 starts on the next word after a result FIFO entry is free, takes
-2^``SAMPLES_LOG2`` words, and writes one result. A word with the gap flag
+2^``SAMPLES_LOG2`` words, and writes one result. While an entry is free for
+it, the next point starts on the word that follows the last word of the point
+before, even when that word comes in the next cycle, as the first word after
+a standby can. A word with the gap flag
 restarts the point, which counts that word as its first. Words that arrive
 while no frame or point is open are discarded and counted in
 ``DROP_COUNT``.

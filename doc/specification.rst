@@ -292,7 +292,7 @@ the chains shift.
    * - ``fifo_rd_rst_n``
      - ``smp_rst_n`` and ``core_rst_n``
      - ``core_clk_gated``
-     - FIFO read pointer, write-pointer synchronizer, read register
+     - FIFO read pointer, write-pointer synchronizer, read valid flag
 
 ``band_clear`` is a flop on ``core_clk_free``, reset to 0 by
 ``core_free_rst_n``. It sets after ``ctl_smp_valid``, taken through a
@@ -385,7 +385,29 @@ block:
 A lone reset asserts at any point of the other domain's cycle. Every level
 that crosses between core and cfg is therefore taken into the receiving
 domain by one flop only, and only that flop's output is used, so all users
-see the same value after the assertion.
+see the same value after the assertion:
+
+* the core takes ``sweep_req``, ``measure_req``, ``drop_ack`` and
+  ``gap_ack`` each into one flop on ``core_clk_gated``;
+* the register domain takes ``sweep_ack``, ``measure_ack``, ``sweep_busy``,
+  ``measure_busy``, ``drop_req`` and ``gap_req`` each into one flop, which
+  feeds ``STATUS``, the write refusals, the table windows and the handshakes;
+* the core copies ``SAMPLES_LOG2`` when it takes a measurement, and
+  ``NCO_FREQ``, ``BIN_STEP``, ``BAND_HALF_WIDTH`` and ``NOISE_RECIP`` when it
+  takes a sweep, and runs from the copies. ``POINT_COUNT`` loads the point
+  counter and ``CHANNEL`` one capture flop directly.
+
+``smp_rst_n`` reaches the core through ``fifo_rd_rst_n`` in the same way. The
+FIFO's read side, which that net clears, reaches the core only through the
+``sample_valid`` flop and the 65-bit word register, which are on
+``core_rst_sync_n`` and on no reset. A read word torn by the reset never
+becomes valid, because the same reset holds the read valid flag at 0 until
+after the edge that would pass the word on.
+
+``make crossing-check`` tests the rule on the RTL. It traces every flop's
+clock and asynchronous reset to the pins and fails on any flop or reset net
+whose output reaches more than one flop or clock gate of core or cfg that
+lacks one of its resets. It does not look at flops without a reset.
 
 Register reset in the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,20 +475,21 @@ takes for a level that can fall and rise again while the gate is closed:
        pending request it stays low and the core sends its set again after
        the wake.
    * - command requests ``sweep_req``, ``measure_req``
-     - related clock, no synchronizer
+     - one flop each on ``core_clk_gated`` (related clock)
      - they fall without an acknowledge only in a register reset, which the
        held running level reports. A request written after the reset waits
        until the stale acknowledge falls after the wake.
    * - word-count acknowledges ``drop_ack``, ``gap_ack``
-     - related clock, no synchronizer
+     - one flop each on ``core_clk_gated`` (related clock)
      - a register reset clears the acknowledge, and the cfg side then answers
        the core's stale request once, so an event in flight is counted once
        in the new count. The core clears its request on the abort.
    * - ``RW*`` values
-     - related clock, no synchronizer
+     - copied with the command (related clock)
      - they change inside a standby only through a register reset, which
        the held running level reports, or through writes, which are refused
-       while ``SWEEP_BUSY`` or ``MEASURE_BUSY`` reads 1
+       while ``SWEEP_BUSY`` or ``MEASURE_BUSY`` reads 1. A run uses the
+       copies, so neither reaches it.
 
 Crossings
 ---------
@@ -522,9 +545,10 @@ receiving clock.
    * - cfg and core
      - command requests and acknowledges, result and counter updates,
        ``RW*`` register values, busy and count levels
-     - Related clocks, timed with 12.5 ns. Levels only, with four-phase
-       request and acknowledge for commands and updates. ``RW*`` values are
-       static while the core uses them.
+     - Related clocks, timed with 12.5 ns. Levels only, each taken by one
+       flop of the receiving domain, with four-phase request and acknowledge
+       for commands and updates. The core copies the ``RW*`` values that a
+       run uses when it takes the command.
      - none, except the register domain's ``running`` level, through
        ``trk_sync`` on ``core_clk_free``
    * - cfg and smp, cfg and core
@@ -543,7 +567,7 @@ domain. The core passes each increment as a request level, and the cfg side
 acknowledges it, so a lone reset neither repeats nor invents an update. The
 sweep results and ``FFT_CYCLES`` are held in the core on flops that the core
 reset does not touch, so the last sweep stays readable through a lone core
-reset. They are cleared while the cfg domain is in reset (``results_clear``
+reset (see `Spectrum`_ for the commit at the end of a sweep). They are cleared while the cfg domain is in reset (``results_clear``
 from the sequencer), and the registers read them as a related-clock path.
 The core writes them only at the end of a sweep, and software reads them after
 ``SWEEP_DONE``, so a read never meets a change.
@@ -815,6 +839,15 @@ frame. The spectrum is therefore always measured around ``NCO_FREQ``, and the
 seed formula holds on a repeated sweep. At the end of the sweep the seed goes
 to the loop with track mode.
 
+The peak, the band power, η, Ps and the seed are built in working registers
+during the sweep, and the FFT keeps its cycle count in a register of its own.
+Once the sample domain has taken the seed, the sequencer sets
+``results_commit``, a flop without reset, for one cycle. On the next edge all
+of these load into the result registers that the register file reads,
+``SWEEP_DONE`` sets and ``SWEEP_BUSY`` clears. The working registers, the
+strobe and the result registers have no reset, so a core reset cannot change
+them between two edges and cannot split the set.
+
 Ratio
 ~~~~~
 
@@ -830,9 +863,18 @@ Each result takes two rows of the result FIFO, the real part in row 2e and the
 imaginary part in row 2e + 1. A row holds tuser in bits 63-62, tlast in bit
 61 (set only on the imaginary row of a measurement's last point), zero in
 bits 60-48 and the 48-bit value in bits 47-0. Bits 31-0 are in ``u_result_lo``
-and bits 63-32 in ``u_result_hi``, which gives 256 entries. The ratio starts a
-point only when an entry is free, so a stalled stream delays points and never
-stops the sample FIFO. The stream sign-extends bits 47-0 into
+and bits 63-32 in ``u_result_hi``, which gives 256 entries. The sequencer counts
+the points that it has started and whose rows are not yet written (at most
+three), and starts a point only when an entry is free for it and for each of
+them, so a stalled stream delays points and never stops the sample FIFO.
+
+The sequencer starts the next point while the current one still takes words.
+The ratio queues it and arms it on the edge that takes the current point's
+last word, so the word after it is taken even when it comes in the next
+cycle, as two words can after a standby. The tuser and tlast bits of the rows
+are kept per point from that edge. The queue holds one point, which is
+enough because a point has at least 16 words and its rows are written about
+ten cycles after its last word. The stream sign-extends bits 47-0 into
 ``m_axis_tdata``.
 
 Memories
