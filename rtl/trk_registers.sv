@@ -88,7 +88,7 @@ module trk_registers (
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
   localparam logic [1:0] RESPONSE_DECERR = 2'b11;
 
-  localparam logic [31:0] BLOCK_ID = 32'h54524B02;
+  localparam logic [31:0] BLOCK_ID = 32'h54524B03;
 
   // word index of each register (offset / 4)
   localparam logic [9:0] INDEX_ID = 10'd0;

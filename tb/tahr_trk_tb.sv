@@ -37,7 +37,7 @@ module tahr_trk_tb;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
 
-  localparam logic [31:0] ID_VALUE     = 32'h54524B02;
+  localparam logic [31:0] ID_VALUE     = 32'h54524B03;
   localparam logic [31:0] NCO_RUN      = 32'h1;
   localparam logic [31:0] LOOP_ENABLE  = 32'h2;
   localparam logic [31:0] TEST_PATTERN = 32'h4;
