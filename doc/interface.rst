@@ -13,10 +13,13 @@ This note gives what is seen at the ports and registers. The number formats
 and the arithmetic of each unit are in the specification (Tahr-TRK
 specification, sections "Front end" to "Ratio").
 
-It describes release 1.1, whose ``ID`` reads 0x54524B02. Release 1.0
-(0x54524B01) differs only in a register reset that begins and ends inside a
-standby, which it never passed to the core (see "Register reset during
-standby").
+It describes release 1.3, whose ``ID`` reads 0x54524B03. Releases 1.1 to
+1.2.1 (0x54524B02) can drop the first word after a standby when it follows a
+point's last word within a few cycles, change the sweep results during a
+sweep, and leave the core and register domains in disagreement after a lone
+reset that meets a command or a count update. Release 1.0 (0x54524B01) also
+never passed a register reset that begins and ends inside a standby to the
+core (see "Register reset during standby").
 
 Ports
 -----
@@ -277,7 +280,7 @@ until the core has run again. A register reset that begins and ends while
   wake. A measurement's partial point is never sent.
 * On the first ``core_clk`` edge that the gate lets through after the wake,
   the core aborts the sweep or measurement that it was running, as for any
-  register reset: ``SWEEP_BUSY`` and ``MEASURE_BUSY`` fall on that edge, the
+  register reset: ``SWEEP_BUSY`` and ``MEASURE_BUSY`` fall in the core on that edge, the
   partial point is dropped, and the sweep results, ``FFT_CYCLES`` and
   ``SWEEP_DONE`` read 0 from that edge on. The core takes no command on that
   edge or the next one. A command requested after the reset is taken from
@@ -340,7 +343,7 @@ strobes to the memory's byte mask. Fields not listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x54524B02
+     - 0x54524B03
      - block identifier (release 1.1)
    * - 0x004
      - ``CONTROL``
@@ -509,7 +512,10 @@ A command bit is a request level. Writing 1 sets it; it stays set until the
 core acknowledges it, and then clears. Writing 1 to a request that is already
 pending merges with it (one command is carried out). A request made during
 standby is taken when the core runs again. The core takes one command at a
-time, sweeps before measurements when both are pending.
+time, sweeps before measurements when both are pending. ``STATUS`` shows
+``SWEEP_BUSY`` and ``MEASURE_BUSY`` from the first ``cfg_clk`` edge after
+the core sets or clears them, and the write refusals and table windows
+follow the same bits.
 
 Coarse sweep:
 
