@@ -20,6 +20,10 @@ runs=(
   "+test=band"
   "+test=standby"
   "+test=backpressure"
+  # The next run fails on the RTL of release 1.2.1, which drops a gap word
+  # that reaches the core right behind the last word of a point after
+  # standby.
+  "+test=standby_points"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -3682,6 +3682,145 @@ module tahr_trk_tb;
     $display("FIGURE smp_restart_cycles %0d", smp_restart_max);
   endtask
 
+  // STANDBY AT THE END OF A POINT
+  // Standby is requested once for each offset from 2 to 49 core_clk cycles
+  // before the last beat of a point is due, and held for 2 us. No port shows
+  // when a word reaches the core, so the beat is the reference. A point's last
+  // word is written at most 30 cycles before that beat (Tahr-TRK
+  // specification, "Sample word"), so the stops range from after the core has
+  // taken the last word to before it is written, over two word periods of
+  // 21.3 cycles. The hold is 7.5 word periods, which brings the first word
+  // after the wake close behind it for some of these stops. That gap word
+  // must still start the next point, so every standby gives one gap word and
+  // one point flagged in tuser[1], and no word is dropped.
+  localparam int  END_STANDBY_FIRST  = 2;
+  localparam int  END_STANDBY_LAST   = 49;
+  localparam real END_STANDBY_NS     = 2000.0;
+  localparam int  END_STANDBY_POINTS = 400;
+
+  real standby_request_time = 0.0;
+
+  always @(posedge ctl_standby_req) standby_request_time = $realtime;
+
+  // A point whose last word is number s of the sequence leaves its last beat
+  // at C + s x 16 x T(smp_clk). C is the earliest such origin of three points
+  // before the first standby, and later beats are predicted from the
+  // sequence numbers, so every offset is aimed alike.
+  task automatic test_standby_points();
+    string what = "standby at the end of a point";
+    real word_ns, origin, beat_origin, beat_due, request_at, held;
+    int base, first, flagged, misses, entries;
+    longint drops, drops_before, gaps, jump;
+    logic [31:0] status;
+    watchdog_us = 1500.0;
+    start_run(1);
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    wait_config_idle(20.0);
+    set_samples(4);
+    pattern_expected = 1;
+    drops_within_forbidden = 1;
+    word_ns = 16.0 * smp_period;
+    #5000.0;
+
+    // long measurement, counters cleared in its second point
+    start_measurement(END_STANDBY_POINTS);
+    wait_points(1, 30.0, what);
+    reg_write(DROP_COUNT_ADDR, 0);
+    reg_write(GAP_COUNT_ADDR, 0);
+    wait_points(4, 30.0, what);
+    if (point_real.size() < 4)
+      return;
+
+    // word timing
+    beat_origin = 0.0;
+    for (int index = 1; index <= 3; index++) begin
+      if (point_sequence[index] < 0) begin
+        fail($sformatf("%s: point %0d holds no run of sequence numbers to time the words", what, index));
+        return;
+      end
+      origin = point_time[index] - real'(point_sequence[index] + 15) * word_ns;
+      if (index == 1 || origin < beat_origin)
+        beat_origin = origin;
+    end
+    note($sformatf("%s: word period %0.3f ns, beat origin %0.3f ns, standby %0d to %0d cycles before a last beat",
+                   what, word_ns, beat_origin, END_STANDBY_FIRST, END_STANDBY_LAST));
+
+    // one standby per offset, aimed at the point after the base point
+    base = point_real.size() - 1;
+    misses = 0;
+    entries = 0;
+    for (int offset = END_STANDBY_FIRST; offset <= END_STANDBY_LAST; offset++) begin
+      if (point_sequence[base] < 0) begin
+        fail($sformatf("%s: point %0d holds no run of sequence numbers to aim the standby at offset %0d",
+                       what, base, offset));
+        break;
+      end
+      read_counter(DROP_COUNT_ADDR, drops_before);
+      beat_due = beat_origin + real'(point_sequence[base] + 31) * word_ns;
+      request_at = beat_due - offset * core_period;
+      if (request_at - core_period < $realtime) begin
+        fail($sformatf("%s: offset %0d is already past when its point is known", what, offset));
+        break;
+      end
+      #(request_at - core_period - $realtime);
+      standby_enter();
+      entries++;
+      held = $realtime - standby_request_time;
+      #(END_STANDBY_NS - held);
+      standby_leave();
+
+      // The first point that starts after the wake. Points whose words all
+      // came before the stop leave within 30 cycles of the wake.
+      first = -1;
+      while (first < 0 && $realtime < wake_time + 20000.0) begin
+        @(negedge core_clk);
+        for (int index = point_real.size() - 1; index > base && first < 0; index--)
+          if (point_time[index] > wake_time + 1000.0 && point_time[index - 1] <= wake_time + 1000.0)
+            first = index;
+      end
+      if (first < 0) begin
+        fail($sformatf("%s: no point within 20 us of the wake after standby at offset %0d", what, offset));
+        break;
+      end
+      read_counter(DROP_COUNT_ADDR, drops);
+      jump = point_sequence[first] < 0 || point_sequence[first - 1] < 0 ? -1
+             : point_sequence[first] - point_sequence[first - 1] - 16;
+      if (verbose)
+        note($sformatf("%s: offset %0d, request %0.1f ns before the beat, %0d points since, tuser %0d, %0d words skipped, DROP_COUNT +%0d",
+                       what, offset, beat_due - standby_request_time, first - base, point_user[first], jump,
+                       drops - drops_before));
+      if (!point_user[first][1] || drops != drops_before) begin
+        misses++;
+        fail($sformatf("%s: standby %0d cycles before the last beat of a point, the first point after the wake has tuser %0d and starts %0d words after the point before, DROP_COUNT +%0d",
+                       what, offset, point_user[first], jump, drops - drops_before));
+      end
+      base = first;
+    end
+
+    // totals, read while the measurement still runs
+    #2000.0;
+    read_counter(DROP_COUNT_ADDR, drops);
+    read_counter(GAP_COUNT_ADDR, gaps);
+    read_status(status);
+    if (!status[MEASURE_BUSY])
+      fail($sformatf("%s: the measurement of %0d points ended before the counters were read (STATUS 0x%08h)",
+                     what, END_STANDBY_POINTS, status));
+    flagged = 0;
+    for (int index = 1; index < point_real.size(); index++)
+      flagged += point_user[index][1];
+    note($sformatf("%s: %0d standby entries, GAP_COUNT %0d, %0d points flagged in tuser[1], DROP_COUNT %0d, %0d offsets missed",
+                   what, entries, gaps, flagged, drops, misses));
+    if (entries != END_STANDBY_LAST - END_STANDBY_FIRST + 1)
+      fail($sformatf("%s: %0d standby entries made, expected %0d", what, entries,
+                     END_STANDBY_LAST - END_STANDBY_FIRST + 1));
+    if (drops != 0)
+      fail($sformatf("%s: DROP_COUNT %0d after %0d standby entries in a measurement, expected 0", what, drops,
+                     entries));
+    if (gaps != entries || flagged != entries)
+      fail($sformatf("%s: GAP_COUNT %0d and %0d points flagged in tuser[1] after %0d standby entries, expected %0d of each",
+                     what, gaps, flagged, entries, entries));
+  endtask
+
   // MAIN
   initial begin
     #1.0;
@@ -3689,17 +3828,18 @@ module tahr_trk_tb;
       test_name = "workload";
     verbose = $test$plusargs("verbose");
     case (test_name)
-      "workload":     test_workload();
-      "cic":          test_cic();
-      "loop":         test_loop();
-      "axi":          test_axi();
-      "core_reset":   test_core_reset();
-      "cfg_reset":    test_cfg_reset();
-      "smp_reset":    test_smp_reset();
-      "band":         test_band();
-      "standby":      test_standby();
-      "backpressure": test_backpressure();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "cic":            test_cic();
+      "loop":           test_loop();
+      "axi":            test_axi();
+      "core_reset":     test_core_reset();
+      "cfg_reset":      test_cfg_reset();
+      "smp_reset":      test_smp_reset();
+      "band":           test_band();
+      "standby":        test_standby();
+      "backpressure":   test_backpressure();
+      "standby_points": test_standby_points();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
