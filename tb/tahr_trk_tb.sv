@@ -3821,6 +3821,190 @@ module tahr_trk_tb;
                      what, gaps, flagged, entries, entries));
   endtask
 
+  // SWEEP RESULTS OVER A SWEEP
+  // The results of the last sweep must read unchanged until the next sweep
+  // ends, also through a core reset that cuts that sweep short. The second
+  // sweep differs from the first in every result that the input can move.
+  // BAND_POWER_HI stays 0 because no band of these frames reaches 2^32,
+  // SIGNAL_POWER_HI stays 0 because Ps is positive in both, and FFT_CYCLES is
+  // set by the schedule alone.
+  localparam bit  RESULT_CAN_CHANGE [9] = '{1, 1, 1, 0, 1, 1, 0, 1, 0};
+  localparam real RESULT_READ_LIMIT_US  = 400.0;
+
+  // The core reset of the third sweep comes this long before the end seen in
+  // the second. That places it in the power pass, which takes one bin per
+  // edge (6.4 us) and is followed by the band pass, the seed handshake and
+  // the fall of SWEEP_BUSY. The end is known within one round of reads,
+  // about 1.3 us.
+  localparam real RESET_BEFORE_END_US = 3.5;
+
+  function automatic string result_name(input int index);
+    case (index)
+      0:       return "PEAK_BIN";
+      1:       return "PEAK_POWER";
+      2:       return "BAND_POWER_LO";
+      3:       return "BAND_POWER_HI";
+      4:       return "NOISE_POWER";
+      5:       return "SIGNAL_POWER_LO";
+      6:       return "SIGNAL_POWER_HI";
+      7:       return "SEED";
+      default: return "FFT_CYCLES";
+    endcase
+  endfunction
+
+  task automatic test_sweep_results();
+    string what = "sweep results";
+    logic [31:0] first_results [9];
+    logic [31:0] second_results [9];
+    logic [31:0] seen [9];
+    logic [31:0] first_wrong [9];
+    logic [31:0] window_before [SPECTRUM_BINS];
+    logic [31:0] status, value;
+    real read_time [9];
+    real wrong_time [9];
+    int wrong_reads [9];
+    int rounds, changed_bins;
+    real command_done, last_busy, end_seen, sweep_length, reset_at;
+    bit done_before;
+    watchdog_us = 1500.0;
+    start_run(1);
+
+    // first sweep: the sequence ramp on the test channel
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    reg_write(NCO_FREQ_ADDR, 32'h1000_0000);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h102);
+    reg_write(NOISE_RECIP_ADDR, 32'h8143);
+    wait_config_idle(20.0);
+    #5000.0;
+    run_sweep(400.0);
+    check_ramp_spectrum("first sweep");
+    check_spectrum_window(2, 32'h8143);
+    foreach (SWEEP_RESULT_ADDR[index])
+      reg_read(SWEEP_RESULT_ADDR[index], first_results[index]);
+
+    // second sweep: a tone TRACK_BIN bins from another NCO_FREQ at R = 20,
+    // with a wider band
+    set_tracking_tone(20);
+    configure_tracking(20, NCO_RUN);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h105);
+    reg_write(NOISE_RECIP_ADDR, round_real(16777216.0 / 501.0));
+    wait_config_idle(20.0);
+    #10000.0;
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    command_done = $realtime;
+    wait_status(SWEEP_BUSY, 1, 20.0, "second sweep");
+
+    // every result over and over, judged when STATUS after them still shows
+    // the sweep running
+    foreach (wrong_reads[index])
+      wrong_reads[index] = 0;
+    rounds = 0;
+    last_busy = $realtime;
+    do begin
+      foreach (SWEEP_RESULT_ADDR[index]) begin
+        reg_read(SWEEP_RESULT_ADDR[index], seen[index]);
+        read_time[index] = $realtime;
+      end
+      read_status(status);
+      if (status[SWEEP_BUSY]) begin
+        rounds++;
+        last_busy = $realtime;
+        foreach (seen[index])
+          if (seen[index] !== first_results[index]) begin
+            if (wrong_reads[index] == 0) begin
+              first_wrong[index] = seen[index];
+              wrong_time[index] = read_time[index];
+            end
+            wrong_reads[index]++;
+          end
+      end
+    end while (status[SWEEP_BUSY] && $realtime < command_done + RESULT_READ_LIMIT_US * 1000.0);
+    end_seen = $realtime;
+    if (status[SWEEP_BUSY]) begin
+      fail($sformatf("%s: second sweep still running after %0.0f us", what, RESULT_READ_LIMIT_US));
+      return;
+    end
+    if (!status[SWEEP_DONE])
+      fail($sformatf("%s: second sweep ended without SWEEP_DONE (STATUS 0x%08h)", what, status));
+    foreach (SWEEP_RESULT_ADDR[index])
+      reg_read(SWEEP_RESULT_ADDR[index], second_results[index]);
+    sweep_length = 0.5 * (last_busy + end_seen) - command_done;
+    note($sformatf("%s: %0d rounds of reads in the second sweep, SWEEP_BUSY fell %0.1f to %0.1f us after the command",
+                   what, rounds, (last_busy - command_done) / 1000.0, (end_seen - command_done) / 1000.0));
+
+    foreach (SWEEP_RESULT_ADDR[index]) begin
+      if (verbose)
+        note($sformatf("%s: %s 0x%08h after the first sweep, 0x%08h after the second", what, result_name(index),
+                       first_results[index], second_results[index]));
+      if (wrong_reads[index] > 0)
+        fail($sformatf("%s: %s read 0x%08h with SWEEP_BUSY 1, %0.1f us or more before the second sweep ended, the first sweep left 0x%08h (%0d of %0d reads)",
+                       what, result_name(index), first_wrong[index], (last_busy - wrong_time[index]) / 1000.0,
+                       first_results[index], wrong_reads[index], rounds));
+      if (seen[index] !== first_results[index] && seen[index] !== second_results[index])
+        fail($sformatf("%s: %s read 0x%08h as the second sweep ended, neither the first sweep's 0x%08h nor the second's 0x%08h",
+                       what, result_name(index), seen[index], first_results[index], second_results[index]));
+      if (RESULT_CAN_CHANGE[index] && second_results[index] === first_results[index])
+        fail($sformatf("%s: %s is 0x%08h after both sweeps, so a change in the second cannot be seen", what,
+                       result_name(index), second_results[index]));
+    end
+    read_expect(PEAK_BIN_ADDR, SPECTRUM_BINS + TRACK_BIN, '1, OKAY);
+    read_expect(SEED_ADDR, 32'(longint'(TRACK_NCO_FREQ) + TRACK_BIN * round_real(8388608.0 / 20)), '1, OKAY);
+    read_fft_cycles();
+    check_spectrum_window(5, round_real(16777216.0 / 501.0));
+    window_before = window_power;
+
+    // third sweep, with the test pattern at the same ratio, cut short by a
+    // lone core reset in its power pass
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h102);
+    reg_write(NOISE_RECIP_ADDR, 32'h8143);
+    wait_config_idle(20.0);
+    #10000.0;
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    reset_at = $realtime + sweep_length - RESET_BEFORE_END_US * 1000.0;
+    wait_status(SWEEP_BUSY, 1, 20.0, "third sweep");
+    #(reset_at - 1000.0 - $realtime);
+    read_status(status);
+    done_before = status[SWEEP_DONE];
+    if (!status[SWEEP_BUSY])
+      fail($sformatf("%s: third sweep not running %0.1f us before its expected end (STATUS 0x%08h)", what,
+                     RESET_BEFORE_END_US + 1.0, status));
+    #(reset_at - $realtime);
+    @(posedge core_clk);
+    #2.0;
+    core_rst_n = 0;
+    repeat (4)
+      @(posedge core_clk);
+    #2.0;
+    core_rst_n = 1;
+    #1000.0;
+
+    // the second sweep's results, busy bits 0 and SWEEP_DONE as before
+    read_status(status);
+    if (status[SWEEP_BUSY] || status[MEASURE_BUSY] || status[SWEEP_DONE] !== done_before)
+      fail($sformatf("%s: STATUS 0x%08h after core_rst_n in the third sweep, expected SWEEP_BUSY and MEASURE_BUSY 0 and SWEEP_DONE %0d as before the reset",
+                     what, status, done_before));
+    foreach (SWEEP_RESULT_ADDR[index]) begin
+      reg_read(SWEEP_RESULT_ADDR[index], value);
+      if (value !== second_results[index])
+        fail($sformatf("%s: %s reads 0x%08h after core_rst_n in the third sweep, the second sweep left 0x%08h",
+                       what, result_name(index), value, second_results[index]));
+    end
+    expect_no_command(10.0, "after core_rst_n in the third sweep");
+
+    // The interface leaves open what the spectrum window holds after a cut
+    // sweep, so the bins that its power pass rewrote are only counted.
+    changed_bins = 0;
+    for (int index = 0; index < SPECTRUM_BINS; index++) begin
+      reg_read(SPECTRUM_BASE + 14'(index * 4), value);
+      changed_bins += value !== window_before[index];
+    end
+    note($sformatf("%s: core_rst_n %0.1f us before the end expected from the second sweep, %0d of %0d spectrum bins rewritten",
+                   what, RESET_BEFORE_END_US, changed_bins, SPECTRUM_BINS));
+  endtask
+
   // MAIN
   initial begin
     #1.0;
@@ -3839,6 +4023,7 @@ module tahr_trk_tb;
       "standby":        test_standby();
       "backpressure":   test_backpressure();
       "standby_points": test_standby_points();
+      "sweep_results":  test_sweep_results();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
