@@ -3682,6 +3682,329 @@ module tahr_trk_tb;
     $display("FIGURE smp_restart_cycles %0d", smp_restart_max);
   endtask
 
+  // STANDBY AT THE END OF A POINT
+  // Standby is requested once for each offset from 2 to 49 core_clk cycles
+  // before the last beat of a point is due, and held for 2 us. No port shows
+  // when a word reaches the core, so the beat is the reference. A point's last
+  // word is written at most 30 cycles before that beat (Tahr-TRK
+  // specification, "Sample word"), so the stops range from after the core has
+  // taken the last word to before it is written, over two word periods of
+  // 21.3 cycles. The hold is 7.5 word periods, which brings the first word
+  // after the wake close behind it for some of these stops. That gap word
+  // must still start the next point, so every standby gives one gap word and
+  // one point flagged in tuser[1], and no word is dropped.
+  localparam int  END_STANDBY_FIRST  = 2;
+  localparam int  END_STANDBY_LAST   = 49;
+  localparam real END_STANDBY_NS     = 2000.0;
+  localparam int  END_STANDBY_POINTS = 400;
+
+  real standby_request_time = 0.0;
+
+  always @(posedge ctl_standby_req) standby_request_time = $realtime;
+
+  // A point whose last word is number s of the sequence leaves its last beat
+  // at C + s x 16 x T(smp_clk). C is the earliest such origin of three points
+  // before the first standby, and later beats are predicted from the
+  // sequence numbers, so every offset is aimed alike.
+  task automatic test_standby_points();
+    string what = "standby at the end of a point";
+    real word_ns, origin, beat_origin, beat_due, request_at, held;
+    int base, first, flagged, misses, entries;
+    longint drops, drops_before, gaps, jump;
+    logic [31:0] status;
+    watchdog_us = 1500.0;
+    start_run(1);
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    wait_config_idle(20.0);
+    set_samples(4);
+    pattern_expected = 1;
+    drops_within_forbidden = 1;
+    word_ns = 16.0 * smp_period;
+    #5000.0;
+
+    // long measurement, counters cleared in its second point
+    start_measurement(END_STANDBY_POINTS);
+    wait_points(1, 30.0, what);
+    reg_write(DROP_COUNT_ADDR, 0);
+    reg_write(GAP_COUNT_ADDR, 0);
+    wait_points(4, 30.0, what);
+    if (point_real.size() < 4)
+      return;
+
+    // word timing
+    beat_origin = 0.0;
+    for (int index = 1; index <= 3; index++) begin
+      if (point_sequence[index] < 0) begin
+        fail($sformatf("%s: point %0d holds no run of sequence numbers to time the words", what, index));
+        return;
+      end
+      origin = point_time[index] - real'(point_sequence[index] + 15) * word_ns;
+      if (index == 1 || origin < beat_origin)
+        beat_origin = origin;
+    end
+    note($sformatf("%s: word period %0.3f ns, beat origin %0.3f ns, standby %0d to %0d cycles before a last beat",
+                   what, word_ns, beat_origin, END_STANDBY_FIRST, END_STANDBY_LAST));
+
+    // one standby per offset, aimed at the point after the base point
+    base = point_real.size() - 1;
+    misses = 0;
+    entries = 0;
+    for (int offset = END_STANDBY_FIRST; offset <= END_STANDBY_LAST; offset++) begin
+      if (point_sequence[base] < 0) begin
+        fail($sformatf("%s: point %0d holds no run of sequence numbers to aim the standby at offset %0d",
+                       what, base, offset));
+        break;
+      end
+      read_counter(DROP_COUNT_ADDR, drops_before);
+      beat_due = beat_origin + real'(point_sequence[base] + 31) * word_ns;
+      request_at = beat_due - offset * core_period;
+      if (request_at - core_period < $realtime) begin
+        fail($sformatf("%s: offset %0d is already past when its point is known", what, offset));
+        break;
+      end
+      #(request_at - core_period - $realtime);
+      standby_enter();
+      entries++;
+      held = $realtime - standby_request_time;
+      #(END_STANDBY_NS - held);
+      standby_leave();
+
+      // The first point that starts after the wake. Points whose words all
+      // came before the stop leave within 30 cycles of the wake.
+      first = -1;
+      while (first < 0 && $realtime < wake_time + 20000.0) begin
+        @(negedge core_clk);
+        for (int index = point_real.size() - 1; index > base && first < 0; index--)
+          if (point_time[index] > wake_time + 1000.0 && point_time[index - 1] <= wake_time + 1000.0)
+            first = index;
+      end
+      if (first < 0) begin
+        fail($sformatf("%s: no point within 20 us of the wake after standby at offset %0d", what, offset));
+        break;
+      end
+      read_counter(DROP_COUNT_ADDR, drops);
+      jump = point_sequence[first] < 0 || point_sequence[first - 1] < 0 ? -1
+             : point_sequence[first] - point_sequence[first - 1] - 16;
+      if (verbose)
+        note($sformatf("%s: offset %0d, request %0.1f ns before the beat, %0d points since, tuser %0d, %0d words skipped, DROP_COUNT +%0d",
+                       what, offset, beat_due - standby_request_time, first - base, point_user[first], jump,
+                       drops - drops_before));
+      if (!point_user[first][1] || drops != drops_before) begin
+        misses++;
+        fail($sformatf("%s: standby %0d cycles before the last beat of a point, the first point after the wake has tuser %0d and starts %0d words after the point before, DROP_COUNT +%0d",
+                       what, offset, point_user[first], jump, drops - drops_before));
+      end
+      base = first;
+    end
+
+    // totals, read while the measurement still runs
+    #2000.0;
+    read_counter(DROP_COUNT_ADDR, drops);
+    read_counter(GAP_COUNT_ADDR, gaps);
+    read_status(status);
+    if (!status[MEASURE_BUSY])
+      fail($sformatf("%s: the measurement of %0d points ended before the counters were read (STATUS 0x%08h)",
+                     what, END_STANDBY_POINTS, status));
+    flagged = 0;
+    for (int index = 1; index < point_real.size(); index++)
+      flagged += point_user[index][1];
+    note($sformatf("%s: %0d standby entries, GAP_COUNT %0d, %0d points flagged in tuser[1], DROP_COUNT %0d, %0d offsets missed",
+                   what, entries, gaps, flagged, drops, misses));
+    if (entries != END_STANDBY_LAST - END_STANDBY_FIRST + 1)
+      fail($sformatf("%s: %0d standby entries made, expected %0d", what, entries,
+                     END_STANDBY_LAST - END_STANDBY_FIRST + 1));
+    if (drops != 0)
+      fail($sformatf("%s: DROP_COUNT %0d after %0d standby entries in a measurement, expected 0", what, drops,
+                     entries));
+    if (gaps != entries || flagged != entries)
+      fail($sformatf("%s: GAP_COUNT %0d and %0d points flagged in tuser[1] after %0d standby entries, expected %0d of each",
+                     what, gaps, flagged, entries, entries));
+  endtask
+
+  // SWEEP RESULTS OVER A SWEEP
+  // The results of the last sweep must read unchanged until the next sweep
+  // ends, also through a core reset that cuts that sweep short. The second
+  // sweep differs from the first in every result that the input can move.
+  // BAND_POWER_HI stays 0 because no band of these frames reaches 2^32,
+  // SIGNAL_POWER_HI stays 0 because Ps is positive in both, and FFT_CYCLES is
+  // set by the schedule alone.
+  localparam bit  RESULT_CAN_CHANGE [9] = '{1, 1, 1, 0, 1, 1, 0, 1, 0};
+  localparam real RESULT_READ_LIMIT_US  = 400.0;
+
+  // The core reset of the third sweep comes this long before the end seen in
+  // the second. That places it in the power pass, which takes one bin per
+  // edge (6.4 us) and is followed by the band pass, the seed handshake and
+  // the fall of SWEEP_BUSY. The end is known within one round of reads,
+  // about 1.3 us.
+  localparam real RESET_BEFORE_END_US = 3.5;
+
+  function automatic string result_name(input int index);
+    case (index)
+      0:       return "PEAK_BIN";
+      1:       return "PEAK_POWER";
+      2:       return "BAND_POWER_LO";
+      3:       return "BAND_POWER_HI";
+      4:       return "NOISE_POWER";
+      5:       return "SIGNAL_POWER_LO";
+      6:       return "SIGNAL_POWER_HI";
+      7:       return "SEED";
+      default: return "FFT_CYCLES";
+    endcase
+  endfunction
+
+  task automatic test_sweep_results();
+    string what = "sweep results";
+    logic [31:0] first_results [9];
+    logic [31:0] second_results [9];
+    logic [31:0] seen [9];
+    logic [31:0] first_wrong [9];
+    logic [31:0] window_before [SPECTRUM_BINS];
+    logic [31:0] status, value;
+    real read_time [9];
+    real wrong_time [9];
+    int wrong_reads [9];
+    int rounds, changed_bins;
+    real command_done, last_busy, end_seen, sweep_length, reset_at;
+    bit done_before;
+    watchdog_us = 1500.0;
+    start_run(1);
+
+    // first sweep: the sequence ramp on the test channel
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    reg_write(NCO_FREQ_ADDR, 32'h1000_0000);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h102);
+    reg_write(NOISE_RECIP_ADDR, 32'h8143);
+    wait_config_idle(20.0);
+    #5000.0;
+    run_sweep(400.0);
+    check_ramp_spectrum("first sweep");
+    check_spectrum_window(2, 32'h8143);
+    foreach (SWEEP_RESULT_ADDR[index])
+      reg_read(SWEEP_RESULT_ADDR[index], first_results[index]);
+
+    // second sweep: a tone TRACK_BIN bins from another NCO_FREQ at R = 20,
+    // with a wider band
+    set_tracking_tone(20);
+    configure_tracking(20, NCO_RUN);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h105);
+    reg_write(NOISE_RECIP_ADDR, round_real(16777216.0 / 501.0));
+    wait_config_idle(20.0);
+    #10000.0;
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    command_done = $realtime;
+    wait_status(SWEEP_BUSY, 1, 20.0, "second sweep");
+
+    // every result over and over, judged when STATUS after them still shows
+    // the sweep running
+    foreach (wrong_reads[index])
+      wrong_reads[index] = 0;
+    rounds = 0;
+    last_busy = $realtime;
+    do begin
+      foreach (SWEEP_RESULT_ADDR[index]) begin
+        reg_read(SWEEP_RESULT_ADDR[index], seen[index]);
+        read_time[index] = $realtime;
+      end
+      read_status(status);
+      if (status[SWEEP_BUSY]) begin
+        rounds++;
+        last_busy = $realtime;
+        foreach (seen[index])
+          if (seen[index] !== first_results[index]) begin
+            if (wrong_reads[index] == 0) begin
+              first_wrong[index] = seen[index];
+              wrong_time[index] = read_time[index];
+            end
+            wrong_reads[index]++;
+          end
+      end
+    end while (status[SWEEP_BUSY] && $realtime < command_done + RESULT_READ_LIMIT_US * 1000.0);
+    end_seen = $realtime;
+    if (status[SWEEP_BUSY]) begin
+      fail($sformatf("%s: second sweep still running after %0.0f us", what, RESULT_READ_LIMIT_US));
+      return;
+    end
+    if (!status[SWEEP_DONE])
+      fail($sformatf("%s: second sweep ended without SWEEP_DONE (STATUS 0x%08h)", what, status));
+    foreach (SWEEP_RESULT_ADDR[index])
+      reg_read(SWEEP_RESULT_ADDR[index], second_results[index]);
+    sweep_length = 0.5 * (last_busy + end_seen) - command_done;
+    note($sformatf("%s: %0d rounds of reads in the second sweep, SWEEP_BUSY fell %0.1f to %0.1f us after the command",
+                   what, rounds, (last_busy - command_done) / 1000.0, (end_seen - command_done) / 1000.0));
+
+    foreach (SWEEP_RESULT_ADDR[index]) begin
+      if (verbose)
+        note($sformatf("%s: %s 0x%08h after the first sweep, 0x%08h after the second", what, result_name(index),
+                       first_results[index], second_results[index]));
+      if (wrong_reads[index] > 0)
+        fail($sformatf("%s: %s read 0x%08h with SWEEP_BUSY 1, %0.1f us or more before the second sweep ended, the first sweep left 0x%08h (%0d of %0d reads)",
+                       what, result_name(index), first_wrong[index], (last_busy - wrong_time[index]) / 1000.0,
+                       first_results[index], wrong_reads[index], rounds));
+      if (seen[index] !== first_results[index] && seen[index] !== second_results[index])
+        fail($sformatf("%s: %s read 0x%08h as the second sweep ended, neither the first sweep's 0x%08h nor the second's 0x%08h",
+                       what, result_name(index), seen[index], first_results[index], second_results[index]));
+      if (RESULT_CAN_CHANGE[index] && second_results[index] === first_results[index])
+        fail($sformatf("%s: %s is 0x%08h after both sweeps, so a change in the second cannot be seen", what,
+                       result_name(index), second_results[index]));
+    end
+    read_expect(PEAK_BIN_ADDR, SPECTRUM_BINS + TRACK_BIN, '1, OKAY);
+    read_expect(SEED_ADDR, 32'(longint'(TRACK_NCO_FREQ) + TRACK_BIN * round_real(8388608.0 / 20)), '1, OKAY);
+    read_fft_cycles();
+    check_spectrum_window(5, round_real(16777216.0 / 501.0));
+    window_before = window_power;
+
+    // third sweep, with the test pattern at the same ratio, cut short by a
+    // lone core reset in its power pass
+    reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
+    reg_write(SWEEP_CONFIG_ADDR, 32'h102);
+    reg_write(NOISE_RECIP_ADDR, 32'h8143);
+    wait_config_idle(20.0);
+    #10000.0;
+    sweep_count++;
+    reg_write(COMMAND_ADDR, 1);
+    reset_at = $realtime + sweep_length - RESET_BEFORE_END_US * 1000.0;
+    wait_status(SWEEP_BUSY, 1, 20.0, "third sweep");
+    #(reset_at - 1000.0 - $realtime);
+    read_status(status);
+    done_before = status[SWEEP_DONE];
+    if (!status[SWEEP_BUSY])
+      fail($sformatf("%s: third sweep not running %0.1f us before its expected end (STATUS 0x%08h)", what,
+                     RESET_BEFORE_END_US + 1.0, status));
+    #(reset_at - $realtime);
+    @(posedge core_clk);
+    #2.0;
+    core_rst_n = 0;
+    repeat (4)
+      @(posedge core_clk);
+    #2.0;
+    core_rst_n = 1;
+    #1000.0;
+
+    // the second sweep's results, busy bits 0 and SWEEP_DONE as before
+    read_status(status);
+    if (status[SWEEP_BUSY] || status[MEASURE_BUSY] || status[SWEEP_DONE] !== done_before)
+      fail($sformatf("%s: STATUS 0x%08h after core_rst_n in the third sweep, expected SWEEP_BUSY and MEASURE_BUSY 0 and SWEEP_DONE %0d as before the reset",
+                     what, status, done_before));
+    foreach (SWEEP_RESULT_ADDR[index]) begin
+      reg_read(SWEEP_RESULT_ADDR[index], value);
+      if (value !== second_results[index])
+        fail($sformatf("%s: %s reads 0x%08h after core_rst_n in the third sweep, the second sweep left 0x%08h",
+                       what, result_name(index), value, second_results[index]));
+    end
+    expect_no_command(10.0, "after core_rst_n in the third sweep");
+
+    // The interface leaves open what the spectrum window holds after a cut
+    // sweep, so the bins that its power pass rewrote are only counted.
+    changed_bins = 0;
+    for (int index = 0; index < SPECTRUM_BINS; index++) begin
+      reg_read(SPECTRUM_BASE + 14'(index * 4), value);
+      changed_bins += value !== window_before[index];
+    end
+    note($sformatf("%s: core_rst_n %0.1f us before the end expected from the second sweep, %0d of %0d spectrum bins rewritten",
+                   what, RESET_BEFORE_END_US, changed_bins, SPECTRUM_BINS));
+  endtask
+
   // MAIN
   initial begin
     #1.0;
@@ -3689,17 +4012,19 @@ module tahr_trk_tb;
       test_name = "workload";
     verbose = $test$plusargs("verbose");
     case (test_name)
-      "workload":     test_workload();
-      "cic":          test_cic();
-      "loop":         test_loop();
-      "axi":          test_axi();
-      "core_reset":   test_core_reset();
-      "cfg_reset":    test_cfg_reset();
-      "smp_reset":    test_smp_reset();
-      "band":         test_band();
-      "standby":      test_standby();
-      "backpressure": test_backpressure();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "cic":            test_cic();
+      "loop":           test_loop();
+      "axi":            test_axi();
+      "core_reset":     test_core_reset();
+      "cfg_reset":      test_cfg_reset();
+      "smp_reset":      test_smp_reset();
+      "band":           test_band();
+      "standby":        test_standby();
+      "backpressure":   test_backpressure();
+      "standby_points": test_standby_points();
+      "sweep_results":  test_sweep_results();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
