@@ -286,7 +286,7 @@ module trk_spectrum (
   logic       peak_band_load;
   logic [2:0] peak_band_clk;
 
-  assign peak_band_load = results_clear || (state == IDLE && start) ||
+  assign peak_band_load = (state == IDLE && start) ||
                           (state == POWER && power_valid && peak_higher) || band_valid[2];
 
   for (genvar slice = 0; slice < 3; slice++) begin : g_peak_band
@@ -299,7 +299,7 @@ module trk_spectrum (
   end
 
   always_ff @(posedge peak_band_clk[0]) begin
-    if (results_clear || (state == IDLE && start)) begin
+    if (state == IDLE && start) begin
       peak_power <= '0;
     end else if (state == POWER && power_valid && peak_higher) begin
       peak_power <= power_value;
@@ -307,7 +307,7 @@ module trk_spectrum (
   end
 
   always_ff @(posedge peak_band_clk[1]) begin
-    if (results_clear || (state == IDLE && start)) begin
+    if (state == IDLE && start) begin
       peak_bin <= '0;
       band_power_low <= '0;
     end else if (state == POWER && power_valid && peak_higher) begin
@@ -318,7 +318,7 @@ module trk_spectrum (
   end
 
   always_ff @(posedge peak_band_clk[2]) begin
-    if (results_clear || (state == IDLE && start)) begin
+    if (state == IDLE && start) begin
       band_power_high <= '0;
     end else if (band_valid[2]) begin
       band_power_high <= sum_result[39:20];
@@ -329,7 +329,7 @@ module trk_spectrum (
   logic       estimate_load;
   logic [3:0] estimate_clk;
 
-  assign estimate_load = results_clear || (state == NOISE && multiply_step == 5'd23) ||
+  assign estimate_load = (state == NOISE && multiply_step == 5'd23) ||
                          (state == SEED_ADD) || (state == SIGNAL_SUBTRACT);
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_estimate
@@ -342,33 +342,25 @@ module trk_spectrum (
   end
 
   always_ff @(posedge estimate_clk[0]) begin
-    if (results_clear) begin
-      noise_power <= '0;
-    end else if (state == NOISE && multiply_step == 5'd23) begin
+    if (state == NOISE && multiply_step == 5'd23) begin
       noise_power <= multiply_sum[32:1];
     end
   end
 
   always_ff @(posedge estimate_clk[1]) begin
-    if (results_clear) begin
-      seed <= '0;
-    end else if (state == SEED_ADD) begin
+    if (state == SEED_ADD) begin
       seed <= sum_result[31:0];
     end
   end
 
   always_ff @(posedge estimate_clk[2]) begin
-    if (results_clear) begin
-      signal_power_low <= '0;
-    end else if (state == SIGNAL_SUBTRACT) begin
+    if (state == SIGNAL_SUBTRACT) begin
       signal_power_low <= sum_result[20:0];
     end
   end
 
   always_ff @(posedge estimate_clk[3]) begin
-    if (results_clear) begin
-      signal_power_high <= '0;
-    end else if (state == SIGNAL_SUBTRACT) begin
+    if (state == SIGNAL_SUBTRACT) begin
       signal_power_high <= sum_result[40:21];
     end
   end

@@ -48,8 +48,11 @@ set synth_dont_use [concat $dont_use {
 }]
 
 # Synthesis alone times the functional clocks with this setup uncertainty in ns, because its own
-# estimate of the wires passed the wide CIC adders as near-ripple chains.
-set synth_setup_margin 3.0
+# estimate of the wires passed the wide CIC adders as near-ripple chains. It was 3.0 ns until the
+# routed core and sample clocks kept 1.6 and 2.2 ns of slack at the slow corner (route-63), and the
+# 0.5 ns given back holds the area within the utilization target after the point queue and result
+# commit were added.
+set synth_setup_margin 2.5
 
 # Cell budget of each unit, with the instances that each row counts. The row without instances takes
 # every cell that no other row claims.
