@@ -47,7 +47,7 @@ set_dont_touch [concat $kept_cells $sync_registers]
 puts "kept cells: [llength $kept_cells] clock cells, [llength $sync_registers] synchronizer register bits"
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # CELLS PER UNIT
 set counts {}
