@@ -22,6 +22,27 @@ mkdir -p "$out/release_1_1"
 git -C "$root" archive "$release_1_1" rtl | tar -x -C "$out/release_1_1" ||
   { echo "FAIL no RTL of release 1.1 at commit $release_1_1"; exit 1; }
 
+# RELEASE 1.3
+# These units changed their function in release 1.3 (point queue, result commit, one-flop
+# crossings), so part a compares them with the RTL of that release, read with its gates as
+# wires, in place of release 1.1. For the RTL of that commit part a is then the same design on
+# both sides, and part b alone proves the gates. The function itself is left to the bench.
+release_1_3=76c38e4
+changed_units=" trk_fft trk_ratio trk_registers trk_result_stream trk_sample_fifo trk_sequencer trk_spectrum "
+mkdir -p "$out/release_1_3"
+git -C "$root" archive "$release_1_3" rtl | tar -x -C "$out/release_1_3" ||
+  { echo "FAIL no RTL of release 1.3 at commit $release_1_3"; exit 1; }
+cat > "$out/open_gate.sv" <<'VERILOG'
+module trk_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+  assign gclk = clk;
+endmodule
+VERILOG
+
 # UNITS
 units=()
 for file in "$rtl"/trk_*.sv; do
@@ -58,6 +79,8 @@ import re
 from pyosys import libyosys as ys
 
 unit = os.environ["PROOF_UNIT"]
+OLD = os.environ.get("PROOF_OLD_NAME", "release 1.1")
+OLD_OPEN = os.environ.get("PROOF_OLD_OPEN") == "1"
 folder = os.environ["PROOF_DIR"]
 cells = os.environ["PROOF_CELLS"]
 CLOCKED = ("$dff", "$adff", "$aldff", "$dffsr")
@@ -77,10 +100,12 @@ def plain(name):
     return name.str()[1:] if name.str().startswith("\\") else name.str()
 
 
-def elaborate(files):
+# The reference of a unit changed after release 1.1 brings its gates as wires of its own.
+def elaborate(files, reference=False):
     design = ys.Design()
     ys.run_pass(f"read_verilog -sv {cells}", design)
-    ys.run_pass(f"read_slang {files} --top {unit} --blackboxed-module trk_clock_gate", design)
+    boxed = "" if reference and OLD_OPEN else " --blackboxed-module trk_clock_gate"
+    ys.run_pass(f"read_slang {files} --top {unit}{boxed}", design)
     ys.run_pass(f"hierarchy -top {unit}", design)
     ys.run_pass("proc; flatten; delete t:$scopeinfo; chformal -remove; opt_clean", design)
     ys.run_pass("memory -nomap; memory_map; dffunmap; setundef -zero; opt_clean", design)
@@ -237,7 +262,7 @@ def element(module, name, width):
     elif len(bounds) == 2 and all(bound.strip().isdigit() for bound in bounds):
         left, right = (int(bound) for bound in bounds)
     else:
-        problems.append(f"the range of array {match[1]} of release 1.2 is not one the proof reads")
+        problems.append(f"the range of array {match[1]} of the RTL is not one the proof reads")
         return None
     if abs(right - left) + 1 != count or not min(left, right) <= index <= max(left, right):
         return None
@@ -264,13 +289,13 @@ def ports(module):
 
 
 # GATES OF BOTH RELEASES
-old = elaborate(os.environ["PROOF_OLD_FILES"])
+old = elaborate(os.environ["PROOF_OLD_FILES"], True)
 new = elaborate(os.environ["PROOF_NEW_FILES"])
 top = new.top_module()
 old_gates = {plain(cell.name) for cell in gates(old.top_module())}
 new_gates = {plain(cell.name) for cell in gates(top)}
 for name in sorted(old_gates - new_gates):
-    problems.append(f"gate {name} of release 1.1 is gone")
+    problems.append(f"gate {name} of {OLD} is gone")
 compared = old_gates & new_gates
 summary = [f"compared {name}" for name in sorted(compared)]
 
@@ -356,7 +381,7 @@ ys.run_pass(f"opt_clean; rename {unit} hold; write_rtlil {folder}/hold.il", new)
 # WIRE MODELS
 sides = {}
 for side, variable in (("gold", "PROOF_OLD_FILES"), ("gate", "PROOF_NEW_FILES")):
-    design = elaborate(os.environ[variable])
+    design = elaborate(os.environ[variable], side == "gold")
     module = design.top_module()
     open_gates(module, compared)
     ys.run_pass("opt_clean", design)
@@ -385,7 +410,7 @@ for name in sorted(paired):
         problems.append(f"register {name} changed width")
 
 # PAIRING BY BITS
-# A register of release 1.1 that was split into slices keeps its name on a wire in release 1.2.
+# A register of the reference that was split into slices keeps its name on a wire in the RTL.
 # Each bit of that wire must come straight from one flop bit that no other bit claims.
 aliases = Aliases(gate_top)
 owner = {aliases.find(sig): (name, bit) for name, flop in gate_registers.items()
@@ -396,7 +421,7 @@ for name in sorted(set(gold_registers) - paired):
     flop = gold_registers[name]
     sig = element(gate_top, name, flop.q.size())
     if sig is None:
-        problems.append(f"register {name} of release 1.1 has no partner")
+        problems.append(f"register {name} of {OLD} has no partner")
         continue
     bits = []
     for index, bit in enumerate(sig.bits()):
@@ -404,18 +429,18 @@ for name in sorted(set(gold_registers) - paired):
         if partner is None or partner[0] in paired:
             continue
         if partner in claimed:
-            problems.append(f"bit {partner[1]} of register {partner[0]} of release 1.2 "
+            problems.append(f"bit {partner[1]} of register {partner[0]} of the RTL "
                             f"drives {claimed[partner][0]}[{claimed[partner][1]}] and {name}[{index}]")
             continue
         if set(gate_registers[partner[0]].roles) != set(flop.roles):
-            problems.append(f"register {name} of release 1.1 and {partner[0]} of release 1.2 are "
+            problems.append(f"register {name} of {OLD} and {partner[0]} of the RTL are "
                             f"different kinds of flop")
             continue
         claimed[partner] = (name, index)
         bits.append((index, partner))
     if len(bits) < flop.q.size():
         missing = set(range(flop.q.size())) - {index for index, _ in bits}
-        problems.append(f"register {name} of release 1.1 has no partner for bits {ranges(missing)}")
+        problems.append(f"register {name} of {OLD} has no partner for bits {ranges(missing)}")
         continue
     split[name] = [(gate_registers[partner], bit) for _, (partner, bit) in bits]
     summary.append(f"split {name}")
@@ -423,10 +448,10 @@ alone = set()
 for name in sorted(set(gate_registers) - paired):
     missing = {bit for bit in range(gate_registers[name].q.size()) if (name, bit) not in claimed}
     if len(missing) == gate_registers[name].q.size():
-        problems.append(f"register {name} of release 1.2 has no partner")
+        problems.append(f"register {name} of the RTL has no partner")
         alone.add(name)
     elif missing:
-        problems.append(f"register {name} of release 1.2 has no partner for bits {ranges(missing)}")
+        problems.append(f"register {name} of the RTL has no partner for bits {ranges(missing)}")
 alone |= set(gold_registers) - paired - set(split)
 
 # REGISTER PORTS
@@ -465,10 +490,10 @@ for wire in gold_top.wires_.values():
     role = plain(wire.name).split(":")[0]
     for bit in ys.SigSpec(wire).bits() if wire.port_output else []:
         roles.setdefault(role, set()).add(aliases.find(bit))
-reasons = [f"release 1.1 has gate {name}" for name in sorted(old_gates)]
-reasons += [f"release 1.1 has {kind}" for role, kind in (("latch", "latches"), ("set", "flops with set and clear"))
+reasons = [f"{OLD} has gate {name}" for name in sorted(old_gates)]
+reasons += [f"{OLD} has {kind}" for role, kind in (("latch", "latches"), ("set", "flops with set and clear"))
             if role in roles]
-reasons += [f"release 1.1 has more than one {role}" for role in ("clock", "reset") if len(roles.get(role, ())) > 1]
+reasons += [f"{OLD} has more than one {role}" for role in ("clock", "reset") if len(roles.get(role, ())) > 1]
 pending = [(bit, role) for role in ("clock", "reset") for bit in roles.get(role, ())]
 seen = set()
 while pending:
@@ -607,16 +632,23 @@ points() {
 
 limit=60
 prove() {
-  local unit=$1 dir=$out/$1 status
+  local unit=$1 dir=$out/$1 status reference=release_1_1 name="release 1.1" open=0 old_files
   mkdir -p "$dir"
-  if [ ! -f "$out/release_1_1/rtl/$unit.sv" ]; then
-    echo "FAIL $unit: release 1.1 has no $unit"
+  if [[ $changed_units == *" $unit "* ]]; then
+    reference=release_1_3
+    name="release 1.3"
+    open=1
+  fi
+  if [ ! -f "$out/$reference/rtl/$unit.sv" ]; then
+    echo "FAIL $unit: $name has no $unit"
     return
   fi
+  old_files=$(sources "$out/$reference/rtl" "$out/$reference/rtl/$unit.sv")
+  [ $open -eq 0 ] || old_files=$(echo "$old_files" | sed "s#$out/$reference/rtl/trk_clock_gate.sv#$out/open_gate.sv#")
 
   # MODELS
-  PROOF_UNIT=$unit PROOF_DIR=$dir PROOF_CELLS=$out/cells.v \
-    PROOF_OLD_FILES=$(sources "$out/release_1_1/rtl" "$out/release_1_1/rtl/$unit.sv") \
+  PROOF_UNIT=$unit PROOF_DIR=$dir PROOF_CELLS=$out/cells.v PROOF_OLD_NAME=$name PROOF_OLD_OPEN=$open \
+    PROOF_OLD_FILES=$old_files \
     PROOF_NEW_FILES=$(sources "$rtl" "$rtl/$unit.sv") \
     timeout $limit yosys -q -l "$dir/model.log" -y "$out/gate_model.py" > "$dir/model.out" 2>&1
   status=$?
@@ -719,10 +751,11 @@ prove() {
   # VERDICT
   local notes=()
   number=$(grep -c "^split " "$dir/summary.txt")
-  [ "$number" -eq 0 ] || notes+=("$number register$([ "$number" -eq 1 ] || echo s) of release 1.1 paired by bits")
+  [ "$number" -eq 0 ] || notes+=("$number register$([ "$number" -eq 1 ] || echo s) of $name paired by bits")
   [ $depth -eq 0 ] || notes+=("part a by induction over $depth clock edges")
   number=$(grep -c "^compared " "$dir/summary.txt")
-  [ "$number" -eq 0 ] || notes+=("$number gate of release 1.1 compared at its pins")
+  [ "$number" -eq 0 ] || notes+=("$number gate of $name compared at its pins")
+  [ $open -eq 0 ] || notes+=("part a against $name")
   echo "PROVED $unit: $gates gates, $(awk '$1 == "gated" { print $2 }' "$dir/summary.txt") gated flops$(
     [ ${#notes[@]} -eq 0 ] || (IFS=';'; echo " (${notes[*]})" | sed 's/;/; /g'))"
 }
