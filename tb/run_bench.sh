@@ -20,12 +20,6 @@ runs=(
   "+test=band"
   "+test=standby"
   "+test=backpressure"
-  # The next two fail on the RTL of release 1.2.1. It drops a gap word that
-  # reaches the core right behind the last word of a point after standby,
-  # and it changes the sweep results during the spectrum pass, also in a
-  # sweep that a core reset cuts short.
-  "+test=standby_points"
-  "+test=sweep_results"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

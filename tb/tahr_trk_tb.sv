@@ -3712,8 +3712,10 @@ module tahr_trk_tb;
     int base, first, flagged, misses, entries;
     longint drops, drops_before, gaps, jump;
     logic [31:0] status;
-    watchdog_us = 1500.0;
+    // The run follows another test, so the watchdog counts from here.
+    watchdog_us = $realtime / 1000.0 + 1500.0;
     start_run(1);
+    clear_point_log();
     reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
     wait_config_idle(20.0);
     set_samples(4);
@@ -3866,8 +3868,10 @@ module tahr_trk_tb;
     int rounds, changed_bins;
     real command_done, last_busy, end_seen, sweep_length, reset_at;
     bit done_before;
-    watchdog_us = 1500.0;
+    // The run follows another test, so the watchdog counts from here.
+    watchdog_us = $realtime / 1000.0 + 1500.0;
     start_run(1);
+    clear_point_log();
 
     // first sweep: the sequence ramp on the test channel
     reg_write(CONTROL_ADDR, NCO_RUN | TEST_PATTERN);
@@ -4016,11 +4020,17 @@ module tahr_trk_tb;
       "cic":            test_cic();
       "loop":           test_loop();
       "axi":            test_axi();
-      "core_reset":     test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_sweep_results();
+      end
       "cfg_reset":      test_cfg_reset();
       "smp_reset":      test_smp_reset();
       "band":           test_band();
-      "standby":        test_standby();
+      "standby": begin
+        test_standby();
+        test_standby_points();
+      end
       "backpressure":   test_backpressure();
       "standby_points": test_standby_points();
       "sweep_results":  test_sweep_results();
