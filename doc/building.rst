@@ -26,9 +26,9 @@ The test command, which CI runs, is::
     make -k -j2 ci
 
 It runs the reference model's check, the sign-off command's lock, design,
-bench, mutants and coverage checks, the proof of the register gates against
-release 1.1 and its self-test, the proofs of mutants 93, 105 and 113 with
-their self-tests, the four-state reset check, the workload on the RTL with
+bench, mutants and coverage checks, the proof of the register gates and its
+self-test, the proofs of mutants 93, 105 and 113 with their self-tests, the
+crossing check and its self-test, the four-state reset check, the workload on the RTL with
 the root gate and memory gate monitors and their self-tests, the flow
 through detailed placement with its checks and their self-tests, the scan
 flush on the placed netlist, the equivalence proof and the early sign-off of
@@ -87,10 +87,16 @@ Make targets
        ``memory-gate-selftest`` shows the monitor refusing gates that drop
        the edge after an access
    * - ``make gate-proof``
-     - every unit proved against its release 1.1 RTL with the register
-       gates as wires, and every flop behind a closed gate proved to hold
-       (about 10 s); ``gate-proof-selftest`` shows a gate whose enable misses
-       a load condition refused
+     - every unit proved against its reference RTL with the register gates
+       as wires (release 1.1, or release 1.3 for the seven units whose
+       function changed there), and every flop behind a closed gate proved to
+       hold (a few seconds); ``gate-proof-selftest`` shows a gate whose enable
+       misses a load condition refused
+   * - ``make crossing-check``
+     - every flop and reset net whose lone reset can change it in the other
+       domain's cycle reaches at most one flop or gate of core or cfg that
+       lacks that reset (about 1 s); ``crossing-check-selftest`` shows a
+       small block with a raw request and a raw reset refused
    * - ``make gate-report``
      - clock gates and gated flops of each unit on the routed layout
    * - ``make power-breakdown``
@@ -121,13 +127,13 @@ Make targets
      - every stage from a clean checkout to the GDS, the sign-off,
        routed-check, clock-check, the workload on the routed netlist, the
        scan flush through the routed chains, the reset state, the views with
-       their check, the memory slack, the sequence carry run and the power
-       breakdown; ``SIGNOFF_FLAGS`` passes ``--record`` or ``--release`` to
+       their check, the memory slack, the sequence carry run, the power
+       breakdown and the crossing check; ``SIGNOFF_FLAGS`` passes ``--record`` or ``--release`` to
        the sign-off command. It runs under ``make -k -j2`` too.
    * - ``make ci``
      - the checks of the placed design with their self-tests, the model
-       check, the bench, mutants, coverage, the gate proof and the mutant
-       proofs
+       check, the bench, mutants, coverage, the gate proof, the mutant
+       proofs and the crossing check
 
 Repository
 ----------
@@ -156,7 +162,11 @@ Repository
    * - ``scripts``
      - the project's checks and their self-tests
    * - ``tests``
-     - monitors bound into the design, proofs and the reset-state bench
+     - monitors bound into the design, proofs, the reset-state bench and the
+       crossing check's self-test block
+   * - ``eco``
+     - the ECO scripts and patches of release 1.1, which run only at commit
+       28ba1df
    * - ``signoff``
      - the sign-off configuration, the locked limits and the supply points
    * - ``tools``

@@ -194,7 +194,9 @@ synchronizer sits inside ``u_clock_reset``.
      - ``u_fifo_read_reset``
      - ``smp_rst_n`` and ``core_rst_n``
      - ``core_clk_gated``
-     - FIFO read pointer, write-pointer synchronizer, read register.
+     - FIFO read pointer, write-pointer synchronizer, read valid flag. The
+       word register and valid flop that the core reads are on
+       ``core_rst_sync_n`` and no reset.
    * - ``cfg_handshake_rst_n``
      - ``u_cfg_handshake_reset``
      - ``smp_rst_n`` and ``cfg_rst_n``

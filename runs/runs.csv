@@ -62,3 +62,7 @@ route-58,2026-12-21,974619a (working tree),scan feed: clkinv_8 beside the port a
 route-59,2026-12-21,189ac5d,route-58 with the cfg mux fed by a clkinv_16 beside the port; scan_clk 3.428 ns; release 1.2 layout (DEF sha256 bb89903c971a),GDS,1.548,0,1.340,0,3.396,0,0.150 (ff),no overflow,0 (router),48.07,2716629,29791,46933
 route-60,2026-12-21,189ac5d (working tree),route-59 with the cfg inverter a third of the way to its mux; scan_clk 3.508 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
 route-61,2026-12-21,189ac5d (working tree),route-58 with the cfg buffer halfway along the trunk's net; scan_clk 3.443 ns (taken back),GDS,not read,,not read,,not read,,not read,no overflow,0 (router),not read,,29791,
+route-62,2026-12-22,2c704c5,point queue and result commit and one-flop crossings with the flow of release 1.2.1; sign-off slew fails on clknet_4_5__f__2215_ (11 pins up to 0.623 ns),GDS,1.664,0,2.158,0,4.907,0,0.152 (ff),not read,not read,48.47,2739167,30696,47545
+route-63,2026-12-22,2c704c5 (working tree),route-62 with the routed slew repair resizing clock drivers within the tree cells; slack electrical and clocks pass,GDS,not read,,not read,,not read,,not read,not read,not read,48.47,2739206,30696,47545
+route-64,2026-12-22,62471dd,route-63 with ID 0x54524B03; utilization over the target and one scan feed pin at 0.502 ns,GDS,not read,,not read,,not read,,not read,not read,not read,48.53,2742567,30521,48302
+route-65,2026-12-22,98190bd,route-64 with high-effort synthesis at 2.5 ns setup margin; release 1.3 layout,GDS,1.804,0,0.803,0,5.265,0,0.160 (ff),not read,0 (router),48.43,2736874,29918,48716
