@@ -8,19 +8,28 @@ block. The ports and registers are given in the Tahr-TRK interface, and the
 clocks, resets and timing targets in the Tahr-TRK specification. These notes
 give what the ASIC needs to place, time and feed the block.
 
-This note describes releases 1.2 and 1.2.1 (``ID`` 0x54524B02), run
-``route-59`` of commit 23020b7, which gates the clock of every memory port
-and of 53% of the flops. Release 1.2.1 (commit 57c02c5) changes the
-testbench and the proofs only, and its release run rebuilt the same DEF. It has the function of release 1.1, and the outline, pin positions,
-pin order and memory places of releases 1.0 and 1.1, so it drops into the
-same place on the ASIC. The figures below are from the routed layout of run
-``route-59`` and its whole sign-off, both made by one clean ``make signoff``
-with the release bars of that commit. The tables of clocks, resets, port slack, scan chains and IR
+This note describes release 1.3 (``ID`` 0x54524B03), run ``route-65`` of
+commit 92aafc9 (DEF sha256 76ab8324a048). Against release 1.2.1 (``route-59``,
+0x54524B02) the next point of a measurement is queued and armed on the edge
+that takes the last word, the sweep results and ``FFT_CYCLES`` load together
+from working registers at the end of a sweep, every level between the core
+and cfg domains is taken by one flop of the receiving domain with the core
+working from settings copied with the command, and the core reads the sample
+FIFO through a word register and valid flop that ``smp_rst_n`` does not
+clear. The outline, pin positions, pin order and memory places are those of
+releases 1.0 to 1.2.1, so the block drops into the same place on the ASIC. It
+gates the clock of every memory port and of 55% of the flops.
+
+The figures below are from the routed layout of run ``route-65`` and its
+whole sign-off, which ended in SIGNOFF PASS. That sign-off ran with
+``--record`` and without the release bars. In the same ``make signoff`` the
+project's clock check found three trees over the 3.5 ns insertion limit at ss
+(see "Clocks"). The tables of clocks, resets, port slack, scan chains and IR
 drop are printed by
 
 ::
 
-    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-59
+    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-65
 
 from the build folder of the layout and the sign-off's output folder. The
 script refuses a sign-off that judged another DEF than the build folder
@@ -28,8 +37,9 @@ holds. For the reset ports it runs one timing session of the router per mode
 and corner on the routed DEF with the sign-off's SPEF, and it stops if any
 reset path differs from the sign-off's own slack by more than 20 ps. The pin
 positions are in the Tahr-TRK pin order, which ``scripts/pin_table.py``
-generates from the routed DEF of the same run. It is the pin order of
-release 1.1 line for line.
+generates from a routed DEF. The table that it generates from ``route-65``
+differs from the Tahr-TRK pin order only in the run name and DEF hash of its
+header, so the pin order is still that of release 1.1 line for line.
 
 Hand-off views
 --------------
@@ -98,36 +108,45 @@ ungated ``core_clk``. Our port budgets count from the mean clock arrival at
 our port registers, so the ASIC should delay the clocks of the neighbouring
 blocks by the sign-off mean given below.
 
-Insertion delay and skew of run ``route-59``. Mean, latest and skew come from
+Insertion delay and skew of run ``route-65``. Mean, latest and skew come from
 the flow's clock check on the flow's own extraction, with each register's
 arrival taken midway between early and late. The sign-off mean is the mean
 arrival that the port budgets count from, on the sign-off's extraction. The
 limits are 3.5 ns insertion at ss and 0.6 ns skew.
 
-=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
-Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check  Sign-off mean (ns)
-=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
-func   cfg_clk   ss_100C_1v60  526        3.198      3.352        0.265      met         3.384
-func   cfg_clk   ff_n40C_1v95  526        1.191      1.247        0.110      met         1.279
-func   core_clk  ss_100C_1v60  2116       3.205      3.338        0.298      met         3.278
-func   core_clk  ff_n40C_1v95  2116       1.193      1.232        0.099      met         1.238
-func   smp_clk   ss_100C_1v60  3093       2.419      2.559        0.279      met         2.465
-func   smp_clk   ff_n40C_1v95  3093       0.919      1.001        0.160      met         0.949
-shift  scan_clk  ss_100C_1v60  5735       3.252      3.428        0.349      met         3.326
-shift  scan_clk  ff_n40C_1v95  5735       1.221      1.304        0.164      met         1.267
-=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
+=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
+Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check      Sign-off mean (ns)
+=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
+func   cfg_clk   ss_100C_1v60  532        3.396      3.528        0.240      insertion over  3.484
+func   cfg_clk   ff_n40C_1v95  532        1.280      1.337        0.109      met             1.329
+func   core_clk  ss_100C_1v60  2508       3.415      3.688        0.491      insertion over  3.440
+func   core_clk  ff_n40C_1v95  2508       1.266      1.375        0.173      met             1.288
+func   smp_clk   ss_100C_1v60  3093       2.964      3.212        0.491      met             3.004
+func   smp_clk   ff_n40C_1v95  3093       1.110      1.226        0.218      met             1.142
+shift  scan_clk  ss_100C_1v60  6133       3.442      3.748        0.576      insertion over  3.477
+shift  scan_clk  ff_n40C_1v95  6133       1.287      1.399        0.218      met             1.310
+=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
 
-Every tree meets the 3.5 ns limit at both corners in both modes; the latest
-is ``scan_clk`` in shift mode at 3.428 ns at ss (Tahr-TRK clock gating
-record). The path from ``scan_clk`` to the ``core_clk`` mux passes a small
-inverter beside the port and a strong inverter beside the functional feed's
-last cell; the ``cfg_clk`` mux takes a strong inverter beside the port, with
-a delay cell ahead of the mux that brings its mean within 0.25 ns of the
-latest, and the ``smp_clk`` mux a strong buffer beside the core feed's
-inverter. All of them lie ahead of the clock mux and the functional tree. The 151 clock gates stand inside the trees, at the
-level of the leaf cells. The memories' clock pins are not counted as
-registers. Their load on the trees comes from the memories' typical views at
-both corners.
+The 3.5 ns insertion limit is not met at ss by three trees. The latest
+register of ``cfg_clk`` ends at 3.528 ns, of ``core_clk`` at 3.688 ns and of
+``scan_clk`` in shift mode at 3.748 ns, so ``make clock-check-func`` and
+``make clock-check-shift`` failed in the ``make signoff`` of ``route-65``.
+The sign-off's own clock check tests skew, port registers and slew but not
+insertion delay, so it passed. Every tree meets the skew limit and keeps its
+port registers within 0.3 ns of its mean at both corners, and every tree
+meets the insertion limit at ff. The ASIC should balance its neighbours
+against the sign-off means above, which are the arrivals that every port
+budget and port slack below assumes.
+
+The path from ``scan_clk`` to the ``core_clk`` mux passes a small inverter
+beside the port and a strong inverter beside the functional feed's last cell.
+The ``cfg_clk`` mux takes a strong inverter beside the port, with delay cells
+ahead of the mux, and the ``smp_clk`` mux a strong buffer beside the core
+feed's inverter. All of them lie ahead of the clock mux and the functional
+tree. The 158 clock gates (140 register gates and 18 memory port gates)
+stand inside the trees, at the level of the leaf cells. The memories' clock
+pins are not counted as registers. Their load on the trees comes from the
+memories' typical views at both corners.
 
 Resets
 ------
@@ -152,10 +171,14 @@ synchronizer sits inside ``u_clock_reset``.
      - ``u_core_reset``
      - ``core_rst_n``
      - ``core_clk_gated``
-     - Sequencer, capture, FFT, spectrum, ratio, result FIFO pointers and
-       count, stream prefetch register, core ends of the seed, result and
-       counter handshakes. Keeps the sweep results and ``FFT_CYCLES``,
-       which are cleared with the cfg domain, and every memory.
+     - Sequencer with its settings copies and the flops that take the
+       register domain's levels, capture, FFT, spectrum, ratio with its point
+       queue, result FIFO pointers and count, stream prefetch register, the
+       valid flop of the sample FIFO's word to the core, core ends of the
+       command, seed and counter handshakes. Keeps the sweep results,
+       ``FFT_CYCLES`` and ``SWEEP_DONE``, which are cleared with the cfg
+       domain, their working registers, the FIFO's word register and every
+       memory.
    * - ``core_free_rst_n``
      - ``u_core_free_reset``
      - ``core_rst_n``
@@ -167,9 +190,10 @@ synchronizer sits inside ``u_clock_reset``.
      - ``u_cfg_reset``
      - ``cfg_rst_n``
      - ``cfg_clk_root``
-     - AXI4-Lite slave, registers, command requests, result registers and
-       counters, cfg end of the configuration handshake (transfer pending
-       set to 1). Keeps the NCO table and the twiddle memory.
+     - AXI4-Lite slave, registers, command requests, ``DROP_COUNT`` and
+       ``GAP_COUNT``, the flops that take the core's acknowledge, busy and
+       count-request levels, cfg end of the configuration handshake (transfer
+       pending set to 1). Keeps the NCO table and the twiddle memory.
    * - ``smp_rst_sync_n``
      - ``u_smp_reset``
      - ``smp_rst_n``
@@ -263,9 +287,9 @@ counts are read from the RTL and are not measured by a testbench.
        sample and ``ctl_smp_ready`` rises on edge 3. The first word written
        carries the gap flag, after three CIC outputs of settling.
 
-Recovery and removal of the reset ports in run ``route-59``, from the
+Recovery and removal of the reset ports in run ``route-65``, from the
 timing sessions described above (ns). The sessions agreed with the sign-off
-on every common path to within 18.3 ps. In func mode a port reaches only its
+on every common path to within 11.0 ps. In func mode a port reaches only its
 synchronizers' own flops. Those paths are bounded by a 12.5 ns max delay with
 no hold check, so removal is not timed there. Shift mode has no synchronizer,
 and the three counts overlap on the flops behind the AND gates.
@@ -273,15 +297,15 @@ and the three counts overlap on the flops behind the AND gates.
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 Mode   Port        Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
-func   core_rst_n  8              0             9.899        11.548       not timed   not timed
-func   cfg_rst_n   4              0             10.385       11.716       not timed   not timed
-func   smp_rst_n   10             0             9.428        11.387       not timed   not timed
-shift  core_rst_n  1611           1611          17.773       24.634       0.679       0.231
-shift  cfg_rst_n   532            532           17.549       24.420       1.234       0.420
-shift  smp_rst_n   3178           3178          19.327       25.241       1.105       0.376
+func   core_rst_n  8              0             8.084        10.858       not timed   not timed
+func   cfg_rst_n   4              0             9.532        11.390       not timed   not timed
+func   smp_rst_n   10             0             8.549        11.058       not timed   not timed
+shift  core_rst_n  1659           1659          15.843       23.915       0.910       0.342
+shift  cfg_rst_n   538            538           13.370       23.029       0.770       0.300
+shift  smp_rst_n   3113           3113          15.935       24.018       1.531       0.551
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 
-Recovery and removal of the internal nets in func mode, run ``route-59``,
+Recovery and removal of the internal nets in func mode, run ``route-65``,
 taken from the sign-off's own timing tables (ns). The sign-off's summary
 gives only the worst recovery and removal of the whole block, so each row
 groups the pins behind one synchronizer's second flop. ``band_clear`` reaches
@@ -290,15 +314,15 @@ the two flops of ``u_smp_fe_reset`` across clocks, through the 12.5 ns bound.
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 Source                               Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 ===================================  =============  ============  ===========  ===========  ==========  ==========
-u_clock_reset/band_clear             2              0             9.812        11.565       not timed   not timed
-u_clock_reset/u_cfg_handshake_reset  4              4             10.853       14.283       4.150       1.447
-u_clock_reset/u_cfg_reset            524            524           14.497       20.639       1.509       0.534
-u_clock_reset/u_core_free_reset      100            100           5.893        9.883        0.460       0.125
-u_clock_reset/u_core_reset           878            878           3.188        8.937        1.491       0.527
-u_clock_reset/u_fifo_read_reset      83             83            6.672        10.105       2.495       0.898
-u_clock_reset/u_fifo_write_reset     542            542           10.376       14.038       1.629       0.587
-u_clock_reset/u_smp_fe_reset         2403           2403          9.269        13.707       1.670       0.562
-u_clock_reset/u_smp_reset            136            136           12.629       14.870       0.929       0.337
+u_clock_reset/band_clear             2              0             8.925        11.259       not timed   not timed
+u_clock_reset/u_cfg_handshake_reset  4              4             10.270       14.090       4.681       1.631
+u_clock_reset/u_cfg_reset            530            530           8.443        18.568       2.706       0.943
+u_clock_reset/u_core_free_reset      100            100           1.285        8.280        0.612       0.182
+u_clock_reset/u_core_reset           991            991           2.341        8.600        0.981       0.317
+u_clock_reset/u_fifo_read_reset      18             18            6.572        10.167       3.667       1.261
+u_clock_reset/u_fifo_write_reset     542            542           9.136        13.651       1.802       0.614
+u_clock_reset/u_smp_fe_reset         2403           2403          6.008        12.567       1.966       0.637
+u_clock_reset/u_smp_reset            136            136           12.292       14.776       0.719       0.238
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 
 Port budgets
@@ -307,7 +331,7 @@ Port budgets
 Each budget is the external delay that the sign-off configuration allows at
 a port, counted from the sign-off mean arrival of the port's clock. The
 minimum external delay is 0 everywhere. The slack is the worst of run
-``route-59``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
+``route-65``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
 port, on ``scan_clk``. An input's slack is taken
 over the register paths whose worst path starts at that port. Every port
 path starts or ends at a flop beside the port (Tahr-TRK interface, section
@@ -316,13 +340,13 @@ path starts or ends at a flop beside the port (Tahr-TRK interface, section
 =============  =====  ===  =======================  ==============  =============
 Ports          Mode   Dir  External min / max (ns)  Worst setup ss  Worst hold ff
 =============  =====  ===  =======================  ==============  =============
-adc_*          func   in   0 / 7.5                  5.726           0.302
-s_axi_*        func   in   0 / 11                   9.137           0.177
-s_axi_*        func   out  0 / 10                   12.419          0.342
-m_axis_tready  func   in   0 / 6.8                  2.499           0.258
-m_axis_*       func   out  0 / 6.25                 4.263           0.295
-*              shift  in   0 / 20                   16.323          0.181
-*              shift  out  0 / 20                   25.544          0.303
+adc_*          func   in   0 / 7.5                  5.915           0.194
+s_axi_*        func   in   0 / 11                   9.178           0.259
+s_axi_*        func   out  0 / 10                   12.007          0.325
+m_axis_tready  func   in   0 / 6.8                  2.091           0.226
+m_axis_*       func   out  0 / 6.25                 4.235           0.337
+*              shift  in   0 / 20                   13.861          0.109
+*              shift  out  0 / 20                   25.339          0.335
 =============  =====  ===  =======================  ==============  =============
 
 In func mode the reset pins, ``ctl_standby_req`` and ``ctl_smp_valid`` meet a
@@ -345,22 +369,22 @@ typical views of both macros (tt, 1.8 V, 25 C), which give 0.34 to 0.53 ns
 from the falling edge to read data, and the sign-off times every memory path
 with them at every corner.
 
-Worst setup slack at ss of run ``route-59``, from ``make memory-slack`` on the
+Worst setup slack at ss of run ``route-65``, from ``make memory-slack`` on the
 sign-off's database and SPEF with propagated clocks and the typical memory
 views, in ns:
 
 ==================  ==============  ===============
 Memory              From read data  Into the inputs
 ==================  ==============  ===============
-``u_capture_ref``   3.963           9.262
-``u_capture_test``  4.207           9.595
-``u_fft_bank0``     3.642           9.302
-``u_fft_bank1``     4.484           9.763
-``u_nco_table``     8.420           19.058
-``u_result_hi``     3.847           9.545
-``u_result_lo``     3.641           9.679
-``u_spectrum``      8.786           22.314
-``u_twiddle``       8.231           18.489
+``u_capture_ref``   3.849           9.272
+``u_capture_test``  4.213           8.842
+``u_fft_bank0``     4.040           8.999
+``u_fft_bank1``     4.649           10.001
+``u_nco_table``     8.393           19.547
+``u_result_hi``     3.721           9.453
+``u_result_lo``     3.581           9.732
+``u_spectrum``      8.759           21.780
+``u_twiddle``       8.486           18.456
 ==================  ==============  ===============
 
 The memory's slow-corner delay is a known risk. The kit has no slow-corner
@@ -411,12 +435,12 @@ What they do not show:
   amplifiers, which the logic cells do not model.
 * The setup and hold of the inputs are the same in every view, so the views
   say nothing about the input paths at other corners. Those paths have
-  9.26 ns of slack or more with the typical view.
+  8.84 ns of slack or more with the typical view.
 
 The worst read path (``u_result_lo`` into the stream's prefetch register)
-has 3.64 ns of slack with a read delay of 0.44 ns, so it meets timing only
-while the read delay at ss stays below about 4.1 ns. Taken at face value, the
-100 C figure of 5.9 to 7.8 ns would leave it 1.8 to 3.7 ns short, and every
+has 3.58 ns of slack with a read delay of 0.42 ns, so it meets timing only
+while the read delay at ss stays below about 4.0 ns. Taken at face value, the
+100 C figure of 5.9 to 7.8 ns would leave it 1.9 to 3.8 ns short, and every
 FFT bank, capture and result memory would fail with it, while the NCO table,
 the twiddle memory and the spectrum memory would keep about 1 ns.
 
@@ -424,7 +448,7 @@ The ASIC team should ask for Liberty views of both macros at the block's
 sign-off corners (ss at 1.60 V and 100 C, ff at 1.95 V and -40 C), with the
 delay from the falling clock edge to read data, setup and hold at every
 input pin, the clock's minimum pulse widths and the power. A read delay at
-ss above about 4.1 ns does not close at 80 MHz, and the read would then need
+ss above about 4.0 ns does not close at 80 MHz, and the read would then need
 a full cycle, which is a design change.
 
 Standby and band change
@@ -434,10 +458,19 @@ Standby is a level. The ASIC raises ``ctl_standby_req``, and the third
 ``core_clk`` edge that sees it high is the first one that the root gate
 stops, with ``ctl_standby_ack`` rising on that edge. When the request falls,
 the clock runs again on the third edge that sees it low and
-``ctl_standby_ack`` falls. The testbench measured 3 edges on the RTL and on
-the routed netlist of ``route-59`` (``core_stop_cycles``, bound 4). During standby the stream port completes a
+``ctl_standby_ack`` falls. The sign-off's bench measured 3 edges on the RTL,
+and ``make workload-netlist`` 3 edges on the routed netlist of ``route-65``
+(``core_stop_cycles``, bound 4). During standby the stream port completes a
 beat it already holds, the registers stay readable and writable, and commands
 wait as requests.
+
+A standby may also end a point. The next point of a measurement is armed on
+the edge that takes the last word of the current one, so the first word after
+the wake is taken even when it follows within a few cycles. The bench's
+standby run raises the request 48 times, 2 to 49 ``core_clk`` cycles before
+the last beat of a point, and in the sign-off of ``route-65`` it counted
+``DROP_COUNT`` 0, with the first point after every wake flagged in
+``tuser[1]``. Releases 1.1 to 1.2.1 could drop that word.
 
 For a band change the ASIC lowers ``ctl_smp_valid`` while ``smp_clk`` is
 still within its range, or after it has stopped cleanly, and may then stop
@@ -446,7 +479,8 @@ still within its range, or after it has stopped cleanly, and may then stop
 and ``ctl_smp_ready`` falls. The FIFO and the configuration are kept.
 The ASIC raises ``ctl_smp_valid`` only once ``smp_clk`` runs within its
 range again. ``ctl_smp_ready`` then rises within 16 ``smp_clk`` edges of the
-first edge that sees ``ctl_smp_valid`` high, and the same runs measured 5 (``smp_restart_cycles``). If ``ctl_smp_valid`` returns before the
+first edge that sees ``ctl_smp_valid`` high, and the same runs measured 5
+(``smp_restart_cycles``). If ``ctl_smp_valid`` returns before the
 clear, the front end is not cleared and writes resume, with the gap flag if
 the sample domain has seen the low level.
 
@@ -462,22 +496,25 @@ four, which the testbench's band test refuses.
 Scan
 ----
 
-The eight chains of run ``route-59`` (5,735 flops) each stay within one clock
+The eight chains of run ``route-65`` (6,133 flops) each stay within one clock
 domain, so they need no lockup latch. The chain ports are on the south edge
 below their domain.
 
-=====  ========  =====  =================================================  =====================================================
-Chain  Domain    Flops  First flop (scan_in)                               Last flop (scan_out)
-=====  ========  =====  =================================================  =====================================================
-0      smp_clk   1031   u_cic_ref_i/integrator1_high[0]$_DFF_PP0_          u_cic_ref_i/integrator1_low[9]$_DFF_PP0_
-1      smp_clk   1031   u_cic_ref_i/integrator2_high[13]$_DFF_PP0_         u_nco/cos_out[13]$_DFF_PP0_
-2      smp_clk   1031   u_cic_ref_i/integrator1_high[14]$_DFF_PP0_         u_clock_reset/u_smp_fe_reset/release_stage2$_DFF_PN0_
-3      core_clk  529    u_capture_ref/port0_selected$_DFF_PP0_             u_fft_bank0/port0_selected$_DFF_PP0_
-4      core_clk  529    u_ratio/g_waiting[0].waiting_half[26]$_DFFE_PP0P_  u_clock_reset/band_clear$_DFFE_PP0P_
-5      core_clk  529    u_ratio/high_addend[17]$_DFFE_PP0P_                u_spectrum_unit/signal_power_high[16]$_SDFFE_PP0P_
-6      core_clk  529    u_ratio/g_row[1].row_half[19]$_DFFE_PP0P_          u_clock_reset/u_cfg_running_sync/sync_stage2$_DFF_P_
-7      cfg_clk   526    u_registers/band_half_width[1]$_DFFE_PP1P_         u_clock_reset/u_cfg_reset/release_stage2$_DFF_PN0_
-=====  ========  =====  =================================================  =====================================================
+=====  ========  =====  ==========================================  ====================================================
+Chain  Domain    Flops  First flop (scan_in)                        Last flop (scan_out)
+=====  ========  =====  ==========================================  ====================================================
+0      smp_clk   1031   u_cic_ref_q/integrator1_high[20]$_DFF_PP0_  u_loop/total_low[16]$_DFF_PP0_
+1      smp_clk   1031   u_cic_ref_q/integrator3_high[18]$_DFF_PP0_  u_loop/gain_total[16]$_DFF_PP0_
+2      smp_clk   1031   u_cic_ref_q/integrator1_high[9]$_DFF_PP0_   u_clock_reset/u_smp_reset/release_stage2$_DFF_PN0_
+3      core_clk  627    u_capture/ref_din0[23]$_DFFE_PP_            u_config_sync/send_seed[5]$_DFFE_PP0P_
+4      core_clk  627    u_capture_ref/port0_selected$_DFF_PP0_      u_fft/fft_cycles[11]$_SDFFE_PP0P_
+5      core_clk  627    u_ratio/high_addend[12]$_DFFE_PP0P_         u_sequencer/points_left[7]$_DFFE_PP0P_
+6      core_clk  627    u_ratio/g_row[1].row_half[19]$_DFFE_PP0P_   u_clock_reset/u_cfg_running_sync/sync_stage2$_DFF_P_
+7      cfg_clk   532    u_registers/write_data[0]$_DFFE_PP0P_       u_clock_reset/u_cfg_reset/release_stage2$_DFF_PN0_
+=====  ========  =====  ==========================================  ====================================================
+
+Every chain shifted a flush pattern end to end on the routed netlist in
+``make scan-flush-routed``, within the same ``make signoff``.
 
 The shift mode is the only signed-off test mode, and capture at speed is not
 signed off. Its constraints set ``scan_mode`` and ``scan_en`` to 1 and hold
@@ -511,24 +548,22 @@ net every 54.4 um, 37 straps per net) on the west and east edges. In the DEF
 each supply pin also holds the whole strap. The ASIC must feed both edges,
 because a strap fed from one end only drops four times as much.
 
-Static IR drop of run ``route-59`` at sign-off, with ideal supplies at the 74
+Static IR drop of run ``route-65`` at sign-off, with ideal supplies at the 74
 strap ends of each net. This is an estimate, because the memories' power is
 only what their Liberty and the 3 mW budget per memory state.
 
 =====  =====  =========  ========  =========  =====================================
 Net    Check  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
 =====  =====  =========  ========  =========  =====================================
-vccd1  PASS   2.65       0.14706   3          u_fft_bank1/u_macro (1523.32, 936.02)
-vssd1  PASS   2.6        0.14467   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vccd1  PASS   2.63       0.14633   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vssd1  PASS   2.59       0.14383   3          u_fft_bank1/u_macro (1523.32, 936.02)
 =====  =====  =========  ========  =========  =====================================
 
-The power of the same run is 51.56 mW at tt on the workload test, of which
-the memories draw 28.80 mW, 27 mW of it the fixed 3 mW a macro. The
-workload of release 1.2.1 adds two standby entries and sweeps the reference
-channel once, and its release run gave 51.75 mW and the same drop. The activity comes from a simulation without
-cell delays, so glitch power is left out. The 3% limit counts from our
-supply pins, and the drop of the ASIC grid up to them must come out of the
-chip's own share.
+The power of the same run is 52.02 mW at tt on the bench's workload run, of
+which the memories draw 28.80 mW, 27 mW of it the fixed 3 mW a macro. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The 3% limit counts from our supply pins, and the drop of the ASIC grid
+up to them must come out of the chip's own share.
 
 Fixes after tape-out
 --------------------
@@ -539,11 +574,12 @@ database, as the fix of release 1.1 was. Its run ``eco1`` on ``route-29``
 added 49 cells where only fill and decap cells had stood, removed 5 and
 moved none, so it changed the base layers as well as the metal. Only a
 change that needs no new cell could be made in metal alone. The rows of
-``route-59`` are 48.07% used, so there is room for new cells in place of
+``route-65`` are 48.43% used, so there is room for new cells in place of
 fill.
 
-A new ECO reuses the scripts of release 1.1 at commit 28ba1df, which left
-the main line once 1.1's RTL became the base of 1.2:
+A new ECO reuses the scripts of release 1.1. They are kept in ``eco/``,
+outside ``make`` and CI, and run only at commit 28ba1df, whose Makefile holds
+their targets:
 
 * ``eco/eco1_procs.tcl``, the procedures that find, add, remove and connect
   cells and place a new cell at the nearest row position where only fill
@@ -552,16 +588,17 @@ the main line once 1.1's RTL became the base of 1.2:
   slew repair of the ECO's own nets in rounds, with every other cell locked;
 * the make targets ``eco1-source`` (the RTL and bench patches of ``eco/``
   applied to a copy), ``eco1``, ``eco1-gds`` and the ECO's sign-off run;
-* ``signoff/tahr_trk_eco1.toml``, the ECO's own sign-off configuration with
-  the same limits and a ``[frozen]`` table that holds ports, pins, pin order,
-  outline and placement to the base layout.
+* ``signoff/tahr_trk_eco1.toml`` (kept as ``eco/tahr_trk_eco1.toml``), the
+  ECO's own sign-off configuration with the same limits and a ``[frozen]``
+  table that holds ports, pins, pin order, outline and placement to the base
+  layout.
 
 The record of that ECO is ``runs/eco1.rst``. The main flow's own stages on
 the routed database (the routed repair, the antenna rounds and the slew ECO
 in ``flow/lib``) serve the same kind of fix and take the same
 incremental-routing steps.
 
-``ID`` is a constant of the RTL (``BLOCK_ID``, 0x54524B02, in the register
+``ID`` is a constant of the RTL (``BLOCK_ID``, 0x54524B03, in the register
 unit), so a respin that must read a different value changes the RTL and
 every layer. Release 1.1 changed it by nine gates ahead of
 ``s_axi_rdata[1:0]`` in its ECO.
@@ -581,6 +618,13 @@ What the block does not check
 * Capture at speed, which is not a signed-off mode.
 * Short reset pulses. The testbench holds each reset low for at least two
   cycles of its domain's clock, and shorter pulses are not simulated.
+* A reset between the flops that take a level of the other domain. The
+  crossing check (``make crossing-check``) shows by structure that every
+  such level enters through one flop, and no simulation lets a reset land
+  there. The check also skips flops without a reset, among them the sweep
+  results, ``SWEEP_DONE`` and the strobe that loads them. The bench's
+  ``sweep_results`` test (in the core_reset run) covers their function, and
+  their crossings rest on the specification's reasoning.
 
 What the ASIC provides
 ----------------------
