@@ -13,6 +13,7 @@ Releases
 =======  =======  ====================  ===========  ==============================================
 Release  Commit   Layout                ``ID``       State
 =======  =======  ====================  ===========  ==============================================
+1.3      deb70d1  ``route-65``          0x54524B03   signed off, insertion delay over 3.5 ns on three trees
 1.2.1    57c02c5  ``route-59``          0x54524B02   signed off, every project check passed
 1.2      23020b7  ``route-59``          0x54524B02   signed off, every project check passed
 1.1      28ba1df  ``eco1`` on route-29  0x54524B02   signed off (``tahr_trk`` and ``tahr_trk_eco1``)
@@ -21,6 +22,7 @@ Release  Commit   Layout                ``ID``       State
 
 Each release rebuilds from its own commit in a fresh clone::
 
+    git checkout deb70d1 && make -k -j2 signoff SIGNOFF_FLAGS=--release   # 1.3, route-65
     git checkout 57c02c5 && make -k -j2 signoff SIGNOFF_FLAGS=--release   # 1.2.1, route-59
     git checkout 23020b7 && make -k signoff SIGNOFF_FLAGS=--release   # 1.2, route-59
     git checkout 28ba1df && make -k signoff SIGNOFF_FLAGS=--release   # 1.1, eco1 on route-29
@@ -30,6 +32,38 @@ The commits of 1.0 and 1.1 predate the present locked limits, which add the
 power goal, so the sign-off's lock check fails on them, and with it their
 release verdict. Every other check runs as it did when they were signed off.
 The release runs are recorded in ``runs/signoff.rst``.
+
+Release 1.3
+-----------
+
+Release 1.3 mends four defects of release 1.2.1 that broke rules of the
+Tahr-TRK interface and specification, and is a new layout, ``route-65``
+(DEF sha256 76ab8324a048). ``ID`` reads 0x54524B03. The outline, pin
+positions, pin order and memory places are unchanged. ``runs/release_13.rst``
+records the causes, the tests and the layout runs.
+
+* The next point of a measurement is queued while the current one takes
+  words and armed on the edge that takes its last word, so the first word
+  after a standby is no longer dropped between two points. The result FIFO's
+  free-entry test counts the points in flight.
+* The sweep results and ``FFT_CYCLES`` are built in working registers and
+  load together at the end of a sweep, from a strobe on a flop without reset,
+  so reads during a sweep return the last sweep and a core reset inside a
+  sweep leaves them whole.
+* Every level between the core and register domains is taken by one flop of
+  the receiving domain, and the core runs from copies of its settings taken
+  with the command.
+* The sample FIFO's read side reaches the core through a word register and a
+  valid flop that ``smp_rst_n`` does not clear.
+* The bench gains the tests ``standby_points`` (in the standby run) and
+  ``sweep_results`` (in the core_reset run), and ``make crossing-check``
+  tests the one-flop rule on the RTL. All three fail on the RTL of 1.2.1.
+* The release run is the clean ``make -k -j2 signoff`` of commit deb70d1.
+  It gave SIGNOFF PASS with the release bars (30 checks passed, 4 not
+  applicable) and the pending list is empty. The project's clock check
+  failed: the insertion delay at ss is 3.688 ns on core_clk, 3.528 ns on
+  cfg_clk and 3.748 ns on scan_clk in shift mode, over the 3.5 ns limit.
+  Every other project check passed.
 
 Release 1.2.1
 -------------
@@ -84,16 +118,13 @@ register reset that begins and ends inside a standby never reaches the core
 Targets and results
 -------------------
 
-The 1.2.1 figures come from the clean ``make -k -j2 signoff`` of commit
-57c02c5 with ``SIGNOFF_FLAGS=--release``, which built every stage from
-synthesis to the GDS of run ``route-59`` at the pinned 8 threads (DEF sha256
-bb89903c971a, the DEF of release 1.2), ran the whole sign-off with the release
-bars and the project's own checks, and built the hand-off views. Every figure
-of the layout equals release 1.2's. The power, the bench and the memory gate
-rows moved with the new workload and bench, and release 1.2's values are
-given beside them. Release 1.1's figures are those of its release run. The
-limits are the Tahr-TRK specification's, and the figures that rest on the
-memories' typical-only views are estimates.
+The 1.3 figures come from the clean ``make -k -j2 signoff`` of commit
+deb70d1 with ``SIGNOFF_FLAGS=--release``, which built every stage from
+synthesis to the GDS of run ``route-65`` at the pinned 8 threads (DEF sha256
+76ab8324a048), ran the whole sign-off with the release bars and the
+project's own checks, and built the hand-off views. Release 1.2.1's figures
+are those of its release run. The limits are the Tahr-TRK specification's,
+and the figures that rest on the memories' typical-only views are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -101,52 +132,52 @@ memories' typical-only views are estimates.
 
    * - Target
      - Limit
+     - Release 1.3 (route-65)
      - Release 1.2.1 (route-59)
-     - Release 1.1 (eco1)
    * - Power on the workload at tt (sign-off, an estimate)
      - <= 55 mW
-     - 51.75 mW (1.2: 51.56 mW)
-     - 89.58 mW
+     - 52.02 mW
+     - 51.75 mW
    * - Setup slack at ss, worst over every clock (sign-off)
      - >= 0
+     - +1.182 ns
      - +1.601 ns
-     - +0.859 ns
    * - Hold slack at ss / ff (sign-off)
      - >= 0
+     - +0.476 / +0.109 ns
      - +0.460 / +0.125 ns
-     - +0.564 / +0.141 ns
    * - Recovery at ss / ff, func and shift (sign-off)
      - >= 0
+     - func +1.285 / +8.280, shift +13.37 / +23.03 ns
      - func +3.188 / +8.937, shift +17.55 / +24.42 ns
-     - func +4.069 / +9.194, shift +17.41 / +24.42 ns
    * - Removal at ss / ff, func and shift (sign-off)
      - >= 0
+     - func +0.612 / +0.182, shift +0.768 / +0.299 ns
      - func +0.460 / +0.125, shift +0.676 / +0.230 ns
-     - func +0.503 / +0.145, shift +0.771 / +0.293 ns
    * - Insertion delay at ss, latest (mean): core / cfg / smp
      - <= 3.5 ns
+     - 3.688 (3.415) / 3.528 (3.396) / 3.212 (2.964) ns, core and cfg not met
      - 3.338 (3.205) / 3.352 (3.198) / 2.559 (2.419) ns
-     - 3.209 (3.135) / 3.114 (3.091) / 2.594 (2.557) ns
    * - Insertion delay at ff, latest (mean): core / cfg / smp
      - <= 3.5 ns
+     - 1.375 (1.266) / 1.337 (1.280) / 1.226 (1.110) ns
      - 1.232 (1.193) / 1.247 (1.191) / 1.001 (0.919) ns
-     - 1.210 (1.179) / 1.163 (1.144) / 1.007 (0.987) ns
    * - Insertion delay of scan_clk in shift mode, ss / ff latest
      - <= 3.5 ns
+     - 3.748 / 1.399 ns, ss not met
      - 3.428 / 1.304 ns
-     - 3.303 / 1.234 ns
    * - Skew at ss: core / cfg / smp / scan
      - <= 0.6 ns
+     - 0.491 / 0.240 / 0.491 / 0.576 ns
      - 0.298 / 0.265 / 0.279 / 0.349 ns
-     - 0.205 / 0.078 / 0.194 / 0.251 ns
    * - Skew at ff: core / cfg / smp / scan
      - <= 0.6 ns
+     - 0.173 / 0.109 / 0.218 / 0.218 ns
      - 0.099 / 0.110 / 0.160 / 0.164 ns
-     - 0.088 / 0.045 / 0.089 / 0.091 ns
    * - Utilization of the routed layout
      - 48.0 +- 0.5%
+     - 48.43%
      - 48.07%
-     - 47.88%
    * - Aspect ratio of the core
      - 1.4 +- 5%
      - 1.402
@@ -157,12 +188,12 @@ memories' typical-only views are estimates.
      - 5,756,617 um2
    * - Synthesized cells
      - planned 31,700, at most 63,400
+     - 29,918
      - 29,791
-     - 30,031
    * - Clock gates, and flops behind register gates
      - no limit
+     - 18 memory port gates, 140 register gates, 3,356 of 6,133 flops (55%)
      - 18 memory port gates, 133 register gates, 3,037 of 5,735 flops (53%)
-     - the root gate alone
    * - FFT cycles, RTL / routed netlist
      - <= 2,600
      - 2,309 / 2,309
@@ -181,19 +212,19 @@ memories' typical-only views are estimates.
      - 6.25 ns (zero delay)
    * - Memory gates: accesses and edges after an access that a gate stopped
      - none
+     - none on any of 18 ports, RTL and routed netlist (zero delay), with 11
+       root gate stops right after an access
      - none on any of 18 ports, RTL and routed netlist (zero delay), with 9
-       root gate stops right after an access (1.2: none)
-     - n/a
+       root gate stops right after an access
    * - Static IR drop
      - <= 3% per rail
+     - 0.15% (2.63 mV), an estimate
      - 0.15% (2.65 mV), an estimate
-     - 0.27% (4.78 mV), an estimate
    * - Bench, mutants, coverage
      - all pass; 26/30, 14/20; 90%
-     - 18 of 18; 29/30, 17/20; 99.3% lines, 98.4% branches (1.2: 27/30,
-       16/20; 98.7%, 98.0%)
-     - 18 of 18; 26/30, 18/20; 98.6% lines, 98.8% branches
+     - 18 of 18; 29/30, 18/20; 99.3% lines, 98.5% branches
+     - 18 of 18; 29/30, 17/20; 99.3% lines, 98.4% branches
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS with the release bars (30 checks passed, 4 not applicable)
-     - SIGNOFF PASS with the release bars
+     - SIGNOFF PASS with the release bars (30 checks passed, 4 not applicable)
