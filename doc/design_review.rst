@@ -63,8 +63,8 @@ outcomes are recorded in runs/.
        stopped reading samples and the sample FIFO overflowed.
      - serious
      - The core pops every sample word as it arrives. The ratio starts a point
-       only when a result entry is free, and words between points are dropped
-       and counted.
+       only when a result entry is free, and words that arrive while no point
+       can start are dropped and counted.
      - ``test=backpressure``
    * - R6. Halving the butterfly rate removes only 1,000 to 2,000 cells, so a
        first synthesis of 44,000 would stay 11% over.
@@ -281,7 +281,7 @@ E4 concern it only. E5 found a fault of release 1.0 (route-29), which release
        the gated core has sampled it, so the core aborts on the first edge
        after the wake. Every other input of the gated core was checked for
        the same fault (Tahr-TRK specification, "Register reset in the
-       core"). ``ID`` reads 0x54524B02.
+       core"). Release 1.1 set ``ID`` to 0x54524B02.
      - the register reset check of the release 1.1 bench, which fails on the 1.0 RTL
        (runs/bench.rst), and the sign-off of ``tahr_trk_eco1``
 
@@ -331,7 +331,9 @@ points were found, and the plan was changed for each.
        does, from a small inverter beside the port. On route-59, the layout
        of release 1.2, every domain ends within 3.5 ns in both modes at ss
        and ff, the latest ``scan_clk`` at 3.428 ns at ss, with skew at most
-       0.349 ns.
+       0.349 ns. On route-65, the layout of release 1.3, ``core_clk``,
+       ``cfg_clk`` and ``scan_clk`` end at 3.688, 3.528 and 3.748 ns at ss,
+       over the limit (runs/release_13.rst).
      - ``make clock-check`` in both modes at ss and ff, and the sign-off's
        slack and clock checks, on every routed layout (runs/clock_gating.rst)
    * - G3. The loop's products and sums load in every ``smp_clk`` cycle.

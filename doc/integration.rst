@@ -22,7 +22,8 @@ gates the clock of every memory port and of 55% of the flops.
 
 The figures below are from the routed layout of run ``route-65`` and its
 whole sign-off, which ended in SIGNOFF PASS. That sign-off ran with
-``--record`` and without the release bars. In the same ``make signoff`` the
+``--record``, and the clean release run of commit deb70d1 rebuilt the same
+DEF and passed the sign-off again with the release bars. In both runs the
 project's clock check found three trees over the 3.5 ns insertion limit at ss
 (see "Clocks"). The tables of clocks, resets, port slack, scan chains and IR
 drop are printed by

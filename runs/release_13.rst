@@ -35,7 +35,7 @@ Checks before and after
 
 The two directed tests are the bench's ``standby_points`` (in the standby
 run) and ``sweep_results`` (in the core_reset run). The structural check is
-``make crossing-check``. The release RTL is that of commit 6f784ed.
+``make crossing-check``. The RTL of release 1.2.1 is that of commit 6f784ed.
 
 ================================  ====================================  ================
 Check                             Release 1.2.1 RTL                     Release 1.3 RTL
@@ -71,8 +71,8 @@ route-62   new RTL, flow of release 1.2.1          +1.651       48.47%     slew:
 route-63   slew repair may resize clock drivers    +1.689       48.47%     slack, electrical, clocks pass
 route-64   ``ID`` 0x54524B03                       +2.253       48.53%     over the utilization target;
                                                                            one scan feed pin at 0.502 ns
-route-65   high-effort synthesis, 2.5 ns margin    +1.182       48.43%     slack, electrical, clocks,
-                                                                           placement pass
+route-65   high-effort synthesis, 2.5 ns margin    +1.182       48.43%     sign-off passes; insertion
+                                                                           over 3.5 ns on three trees
 =========  ======================================  ===========  =========  ============================
 
 Setup is the sign-off's worst slack over every clock at ss. In route-62 the
@@ -85,8 +85,46 @@ at high effort and with 2.5 ns of setup margin in place of 3.0 (the routed
 core and sample clocks kept 1.6 and 2.2 ns at ss) gave route-65 about 5,800
 um2 less area. Its sample clock keeps 0.80 ns of setup slack at ss.
 
+Insertion delay
+---------------
+
+``make clock-check`` was first run on route-65, in the ``make signoff`` that
+recorded its figures, and found three trees over the 3.5 ns limit at ss:
+
+::
+
+    FAIL cfg_clk ss_100C_1v60 insertion 532 registers, mean 3.396, latest 3.528 ns, limit 3.5
+    FAIL core_clk ss_100C_1v60 insertion 2508 registers, mean 3.415, latest 3.688 ns, limit 3.5
+    FAIL scan_clk ss_100C_1v60 insertion 6133 registers, mean 3.442, latest 3.748 ns, limit 3.5
+
+The sign-off's own clock check tests skew, port registers and slew, and
+passed. route-59 had ended core_clk at 3.338 ns. The new flops put 392 more
+sinks on the core tree (2,522 against 2,130), and the tree builder gave it
+176 leaf cells against 152 and one more level of its upper tree, so its own
+estimate moved from 3.56 to 3.70 ns up to 3.84 to 4.02 ns. In the routed
+tree 138 registers end after 3.6 ns, all behind seven leaves of one branch
+whose last four cells are buf_16 within 200 um of each other. The trials
+that followed are in ``runs.csv``:
+
+* route-66 kept the synthesis of route-64 and ended core_clk at 3.608 ns, so
+  the synthesis settings of route-65 are not the cause.
+* cts-1 to cts-8 changed the tree builder's clusters, the distance between
+  its cells, its cells and its slew aim. Its estimate of core_clk moved
+  between 3.6 and 4.5 ns with no setting better on every clock.
+* route-67 made the register gates leaves of the tree. The upper trees got
+  shorter, but the nets behind the gates were left unbuffered (slews up to
+  2 ns) and the skew grew to 0.88 ns.
+* route-68 to route-73 added a routed step that moves late leaves, or climbs
+  late branches one polarity step as a late gate does. The best, route-72,
+  ended core_clk at 3.541 ns, but the moves loaded the nets above them and
+  the core-cfg balance then put cfg_clk at 3.630 ns and scan_clk at 3.675
+  ns. No trial had all three trees under the limit, so none was adopted, and
+  release 1.3 is route-65 with the limit unmet.
+
 What was not run or is left
 ---------------------------
+
+* The insertion delay at ss is over the limit on three trees, as above.
 
 * The crossing check does not look at flops without a reset. The sweep
   results, ``SWEEP_DONE`` and the commit strobe are such flops, and their

@@ -66,3 +66,19 @@ route-62,2026-12-22,2c704c5,point queue and result commit and one-flop crossings
 route-63,2026-12-22,2c704c5 (working tree),route-62 with the routed slew repair resizing clock drivers within the tree cells; slack electrical and clocks pass,GDS,not read,,not read,,not read,,not read,not read,not read,48.47,2739206,30696,47545
 route-64,2026-12-22,62471dd,route-63 with ID 0x54524B03; utilization over the target and one scan feed pin at 0.502 ns,GDS,not read,,not read,,not read,,not read,not read,not read,48.53,2742567,30521,48302
 route-65,2026-12-22,98190bd,route-64 with high-effort synthesis at 2.5 ns setup margin; release 1.3 layout,GDS,1.804,0,0.803,0,5.265,0,0.160 (ff),not read,0 (router),48.43,2736874,29918,48716
+route-66,2026-12-22,deb70d1 (working tree),route-65 with the synthesis of route-64 (3.0 ns margin and medium effort); insertion at ss core 3.608 cfg 3.621 scan 3.928 ns (over 3.5),GDS,not read,,not read,,not read,,not read,not read,not read,48.48,not read,30541,not read
+cts-1,2026-12-22,deb70d1 (working tree),route-65 tree with sink clusters of 30 within 150 um; core tree estimate 3.99 to 4.17 ns,clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-2,2026-12-22,deb70d1 (working tree),route-65 tree with 600 um between tree cells; core 3.79 to 3.93 ns and cfg 4.67 to 4.70 ns (estimate),clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-3,2026-12-22,deb70d1 (working tree),route-65 tree with sink clusters within 400 um; core 3.82 to 3.99 ns (estimate),clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-4,2026-12-22,deb70d1 (working tree),route-65 tree with sink clusters within 800 um; core 3.59 to 3.78 ns and cfg 3.78 to 3.82 ns (estimate),clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-5,2026-12-22,deb70d1 (working tree),route-65 tree without buf_16; core 3.99 to 4.24 ns (estimate),clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-6,2026-12-22,deb70d1 (working tree),route-65 tree without buf_16 and clkbuf_8; core 4.20 to 4.46 ns (estimate),clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-7,2026-12-22,deb70d1 (working tree),route-65 tree without the sinks' insertion delays; core 2.65 to 6.03 ns (estimate),clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-8,2026-12-22,deb70d1 (working tree),route-65 tree with a slew aim of 0.22 ns; core 4.01 to 4.16 ns (estimate),clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-67,2026-12-22,deb70d1 (working tree),route-65 with every register gate a leaf of the tree; slews up to 2.07 ns behind the gates; insertion at ss core 3.770 cfg 3.815 scan 4.102 ns and skew up to 0.882 ns,GDS,not read,,not read,,not read,,not read,not read,not read,48.35,not read,29918,not read
+route-68,2026-12-22,deb70d1 (working tree),route-65 with late leaves moved to earlier tree nets within 250 um on the routed layout; core 3.721 ns and smp skew 0.623 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-69,2026-12-22,deb70d1 (working tree),route-68 with one moved leaf per net and 150 um; core 3.688 ns (4 leaves moved),GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-70,2026-12-22,deb70d1 (working tree),route-65 with late branches climbing one polarity step on the routed layout (1 round); core 3.949 ns behind a gate subtree that climbed,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-71,2026-12-22,deb70d1 (working tree),route-70 in 3 rounds with registers behind gates left out; core 3.557 and cfg 3.528 ns on the slew ECO database; the final antenna check failed on one net,slew eco,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-72,2026-12-22,deb70d1 (working tree),route-71 with gates climbing as branch roots before the gate pads; core 3.541 cfg 3.630 scan 3.675 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-73,2026-12-22,deb70d1 (working tree),route-72 with 6 rounds and a 0.12 ns core-cfg balance tolerance; core 3.556 cfg 3.531 scan 3.900 ns; not adopted,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,

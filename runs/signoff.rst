@@ -1,6 +1,34 @@
 Sign-off of the 48% outline
 ===========================
 
+Release 1.3, clean make -k -j2 signoff with the release bars of commit deb70d1 (route-65)
+-----------------------------------------------------------------------------------------
+
+A fresh clone of commit deb70d1 with an empty build folder ran ``make -k -j2
+signoff SIGNOFF_FLAGS=--release`` at the pinned 8 threads, in about 25 min,
+with trial layouts running beside it. It rebuilt ``route-65`` with the DEF of
+the recorded run (sha256 76ab8324a048). The sign-off ended in SIGNOFF PASS
+with the release bars, 30 checks passed and 4 not applicable, and the record
+check passed against ``runs/signoff.csv``, which the ``--record`` run of the
+same layout had written. Of the project's own checks, ``make clock-check``
+failed in both modes on the insertion delay at ss (core_clk 3.688 ns,
+cfg_clk 3.528 ns, scan_clk 3.748 ns, limit 3.5 ns), and every other one
+passed. The whole report and the clock check's lines are in
+``runs/signoff_release_13.txt``. Some of its lines:
+
+::
+
+    PASS  bench        18 of 18 items passed, 167 s
+    PASS  mutants      2 of 2 items passed, 730 s
+    PASS  drc          3 of 3 items passed, 1164 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tahr_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL core_clk ss_100C_1v60 insertion 2508 registers, mean 3.415, latest 3.688 ns, limit 3.5
+
+The mutants check caught 29 of 30 mutants (bar 85%) and 18 of 20 in control
+logic (bar 70%). Its survivors are 30 (``make bench-carry`` catches it), 105
+and 113 (``make mutant-proof`` proves them equal on the RTL).
+
 Release 1.2.1, clean make -k -j2 signoff with the release bars of commit 57c02c5 (route-59)
 -------------------------------------------------------------------------------------------
 
