@@ -672,3 +672,42 @@ What the new checks do not cover:
   word, in the transform standby only.
 - The mutant 97 case sees the frequency word only through ``LOCKED``, and
   the mutant 8 case is sized for R = 16 at 60 MHz.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the RTL, so the sign-off draws a new set of mutants. Its
+release run (the clean ``make -k -j2 signoff`` of commit deb70d1) passed all
+18 bench items, coverage at 99.3% of lines and 98.5% of branches, and the
+mutants at 29 of 30 and 18 of 20 in control logic. The survivors are 30, 105
+and 113:
+
+- 30 inverts bit 14 of the test-pattern count's upper half in its adder,
+  the mutant that was 31 in release 1.2.1. ``make bench-carry`` catches it
+  (16 s in the release run).
+- 105 and 113 are the ratio mutants of release 1.2.1 under the same numbers
+  (``current_final`` inverted, ``~point_abort`` stuck at 1 in the load of
+  ``operand_valid``), and ``make mutant-proof`` proves both equal at the
+  ports on the RTL of release 1.3.
+- Mutant 93 of release 1.2.1 is not in the new draw. ``make mutant-93-proof``
+  still runs in CI.
+
+Two tests were added, each to the run that shares its subject, because the
+bench keeps its twelve runs:
+
+- ``standby_points``, at the end of test=standby, takes a 400-point
+  test-pattern measurement at R = 16 and 60 MHz and requests 48 standbys of
+  2 us, 2 to 49 ``core_clk`` cycles before a point's last beat is due. The
+  first point after each wake must carry tuser[1], ``DROP_COUNT`` must stay
+  0 and ``GAP_COUNT`` must count the 48 gap words. On the RTL of release
+  1.2.1 ten offsets lose the gap word (``DROP_COUNT`` 10, 38 flagged
+  points).
+- ``sweep_results``, at the end of test=core_reset, reads every result
+  register 277 times during a second sweep with other settings, and pulses
+  ``core_rst_n`` in the power pass of a third. Reads during a sweep must
+  return the sweep before, and after the reset every result must be the last
+  completed sweep's. On the RTL of release 1.2.1 it fails six times.
+
+On this machine the twelve runs took 24 s together, against 50 to 70 s
+before, and the standby and core_reset runs 2.6 and 3.4 s. The runs of the
+release bench were not timed one by one.
