@@ -708,6 +708,6 @@ bench keeps its twelve runs:
   return the sweep before, and after the reset every result must be the last
   completed sweep's. On the RTL of release 1.2.1 it fails six times.
 
-On this machine the twelve runs took 24 s together, against 50 to 70 s
-before, and the standby and core_reset runs 2.6 and 3.4 s. The runs of the
-release bench were not timed one by one.
+With ``tb/run_bench.sh`` the twelve runs took 24 s together on the machine
+of the release run, and the standby and core_reset runs with the new tests
+2.6 and 3.4 s. The runs of the release bench were not timed one by one.
