@@ -32,10 +32,9 @@ crossing check and its self-test, the four-state reset check, the workload on th
 the root gate and memory gate monitors and their self-tests, the flow
 through detailed placement with its checks and their self-tests, the scan
 flush on the placed netlist, the equivalence proof and the early sign-off of
-the placed layout. A clean clone of commit 57c02c5 with an empty HOME passed
-``.ci/run`` in 13 min 57 s on 8 threads, with ``.ci/run`` calling ``make -k
--j2 ci`` as it does now and the release run of the same commit running
-beside it. The same clone with ``make -k ci`` took 21 min 53 s.
+the placed layout. A clean clone of commit 35e93a4 with an empty HOME passed
+``.ci/run`` in 4 min 49 s on a 15-core machine, with the pinned 8 threads
+and ``.ci/run`` calling ``make -k -j2 ci`` as it does now.
 
 A plain ``make`` builds every stage from synthesis to the GDS and the
 hand-off views. ``make -k signoff`` adds the sign-off and the project's own
