@@ -46,12 +46,12 @@ puts "scan clock feed: [llength $old_cells] repair cells removed"
 
 # NEW FEED
 # The scan clock reaches the mux of the domain whose tree ends latest as the tree builder feeds a
-# functional mux from its port: a small inverter beside the port, and a strong inverter, the trunk,
-# beside the last cell of the functional feed to the same mux. The other muxes take taps: an inverter
-# on the port inverter's output or a buffer on the trunk's output, placed a share of the way to their
-# mux. In route-52 one strong inverter beside the port for all three muxes loaded the port's weak
-# driver with 0.043 pF where the functional port loads a small inverter with 0.026 pF, and the scan
-# clock reached the core mux 0.21 ns after the functional clock (runs/clock_gating.rst).
+# functional mux from its port: an inverter beside the port, and a strong inverter, the trunk, beside
+# the last cell of the functional feed to the same mux. The other muxes take taps: an inverter on the
+# port inverter's output or a buffer on the trunk's output, placed a share of the way to their mux.
+# In route-52 one strong inverter beside the port for all three muxes loaded the port's weak driver
+# with 0.043 pF, and the scan clock reached the core mux 0.21 ns after the functional clock
+# (runs/clock_gating.rst). The port inverter drives only the trunk and one tap, beside it.
 set micron [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
@@ -162,9 +162,9 @@ read_constraints constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # BALANCE
-# Delay cells ahead of the scan input of the early muxes bring every domain to the latest mean, so
-# that the scan clock has one tree in shift mode. The routed repair trims it again on extracted wires.
-balance_scan_clock estimated
+# The delay cells that bring every domain to the latest mean in shift mode go in only on the routed
+# layout, on extracted wires. Placed on estimated wires here, they overshot: three cells made cfg_clk
+# the latest domain in shift mode in route-65 (3.617 ns against 3.440 for core_clk once routed).
 hold_scan_feed 1
 
 # LEGALIZE

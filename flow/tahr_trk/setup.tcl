@@ -254,11 +254,12 @@ set clock_gate_pad_cells {
 }
 set hold_margin 0.1
 
-# The scan clock's feed: a small inverter beside the port, and a strong inverter beside the functional
-# feed's last cell for core_clk, whose tree ends latest. cfg_clk takes an inverter beside the port, on
+# The scan clock's feed: an inverter beside the port, the size that the tree builder put beside the
+# smp_clk port, and a strong inverter beside the functional feed's last cell for core_clk, whose tree
+# ends latest. cfg_clk takes an inverter beside the port, on
 # the port inverter's output, and smp_clk a buffer beside the trunk, on its output: each tap is named
 # with its cell, its source (port or trunk) and its share of the way from the source to its mux.
-set scan_feed_cells(port) sky130_fd_sc_hd__clkinv_8
+set scan_feed_cells(port) sky130_fd_sc_hd__inv_16
 set scan_feed_trunk {core sky130_fd_sc_hd__clkinv_16}
 set scan_feed_taps {cfg sky130_fd_sc_hd__clkinv_16 port 0.0 smp sky130_fd_sc_hd__clkbuf_16 trunk 0.0}
 
