@@ -510,3 +510,156 @@ proc pad_early_leaves {block corner tolerance pad_cells limit} {
   }
   puts "clock leaf pads: $padded"
 }
+
+# LATE BRANCHES
+# After the gates have climbed, some branches of a tree end later than the rest: a branch whose
+# upper cell took several lifted gates, or a leaf cluster that the tree builder split under a second
+# level of leaf cells. While the latest register of a clock ends more than the target after the
+# clock's mean, the step tries the edits on that register's way from the root, one at a time, each
+# timed again on estimated wires: a buffer with few loads is taken out, so that its loads hang on
+# the net above it, or a gate on the way climbs one polarity step. An edit stays only if that
+# register then ends earlier, no register of the clock ends more than 2 ps after the latest did, and
+# no register clock pin gets a slower edge than the limit. The trial's edit is undone otherwise.
+proc clock_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match *clkp* [get_property $cell ref_name]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc clock_spread {pins corner} {
+  set sum 0.0
+  set latest ""
+  set latest_time -1.0
+  set slowest 0.0
+  foreach pin $pins {
+    set time [mid_arrival [get_full_name $pin] $corner]
+    set sum [expr {$sum + $time}]
+    if {$time > $latest_time} { set latest_time $time; set latest [get_full_name $pin] }
+    set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+  }
+  list [expr {$sum / [llength $pins]}] $latest_time $latest $slowest
+}
+
+# The tree cells and gates on the way from a register clock pin up to the root gate or a mux.
+proc clock_way {block pin_name} {
+  global root_clock_gate
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm
+  set net [[[$block findInst $inst_name] findITerm $mterm] getNet]
+  set way {}
+  for {set level 0} {$level < 40} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [$driver getName] eq $root_clock_gate} break
+    set master [[$driver getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+      lappend way $driver
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {__(clkbuf|buf|clkinv|inv)_[0-9]+$} $master]} {
+      lappend way $driver
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $way
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  return $loads
+}
+
+# A buffer with at most three loads leaves them on the net above it, if that net then drives at most
+# the fanout limit.
+proc bypass_edit {cell fanout} {
+  if {![regexp {__(clkbuf|buf)_[0-9]+$} [[$cell getMaster] getName]]} { return "" }
+  set above [[$cell findITerm A] getNet]
+  set below [[$cell findITerm X] getNet]
+  if {$above eq "NULL" || $below eq "NULL"} { return "" }
+  set loads [input_loads $below]
+  if {[llength $loads] > 3} { return "" }
+  if {[llength [input_loads $above]] - 1 + [llength $loads] > $fanout} { return "" }
+  list bypass [$cell getName]
+}
+
+proc climb_edit {cell fanout} {
+  global root_clock_gate
+  if {![string match *sdlclkp* [[$cell getMaster] getName]] || [$cell getName] eq $root_clock_gate} { return "" }
+  set target [polarity_step_above [[$cell findITerm CLK] getNet]]
+  if {$target eq "" || [llength [input_loads $target]] + 1 > $fanout} { return "" }
+  list climb [$cell getName] [$target getName]
+}
+
+proc apply_edit {block edit} {
+  lassign $edit kind name target
+  set cell [$block findInst $name]
+  if {$kind eq "resize"} {
+    $cell swapMaster [[ord::get_db] findMaster $target]
+  } elseif {$kind eq "lift"} {
+    set pin [$cell findITerm A]
+    set net [$pin getNet]
+    $pin disconnect
+    $pin connect [$block findNet $target]
+    remove_unloaded_tree_cells $net
+  } elseif {$kind eq "bypass"} {
+    set above [[$cell findITerm A] getNet]
+    set below [[$cell findITerm X] getNet]
+    foreach iterm [input_loads $below] {
+      $iterm disconnect
+      $iterm connect $above
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $below
+  } else {
+    # climb and move: the gate's clock pin goes to the named net.
+    set pin [$cell findITerm CLK]
+    set net [$pin getNet]
+    $pin disconnect
+    $pin connect [$block findNet $target]
+    remove_unloaded_tree_cells $net
+  }
+}
+
+proc flatten_late_branches {block clocks corner target fanout slew_limit edits} {
+  set done 0
+  foreach clock $clocks {
+    set pins [clock_register_pins $clock]
+    estimate_parasitics -placement
+    lassign [clock_spread $pins $corner] mean latest latest_pin slowest
+    set slew_cap [expr {max($slew_limit, $slowest)}]
+    puts [format "late branches %s: mean %.3f, latest %.3f ns (%s), slowest edge %.3f ns" $clock $mean $latest $latest_pin $slowest]
+    set refused {}
+    while {$done < $edits && $latest - $mean > $target} {
+      set kept 0
+      foreach cell [clock_way $block $latest_pin] {
+        if {[dict exists $refused [$cell getName]]} continue
+        set edit [bypass_edit $cell $fanout]
+        if {$edit eq ""} { set edit [climb_edit $cell $fanout] }
+        if {$edit eq ""} continue
+        begin_trial
+        apply_edit $block $edit
+        estimate_parasitics -placement
+        lassign [clock_spread $pins $corner] new_mean new_latest new_pin new_slowest
+        set pin_now [mid_arrival $latest_pin $corner]
+        if {$pin_now < $latest - 0.005 && $new_latest <= $latest + 0.002 && $new_slowest <= $slew_cap} {
+          end_trial -keep
+          puts [format "late branches %s: %s, latest %.3f -> %.3f ns, mean %.3f ns" $clock $edit $latest $new_latest $new_mean]
+          lassign [list $new_mean $new_latest $new_pin] mean latest latest_pin
+          incr done
+          set kept 1
+          break
+        }
+        end_trial -undo
+        dict set refused [$cell getName] 1
+      }
+      if {!$kept} break
+    }
+    puts [format "late branches %s: latest %.3f ns, %.3f after the mean %.3f ns" $clock $latest [expr {$latest - $mean}] $mean]
+  }
+  puts "late branches: $done edits"
+}

@@ -243,7 +243,9 @@ set root_clock_gate u_clock_reset/u_core_clock_gate/u_cell
 set clock_gate_tolerance 0.1               ;# ns from the free registers' mean at which gated sinks may end
 set clock_gate_overshoot 0.3               ;# ns that they may end before it after a climb
 set clock_gate_reach 250.0                 ;# um from a gate to the driver of a net it may move to
-set clock_gate_fanout 12                   ;# gates that one tree cell drives besides its own loads
+set clock_gate_fanout 6                    ;# gates that one tree cell drives besides its own loads
+set clock_late_target 0.1                  ;# ns after the mean at which late branches are flattened
+set clock_late_fanout 10                   ;# loads of a tree net that takes the loads of a late branch
 set clock_leaf_tolerance 0.15              ;# ns before the mean at which a leaf cell is padded
 set clock_leaf_limit 3.3                   ;# ns that a padded leaf's registers must stay under
 # Delay cells ahead of an early gate or leaf, with their delay at the slow corner (ns, about).
