@@ -181,16 +181,19 @@ $(DETAIL_ROUTE): $(STAMPS)/detail_route.sum $(GLOBAL_ROUTE)
 	$(call stage,$(GLOBAL_ROUTE),9_detail_route,,detail_route)
 
 # ROUTED REPAIR
-# The gated branches, slew, setup and hold in functional mode, then the scan clock's balance and hold
-# in shift mode, and antennas near their ratios, each on extracted wires, with the rows emptied of
-# fill and the touched nets routed again. Functional mode comes first because its gate moves change
-# the domain means that the scan clock's balance matches.
+# The gated branches, slew, setup and hold in functional mode, then the clock guard on the late
+# branches of the functional trees, then the scan clock's balance and hold in shift mode, and antennas
+# near their ratios, each on extracted wires, with the rows emptied of fill and the touched nets
+# routed again. Functional mode comes first because its gate moves and the guard's edits change the
+# domain means that the scan clock's balance matches.
 $(STAMPS)/eco.sum: $(STAMPS)/detail_route.sum FORCE
-	$(call stamp,$< flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_balance.tcl flow/lib/clock_gates.tcl $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:SIGNAL LAYERS:CLOCK TREE:ROUTING)
+	$(call stamp,$< flow/lib/eco.tcl flow/lib/clock_guard.tcl flow/lib/extract.tcl flow/lib/clock_balance.tcl flow/lib/clock_gates.tcl $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:SIGNAL LAYERS:CLOCK TREE:ROUTING)
 
 $(ECO): $(STAMPS)/eco.sum $(DETAIL_ROUTE)
 	$(call stage,$(DETAIL_ROUTE),10_eco_func,,eco)
-	$(call stage,$(BUILD)/10_eco_func.odb,10_eco,shift,eco)
+	$(call stage,$(BUILD)/10_eco_func.odb,10_clock_guard,,clock_guard)
+	@grep -E "^clock guard [a-z]+_clk: latest" $(BUILD)/10_clock_guard.log
+	$(call stage,$(BUILD)/10_clock_guard.odb,10_eco,shift,eco)
 
 # ANTENNA REPAIR
 # OpenROAD's antenna check on the flow platform's LEF views, which sign-off runs, lists the nets that

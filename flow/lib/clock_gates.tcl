@@ -663,3 +663,172 @@ proc flatten_late_branches {block clocks corner target fanout slew_limit edits} 
   }
   puts "late branches: $done edits"
 }
+
+# The edits for one cell on the way, in the order tried: a faster size of the same cell, its removal
+# if it is a buffer with few loads, a climb of its input by one polarity step, and for a gate a move
+# to a nearby net that starts earlier.
+set faster_cell {
+  clkbuf_1 clkbuf_4 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16 clkbuf_16 buf_16
+  buf_8 buf_16 clkinv_4 clkinv_8 clkinv_8 clkinv_16 inv_8 inv_16
+}
+proc resize_edit {cell} {
+  global faster_cell
+  set master [regsub {^sky130_fd_sc_hd__} [[$cell getMaster] getName] {}]
+  if {![dict exists $faster_cell $master]} { return "" }
+  list resize [$cell getName] sky130_fd_sc_hd__[dict get $faster_cell $master]
+}
+
+# A tree cell climbs as a gate does: its input moves one polarity step up the tree.
+proc leaf_climb_edit {cell fanout} {
+  if {![regexp {__(clkbuf|buf|clkinv|inv)_[0-9]+$} [[$cell getMaster] getName]]} { return "" }
+  set target [polarity_step_above [[$cell findITerm A] getNet]]
+  if {$target eq "" || [llength [input_loads $target]] + 1 > $fanout} { return "" }
+  list lift [$cell getName] [$target getName]
+}
+
+# A gate may also move to another net of its tree that starts earlier: a net of the same polarity
+# and root, driven by a tree cell within reach of the gate, from 0.05 to 0.4 ns earlier than its own.
+# The three nearest are tried.
+proc gate_move_edits {cell fanout corner} {
+  global root_clock_gate clock_gate_reach
+  if {![string match *sdlclkp* [[$cell getMaster] getName]] || [$cell getName] eq $root_clock_gate} { return {} }
+  set net [[$cell findITerm CLK] getNet]
+  lassign [net_polarity $net] polarity root
+  set here [mid_arrival [$cell getName]/CLK $corner]
+  lassign [location_um $cell] x y
+  set found {}
+  foreach other [tree_nets_of [ord::get_db_block]] {
+    if {$other eq $net} continue
+    set driver [tree_cell_driving $other]
+    if {$driver eq ""} continue
+    lassign [location_um $driver] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance > $clock_gate_reach || [llength [input_loads $other]] + 1 > $fanout} continue
+    lassign [net_polarity $other] other_polarity other_root
+    if {$other_polarity != $polarity || $other_root ne $root} continue
+    set arrival [net_clock_arrival $other $corner]
+    if {$arrival eq "" || $here - $arrival < 0.05 || $here - $arrival > 0.4} continue
+    lappend found [list $distance [$other getName]]
+  }
+  lmap entry [lrange [lsort -real -index 0 $found] 0 2] { list move [$cell getName] [lindex $entry 1] }
+}
+
+# Delay cells ahead of the muxes, which balance whole domains, and the scan clock's feed stay.
+proc guard_edits {cell fanout corner} {
+  if {[string match clock_balance_pad* [$cell getName]] || [string match scan_clock_* [$cell getName]]} { return {} }
+  set edits {}
+  foreach edit [concat [list [resize_edit $cell] [bypass_edit $cell $fanout] [climb_edit $cell $fanout] [leaf_climb_edit $cell $fanout]] \
+      [gate_move_edits $cell $fanout $corner]] {
+    if {$edit ne ""} { lappend edits $edit }
+  }
+  return $edits
+}
+
+# The routed form of the step above: each edit is placed, routed and extracted by follow_edits
+# before it is judged. The edits are those on the ways to the registers that end more than the
+# target after the clock's mean, the latest first. An edit stays if it lowers the sum of the times
+# by which the registers end after that mark, no register ends more than 5 ps later than the latest
+# did, and no register clock pin gets a slower edge than the limit; it is undone otherwise. Edits go
+# on until no register ends after the mark, the edits or trials run out, or no edit helps.
+proc arrivals_of {pins corner} {
+  lmap pin $pins { list [get_full_name $pin] [mid_arrival [get_full_name $pin] $corner] [get_property $pin slew_max] }
+}
+
+proc lateness {arrivals mark} {
+  set sum 0.0
+  foreach entry $arrivals { set sum [expr {$sum + max(0.0, [lindex $entry 1] - $mark)}] }
+  return $sum
+}
+
+proc guard_late_branches {block clocks corner target fanout slew_limit edits trials route_args extract_args} {
+  set kept_all 0
+  set tried_all 0
+  foreach clock $clocks {
+    set done 0
+    set tried 0
+    set pins [clock_register_pins $clock]
+    set arrivals [arrivals_of $pins $corner]
+    set times [lmap entry $arrivals { lindex $entry 1 }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set latest [tcl::mathfunc::max {*}$times]
+    set slew_cap [expr {max($slew_limit, [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 2 }]])}]
+    set mark [expr {$mean + $target}]
+    set cost [lateness $arrivals $mark]
+    puts [format "clock guard %s: mean %.3f, latest %.3f ns, %.3f ns after the mark %.3f ns" $clock $mean $latest $cost $mark]
+    set refused {}
+    while {$done < $edits && $tried < $trials && $cost > 0.0} {
+      set kept 0
+      set late [lsort -real -decreasing -index 1 $arrivals]
+      set candidates {}
+      foreach entry [lrange $late 0 19] {
+        if {[lindex $entry 1] <= $mark} break
+        foreach cell [clock_way $block [lindex $entry 0]] {
+          foreach edit [guard_edits $cell $fanout $corner] {
+            if {![dict exists $refused $edit] && $edit ni $candidates} { lappend candidates $edit }
+          }
+        }
+      }
+      foreach edit $candidates {
+        if {$tried >= $trials} break
+        incr tried
+        begin_trial
+        apply_edit $block $edit
+        follow_edits -detailed -route_args $route_args -extract_args $extract_args
+        set new_arrivals [arrivals_of $pins $corner]
+        set new_times [lmap entry $new_arrivals { lindex $entry 1 }]
+        set new_latest [tcl::mathfunc::max {*}$new_times]
+        set new_slowest [tcl::mathfunc::max {*}[lmap entry $new_arrivals { lindex $entry 2 }]]
+        set new_cost [lateness $new_arrivals $mark]
+        if {$new_cost < $cost - 0.001 && $new_latest <= $latest + 0.005 && $new_slowest <= $slew_cap} {
+          end_trial -keep
+          set mean [expr {[tcl::mathop::+ {*}$new_times] / [llength $new_times]}]
+          puts [format "clock guard %s: %s, latest %.3f -> %.3f ns, after the mark %.3f -> %.3f ns, mean %.3f ns" \
+            $clock $edit $latest $new_latest $cost $new_cost $mean]
+          lassign [list $new_arrivals $new_latest $new_cost] arrivals latest cost
+          incr done
+          set kept 1
+          break
+        }
+        end_trial -undo
+        puts [format "clock guard %s: %s refused, latest %.3f ns, after the mark %.3f ns, slowest edge %.3f ns" \
+          $clock $edit $new_latest $new_cost $new_slowest]
+        dict set refused $edit 1
+      }
+      if {!$kept} break
+    }
+    set times [lmap entry $arrivals { lindex $entry 1 }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock guard %s: latest %.3f ns, %.3f after the mean %.3f ns, %d edits kept of %d tried" \
+      $clock $latest [expr {$latest - $mean}] $mean $done $tried]
+    incr kept_all $done
+    incr tried_all $tried
+  }
+  puts "clock guard: $kept_all edits kept of $tried_all tried"
+}
+
+# After the edits the two related clocks' means may have parted. A delay cell ahead of either mux's
+# functional input goes while the means stay within the tolerance, each removal routed and timed.
+proc guard_pair_balance {block corner tolerance route_args extract_args} {
+  set pads {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clock_reset/u_*_clock_mux/clock_balance_pad* [$inst getName]]} { lappend pads [$inst getName] }
+  }
+  set core_pins [clock_register_pins core_clk]
+  set cfg_pins [clock_register_pins cfg_clk]
+  set removed 0
+  foreach name [lsort $pads] {
+    begin_trial
+    apply_edit $block [list bypass $name]
+    follow_edits -detailed -route_args $route_args -extract_args $extract_args
+    set core_mean [lindex [clock_spread $core_pins $corner] 0]
+    set cfg_mean [lindex [clock_spread $cfg_pins $corner] 0]
+    if {abs($core_mean - $cfg_mean) <= $tolerance} {
+      end_trial -keep
+      incr removed
+      puts [format "clock guard: %s taken out, core_clk %.3f, cfg_clk %.3f ns" $name $core_mean $cfg_mean]
+    } else {
+      end_trial -undo
+    }
+  }
+  puts "clock guard: $removed of [llength $pads] balance delay cells taken out"
+}

@@ -246,6 +246,9 @@ set clock_gate_reach 250.0                 ;# um from a gate to the driver of a 
 set clock_gate_fanout 6                    ;# gates that one tree cell drives besides its own loads
 set clock_late_target 0.1                  ;# ns after the mean at which late branches are flattened
 set clock_late_fanout 10                   ;# loads of a tree net that takes the loads of a late branch
+set clock_guard_target 0.08                ;# ns after the mean from which the routed guard counts lateness
+set clock_guard_edits 40                   ;# edits that the routed guard may keep on a clock
+set clock_guard_trials 120                 ;# edits that the routed guard may try on a clock
 set clock_leaf_tolerance 0.15              ;# ns before the mean at which a leaf cell is padded
 set clock_leaf_limit 3.3                   ;# ns that a padded leaf's registers must stay under
 # Delay cells ahead of an early gate or leaf, with their delay at the slow corner (ns, about).
