@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 climb_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_overshoot 4
 balance_clock_gates $block $slow_corner $clock_gate_tolerance $clock_gate_reach $clock_gate_fanout 2 estimated
 share_gate_drivers $block $clock_gate_fanout
-flatten_late_branches $block {core_clk cfg_clk} $slow_corner $clock_late_target $clock_late_fanout $clock_slew_aim 40
+flatten_late_branches $block {core_clk cfg_clk} $slow_corner $clock_late_target $clock_late_fanout $clock_slew_aim $clock_skew_limit 40
 
 detailed_placement
 check_placement -verbose

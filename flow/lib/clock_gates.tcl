@@ -518,8 +518,9 @@ proc pad_early_leaves {block corner tolerance pad_cells limit} {
 # clock's mean, the step tries the edits on that register's way from the root, one at a time, each
 # timed again on estimated wires: a buffer with few loads is taken out, so that its loads hang on
 # the net above it, or a gate on the way climbs one polarity step. An edit stays only if that
-# register then ends earlier, no register of the clock ends more than 2 ps after the latest did, and
-# no register clock pin gets a slower edge than the limit. The trial's edit is undone otherwise.
+# register then ends earlier, no register of the clock ends more than 2 ps after the latest did, no
+# register clock pin gets a slower edge than the limit, and the clock's skew stays within the tree's
+# own limit or what it was. The trial's edit is undone otherwise.
 proc clock_register_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -rise_clock $clock -edge_triggered -clock_pins] {
@@ -534,14 +535,16 @@ proc clock_spread {pins corner} {
   set sum 0.0
   set latest ""
   set latest_time -1.0
+  set earliest_time 1e9
   set slowest 0.0
   foreach pin $pins {
     set time [mid_arrival [get_full_name $pin] $corner]
     set sum [expr {$sum + $time}]
     if {$time > $latest_time} { set latest_time $time; set latest [get_full_name $pin] }
+    set earliest_time [expr {min($earliest_time, $time)}]
     set slowest [expr {max($slowest, [get_property $pin slew_max])}]
   }
-  list [expr {$sum / [llength $pins]}] $latest_time $latest $slowest
+  list [expr {$sum / [llength $pins]}] $latest_time $latest $slowest [expr {$latest_time - $earliest_time}]
 }
 
 # The tree cells and gates on the way from a register clock pin up to the root gate or a mux.
@@ -625,13 +628,14 @@ proc apply_edit {block edit} {
   }
 }
 
-proc flatten_late_branches {block clocks corner target fanout slew_limit edits} {
+proc flatten_late_branches {block clocks corner target fanout slew_limit skew_limit edits} {
   set done 0
   foreach clock $clocks {
     set pins [clock_register_pins $clock]
     estimate_parasitics -placement
-    lassign [clock_spread $pins $corner] mean latest latest_pin slowest
+    lassign [clock_spread $pins $corner] mean latest latest_pin slowest skew
     set slew_cap [expr {max($slew_limit, $slowest)}]
+    set skew_cap [expr {max($skew_limit, $skew)}]
     puts [format "late branches %s: mean %.3f, latest %.3f ns (%s), slowest edge %.3f ns" $clock $mean $latest $latest_pin $slowest]
     set refused {}
     while {$done < $edits && $latest - $mean > $target} {
@@ -644,9 +648,9 @@ proc flatten_late_branches {block clocks corner target fanout slew_limit edits} 
         begin_trial
         apply_edit $block $edit
         estimate_parasitics -placement
-        lassign [clock_spread $pins $corner] new_mean new_latest new_pin new_slowest
+        lassign [clock_spread $pins $corner] new_mean new_latest new_pin new_slowest new_skew
         set pin_now [mid_arrival $latest_pin $corner]
-        if {$pin_now < $latest - 0.005 && $new_latest <= $latest + 0.002 && $new_slowest <= $slew_cap} {
+        if {$pin_now < $latest - 0.005 && $new_latest <= $latest + 0.002 && $new_slowest <= $slew_cap && $new_skew <= $skew_cap} {
           end_trial -keep
           puts [format "late branches %s: %s, latest %.3f -> %.3f ns, mean %.3f ns" $clock $edit $latest $new_latest $new_mean]
           lassign [list $new_mean $new_latest $new_pin] mean latest latest_pin
@@ -728,7 +732,9 @@ proc guard_edits {cell fanout corner} {
 # before it is judged. The edits are those on the ways to the registers that end more than the
 # target after the clock's mean, the latest first. An edit stays if it lowers the sum of the times
 # by which the registers end after that mark, no register ends more than 5 ps later than the latest
-# did, and no register clock pin gets a slower edge than the limit; it is undone otherwise. Edits go
+# did, no register clock pin gets a slower edge than the limit, and the clock's skew stays within
+# the tree's own limit or what it was; it is undone otherwise. In route-82, without the bound on
+# skew, a climb left core_clk with a skew of 0.581 ns and scan_clk with 0.600 ns. Edits go
 # on until no register ends after the mark, the edits or trials run out, or no edit helps.
 proc arrivals_of {pins corner} {
   lmap pin $pins { list [get_full_name $pin] [mid_arrival [get_full_name $pin] $corner] [get_property $pin slew_max] }
@@ -740,7 +746,7 @@ proc lateness {arrivals mark} {
   return $sum
 }
 
-proc guard_late_branches {block clocks corner target fanout slew_limit edits trials route_args extract_args} {
+proc guard_late_branches {block clocks corner target fanout slew_limit skew_limit edits trials route_args extract_args} {
   set kept_all 0
   set tried_all 0
   foreach clock $clocks {
@@ -752,6 +758,7 @@ proc guard_late_branches {block clocks corner target fanout slew_limit edits tri
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set latest [tcl::mathfunc::max {*}$times]
     set slew_cap [expr {max($slew_limit, [tcl::mathfunc::max {*}[lmap entry $arrivals { lindex $entry 2 }]])}]
+    set skew_cap [expr {max($skew_limit, $latest - [tcl::mathfunc::min {*}$times])}]
     set mark [expr {$mean + $target}]
     set cost [lateness $arrivals $mark]
     puts [format "clock guard %s: mean %.3f, latest %.3f ns, %.3f ns after the mark %.3f ns" $clock $mean $latest $cost $mark]
@@ -777,9 +784,10 @@ proc guard_late_branches {block clocks corner target fanout slew_limit edits tri
         set new_arrivals [arrivals_of $pins $corner]
         set new_times [lmap entry $new_arrivals { lindex $entry 1 }]
         set new_latest [tcl::mathfunc::max {*}$new_times]
+        set new_skew [expr {$new_latest - [tcl::mathfunc::min {*}$new_times]}]
         set new_slowest [tcl::mathfunc::max {*}[lmap entry $new_arrivals { lindex $entry 2 }]]
         set new_cost [lateness $new_arrivals $mark]
-        if {$new_cost < $cost - 0.001 && $new_latest <= $latest + 0.005 && $new_slowest <= $slew_cap} {
+        if {$new_cost < $cost - 0.001 && $new_latest <= $latest + 0.005 && $new_slowest <= $slew_cap && $new_skew <= $skew_cap} {
           end_trial -keep
           set mean [expr {[tcl::mathop::+ {*}$new_times] / [llength $new_times]}]
           puts [format "clock guard %s: %s, latest %.3f -> %.3f ns, after the mark %.3f -> %.3f ns, mean %.3f ns" \
@@ -790,8 +798,8 @@ proc guard_late_branches {block clocks corner target fanout slew_limit edits tri
           break
         }
         end_trial -undo
-        puts [format "clock guard %s: %s refused, latest %.3f ns, after the mark %.3f ns, slowest edge %.3f ns" \
-          $clock $edit $new_latest $new_cost $new_slowest]
+        puts [format "clock guard %s: %s refused, latest %.3f ns, after the mark %.3f ns, skew %.3f ns, slowest edge %.3f ns" \
+          $clock $edit $new_latest $new_cost $new_skew $new_slowest]
         dict set refused $edit 1
       }
       if {!$kept} break

@@ -24,7 +24,7 @@ follow_edits
 set start [clock seconds]
 # smp_clk takes part too: its scan feed reaches its mux about 0.4 ns after its functional feed, so
 # its registers ended latest of all in shift mode in route-79.
-guard_late_branches $block {core_clk cfg_clk smp_clk} $slow_corner $clock_guard_target $clock_late_fanout $clock_slew_aim \
+guard_late_branches $block {core_clk cfg_clk smp_clk} $slow_corner $clock_guard_target $clock_late_fanout $clock_slew_aim $clock_skew_limit \
   $clock_guard_edits $clock_guard_trials $route_args $extract_args
 guard_pair_balance $block $slow_corner $clock_balance_tolerance $route_args $extract_args
 puts "clock guard: [expr {[clock seconds] - $start}] s"
