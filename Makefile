@@ -187,7 +187,7 @@ $(DETAIL_ROUTE): $(STAMPS)/detail_route.sum $(GLOBAL_ROUTE)
 # routed again. Functional mode comes first because its gate moves and the guard's edits change the
 # domain means that the scan clock's balance matches.
 $(STAMPS)/eco.sum: $(STAMPS)/detail_route.sum FORCE
-	$(call stamp,$< flow/lib/eco.tcl flow/lib/clock_guard.tcl flow/lib/extract.tcl flow/lib/clock_balance.tcl flow/lib/clock_gates.tcl $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:SIGNAL LAYERS:CLOCK TREE:ROUTING)
+	$(call stamp,$< flow/lib/eco.tcl flow/lib/clock_guard.tcl flow/lib/extract.tcl flow/lib/clock_balance.tcl flow/lib/clock_gates.tcl $(PNR_HOOKS) $(FLOW_COMMON) $(SHIFT_SDC),PLATFORM:SIGNAL LAYERS:CLOCK TREE:ROUTING)
 
 $(ECO): $(STAMPS)/eco.sum $(DETAIL_ROUTE)
 	$(call stage,$(DETAIL_ROUTE),10_eco_func,,eco)

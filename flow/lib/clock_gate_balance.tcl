@@ -3,6 +3,7 @@ set clock_tree_built 1
 source flow/lib/read.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock_gates.tcl
+source $::env(FLOW_HOOKS)
 set_propagated_clock [all_clocks]
 
 # GATED BRANCHES

@@ -645,20 +645,20 @@ proc flatten_late_branches {block clocks corner target fanout slew_limit skew_li
         set edit [bypass_edit $cell $fanout]
         if {$edit eq ""} { set edit [climb_edit $cell $fanout] }
         if {$edit eq ""} continue
-        begin_trial
+        edit_trial_begin
         apply_edit $block $edit
         estimate_parasitics -placement
         lassign [clock_spread $pins $corner] new_mean new_latest new_pin new_slowest new_skew
         set pin_now [mid_arrival $latest_pin $corner]
         if {$pin_now < $latest - 0.005 && $new_latest <= $latest + 0.002 && $new_slowest <= $slew_cap && $new_skew <= $skew_cap} {
-          end_trial -keep
+          edit_trial_end 1
           puts [format "late branches %s: %s, latest %.3f -> %.3f ns, mean %.3f ns" $clock $edit $latest $new_latest $new_mean]
           lassign [list $new_mean $new_latest $new_pin] mean latest latest_pin
           incr done
           set kept 1
           break
         }
-        end_trial -undo
+        edit_trial_end 0
         dict set refused [$cell getName] 1
       }
       if {!$kept} break
@@ -728,8 +728,8 @@ proc guard_edits {cell fanout corner} {
   return $edits
 }
 
-# The routed form of the step above: each edit is placed, routed and extracted by follow_edits
-# before it is judged. The edits are those on the ways to the registers that end more than the
+# The routed form of the step above: each edit is placed, routed and extracted before it is
+# judged. The edits are those on the ways to the registers that end more than the
 # target after the clock's mean, the latest first. An edit stays if it lowers the sum of the times
 # by which the registers end after that mark, no register ends more than 5 ps later than the latest
 # did, no register clock pin gets a slower edge than the limit, and the clock's skew stays within
@@ -778,9 +778,9 @@ proc guard_late_branches {block clocks corner target fanout slew_limit skew_limi
       foreach edit $candidates {
         if {$tried >= $trials} break
         incr tried
-        begin_trial
+        edit_trial_begin
         apply_edit $block $edit
-        follow_edits -detailed -route_args $route_args -extract_args $extract_args
+        routed_edits_follow $route_args $extract_args
         set new_arrivals [arrivals_of $pins $corner]
         set new_times [lmap entry $new_arrivals { lindex $entry 1 }]
         set new_latest [tcl::mathfunc::max {*}$new_times]
@@ -788,7 +788,7 @@ proc guard_late_branches {block clocks corner target fanout slew_limit skew_limi
         set new_slowest [tcl::mathfunc::max {*}[lmap entry $new_arrivals { lindex $entry 2 }]]
         set new_cost [lateness $new_arrivals $mark]
         if {$new_cost < $cost - 0.001 && $new_latest <= $latest + 0.005 && $new_slowest <= $slew_cap && $new_skew <= $skew_cap} {
-          end_trial -keep
+          edit_trial_end 1
           set mean [expr {[tcl::mathop::+ {*}$new_times] / [llength $new_times]}]
           puts [format "clock guard %s: %s, latest %.3f -> %.3f ns, after the mark %.3f -> %.3f ns, mean %.3f ns" \
             $clock $edit $latest $new_latest $cost $new_cost $mean]
@@ -797,7 +797,7 @@ proc guard_late_branches {block clocks corner target fanout slew_limit skew_limi
           set kept 1
           break
         }
-        end_trial -undo
+        edit_trial_end 0
         puts [format "clock guard %s: %s refused, latest %.3f ns, after the mark %.3f ns, skew %.3f ns, slowest edge %.3f ns" \
           $clock $edit $new_latest $new_cost $new_skew $new_slowest]
         dict set refused $edit 1
@@ -825,17 +825,17 @@ proc guard_pair_balance {block corner tolerance route_args extract_args} {
   set cfg_pins [clock_register_pins cfg_clk]
   set removed 0
   foreach name [lsort $pads] {
-    begin_trial
+    edit_trial_begin
     apply_edit $block [list bypass $name]
-    follow_edits -detailed -route_args $route_args -extract_args $extract_args
+    routed_edits_follow $route_args $extract_args
     set core_mean [lindex [clock_spread $core_pins $corner] 0]
     set cfg_mean [lindex [clock_spread $cfg_pins $corner] 0]
     if {abs($core_mean - $cfg_mean) <= $tolerance} {
-      end_trial -keep
+      edit_trial_end 1
       incr removed
       puts [format "clock guard: %s taken out, core_clk %.3f, cfg_clk %.3f ns" $name $core_mean $cfg_mean]
     } else {
-      end_trial -undo
+      edit_trial_end 0
     }
   }
   puts "clock guard: $removed of [llength $pads] balance delay cells taken out"

@@ -3,6 +3,7 @@ set clock_tree_built 1
 source flow/lib/read.tcl
 source flow/lib/checks.tcl
 source flow/lib/clock_gates.tcl
+source $::env(FLOW_HOOKS)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -20,7 +21,7 @@ remove_fillers
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 set route_args [list -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top]
 set extract_args [list -ext_model_file $rc_rules($slow_corner)]
-follow_edits
+routed_edits_open
 set start [clock seconds]
 # smp_clk takes part too: its scan feed reaches its mux about 0.4 ns after its functional feed, so
 # its registers ended latest of all in shift mode in route-79.
