@@ -68,8 +68,9 @@ Make targets
    * - ``make image``
      - the layout picture
    * - ``make gds``
-     - clock trees, routing, the routed repair, two rounds of antenna
-       repair, the slew ECO, fill and the merged GDS
+     - clock trees with their late branches flattened, routing, the routed
+       repair, the routed clock guard on late branches, two rounds of
+       antenna repair, the slew ECO, fill and the merged GDS
    * - ``make views``
      - the hand-off views in ``build/tahr_trk/handoff``: GDS, LEF abstract,
        netlist with and without supply pins, SPEF at maximum and minimum RC,

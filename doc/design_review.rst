@@ -326,14 +326,19 @@ points were found, and the plan was changed for each.
        climbs above the cell that drives it, the root gate climbs to the
        top of the free clock's tree, and gates whose sinks end away from
        the mean move to another net of their tree, on estimated wires after
-       the tree and on extracted wires in the routed repair. The scan
-       clock's feed reaches the ``core_clk`` mux as the functional feed
-       does, from a small inverter beside the port. On route-59, the layout
-       of release 1.2, every domain ends within 3.5 ns in both modes at ss
-       and ff, the latest ``scan_clk`` at 3.428 ns at ss, with skew at most
-       0.349 ns. On route-65, the layout of release 1.3, ``core_clk``,
-       ``cfg_clk`` and ``scan_clk`` end at 3.688, 3.528 and 3.748 ns at ss,
-       over the limit (runs/release_13.rst).
+       the tree and on extracted wires in the routed repair. Late branches
+       are flattened after the gates climb, and a routed clock guard tries
+       edits on the ways to the latest registers, each routed and extracted
+       before it is kept. The scan clock's feed reaches the ``core_clk``
+       mux as the functional feed does, from an inverter beside the port.
+       On route-59, the layout of release 1.2, every domain ends within
+       3.5 ns in both modes at ss and ff, the latest ``scan_clk`` at 3.428
+       ns at ss, with skew at most 0.349 ns. On route-65, the layout of
+       release 1.3, ``core_clk``, ``cfg_clk`` and ``scan_clk`` end at
+       3.688, 3.528 and 3.748 ns at ss, over the limit
+       (runs/release_13.rst). On route-83, the layout of release 1.3.1,
+       they end at 3.410, 3.327 and 3.414 ns, with skew at most 0.435 ns
+       (runs/release_131.rst).
      - ``make clock-check`` in both modes at ss and ff, and the sign-off's
        slack and clock checks, on every routed layout (runs/clock_gating.rst)
    * - G3. The loop's products and sums load in every ``smp_clk`` cycle.

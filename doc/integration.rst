@@ -8,29 +8,29 @@ block. The ports and registers are given in the Tahr-TRK interface, and the
 clocks, resets and timing targets in the Tahr-TRK specification. These notes
 give what the ASIC needs to place, time and feed the block.
 
-This note describes release 1.3 (``ID`` 0x54524B03), run ``route-65`` of
-commit 92aafc9 (DEF sha256 76ab8324a048). Against release 1.2.1 (``route-59``,
-0x54524B02) the next point of a measurement is queued and armed on the edge
-that takes the last word, the sweep results and ``FFT_CYCLES`` load together
-from working registers at the end of a sweep, every level between the core
-and cfg domains is taken by one flop of the receiving domain with the core
-working from settings copied with the command, and the core reads the sample
-FIFO through a word register and valid flop that ``smp_rst_n`` does not
-clear. The outline, pin positions, pin order and memory places are those of
-releases 1.0 to 1.2.1, so the block drops into the same place on the ASIC. It
-gates the clock of every memory port and of 55% of the flops.
+This note describes release 1.3.1 (``ID`` 0x54524B03), run ``route-83`` of
+commit 4c1274d (DEF sha256 72bd214137c0). It keeps the RTL of release 1.3,
+and its clock trees are built again so that every tree ends within the
+3.5 ns insertion limit at ss. Against release 1.2.1 (``route-59``,
+0x54524B02) the RTL of release 1.3 queues the next point of a measurement
+and arms it on the edge that takes the last word, loads the sweep results
+and ``FFT_CYCLES`` together from working registers at the end of a sweep,
+takes every level between the core and cfg domains by one flop of the
+receiving domain with the core working from settings copied with the
+command, and reads the sample FIFO through a word register and valid flop
+that ``smp_rst_n`` does not clear. The outline, pin positions, pin order and
+memory places are those of releases 1.0 to 1.3, so the block drops into the
+same place on the ASIC. It gates the clock of every memory port and of 55%
+of the flops.
 
-The figures below are from the routed layout of run ``route-65`` and its
-whole sign-off, which ended in SIGNOFF PASS. That sign-off ran with
-``--record``, and the clean release run of commit deb70d1 rebuilt the same
-DEF and passed the sign-off again with the release bars. In both runs the
-project's clock check found three trees over the 3.5 ns insertion limit at ss
-(see "Clocks"). The tables of clocks, resets, port slack, scan chains and IR
-drop are printed by
+The figures below are from the routed layout of run ``route-83`` and its
+whole sign-off, which ended in SIGNOFF PASS with every project check passed,
+the clock check included. That sign-off ran with ``--record``. The tables of
+clocks, resets, port slack, scan chains and IR drop are printed by
 
 ::
 
-    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-65
+    python3 scripts/integration_figures.py build/tahr_trk build/tahr_trk/signoff --run route-83
 
 from the build folder of the layout and the sign-off's output folder. The
 script refuses a sign-off that judged another DEF than the build folder
@@ -38,9 +38,9 @@ holds. For the reset ports it runs one timing session of the router per mode
 and corner on the routed DEF with the sign-off's SPEF, and it stops if any
 reset path differs from the sign-off's own slack by more than 20 ps. The pin
 positions are in the Tahr-TRK pin order, which ``scripts/pin_table.py``
-generates from a routed DEF. The table that it generates from ``route-65``
-differs from the Tahr-TRK pin order only in the run name and DEF hash of its
-header, so the pin order is still that of release 1.1 line for line.
+generates from a routed DEF. It is now generated from ``route-83``, and it
+differs from the table of ``route-65`` only in the run name and DEF hash of
+its header, so the pin order is still that of release 1.1 line for line.
 
 Hand-off views
 --------------
@@ -109,37 +109,35 @@ ungated ``core_clk``. Our port budgets count from the mean clock arrival at
 our port registers, so the ASIC should delay the clocks of the neighbouring
 blocks by the sign-off mean given below.
 
-Insertion delay and skew of run ``route-65``. Mean, latest and skew come from
+Insertion delay and skew of run ``route-83``. Mean, latest and skew come from
 the flow's clock check on the flow's own extraction, with each register's
 arrival taken midway between early and late. The sign-off mean is the mean
 arrival that the port budgets count from, on the sign-off's extraction. The
 limits are 3.5 ns insertion at ss and 0.6 ns skew.
 
-=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
-Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check      Sign-off mean (ns)
-=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
-func   cfg_clk   ss_100C_1v60  532        3.396      3.528        0.240      insertion over  3.484
-func   cfg_clk   ff_n40C_1v95  532        1.280      1.337        0.109      met             1.329
-func   core_clk  ss_100C_1v60  2508       3.415      3.688        0.491      insertion over  3.440
-func   core_clk  ff_n40C_1v95  2508       1.266      1.375        0.173      met             1.288
-func   smp_clk   ss_100C_1v60  3093       2.964      3.212        0.491      met             3.004
-func   smp_clk   ff_n40C_1v95  3093       1.110      1.226        0.218      met             1.142
-shift  scan_clk  ss_100C_1v60  6133       3.442      3.748        0.576      insertion over  3.477
-shift  scan_clk  ff_n40C_1v95  6133       1.287      1.399        0.218      met             1.310
-=====  ========  ============  =========  =========  ===========  =========  ==============  ==================
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
+Mode   Clock     Corner        Registers  Mean (ns)  Latest (ns)  Skew (ns)  Flow check  Sign-off mean (ns)
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
+func   cfg_clk   ss_100C_1v60  532        3.228      3.327        0.204      met         3.326
+func   cfg_clk   ff_n40C_1v95  532        1.221      1.252        0.082      met         1.275
+func   core_clk  ss_100C_1v60  2508       3.309      3.410        0.282      met         3.356
+func   core_clk  ff_n40C_1v95  2508       1.224      1.283        0.141      met         1.256
+func   smp_clk   ss_100C_1v60  3093       2.883      2.984        0.356      met         2.934
+func   smp_clk   ff_n40C_1v95  3093       1.083      1.133        0.126      met         1.118
+shift  scan_clk  ss_100C_1v60  6133       3.283      3.414        0.435      met         3.322
+shift  scan_clk  ff_n40C_1v95  6133       1.227      1.295        0.190      met         1.251
+=====  ========  ============  =========  =========  ===========  =========  ==========  ==================
 
-The 3.5 ns insertion limit is not met at ss by three trees. The latest
-register of ``cfg_clk`` ends at 3.528 ns, of ``core_clk`` at 3.688 ns and of
-``scan_clk`` in shift mode at 3.748 ns, so ``make clock-check-func`` and
-``make clock-check-shift`` failed in the ``make signoff`` of ``route-65``.
-The sign-off's own clock check tests skew, port registers and slew but not
-insertion delay, so it passed. Every tree meets the skew limit and keeps its
-port registers within 0.3 ns of its mean at both corners, and every tree
-meets the insertion limit at ff. The ASIC should balance its neighbours
-against the sign-off means above, which are the arrivals that every port
-budget and port slack below assumes.
+Every tree ends within the 3.5 ns insertion limit at ss and ff and within
+the 0.6 ns skew limit, and keeps its port registers within 0.3 ns of its
+mean at both corners. The latest registers at ss are those of ``scan_clk``
+in shift mode, at 3.414 ns, and of ``core_clk``, at 3.410 ns, so 0.09 ns is
+left to the limit. In release 1.3 (``route-65``) ``cfg_clk``, ``core_clk``
+and ``scan_clk`` ended at 3.528, 3.688 and 3.748 ns, over the limit. The
+ASIC should balance its neighbours against the sign-off means above, which
+are the arrivals that every port budget and port slack below assumes.
 
-The path from ``scan_clk`` to the ``core_clk`` mux passes a small inverter
+The path from ``scan_clk`` to the ``core_clk`` mux passes an inverter
 beside the port and a strong inverter beside the functional feed's last cell.
 The ``cfg_clk`` mux takes a strong inverter beside the port, with delay cells
 ahead of the mux, and the ``smp_clk`` mux a strong buffer beside the core
@@ -288,9 +286,9 @@ counts are read from the RTL and are not measured by a testbench.
        sample and ``ctl_smp_ready`` rises on edge 3. The first word written
        carries the gap flag, after three CIC outputs of settling.
 
-Recovery and removal of the reset ports in run ``route-65``, from the
+Recovery and removal of the reset ports in run ``route-83``, from the
 timing sessions described above (ns). The sessions agreed with the sign-off
-on every common path to within 11.0 ps. In func mode a port reaches only its
+on every common path to within 9.4 ps. In func mode a port reaches only its
 synchronizers' own flops. Those paths are bounded by a 12.5 ns max delay with
 no hold check, so removal is not timed there. Shift mode has no synchronizer,
 and the three counts overlap on the flops behind the AND gates.
@@ -298,15 +296,15 @@ and the three counts overlap on the flops behind the AND gates.
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 Mode   Port        Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
-func   core_rst_n  8              0             8.084        10.858       not timed   not timed
-func   cfg_rst_n   4              0             9.532        11.390       not timed   not timed
-func   smp_rst_n   10             0             8.549        11.058       not timed   not timed
-shift  core_rst_n  1659           1659          15.843       23.915       0.910       0.342
-shift  cfg_rst_n   538            538           13.370       23.029       0.770       0.300
-shift  smp_rst_n   3113           3113          15.935       24.018       1.531       0.551
+func   core_rst_n  8              0             8.778        11.098       not timed   not timed
+func   cfg_rst_n   4              0             9.922        11.534       not timed   not timed
+func   smp_rst_n   10             0             8.889        11.182       not timed   not timed
+shift  core_rst_n  1659           1659          17.274       24.397       0.577       0.234
+shift  cfg_rst_n   538            538           18.977       25.103       1.293       0.473
+shift  smp_rst_n   3113           3113          15.266       23.787       1.515       0.525
 =====  ==========  =============  ============  ===========  ===========  ==========  ==========
 
-Recovery and removal of the internal nets in func mode, run ``route-65``,
+Recovery and removal of the internal nets in func mode, run ``route-83``,
 taken from the sign-off's own timing tables (ns). The sign-off's summary
 gives only the worst recovery and removal of the whole block, so each row
 groups the pins behind one synchronizer's second flop. ``band_clear`` reaches
@@ -315,15 +313,15 @@ the two flops of ``u_smp_fe_reset`` across clocks, through the 12.5 ns bound.
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 Source                               Recovery pins  Removal pins  Recovery ss  Recovery ff  Removal ss  Removal ff
 ===================================  =============  ============  ===========  ===========  ==========  ==========
-u_clock_reset/band_clear             2              0             8.925        11.259       not timed   not timed
-u_clock_reset/u_cfg_handshake_reset  4              4             10.270       14.090       4.681       1.631
-u_clock_reset/u_cfg_reset            530            530           8.443        18.568       2.706       0.943
-u_clock_reset/u_core_free_reset      100            100           1.285        8.280        0.612       0.182
-u_clock_reset/u_core_reset           991            991           2.341        8.600        0.981       0.317
-u_clock_reset/u_fifo_read_reset      18             18            6.572        10.167       3.667       1.261
-u_clock_reset/u_fifo_write_reset     542            542           9.136        13.651       1.802       0.614
-u_clock_reset/u_smp_fe_reset         2403           2403          6.008        12.567       1.966       0.637
-u_clock_reset/u_smp_reset            136            136           12.292       14.776       0.719       0.238
+u_clock_reset/band_clear             2              0             8.898        11.252       not timed   not timed
+u_clock_reset/u_cfg_handshake_reset  4              4             10.410       14.124       4.584       1.606
+u_clock_reset/u_cfg_reset            530            530           14.473       20.784       2.743       0.942
+u_clock_reset/u_core_free_reset      100            100           1.639        8.444        0.610       0.182
+u_clock_reset/u_core_reset           991            991           3.548        9.029        1.129       0.372
+u_clock_reset/u_fifo_read_reset      18             18            6.975        10.316       3.281       1.113
+u_clock_reset/u_fifo_write_reset     542            542           10.533       14.132       1.803       0.622
+u_clock_reset/u_smp_fe_reset         2403           2403          5.269        12.291       2.242       0.754
+u_clock_reset/u_smp_reset            136            136           12.321       14.798       0.730       0.270
 ===================================  =============  ============  ===========  ===========  ==========  ==========
 
 Port budgets
@@ -332,7 +330,7 @@ Port budgets
 Each budget is the external delay that the sign-off configuration allows at
 a port, counted from the sign-off mean arrival of the port's clock. The
 minimum external delay is 0 everywhere. The slack is the worst of run
-``route-65``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
+``route-83``, setup at ss and hold at ff, in ns. ``*`` in shift mode is every
 port, on ``scan_clk``. An input's slack is taken
 over the register paths whose worst path starts at that port. Every port
 path starts or ends at a flop beside the port (Tahr-TRK interface, section
@@ -341,13 +339,13 @@ path starts or ends at a flop beside the port (Tahr-TRK interface, section
 =============  =====  ===  =======================  ==============  =============
 Ports          Mode   Dir  External min / max (ns)  Worst setup ss  Worst hold ff
 =============  =====  ===  =======================  ==============  =============
-adc_*          func   in   0 / 7.5                  5.915           0.194
-s_axi_*        func   in   0 / 11                   9.178           0.259
-s_axi_*        func   out  0 / 10                   12.007          0.325
-m_axis_tready  func   in   0 / 6.8                  2.091           0.226
-m_axis_*       func   out  0 / 6.25                 4.235           0.337
-*              shift  in   0 / 20                   13.861          0.109
-*              shift  out  0 / 20                   25.339          0.335
+adc_*          func   in   0 / 7.5                  5.803           0.275
+s_axi_*        func   in   0 / 11                   9.143           0.147
+s_axi_*        func   out  0 / 10                   11.654          0.423
+m_axis_tready  func   in   0 / 6.8                  1.755           0.212
+m_axis_*       func   out  0 / 6.25                 3.969           0.379
+*              shift  in   0 / 20                   17.129          0.162
+*              shift  out  0 / 20                   25.374          0.359
 =============  =====  ===  =======================  ==============  =============
 
 In func mode the reset pins, ``ctl_standby_req`` and ``ctl_smp_valid`` meet a
@@ -370,22 +368,22 @@ typical views of both macros (tt, 1.8 V, 25 C), which give 0.34 to 0.53 ns
 from the falling edge to read data, and the sign-off times every memory path
 with them at every corner.
 
-Worst setup slack at ss of run ``route-65``, from ``make memory-slack`` on the
+Worst setup slack at ss of run ``route-83``, from ``make memory-slack`` on the
 sign-off's database and SPEF with propagated clocks and the typical memory
 views, in ns:
 
 ==================  ==============  ===============
 Memory              From read data  Into the inputs
 ==================  ==============  ===============
-``u_capture_ref``   3.849           9.272
-``u_capture_test``  4.213           8.842
-``u_fft_bank0``     4.040           8.999
-``u_fft_bank1``     4.649           10.001
-``u_nco_table``     8.393           19.547
-``u_result_hi``     3.721           9.453
-``u_result_lo``     3.581           9.732
-``u_spectrum``      8.759           21.780
-``u_twiddle``       8.486           18.456
+``u_capture_ref``   3.935           8.704
+``u_capture_test``  4.236           9.732
+``u_fft_bank0``     3.987           9.091
+``u_fft_bank1``     4.569           9.981
+``u_nco_table``     8.385           19.557
+``u_result_hi``     3.810           9.223
+``u_result_lo``     3.664           9.711
+``u_spectrum``      8.937           21.906
+``u_twiddle``       8.692           18.868
 ==================  ==============  ===============
 
 The memory's slow-corner delay is a known risk. The kit has no slow-corner
@@ -436,12 +434,12 @@ What they do not show:
   amplifiers, which the logic cells do not model.
 * The setup and hold of the inputs are the same in every view, so the views
   say nothing about the input paths at other corners. Those paths have
-  8.84 ns of slack or more with the typical view.
+  8.70 ns of slack or more with the typical view.
 
 The worst read path (``u_result_lo`` into the stream's prefetch register)
-has 3.58 ns of slack with a read delay of 0.42 ns, so it meets timing only
-while the read delay at ss stays below about 4.0 ns. Taken at face value, the
-100 C figure of 5.9 to 7.8 ns would leave it 1.9 to 3.8 ns short, and every
+has 3.66 ns of slack with a read delay of 0.44 ns, so it meets timing only
+while the read delay at ss stays below about 4.1 ns. Taken at face value, the
+100 C figure of 5.9 to 7.8 ns would leave it 1.8 to 3.7 ns short, and every
 FFT bank, capture and result memory would fail with it, while the NCO table,
 the twiddle memory and the spectrum memory would keep about 1 ns.
 
@@ -449,7 +447,7 @@ The ASIC team should ask for Liberty views of both macros at the block's
 sign-off corners (ss at 1.60 V and 100 C, ff at 1.95 V and -40 C), with the
 delay from the falling clock edge to read data, setup and hold at every
 input pin, the clock's minimum pulse widths and the power. A read delay at
-ss above about 4.0 ns does not close at 80 MHz, and the read would then need
+ss above about 4.1 ns does not close at 80 MHz, and the read would then need
 a full cycle, which is a design change.
 
 Standby and band change
@@ -460,7 +458,7 @@ Standby is a level. The ASIC raises ``ctl_standby_req``, and the third
 stops, with ``ctl_standby_ack`` rising on that edge. When the request falls,
 the clock runs again on the third edge that sees it low and
 ``ctl_standby_ack`` falls. The sign-off's bench measured 3 edges on the RTL,
-and ``make workload-netlist`` 3 edges on the routed netlist of ``route-65``
+and ``make workload-netlist`` 3 edges on the routed netlist of ``route-83``
 (``core_stop_cycles``, bound 4). During standby the stream port completes a
 beat it already holds, the registers stay readable and writable, and commands
 wait as requests.
@@ -469,7 +467,7 @@ A standby may also end a point. The next point of a measurement is armed on
 the edge that takes the last word of the current one, so the first word after
 the wake is taken even when it follows within a few cycles. The bench's
 standby run raises the request 48 times, 2 to 49 ``core_clk`` cycles before
-the last beat of a point, and in the sign-off of ``route-65`` it counted
+the last beat of a point, and in the sign-off of ``route-83`` it counted
 ``DROP_COUNT`` 0, with the first point after every wake flagged in
 ``tuser[1]``. Releases 1.1 to 1.2.1 could drop that word.
 
@@ -497,7 +495,7 @@ four, which the testbench's band test refuses.
 Scan
 ----
 
-The eight chains of run ``route-65`` (6,133 flops) each stay within one clock
+The eight chains of run ``route-83`` (6,133 flops) each stay within one clock
 domain, so they need no lockup latch. The chain ports are on the south edge
 below their domain.
 
@@ -549,18 +547,18 @@ net every 54.4 um, 37 straps per net) on the west and east edges. In the DEF
 each supply pin also holds the whole strap. The ASIC must feed both edges,
 because a strap fed from one end only drops four times as much.
 
-Static IR drop of run ``route-65`` at sign-off, with ideal supplies at the 74
+Static IR drop of run ``route-83`` at sign-off, with ideal supplies at the 74
 strap ends of each net. This is an estimate, because the memories' power is
 only what their Liberty and the 3 mW budget per memory state.
 
 =====  =====  =========  ========  =========  =====================================
 Net    Check  Drop (mV)  Drop (%)  Limit (%)  Worst point (um)
 =====  =====  =========  ========  =========  =====================================
-vccd1  PASS   2.63       0.14633   3          u_fft_bank1/u_macro (1523.32, 936.02)
-vssd1  PASS   2.59       0.14383   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vccd1  PASS   2.63       0.14594   3          u_fft_bank1/u_macro (1523.32, 936.02)
+vssd1  PASS   2.58       0.14344   3          u_fft_bank1/u_macro (1523.32, 936.02)
 =====  =====  =========  ========  =========  =====================================
 
-The power of the same run is 52.02 mW at tt on the bench's workload run, of
+The power of the same run is 51.88 mW at tt on the bench's workload run, of
 which the memories draw 28.80 mW, 27 mW of it the fixed 3 mW a macro. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The 3% limit counts from our supply pins, and the drop of the ASIC grid
@@ -575,7 +573,7 @@ database, as the fix of release 1.1 was. Its run ``eco1`` on ``route-29``
 added 49 cells where only fill and decap cells had stood, removed 5 and
 moved none, so it changed the base layers as well as the metal. Only a
 change that needs no new cell could be made in metal alone. The rows of
-``route-65`` are 48.43% used, so there is room for new cells in place of
+``route-83`` are 48.44% used, so there is room for new cells in place of
 fill.
 
 A new ECO reuses the scripts of release 1.1. They are kept in ``eco/``,

@@ -1230,17 +1230,17 @@ Each domain's tree starts at its clock mux, at the library's largest size
 slew aim of 0.21 ns at ss, which leaves the clock pins under 0.15 ns at
 typical once routed. The scan clock's feed to the three muxes is built in
 shift mode afterwards, as the builder feeds a functional mux from its port:
-a small inverter (clkinv_8) beside the ``scan_clk`` port, its driver's only
-load, and a strong inverter (clkinv_16) beside the last cell of the
-functional feed to the ``core_clk`` mux, whose tree ends latest. The
-``cfg_clk`` mux takes a strong inverter beside the port, on the small
-inverter's output, and the ``smp_clk`` mux a strong buffer (clkbuf_16) beside
-the core feed's inverter, on its output. The feed's nets take the wide and
+an inverter (inv_16) beside the ``scan_clk`` port, its driver's only load,
+and a strong inverter (clkinv_16) beside the last cell of the functional
+feed to the ``core_clk`` mux, whose tree ends latest. The ``cfg_clk`` mux
+takes a strong inverter beside the port, on the port inverter's output, and
+the ``smp_clk`` mux a strong buffer (clkbuf_16) beside the core feed's
+inverter, on its output. The feed's nets take the wide and
 spaced wire rule that the builder gives the functional feeds, and clock nets
-that reach no register or memory clock pin are routed on met3 and met4. Delay cells ahead
-of the early muxes then bring each domain's mean within 0.25 ns of the
-latest, which keeps the skew limit and hold between the domains without
-adding to the insertion delay of the latest.
+that reach no register or memory clock pin are routed on met3 and met4. On
+the routed layout, delay cells ahead of the early muxes bring each domain's
+mean within 0.25 ns of the latest, which keeps the skew limit and hold
+between the domains without adding to the insertion delay of the latest.
 
 A clock gate must stand in place of a leaf cell of its tree, not add a stage
 to it. The tree builder is given every gate but the root gate at zero delay,
@@ -1249,9 +1249,16 @@ then moves up to the net above the cell that drives it, one buffer or two
 inverters, to keep its polarity, and gates whose sinks still end more than
 0.1 ns after the mean of their clock's ungated registers climb further on
 estimated wires, as long as they end no more than 0.3 ns before it. A tree
-net drives at most twelve gates besides its own loads, and more go to copies
+net drives at most six gates besides its own loads, and more go to copies
 of its driver beside it, of size 8 (size 4 where the gates lie within
-150 um).
+150 um). Then, still on estimated wires, the way to the latest register of
+``core_clk`` and ``cfg_clk`` is flattened while that register ends more than
+0.1 ns after the clock's mean: a buffer with at most three loads is taken
+out, so that they hang on the net above it (ten loads at most), or a gate
+on the way climbs one polarity step. Each edit is timed again and kept only
+if that register ends earlier, no register ends more than 2 ps after the
+latest did, no clock pin gets a slower edge and the skew stays within 0.4 ns
+or what it was.
 
 On the routed layout, in functional mode and ahead of the shift mode's own
 repair, every gate whose sinks end more than 0.1 ns from that mean moves to
@@ -1259,6 +1266,21 @@ the tree net of the same polarity, within 250 um and with room, whose
 extracted arrival brings them nearest it. A gate or a leaf cell whose sinks
 still end more than 0.1 ns (a leaf, 0.15 ns) before the mean gets a delay
 cell ahead of it, while the leaf's registers stay under 3.3 ns.
+
+A clock guard then works on the routed layout, ahead of the shift mode's
+repair, for ``core_clk``, ``cfg_clk`` and ``smp_clk``. It takes the
+registers that end more than 0.08 ns after their clock's mean and tries the
+edits on their ways from the root, latest first: a faster size of a tree
+cell, the removal of a buffer with few loads, a climb of a gate or a tree
+cell by one polarity step, and the move of a gate to a nearby tree net that
+starts earlier. Each edit is placed, routed and extracted before it is
+judged, and kept only if the registers end less late in sum, none ends more
+than 5 ps after the latest did, no clock pin gets a slower edge and the skew
+stays within 0.4 ns or what it was. A delay cell ahead of the ``core_clk`` or
+``cfg_clk`` mux then goes if the two means stay within 0.1 ns. Hold is timed
+again on both corners and repaired. ``smp_clk`` takes part because its scan
+feed reaches its mux about 0.4 ns after its functional feed, which makes its
+registers the latest in shift mode unless its own tree ends early.
 
 Power grid
 ----------

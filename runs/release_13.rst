@@ -125,6 +125,8 @@ What was not run or is left
 ---------------------------
 
 * The insertion delay at ss is over the limit on three trees, as above.
+  Release 1.3.1 keeps this RTL and meets the limit with a new layout,
+  ``route-83`` (``runs/release_131.rst``).
 
 * The crossing check does not look at flops without a reset. The sweep
   results, ``SWEEP_DONE`` and the commit strobe are such flops, and their

@@ -82,3 +82,15 @@ route-70,2026-12-22,deb70d1 (working tree),route-65 with late branches climbing 
 route-71,2026-12-22,deb70d1 (working tree),route-70 in 3 rounds with registers behind gates left out; core 3.557 and cfg 3.528 ns on the slew ECO database; the final antenna check failed on one net,slew eco,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
 route-72,2026-12-22,deb70d1 (working tree),route-71 with gates climbing as branch roots before the gate pads; core 3.541 cfg 3.630 scan 3.675 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
 route-73,2026-12-22,deb70d1 (working tree),route-72 with 6 rounds and a 0.12 ns core-cfg balance tolerance; core 3.556 cfg 3.531 scan 3.900 ns; not adopted,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-74,2026-12-23,096688a (working tree),route-65 with the scan feed balanced on the routed layout only and an inv_16 beside its port; insertion at ss core 3.691 cfg 3.516 ns; shift means core 3.421 cfg 3.246 smp 3.386 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-75,2026-12-23,096688a (working tree),route-74 with a tree of inverters only; the final open antenna check refused one net; core 3.899 cfg 3.764 scan 3.911 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-9,2026-12-23,096688a (working tree),route-75 with buffers at the sink clusters; the tree builder stopped as its tree did not reach its root,clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-76,2026-12-23,096688a (working tree),route-74 with a tree skew limit of 0.3 ns; core 3.689 cfg 3.466 scan 3.694 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+cts-10,2026-12-23,096688a (working tree),route-74 with a tree skew limit of 0.2 ns; core 4.83 to 5.10 ns (estimate) and no cell on the core port feed so the scan feed stage stopped,clock tree,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-77,2026-12-23,096688a (working tree),route-74 with at most 6 lifted gates on a tree net; core 3.655 cfg 3.482 scan 3.641 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-78,2026-12-23,096688a (working tree),route-77 with late branches flattened after the gates climb; core 3.586 cfg 3.526 scan 3.572 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-79,2026-12-23,096688a (working tree),route-78 with a routed guard stage on core and cfg; core 3.476 cfg 3.481 scan 3.555 ns (smp domain in shift mode),GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-80,2026-12-23,096688a (working tree),route-79 with smp in the guard and gate moves and the mux balance cells; core 3.399 cfg 3.328 smp 2.981 scan 3.411 ns; sign-off slack electrical clocks and placement pass (setup +1.499 hold +0.147),GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-81,2026-12-23,096688a (working tree),route-80 without the flattening; the guard stopped at 3.502 ns; core 3.524 cfg 3.482 scan 3.509 ns,GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-82,2026-12-23,c8dfc0f,route-80 with the guard judged by the sum of lateness; core 3.410 cfg 3.327 scan 3.408 ns but scan skew 0.600 ns (core 0.581),GDS,not read,,not read,,not read,,not read,not read,not read,not read,,29918,
+route-83,2026-12-23,05bf48e,route-82 with the skew of each clock bounded in both late-branch steps; core 3.410 cfg 3.327 smp 2.984 scan 3.414 ns; release 1.3.1 layout,GDS,1.691,0,1.310,0,5.920,0,0.157 (ff),not read,0 (router),48.44,2737125,29918,48676

@@ -1,6 +1,33 @@
 Sign-off of the 48% outline
 ===========================
 
+Release 1.3.1, clean make -k -j2 signoff with the release bars of commit 4c1274d (route-83)
+-------------------------------------------------------------------------------------------
+
+A fresh clone of commit 4c1274d with an empty build folder ran ``make -k -j2
+signoff SIGNOFF_FLAGS=--release`` at the pinned 8 threads, in 24 min, with
+nothing else running. It rebuilt ``route-83`` with the DEF of the recorded
+run (sha256 72bd214137c0). The sign-off ended in SIGNOFF PASS with the
+release bars, 30 checks passed and 4 not applicable, and the record check
+passed against ``runs/signoff.csv``, which the ``--record`` run of the same
+layout (commit 05bf48e, before the trial edits were called through the
+layout hooks) had written. Every project check passed, ``make clock-check``
+included. The whole report and the clock check's lines are in
+``runs/signoff_release_131.txt``. Some of its lines:
+
+::
+
+    PASS  bench        18 of 18 items passed, 168 s
+    PASS  mutants      2 of 2 items passed, 715 s
+    PASS  drc          3 of 3 items passed, 1124 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tahr_trk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS core_clk ss_100C_1v60 insertion 2508 registers, mean 3.309, latest 3.410 ns, limit 3.5
+    PASS scan_clk ss_100C_1v60 insertion 6133 registers, mean 3.283, latest 3.414 ns, limit 3.5
+
+The mutants check caught 29 of 30 mutants (bar 85%) and 18 of 20 in control
+logic (bar 70%), with the survivors of release 1.3 (30, 105 and 113).
+
 Release 1.3, clean make -k -j2 signoff with the release bars of commit deb70d1 (route-65)
 -----------------------------------------------------------------------------------------
 
