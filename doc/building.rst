@@ -32,8 +32,8 @@ crossing check and its self-test, the four-state reset check, the workload on th
 the root gate and memory gate monitors and their self-tests, the flow
 through detailed placement with its checks and their self-tests, the scan
 flush on the placed netlist, the equivalence proof and the early sign-off of
-the placed layout. A clean clone of commit 35e93a4 with an empty HOME passed
-``.ci/run`` in 4 min 49 s on a 15-core machine, with the pinned 8 threads
+the placed layout. A clean clone of commit 53d1f8d with an empty HOME passed
+``.ci/run`` in 4 min 40 s on a 15-core machine, with the pinned 8 threads
 and ``.ci/run`` calling ``make -k -j2 ci`` as it does now.
 
 A plain ``make`` builds every stage from synthesis to the GDS and the
