@@ -344,7 +344,7 @@ strobes to the memory's byte mask. Fields not listed read 0.
      - ``ID``
      - RO
      - 0x54524B03
-     - block identifier (release 1.1)
+     - block identifier
    * - 0x004
      - ``CONTROL``
      - RW
@@ -570,11 +570,11 @@ loads both tables after reset; their memories are not initialized.
      - Accepted only while ``SWEEP_BUSY`` = 0 and no sweep request is
        pending, when the FFT does not read the table. Otherwise SLVERR.
    * - Spectrum
-     - Reads accepted while ``SWEEP_BUSY`` = 0 and return the power of bin
-       (offset - 0x1800) / 4 of the last sweep. After a sweep aborted in its
-       power pass, the window holds that sweep's bins written so far and the
-       last completed sweep's above them. Otherwise SLVERR, reads return 0.
-       Writes always give SLVERR.
+     - Reads accepted while ``SWEEP_BUSY`` = 0 return the power of bin
+       (offset - 0x1800) / 4 as the last power pass wrote it. A power pass
+       writes bins 0 to 511 in order, so after a sweep aborted in that pass
+       the bins above the last one written keep what the memory held before.
+       Otherwise SLVERR, reads return 0. Writes always give SLVERR.
 
 AXI4-Lite slave
 ---------------
